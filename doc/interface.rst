@@ -1,0 +1,183 @@
+Sunlight-TXPC interface
+=======================
+
+This is what is seen at the ports and registers of one ``txpc`` copy and of
+the ``txpc_column``. It is complete enough to write a testbench from. Numbers
+in the function (formats, rounding, slips, set selection) are in
+``spec.rst``.
+
+Ports
+-----
+
+All ``clk`` ports are sampled and driven by registers in the block. APB ports
+follow APB3 on ``pclk``.
+
+=====================  ====  =====  ====  ===========================================
+port                   dir   width  edge  meaning
+=====================  ====  =====  ====  ===========================================
+``clk``                in    1      W     core clock, 1.125 GHz
+``pclk``               in    1      W     APB clock, 200 MHz, asynchronous to ``clk``
+``in_data``            in    32     W     input sample ``{Q, I}``
+``in_valid``           in    1      W     input sample valid
+``in_ready``           out   1      W     block takes the sample at this edge
+``out_data``           out   32     E     output sample ``{Q, I}``
+``out_valid``          out   1      E     output sample valid
+``out_ready``          in    1      E     DFE takes the sample at this edge
+``s_apb_psel``         in    1      S     APB3 completer, from the copy below
+``s_apb_penable``      in    1      S
+``s_apb_pwrite``       in    1      S
+``s_apb_paddr``        in    16     S     ``[15:14]`` hop count, ``[13:0]`` byte address
+``s_apb_pwdata``       in    32     S
+``s_apb_prdata``       out   32     S
+``s_apb_pready``       out   1      S
+``s_apb_pslverr``      out   1      S
+``n_apb_*``            ...          N     the same signals as APB3 requester, directions reversed
+``s_slot_strobe``      in    1      S     one-cycle slot strobe, ``clk``
+``s_time_base``        in    32     S     system time base, ``clk``
+``n_slot_strobe``      out   1      N     strobe registered once, to the copy above
+``n_time_base``        out   32     N     time base registered once, to the copy above
+``s_rst_n``            in    1      S     core reset, active low, asynchronous
+``s_presetn``          in    1      S     APB reset, active low, asynchronous
+``n_rst_n``            out   1      N     buffered ``s_rst_n``
+``n_presetn``          out   1      N     buffered ``s_presetn``
+``s_scan_en``          in    1      S     scan shift enable, clock-gate test enable
+``s_scan_in``          in    9      S     scan chain inputs (eight ``clk``, one ``pclk``)
+``n_scan_en``          out   1      N     buffered ``s_scan_en``
+``n_scan_out``         out   9      N     scan chain outputs; 0 in the RTL
+=====================  ====  =====  ====  ===========================================
+
+Every ``s_`` pin and its ``n_`` twin share one x position, in the order of
+this table, so copy k's north pins land on copy k+1's south pins.
+
+Sample ports
+~~~~~~~~~~~~
+
+Both are valid/ready: a transfer happens at a rising ``clk`` edge where valid
+and ready are both high. ``in_ready`` does not depend on ``in_valid`` and
+``out_valid`` does not depend on ``out_ready``. Once ``out_valid`` is high it
+stays high, with ``out_data`` unchanged, until the transfer. ``in_ready`` is
+low only while the core is in reset or the input buffer and pipeline are
+full. ``in_valid`` may fall and ``in_data`` may change at any edge (gaps and
+bursts of any length are allowed).
+
+Slot strobe and time base
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``s_slot_strobe`` is high for one cycle with the slot's start time on
+``s_time_base``. Both are registered at the south pins in ungated flops and
+forwarded north from that register, so copy k sees them k cycles after copy 0,
+always together. The strobe's mark is the index of the first sample
+transferred at or after the edge that registers the strobe. The first sample
+of a slot must be transferred at least 16 cycles after the strobe is at the
+column's south pins.
+
+APB
+~~~
+
+Each copy is an APB3 completer on its south edge. An access with
+``paddr[15:14] = 0`` is served by the copy. Any other hop count is forwarded
+north with the count decremented, as a new APB3 transfer from registers, and
+the copy returns the north response south, also from registers. The copy's
+own address space is ``paddr[13:0]``; ``paddr[1:0]`` is ignored and accesses
+are 32 bits wide (no ``pstrb`` or ``pprot``). A column ties ``n_apb_pready``
+and ``n_apb_pslverr`` of its last copy high, so an access beyond the last copy
+ends at once with an error.
+
+While the APB domain is in reset ``s_apb_pready`` is low and ``n_apb_psel``
+is low. Registers in the core domain are reached through a four-phase
+handshake and take about six ``pclk`` cycles of wait states. Registers in the
+APB domain complete with no wait state.
+
+Registers
+---------
+
+Byte addresses in the copy's space. Unmapped addresses read 0 and complete
+with ``PSLVERR``; writes to them are ignored with ``PSLVERR``. A write to a
+read-only register is ignored and completes with ``OKAY``.
+
+=============  ======  ====  ===========================================================
+address        name    dom   fields
+=============  ======  ====  ===========================================================
+0x000          ID      apb   RO ``0x54585043``
+0x004          BRIDGE  apb   RO ``[0]`` CORE_RESET (synchronized core reset),
+                             ``[1]`` BUSY (a handshake is in progress)
+0x010          STATUS  core  sticky, write 1 to clear: ``[0]`` DELAY_JUMP, ``[1]`` NO_MATCH,
+                             ``[2]`` SATURATED, ``[3]`` STROBE_LOST
+0x014          SLOT    core  RO ``[3:0]`` SET in use, ``[8]`` LOADED (a set has been
+                             applied since reset), ``[16]`` PENDING (a switch is pending)
+0x018          SLOT_TIME core  RO time base latched at the last strobe
+0x400-0x7FC    COEF    core  coefficient window; set ``s``, word ``k`` at
+                             ``0x400 + 0x40 s + 8 k``, low half at +0, high half at +4
+=============  ======  ====  ===========================================================
+
+Core-domain registers reset with the core. The coefficient store has no
+reset.
+
+Coefficient window
+~~~~~~~~~~~~~~~~~~
+
+A write to a low half is held in an APB-side staging register and completes
+at once, also while the core is in reset. A write to a high half commits the
+64-bit word ``{PWDATA, staging}`` to the store through the handshake and
+completes when the core acknowledges it. Firmware writes the low half first.
+A read of either half reads the word from the store.
+
+Word ``k`` of a set, low half first:
+
+====  ==============================  ==============================
+word  low half [31:0]                 high half [63:32]
+====  ==============================  ==============================
+0     delay order 0, common           delay order 0, UE-specific
+1     delay order 1, common           delay order 1, UE-specific
+2     delay order 2, common           delay order 2, UE-specific
+3     delay order 3, common           delay order 3, UE-specific
+4     frequency order 0, common       frequency order 0, UE-specific
+5     frequency order 1, common       frequency order 1, UE-specific
+6     frequency order 2, common       frequency order 2, UE-specific
+7     start time                      control: ``[0]`` ENABLE, ``[1]`` PHASE_RESET
+====  ==============================  ==============================
+
+A commit of word 7 also writes the set's start time and ENABLE into the
+shadow used for the match.
+
+Outcomes where requests meet
+----------------------------
+
+===========================================  ================================================
+case                                         outcome
+===========================================  ================================================
+commit against a slot load on the store      The store takes one access a cycle. The load
+                                             goes first; the commit waits. A commit to the
+                                             set being loaded that lands before the loader
+                                             reads that word is seen by the load, else not.
+                                             The order of the two is otherwise free.
+bank write against bank read (input buffer)  The write goes first, the read retries next
+                                             cycle. Not visible at the ports.
+read and write of the skid SRAM              The write goes first. Not visible at the ports.
+strobes closer than a load                   A strobe with the same mark replaces the
+                                             pending one; one with a new mark is queued;
+                                             a third with yet another mark is dropped and
+                                             sets STROBE_LOST.
+strobe with no matching enabled set          The current set goes on; NO_MATCH is set.
+a slip with the window empty                 The output waits for the samples it needs.
+input buffer full                            ``in_ready`` falls; nothing is lost.
+output stalled long                          The skid buffer fills, then the timing control
+                                             stops, then the input buffer fills.
+APB access beyond the last copy              Completes with PSLVERR from the column's tie.
+core-domain access while the core is in      Completes at once with PSLVERR; writes are not
+reset                                        applied. A commit acknowledged with OKAY is
+                                             always in the store.
+core reset during a core-domain access       The access ends with PSLVERR. A commit may or
+                                             may not have been applied; a read returns 0.
+APB reset during a commit                    The commit is applied whole or not at all.
+two hops in flight                           Not possible: a copy serves or forwards one
+                                             access at a time, as APB3 does.
+===========================================  ================================================
+
+Column
+------
+
+``txpc_column`` stacks four copies. Its ports are ``in0_data`` to
+``in3_ready`` and ``out0_data`` to ``out3_ready`` (one stream each), the
+``s_*`` ports of copy 0 (APB, strobe, time base, resets, scan) and
+``n_scan_out[8:0]`` of copy 3. Copy k is reached with hop count k.

@@ -1,0 +1,373 @@
+Sunlight-TXPC specification
+===========================
+
+Sunlight-TXPC pre-compensates one NTN uplink transmit chain for the delay and
+Doppler shift of the satellite link. It takes I/Q samples from the shared IFFT,
+delays them by a slowly varying fractional delay, rotates them by a chirped
+frequency and hands them to the digital front end (DFE). The block is hardened
+once in ASAP7 at 1.125 GHz (SS, 0.63 V, 100 C) and the modem abuts four copies
+in a column, one per transmit chain and uplink carrier.
+
+Ports, registers and the outcome of every conflict are in ``interface.rst``.
+This document gives the function, the number formats and the implementation
+plan. The Python model in ``model/txpc_model.py`` is the bit-exact statement of
+the function below. Where the two disagree, the model is corrected to this
+text.
+
+Function
+--------
+
+Firmware propagates the ephemeris and writes, for each slot, a common and a
+UE-specific delay polynomial (cubic) and a common and a UE-specific Doppler
+polynomial (quadratic), as forward-difference terms. At the slot strobe the
+block selects the set whose start time equals the system time base, sums the
+common and UE-specific terms and applies them from the first sample of the
+slot. Per output sample it then
+
+- steps the delay evaluator and derives the integer delay and the fractional
+  delay ``mu``,
+- moves the interpolation window by zero, one or two samples (the slip),
+- interpolates with the cubic causal B-spline,
+- steps the frequency evaluator and the phase accumulator, and rotates the
+  interpolated sample.
+
+A linear-phase FIR ahead of the input buffer pre-compensates the passband
+droop of the B-spline.
+
+Samples
+~~~~~~~
+
+Samples are ``{Q[15:0], I[15:0]}``, two's complement, full scale 1.0 =
+2\ :sup:`15`. Every rounding is half-up, that is ``floor(v + 1/2)`` at the
+named bit, and written here as ``(v + 2^(s-1)) >> s`` with an arithmetic
+shift. Saturation clamps to [-32768, 32767].
+
+Sample indices
+~~~~~~~~~~~~~~
+
+Input samples are numbered from 0 after each core reset, in the order of
+their transfer at ``in_*``. The FIR is one output per input, so FIR output
+``i`` carries index ``i``. Indices below 0 stand for the zero history that a
+core reset leaves in the FIR delay line and the window. Hardware keeps indices
+modulo 2\ :sup:`16` and compares them as signed 16-bit differences, which is
+exact because no two live indices are more than 2,100 apart.
+
+Droop-compensation FIR
+~~~~~~~~~~~~~~~~~~~~~~
+
+An 11-tap symmetric FIR with 16-bit signed coefficients ``h[j]``, scaled by
+2\ :sup:`14` (the tap count is the design's sizing parameter and may be 7 to 15
+after trial synthesis). For each rail::
+
+    acc[i]  = sum_j h[j] * in[i-j]            (exact)
+    fir[i]  = sat16((acc[i] + 2^13) >> 14)
+
+The coefficients are the least-squares fit of ``1 / sinc(f)^4`` over
+``|f| <= 0.25`` of the sample rate, with a weight of 0.01 above 0.35, scaled to
+a DC gain of exactly 1.0 (sum 16,384). ``model/fir_design.py`` computes them
+and prints the SystemVerilog constants. The peak gain is about 1.5 at
+``f = 0.25``, so the IFFT keeps 4 dB of back-off to avoid saturation here. The
+group delay is ``(taps - 1) / 2`` = 5 samples.
+
+Delay evaluator
+~~~~~~~~~~~~~~~
+
+The delay ``D`` is in samples. The eight delay terms are signed 32-bit
+forward differences with these binary points (fraction bits):
+
+=====  ==============  ===============  =====================================
+order  fraction bits   range            resolution
+=====  ==============  ===============  =====================================
+0      20              +-2,048          9.5e-7 sample
+1      36              +-3.1e-2         1.5e-11 sample per sample
+2      52              +-4.8e-7         2.2e-16 per sample squared
+3      68              +-7.3e-12        3.4e-21 per sample cubed
+=====  ==============  ===============  =====================================
+
+At a set switch the loader sums each order's common and UE-specific terms to
+33 bits and the evaluator loads four 80-bit two's-complement accumulators with
+68 fraction bits::
+
+    a0 = (c0 + u0) << 48      a1 = (c1 + u1) << 32
+    a2 = (c2 + u2) << 16      a3 =  c3 + u3
+
+The accumulators hold the values for the next output. After each output they
+step as forward differences, all from the old values, wrapping at 80 bits::
+
+    a0 += a1      a1 += a2      a2 += a3
+
+Over a slot of 2\ :sup:`17` samples the rounding of each order contributes at
+most 2\ :sup:`-19` of a sample, so the slot length limits nothing in practice.
+
+For output ``m`` the evaluator gives ``D = a0`` (before the step). The
+interpolator uses 16 fraction bits::
+
+    Dq      = a0 >> 52                          (floor, 28-bit signed)
+    E_t     = ceil(Dq / 2^16) = (Dq + 0xFFFF) >> 16
+    mu      = (E_t << 16) - Dq                  (0 to 65,535, unsigned 16-bit)
+
+``E_t`` is the integer delay that the window should have and ``mu`` the
+fraction, so that ``D = E_t - mu / 2^16`` to 16 bits.
+
+Interpolator and the sense of mu
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window for output ``m`` is ``x0 = x[w], x1 = x[w-1], x2 = x[w-2],
+x3 = x[w-3]``, where ``w`` is the window position. The cubic causal B-spline
+(the B-spline sample rate conversion paper, Section 3) is evaluated as a
+delay-and-difference network and a Horner polynomial in ``mu``::
+
+    c3 = x0 - 3 x1 + 3 x2 - x3
+    c2 = 3 (x1 - 2 x2 + x3)
+    c1 = 3 (x1 - x3)
+    c0 = x1 + 4 x2 + x3
+
+At ``mu = 0`` the output is ``(x1 + 4 x2 + x3) / 6``, centred on ``x[w-2]``,
+and at ``mu = 1`` it is ``(x0 + 4 x1 + x2) / 6``, centred on ``x[w-1]``. The
+output is therefore centred on ``w - 2 + mu``: a larger ``mu`` means a smaller
+delay. That is why ``mu`` is taken from the ceiling of ``D`` and not its
+fraction. With ``w = m - E`` (below) the output is centred on
+``m - 2 - D``.
+
+Fixed point, per rail, with ``mu`` as an unsigned 16-bit fraction and four
+guard bits carried through Horner::
+
+    s2 = ((c3 * mu) >> 12) + (c2 << 4)
+    s1 = ((s2 * mu) >> 16) + (c1 << 4)
+    s0 = ((s1 * mu) >> 16) + (c0 << 4)
+    y  = sat16((s0 * 174763 + 2^23) >> 24)      (174763 = round(2^24 / 96))
+
+The shifts are floors. ``y`` is ``s0 / 96`` rounded half-up to within the
+error of the reciprocal (at most one LSB below the exact quotient's rounding,
+for ``|s0| < 2^22``). ``s2``, ``s1`` and ``s0`` fit 25, 26 and 27 bits signed.
+
+Timing control and slips
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timing control keeps the applied integer delay ``E`` and the window
+position ``w``. After a core reset ``E = 0``, ``w = -1`` and all evaluator
+accumulators are 0. For each output ``m``:
+
+1. If a set switch is due (below), the evaluators are loaded from the new set
+   first.
+2. ``D = a0`` gives ``E_t`` and ``mu`` as above.
+3. ``dE = E_t - E``. The slip is ``s = clamp(dE, -1, +1)`` and ``E += s``.
+   If ``|dE| > 1`` the sticky status bit ``DELAY_JUMP`` is set. A larger move
+   is so applied one sample per output.
+4. ``w += 1 - s``: the window advances by 0, 1 or 2 samples.
+5. The output is produced once ``x[w]`` is in the window. Samples with
+   negative index are zero and always present.
+6. The evaluators step, the frequency evaluator steps and the phase advances.
+
+The slip is the change of the integer delay from one output to the next,
+whether ``D`` was stepped or reloaded at a slot switch, so a reload that
+crosses an integer slips exactly as a carry does (design review R1). The
+output's centre moves by ``1 - (D_m - D_(m-1))`` between outputs with no step
+when ``E`` changes, because ``mu`` jumps by one whole sample in the opposite
+sense.
+
+Because ``w`` starts at -1 with ``E = 0``, a first set whose ``D`` is large
+makes ``E`` climb one sample per output, and those outputs are taken from the
+zero history before sample 0: the block emits them without waiting for input.
+Firmware avoids that by starting a stream with the delay it intends.
+
+Frequency evaluator, NCO and rotator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Frequencies are in turns per sample. The six frequency terms are signed
+32-bit with 32, 48 and 64 fraction bits for orders 0, 1 and 2. The loader sums
+each order's pair to 33 bits; the evaluator loads three 64-bit accumulators
+with 64 fraction bits, wrapping::
+
+    f0 = (cf0 + uf0) << 32    f1 = (cf1 + uf1) << 16    f2 = cf2 + uf2
+
+The phase ``p`` is a 64-bit unsigned fraction of a turn, 0 after a core reset.
+Output ``m`` is rotated by ``p``, and after it::
+
+    p  += f0      f0 += f1      f1 += f2
+
+If the new set's control word has ``PHASE_RESET`` set, ``p`` is cleared at the
+switch, before output ``m`` uses it.
+
+Sine and cosine come from an 18-bit phase ``q = p >> 46`` by a CORDIC of 16
+iterations on 20-bit signed values, with 20-bit angles in units of
+2\ :sup:`-20` turn::
+
+    quad = q >> 16;   z = (q & 0xFFFF) << 2
+    x = 159148;  y = 0                         (round(0.60725293500888 * 32760 * 8))
+    for i in 0 .. 15:
+        if z >= 0:  x, y, z = x - (y >> i), y + (x >> i), z - A[i]
+        else:       x, y, z = x + (y >> i), y - (x >> i), z + A[i]
+    c = (x + 4) >> 3;  s = (y + 4) >> 3
+    quad 0: (cos, sin) = ( c,  s)     quad 1: (-s,  c)
+    quad 2: (-c, -s)                  quad 3: ( s, -c)
+
+with ``A[i] = round(atan(2^-i) / (2 pi) * 2^20)``. The magnitude of
+``(cos, sin)`` stays below 32,767. The rotator then forms, per output::
+
+    out_i = sat16((y_i * cos - y_q * sin + 2^14) >> 15)
+    out_q = sat16((y_i * sin + y_q * cos + 2^14) >> 15)
+
+and sets the sticky status bit ``SATURATED`` when either rail clamps.
+
+Coefficient sets and slot switches
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coefficient store holds 16 sets of eight 64-bit words (``interface.rst``
+gives the layout). Word 7 holds the set's start time and control word. A
+shadow of the 16 start times and ``ENABLE`` bits is written with word 7, so
+the match at a strobe is one compare. Store and shadow have no reset and keep
+their contents through a reset of either domain. After power-up, firmware
+writes word 7 of every set before the first strobe.
+
+At each strobe the block latches the time base and records the mark, the
+index of the first input sample transferred at or after the clock edge that
+registers the strobe. It selects the lowest-numbered enabled set whose start
+time equals the latched time base, never by counting strobes (design review
+R5). The loader reads the set, sums the pairs, and the switch then happens at
+the first output whose nominal window position ``w + 1`` has reached the mark
+(signed difference at least 0). The outputs before it finish the old slot; if
+the window reaches the mark before the load has finished, outputs wait for it.
+With no match the current set goes on and ``NO_MATCH`` is set.
+
+A strobe that arrives while an earlier strobe's switch is still pending is
+queued if its mark differs. If no sample was transferred between them (equal
+marks) the later strobe replaces the earlier one, so an idle copy that sees
+several strobes switches to the latest slot. One queued strobe is kept; a
+further strobe with yet another mark is dropped and sets ``STROBE_LOST``.
+
+The copies of a column see the strobe one cycle apart, while their samples
+are not staggered. The first sample of a slot must therefore reach copy 0's
+``in_*`` at least 16 cycles after the strobe reaches the column's south pins.
+That covers three hops and leaves every copy the same mark. The load itself
+takes 14 cycles from the registered strobe; a shorter gap only makes the
+first outputs of the slot wait for it.
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block accepts one sample per cycle and produces one output per cycle,
+except that a slip of +1 emits an extra output without a new input and a
+slip of -1 takes two inputs for one output.
+
+Latency is counted from the transfer of sample ``n`` at ``in_*`` to the first
+output transfer whose window holds FIR output ``n`` as its newest sample,
+with an empty buffer, ``E = 0`` and ``out_ready`` high. The limit is 36
+cycles. The FIR and B-spline are causal, so no output waits for a later
+sample. Their group delay of ``(taps - 1) / 2 + 2`` samples (7 for 11 taps) is
+a delay of the signal, not a wait, and firmware subtracts it from the delay
+that it programs.
+
+Resets
+~~~~~~
+
+``s_rst_n`` resets the core (``clk``) domain and ``s_presetn`` the APB
+(``pclk``) domain. Each is asserted asynchronously into a two-flop
+synchronizer, followed by two plain flops on the ungated clock, so that the
+logic reset and the clock-gate enables both assert and release synchronously.
+Logic uses the last flop's output as a synchronous reset.
+
+A reset of the core domain alone empties the FIR, the buffers and the
+pipeline, and returns the timing control, evaluators, phase and status to
+their reset state. The coefficient store and its shadow keep their contents.
+While the core is in reset ``in_ready`` and ``out_valid`` are low, and APB
+accesses that need the core end at once with ``PSLVERR``.
+
+A reset of the APB domain alone abandons the APB transfer in progress and
+the forwarded one, and leaves the stream running. A coefficient commit that
+the core had not acknowledged is either applied whole or not at all.
+
+Implementation plan
+-------------------
+
+Units and clocks
+~~~~~~~~~~~~~~~~
+
+Data flows west to east. Each unit is one or more modules in ``rtl/``.
+
+=====================  ============================================  ==============
+unit                   modules                                       clock branch
+=====================  ============================================  ==============
+input port, FIR        ``txpc_input_port``, ``txpc_fir``             port: ungated; FIR: ``fir``
+input buffer           ``txpc_input_buffer``, ``txpc_sram_256x64``   ``interp``
+timing control         ``txpc_timing_control``                       ``interp``
+interpolator           ``txpc_interpolator``                         ``interp``
+evaluators, loader     ``txpc_coef_store``, ``txpc_sram_128x64``     ``eval``
+NCO, rotator           ``txpc_nco``, ``txpc_cordic``, ``txpc_rotator``   ``nco``
+output skid buffer     ``txpc_output_buffer``                        ``skid``
+APB side               ``txpc_apb_regs``, ``txpc_apb_bridge``        ``pclk``
+crossings              ``txpc_cmd_handshake``, ``txpc_sync_bit``,    ungated
+                       ``txpc_reset_sync``
+chain, activity        ``txpc_chain``, ``txpc_activity``             ungated
+clock gates            ``txpc_clock_gate``                           root of ``clk``
+=====================  ============================================  ==============
+
+The delay and frequency evaluators sit in ``txpc_timing_control``, because
+they close the one-cycle loop with the slip decision (known risk 1); the phase
+accumulator sits in ``txpc_nco`` and steps on the same fire signal (known risk
+3).
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================================  ======
+step                                                       cycles
+=========================================================  ======
+input port register                                        1
+FIR: delay line, pre-add, constant multiplies, tree,       5
+round and saturate
+bypass into the window FIFO (buffer empty), or pair        1 (2+2)
+packing, bank write, bank read and read register
+timing control fire                                        1
+window select and difference network                      2
+Horner, three steps of two cycles                          6
+divide by 6 and round                                      1
+rotator, round and saturate                                4
+skid bypass and output port register                       2
+total with the bypass (36 allowed)                         23
+=========================================================  ======
+
+When the buffer is empty a sample goes straight from the FIR into the window
+FIFO, also when it is the odd sample of a pair, so no sample waits for its
+partner (second review, case 4). The SRAM path, four cycles longer, is used
+only when samples are already queued, and then the latency is set by the
+queue, not the path.
+
+Window FIFO and buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The input buffer is a FIFO of 2,048 samples in four 256x64 banks, two samples
+a word, word address interleaved over the banks. It feeds an eight-entry
+window FIFO, whose oldest entry is ``x[w-3]`` of the last output. After reset
+the window FIFO holds four zero entries (``x[-4]`` to ``x[-1]``). A fire with
+slip ``s`` takes entries ``1 - s`` to ``4 - s``, needs ``5 - s`` entries and
+pops ``1 - s``. The read engine refills the window FIFO from the banks ahead
+of the timing control, so the slip decision only selects among entries already
+held. In one cycle a bank takes either a write or a read; a write goes first
+and the read retries in the next cycle. The four banks offer four accesses a
+cycle against one write and at most one read a cycle, so the arbitration
+never limits throughput.
+
+Output skid buffer
+~~~~~~~~~~~~~~~~~~
+
+One 256x64 SRAM, two samples a word, behind four head registers and the
+packing register. While the SRAM is empty the rotator's output goes straight
+to the head registers, so a stall of one cycle costs one cycle (design review
+R12). The timing control fires only while the skid buffer has a free place
+for every sample in flight, counted by the skid buffer from the fire pulses.
+
+Clock gating
+~~~~~~~~~~~~
+
+Five root clock gates (``fir``, ``interp``, ``eval``, ``nco``, ``skid``) sit
+at the first level of the ``clk`` tree, each an ``ICGx*`` cell behind
+``txpc_clock_gate`` with ``s_scan_en`` as its test enable. The activity
+controller, on the ungated clock, opens each gate one cycle before its unit
+has work, from registered inputs: ``in_valid`` at the port, the units' busy
+flags, a pending commit, a registered strobe until its set is loaded, and the
+synchronized core reset, which opens every gate (design review R2, R4).
+
+Clock tree targets at SS: insertion at most 295 ps and skew at most 60 ps in a
+copy, 55 ps of insertion and 20 ps of copy-to-copy skew in the column's own
+tree, which gives the specification's 350 ps and 80 ps for the column.

@@ -166,10 +166,11 @@ output's centre moves by ``1 - (D_m - D_(m-1))`` between outputs with no step
 when ``E`` changes, because ``mu`` jumps by one whole sample in the opposite
 sense.
 
-Because ``w`` starts at -1 with ``E = 0``, a first set whose ``D`` is large
-makes ``E`` climb one sample per output, and those outputs are taken from the
-zero history before sample 0: the block emits them without waiting for input.
-Firmware avoids that by starting a stream with the delay it intends.
+Because ``w`` starts at -1 with ``E = 0`` after every core reset, a first
+set whose ``D`` is above one sample makes ``E`` climb one sample per output
+and sets ``DELAY_JUMP``. Those outputs are taken from the zero history before
+sample 0, so the block emits them without waiting for input. They are the
+leading silence of the delayed stream.
 
 Frequency evaluator, NCO and rotator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -194,7 +195,7 @@ iterations on 20-bit signed values, with 20-bit angles in units of
 2\ :sup:`-20` turn::
 
     quad = q >> 16;   z = (q & 0xFFFF) << 2
-    x = 159148;  y = 0                         (round(0.60725293500888 * 32760 * 8))
+    x = 159148;  y = 0                         (floor(0.60725293500888 * 32760 * 8))
     for i in 0 .. 15:
         if z >= 0:  x, y, z = x - (y >> i), y + (x >> i), z - A[i]
         else:       x, y, z = x + (y >> i), y - (x >> i), z + A[i]

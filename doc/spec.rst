@@ -338,7 +338,7 @@ Window FIFO and buffer
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The input buffer is a FIFO of 2,048 samples in four 256x64 banks, two samples
-a word, word address interleaved over the banks. It feeds an eight-entry
+a word, word address interleaved over the banks. It feeds a twelve-entry
 window FIFO, whose oldest entry is ``x[w-3]`` of the last output. After reset
 the window FIFO holds four zero entries (``x[-4]`` to ``x[-1]``). A fire with
 slip ``s`` takes entries ``1 - s`` to ``4 - s``, needs ``5 - s`` entries and
@@ -347,16 +347,20 @@ of the timing control, so the slip decision only selects among entries already
 held. In one cycle a bank takes either a write or a read; a write goes first
 and the read retries in the next cycle. The four banks offer four accesses a
 cycle against one write and at most one read a cycle, so the arbitration
-never limits throughput.
+never limits throughput. A bank read takes four cycles from request to
+window entry, so the window FIFO has twelve entries: with eight, a run with
+the SRAM in use starved the window about once every ten outputs.
 
 Output skid buffer
 ~~~~~~~~~~~~~~~~~~
 
-One 256x64 SRAM, two samples a word, behind four head registers and the
+One 256x64 SRAM, two samples a word, behind eight head registers and the
 packing register. While the SRAM is empty the rotator's output goes straight
 to the head registers, so a stall of one cycle costs one cycle (design review
-R12). The timing control fires only while the skid buffer has a free place
-for every sample in flight, counted by the skid buffer from the fire pulses.
+R12). Eight head registers cover the SRAM's read time when the buffer drains
+after a long stall; with four, single-cycle stalls left output bubbles.
+The timing control fires only while the skid buffer has a free place for
+every sample in flight, counted by the skid buffer from the fire pulses.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -1,0 +1,42 @@
+set out_dir $::env(SYNTH_OUT_DIR)
+set_thread_count $::env(SYNTH_THREADS)
+
+# LIBRARIES
+# Standard cells at SS in RVT and LVT, macros last. SLVT is kept for the
+# clock tree and timing repair.
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# DESIGN RULES
+# Registers are kept by name so that the RTL check and the scan swap see the
+# source's flops, and none may hold its complement.
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+
+read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
+link_design
+read_sdc $::env(SYNTH_SDC)
+
+# Root clock gates are instantiated and may be held open, so keep them whole.
+set root_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+if {[llength $root_gates] > 0} {
+  set_dont_touch $root_gates
+}
+
+# BUILD
+synthesize -effort medium -stages $out_dir/synth_stages
+
+# OUTPUTS
+write_netlist -flat $out_dir/synth.v
+report_cell_usage -flat > $out_dir/synth_cells.rpt
+report_design_area >> $out_dir/synth_cells.rpt
+report_wns > $out_dir/synth_timing.rpt
+report_tns >> $out_dir/synth_timing.rpt
+report_checks -path_count 5 >> $out_dir/synth_timing.rpt

@@ -1,0 +1,115 @@
+Floorplan of txpc
+=================
+
+The block is a rectangle twice as wide as tall. Its size follows from the
+synthesized netlist, so that cells and macros fill 54% of the core before
+scan, taps and repair are added. The core is the whole die, because the
+copies abut with no gap and the rows and rails must run to the edge.
+
+Size
+----
+
+The floorplan script sums the area of every instance in the netlist and
+divides by 0.54. With a height ``h`` and a width ``2h``::
+
+    h = sqrt((A_cells + A_macros) / 0.54 / 2)
+
+The height is rounded up to an even number of 0.27 um rows, so that a copy
+abutted on top starts on the same rail, and the width is rounded up to the
+0.054 um site.
+
+=============================  ==========================================
+item                           value
+=============================  ==========================================
+macros                         5 x 16.72 x 42.0 + 16.72 x 21.6 = 3,872 um2
+cells, plan estimate           5,000 um2
+outline, plan estimate         182 x 91 um
+cells, first synthesis         5,987 um2 (39,240 cells)
+outline, first synthesis       191.214 x 95.580 um (354 rows)
+=============================  ==========================================
+
+The outline is fixed at RTL freeze from the netlist of that day.
+
+Macros
+------
+
+Macros are found by master name. The skid bank is the ``fakeram_256x64``
+reached first when the netlist is walked back from ``out_data``, and the
+other four are the input banks. All macros stay in R0, which puts their pins
+on the west edge (M4).
+
+- The four input banks form a row on the south edge, starting at 15% of the
+  width, which leaves the west part for the port and FIR. Each bank has an
+  8 um channel on its west side for the read registers and the hold buffers
+  of its inputs.
+- The coefficient store sits above the last bank, 6 um clear of it, among
+  the evaluators.
+- The skid bank stands on the east edge at mid-height, with its pins facing
+  the rotator. The ``out_*`` pins are placed below it, because its
+  obstruction covers M4 on the east edge.
+- Rows are cut 2 um from every macro edge, and taps are placed every 25 um,
+  with a tap at both ends of every row piece.
+
+Pins
+----
+
+====================  =====  =====  =============================================
+pins                  edge   layer  placement
+====================  =====  =====  =============================================
+``in_*``, ``clk``,    west   M4     centred on the edge, clocks in the middle,
+``pclk``                            0.48 um apart
+``out_*``             east   M4     centred below the skid bank, 0.48 um apart
+``s_*``               south  M5     band between the bank row and the skid bank,
+                                    in interface order
+``n_*``               north  M5     the same x as the ``s_`` twin
+``VDD``, ``VSS``      top    M7     straps of the grid
+====================  =====  =====  =============================================
+
+The pitch of the north and south pins is the widest multiple of the M5 track
+(0.048 um) that fits 130 pins into the band, up to six tracks.
+
+Grid
+----
+
+- M1 and M2 rails on every row.
+- M5 straps (0.12 um, pitch 5.4 um) and M6 straps (0.288 um, pitch 5.4 um).
+- M5 straps over each SRAM, connected down to its M4 supply pins and up to M6.
+- M7 straps (0.544 um, pitch 10.8 um), which are the only supply pins of the
+  block. M8 and M9 are left to the chip.
+
+Signals route on M2 to M7, and clocks on M4 to M7.
+
+Scan
+----
+
+Every ``DFFHQNx*`` is replaced by the ``SDFHx*`` of the same strength after
+the grid is built. After global placement the flops are sorted into eight
+``clk`` chains and one ``pclk`` chain. The ``clk`` flops are split into eight
+strips by x, and each strip is walked from south to north in a serpentine of
+2 um rows. A chain runs from ``s_scan_in[k]`` to a buffer on
+``n_scan_out[k]``, and never ends on a flop that matches the synchronizer
+patterns in ``flow/settings.tcl``. The scan enable is held from placement
+repair and then buffered as a two-level tree by location, with at most 32
+flops on a leaf buffer and 8 leaves on a branch buffer.
+
+Checks
+------
+
+``make check-floorplan`` reads the placed DEF in OpenROAD and holds it to
+these rules:
+
+- outline twice as wide as tall within 1%, utilization from 53% to 66%,
+- every macro in R0 with an 8 um pin channel free of other macros, four
+  banks on the south edge and the skid bank on the east edge,
+- no row and no cell inside the 2 um halo of a macro,
+- every pin on its edge and layer, each ``s_`` pin at the x of its ``n_``
+  twin in the same order, and no north or south pin over a macro,
+- nine chains from ``s_scan_in[k]`` to ``n_scan_out[k]`` that hold every
+  scan flop once, no chain ending on a synchronizer, and every scan enable
+  fed from ``s_scan_en`` through the buffer tree,
+- signal layers no higher than M7, no supply wire above M7, and supply pins
+  on M7 alone.
+
+``make check-floorplan-spoiled`` runs the same check after
+``tests/cases/floorplan_spoiled.tcl`` mirrors one bank and moves one north
+pin by two tracks, and passes only if the check fails.

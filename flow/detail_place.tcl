@@ -1,0 +1,18 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $threads
+read_db $build_dir/scan_stitch.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use [concat $dont_use $placement_dont_use]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/detail_place.odb
+write_def $build_dir/detail_place.def

@@ -1,0 +1,221 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $threads
+read_db $build_dir/place.odb
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# CLOCK OF EACH SCAN FLOP
+# Walk back from the clock pin through root gates and buffers to the port.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set inputs [list [$inst findITerm CLK]]
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {![dict exists $domains $port]} {
+    error "scan flop [$inst getName] is clocked from '$port'"
+  }
+  dict lappend domains $port $inst
+}
+
+# CHAIN ORDER BY LOCATION
+# Flops are split into strips by x, one strip a chain, and each strip is
+# walked from south to north in a serpentine.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc serpentine {flops row_pitch} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    lappend keyed [list [expr {$y / $row_pitch}] $x $flop]
+  }
+  set order {}
+  set row_keys [lsort -integer -unique [lmap item $keyed {lindex $item 0}]]
+  set direction -increasing
+  foreach row $row_keys {
+    set row_items [lsearch -all -inline -index 0 -integer $keyed $row]
+    foreach item [lsort $direction -integer -index 1 $row_items] {
+      lappend order [lindex $item 2]
+    }
+    set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
+  }
+  return $order
+}
+
+set row_pitch [expr {int(2.0 * $dbu)}]
+set chains {}
+foreach {domain count} [list clk $scan_clk_chains pclk $scan_pclk_chains] {
+  set flops [lsort -integer -command {apply {{a b} {expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}}}} \
+    [dict get $domains $domain]]
+  set total [llength $flops]
+  for {set strip 0} {$strip < $count} {incr strip} {
+    set first [expr {$strip * $total / $count}]
+    set last [expr {($strip + 1) * $total / $count - 1}]
+    set order [serpentine [lrange $flops $first $last] $row_pitch]
+    # A chain must not end on the first stage of a synchronizer.
+    for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
+      set name [[lindex $order $tail] getName]
+      set unsafe 0
+      foreach pattern $sync_first_stage {
+        if {[string match $pattern $name]} {
+          set unsafe 1
+        }
+      }
+      if {!$unsafe} break
+    }
+    set order [concat [lrange $order 0 [expr {$tail - 1}]] [lrange $order [expr {$tail + 1}] end] [list [lindex $order $tail]]]
+    lappend chains [list $domain $order]
+  }
+}
+
+# STITCH
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set buffer_master [[ord::get_db] findMaster $scan_buffer]
+set report [open $build_dir/scan_chains.txt w]
+set index 0
+foreach chain $chains {
+  lassign $chain domain order
+  set previous [port_net $block "$scan_in_port\[$index\]"]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set qn [$flop findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+      $qn connect $previous
+    }
+  }
+
+  # The RTL ties the scan output low, so the port is moved onto a buffer
+  # behind the last flop.
+  set out_name "$scan_out_port\[$index\]"
+  set out_term [$block findBTerm $out_name]
+  set tied [$out_term getNet]
+  $out_term disconnect
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    foreach iterm [$tied getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [llength [$tied getITerms]] == 1 && [string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $tied
+  }
+  set out_net [odb::dbNet_create $block "scan_out_$index"]
+  $out_term connect $out_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  set last [lindex $order end]
+  lassign [centre $last] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $report [format "chain %d %s %d flops from %s to %s" $index $domain [llength $order] \
+    [[lindex $order 0] getName] [$last getName]]
+  incr index
+}
+close $report
+
+# SCAN ENABLE TREE
+# Flop enables are grouped by place under leaf buffers, the leaves under
+# branch buffers, and the branches hang on the port with the gates' test enables.
+proc buffer_group {block master name sinks} {
+  set net [odb::dbNet_create $block $name]
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+    lassign [centre [$sink getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+proc group_by_place {block master prefix sinks size} {
+  set keyed [lmap sink $sinks {list {*}[centre [$sink getInst]] $sink}]
+  set keyed [lsort -integer -index 0 $keyed]
+  set columns [expr {int(ceil(sqrt(double([llength $keyed]) / $size / 2)))}]
+  set per_column [expr {int(ceil(double([llength $keyed]) / $columns))}]
+  set inputs {}
+  set group 0
+  for {set start 0} {$start < [llength $keyed]} {incr start $per_column} {
+    set column [lsort -integer -index 1 [lrange $keyed $start [expr {$start + $per_column - 1}]]]
+    for {set first 0} {$first < [llength $column]} {incr first $size} {
+      set members [lmap item [lrange $column $first [expr {$first + $size - 1}]] {lindex $item 2}]
+      lappend inputs [buffer_group $block $master "${prefix}_$group" $members]
+      incr group
+    }
+  }
+  return $inputs
+}
+
+set enable_net [[$block findBTerm $scan_enable_port] getNet]
+$enable_net setDoNotTouch 0
+set flop_enables {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flop_enables [$inst findITerm SE]
+  }
+}
+set leaves [group_by_place $block $buffer_master scan_enable_leaf $flop_enables $scan_leaf_fanout]
+set branches [group_by_place $block $buffer_master scan_enable_branch $leaves $scan_branch_fanout]
+foreach input $branches {
+  $input connect $enable_net
+}
+puts "scan enable tree: [llength $flop_enables] flops, [llength $leaves] leaf and [llength $branches] branch buffers"
+global_connect
+
+write_db $build_dir/scan_stitch.odb
+write_def $build_dir/scan_stitch.def

@@ -1,0 +1,72 @@
+set design txpc
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/txpc"}]
+set sdc_file $::env(SDC_FILE)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# LIBRARIES
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_128x64}
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {R L SL} {
+  foreach group {AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz OA_%VT_SS_nldm_211120.lib.gz
+                 SIMPLE_%VT_SS_nldm_211120.lib.gz SEQ_%VT_SS_nldm_220123.lib} {
+    lappend slow_libs $lib_dir/asap7sc7p5t_[string map [list %VT ${vt}VT] $group]
+  }
+}
+foreach master $macro_masters {
+  lappend slow_libs $lib_dir/$master.lib
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* ICGx*DC_*}
+set placement_dont_use {*_ASAP7_75t_SL}        ;# SLVT waits for the clock tree and timing repair
+
+# FLOORPLAN
+set utilization 0.54
+set aspect_ratio 0.5                       ;# height over width
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set row_halo 2.0                           ;# rows kept off each macro edge
+set macro_halo 2.0                         ;# placement blockage around each macro
+set macro_row_start 0.15                   ;# share of the width left west of bank 0 for the FIR
+set bank_channel 8.0                       ;# logic channel west of each input bank
+set store_gap 6.0                          ;# rows between bank 3 and the store above it
+set ns_pin_order {apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready
+                  apb_pslverr slot_strobe time_base rst_n presetn scan_en scan_in}
+set ns_pin_layer M5
+set ns_pin_margin 2.0                      ;# pin band clearance from the macros beside it
+set we_pin_layer M4
+set we_pin_pitch 0.48
+
+# GRID
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}        ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.128 10.8 2.0}
+set m6_m7_cut_pitch 0.078
+
+# SCAN
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_clk_chains 8
+set scan_pclk_chains 1
+set scan_enable_port s_scan_en
+set scan_in_port s_scan_in
+set scan_out_port n_scan_out
+set sync_first_stage {*sync_first* *u_sync*stage1*}
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_leaf_fanout 32
+set scan_branch_fanout 8
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# CLOCK TREE TRIAL
+set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set cts_root_buffer BUFx12_ASAP7_75t_SL

@@ -22,7 +22,8 @@ set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
 link_design
-read_sdc $::env(SYNTH_SDC)
+# The port budgets use the sign-off helper for the mean clock arrival.
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Root clock gates are instantiated and may be held open, so keep them whole.
 set root_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]

@@ -1,0 +1,165 @@
+Constraints of txpc and txpc_column
+===================================
+
+Each level has one SDC file per mode, in ps and fF. A mode file stands alone,
+so that the flow, the hand-off views and sign-off read the same text. Every
+file is arranged by clock and interface, and every exception carries its
+reason in a comment above it.
+
+=======================================  ==========  ======  ======  ===========
+file                                     level       clk     pclk    s_scan_en
+=======================================  ==========  ======  ======  ===========
+``constraints/txpc_func.sdc``            txpc        888.9   5000    0
+``constraints/txpc_shift.sdc``           txpc        5000    5000    1
+``constraints/txpc_column_func.sdc``     column      888.9   5000    0
+``constraints/txpc_column_shift.sdc``    column      5000    5000    1
+=======================================  ==========  ======  ======  ===========
+
+Both clocks carry 27 ps of setup and 8 ps of hold uncertainty in every mode.
+Cells and nets are derated by 5% early and late. The SRAM macros have
+typical views only, so their cell delays are derated by 10%.
+
+Port budgets
+------------
+
+We count every budget from the mean clock arrival at the block's registers.
+At the block this is done by ``at_mean_arrival`` from the sign-off helper,
+which gives the bare clock before the tree is built and a reference pin after
+it. The flow must therefore read the SDC again once the tree is built, with
+``::clock_tree_built`` set. A budget covers both directions of its
+handshake, so ``in_ready`` has the 400 ps of ``in_data`` and ``out_ready``
+the 355 ps of ``out_data``.
+
+==============================================  =====  ==========  ===========
+ports                                           clock  functional  shift
+==============================================  =====  ==========  ===========
+``in_data``, ``in_valid``, ``in_ready``         clk    400 ps      2500 ps
+``out_data``, ``out_valid``, ``out_ready``      clk    355 ps      2500 ps
+``s_slot_strobe``, ``s_time_base``, ``n_`` pair clk    320 ps      2500 ps
+``s_scan_in[7:0]``, ``n_scan_out[7:0]``         clk    320 ps      2500 ps
+``s_scan_in[8]``, ``n_scan_out[8]``             pclk   2500 ps     2500 ps
+``s_apb_*``, ``n_apb_*``                        pclk   2500 ps     2500 ps
+==============================================  =====  ==========  ===========
+
+Every minimum delay is 0, so data must not change before the mean clock
+arrival on either side of a boundary.
+
+The scan ports also have a functional budget. The ASAP7 scan flops keep an
+unconditional setup and hold check on SI, so the scan-in paths are timed in
+functional mode even with ``s_scan_en`` low. We give the ``clk`` chains the
+strobe's hop budget, because the chain hop between abutted copies is the
+same kind of path, and the flow then repairs hold on it as well.
+
+Drivers and loads
+-----------------
+
+Every port of a copy faces either an abutted copy or a port buffer in the
+column's frame, a few microns away. We model each data input as driven by a
+``BUFx4_ASAP7_75t_R``. The clock pins are driven by a ``BUFx8_ASAP7_75t_R``,
+standing for the last buffer of the column's trunk. Both are within the drive
+strength of 8 that the sign-off allows.
+
+Each output is loaded with 3 fF, the input of a port buffer (0.51 fF) and
+10 um of M4 at 0.19 fF/um, rounded up. At the column the outputs leave for
+the IFFT and the DFE, one block away, and carry 10 fF, the same buffer and
+50 um of M4. The column uses the same driver cells.
+
+No ``set_driving_cell`` names a library, so a session with one corner loaded
+takes that corner's cell. The timing model would still fold the clock
+driver's delay into every arc, so the hand-off views must be written from a
+copy of ``txpc_func.sdc`` without its ``set_driving_cell`` lines. Each of
+those lines stands alone, so a ``grep -v set_driving_cell`` gives that copy.
+
+Exceptions
+----------
+
+=============================================  ===========================================================
+exception                                      reason
+=============================================  ===========================================================
+``s_scan_en`` held at 0 (func) or 1 (shift)    Selects the mode. The same pin is the test enable of every
+                                               root clock gate.
+``set_max_delay -ignore_clock_latency 888.9``  clk and pclk are asynchronous and every path between them
+between clk and pclk, both ways                ends in a synchronizer or on held data. One core period lets
+                                               the held data settle before its request has passed two
+                                               synchronizer flops (at least 1,778 ps).
+``set_false_path -hold`` between clk and pclk  No hold relation exists between asynchronous clocks.
+``set_max_delay -ignore_clock_latency 888.9``  Asynchronous resets into their own two-flop synchronizers.
+from ``s_rst_n`` and ``s_presetn``
+``set_false_path -hold`` from both resets      The synchronizer takes the release, so no removal check.
+``set_max_delay 150`` on the reset             Four copies then pass a reset edge end to end in 600 ps,
+feedthroughs                                   within one core period.
+``set_max_delay 600`` from the column's        The copies' views carry no check on their reset pins, so
+resets to each copy's reset pins               the bound ends at the pins. It is the four feedthroughs.
+=============================================  ===========================================================
+
+The ``s_scan_en`` to ``n_scan_en`` feedthrough has no bound. The pin is held
+by case analysis in both modes, so the feedthrough carries a constant and a
+bound on it would match no path. Its timing across the column, and the
+settling of scan enable before a capture edge, are not checked by sign-off.
+
+Crossings
+---------
+
+=====================================  ==============  =============================================
+from                                   scheme          how it is safe
+=====================================  ==============  =============================================
+``s_rst_n``, ``s_presetn``             reset           Asserted asynchronously into a two-flop
+                                                       synchronizer, released through it. The same
+                                                       entry holds in shift, as the synchronizers
+                                                       have no bypass and stay out of the chains.
+``u_apb_regs.request``,                synchroniser    Levels of the four-phase command handshake,
+``u_cmd_handshake.acknowledge``                        each through ``txpc_sync_bit``.
+``u_apb_regs.held_*``,                 qualified       Held while the level is high and captured
+``u_cmd_handshake.acknowledge_rdata``                  only on the synchronized level.
+``u_cmd_handshake.core_reset``         synchroniser    Core reset status for the APB side, held 15
+                                                       core cycles so that ``pclk`` sees it.
+=====================================  ==============  =============================================
+
+The column has no register of its own. Its resets are listed with the scheme
+``other``, because each copy synchronizes them and that is checked at the
+copy's level.
+
+Column port clocks
+------------------
+
+Every register of the column is inside a copy, so the sign-off helper finds
+no sink there, and a source latency on ``clk`` would move the port delays
+too. The column's ports are therefore timed against the virtual clocks
+``clk_virtual`` and ``pclk_virtual``, whose source latency is the copies'
+mean register arrival. Until the flat timing run measures it, the SDC holds
+these estimates by corner role.
+
+=======  ========================  =========================
+role     ``clk_virtual`` latency   ``pclk_virtual`` latency
+=======  ========================  =========================
+slow     320 ps                    290 ps
+typical  220 ps                    200 ps
+fast     160 ps                    145 ps
+=======  ========================  =========================
+
+The slow figure for ``clk`` is the copy's 295 ps tree and the column's 55 ps
+trunk, less half of the copy's 60 ps skew, since the mean lies below the
+latest leaf. The ``pclk`` tree passes no root gate, which saves about 30 ps.
+The typical and fast figures scale these by the delay of a
+``BUFx4_ASAP7_75t_R`` at 11.5 fF (49.8, 34.1 and 25.1 ps at SS, TT and FF).
+The flow reads the slow figures, as it has no corner role.
+
+What was checked
+----------------
+
+We read both block SDCs in OpenSTA on a netlist synthesized from the current
+RTL, with the clock-gate view mended as sign-off mends it. ``check_setup``
+found no unconstrained endpoint in either mode, and only the four reset pins
+lack a port delay, as intended. The early sign-off run on the same netlist
+passed ``sdc``, ``constrained`` and ``exceptions`` in both modes (17,698
+timed endpoints, 18 exceptions), and ``crossings`` passed on it with nothing
+unlisted.
+
+The column SDCs were read on a column netlist around a timing model of that
+netlist. That model comes from an unplaced netlist with ideal clocks, so its
+port slack means nothing. It did show that the copies' views have no check on
+the reset pins, which is why the column's reset bounds end at those pins. The
+bound times those pins, but ``check_setup`` still lists them as
+unconstrained endpoints, and whether sign-off accepts that is open. The
+column's scan outputs were unconstrained there too, because the model has no
+chains yet. Neither column SDC has been through sign-off.

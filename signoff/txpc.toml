@@ -1,0 +1,116 @@
+include = "signoff/txpc.limits.toml"
+design = "designs/txpc.json"
+
+[files]
+synth = "build/txpc/synth.v"
+def = "build/txpc/final.def"
+gds = "build/txpc/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txpc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txpc_shift.sdc"]
+
+# DRIVERS AND LOADS
+[[timing.port]]
+name = ["clk", "pclk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3.0
+
+# FUNCTIONAL PORT BUDGETS
+[[timing.port]]
+name = ["in_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["s_slot_strobe", "s_time_base", "n_slot_strobe", "n_time_base"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["s_apb_*", "n_apb_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["s_scan_in", "n_scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+
+# SHIFT PORT BUDGETS
+[[timing.port]]
+name = ["in_*", "out_*", "s_slot_strobe", "s_time_base", "n_slot_strobe", "n_time_base", "s_apb_*", "n_apb_*", "s_scan_in", "n_scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_128x64.lib" }
+model = ["sim/fakeram7_128x64.v"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["s_rst_n", "s_presetn"]
+modes = ["func"]
+reason = "Asynchronous resets at the pins, each asserted into the two-flop synchronizer of its own domain and released through it."
+
+[[crossing]]
+scheme = "reset"
+from = ["s_rst_n", "s_presetn"]
+modes = ["shift"]
+reason = "The synchronizers have no scan bypass and stay out of the chains, so shift sees the functional reset structure."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_cmd_handshake.acknowledge"]
+reason = "Request and acknowledge levels of the four-phase command handshake, each through a two-flop synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_kind", "u_apb_regs.held_address", "u_apb_regs.held_wdata", "u_cmd_handshake.acknowledge_rdata"]
+reason = "Command and read data are held while the request or acknowledge is high, and captured only on the synchronized level."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_handshake.core_reset"]
+reason = "Single-bit core-reset status for the APB side, held long enough to be seen, through a two-flop synchronizer."
+
+# SCAN
+[[inserted]]
+hold = { s_scan_en = 0 }
+ports = ["s_scan_in*", "n_scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in after the floorplan and stitched by location after global placement; the RTL ties the scan outputs low."
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

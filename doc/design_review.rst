@@ -82,8 +82,9 @@ First review
    * - R9
      - One-cycle Horner steps are the weakest path.
      - serious
-     - Two cycles per Horner step; 23 of 36 cycles used.
-     - placed timing at SS of the trial netlist
+     - Two cycles per Horner step, and three once the first placed run
+       showed the two-cycle step about 57 ps short; 30 of 36 cycles used.
+     - placed timing at SS of the trial netlist (``runs/``)
    * - R10
      - Clock insertion of about 385 ps against 350 ps.
      - serious

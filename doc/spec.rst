@@ -320,13 +320,20 @@ round and saturate
 bypass into the window FIFO (buffer empty), or pair        1 (2+2)
 packing, bank write, bank read and read register
 timing control fire                                        1
-window select and difference network                      2
-Horner, three steps of two cycles                          6
-divide by 6 and round                                      1
-rotator, round and saturate                                4
+window select and difference network                      3
+Horner, three steps of three cycles                        9
+divide by 6, round and saturate                            3
+rotator, round and saturate                                5
 skid bypass and output port register                       2
-total with the bypass (36 allowed)                         23
+total with the bypass (36 allowed)                         30
 =========================================================  ======
+
+The interpolator, the NCO and the rotator were first built with two-cycle
+Horner steps, a one-cycle divide and a four-cycle rotator (23 cycles in
+all). The first placed run missed the clock by 124.6 ps in the rotator's
+tree and by about 50 ps in the Horner steps and the CORDIC, so each of
+those stages was split once more. The interpolator and the NCO are both
+15 cycles deep and stay aligned.
 
 When the buffer is empty a sample goes straight from the FIR into the window
 FIFO, also when it is the odd sample of a pair, so no sample waits for its

@@ -291,7 +291,7 @@ module txpc (
     );
 
     // ALIGNMENT CHECK
-    // Both units are built nine cycles deep and share one gate enable, so their valid flags agree.
+    // Both units are built fifteen cycles deep and share one gate enable, so their valid flags agree.
     always_ff @(posedge clk) begin
         if (core_rst_n) begin
             assert (interp_valid == nco_valid)

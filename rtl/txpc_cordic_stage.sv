@@ -1,8 +1,7 @@
-// Two CORDIC rotation iterations between pipeline registers.
+// One CORDIC rotation iteration between pipeline registers.
 module txpc_cordic_stage #(
-  parameter int FIRST = 3,
-  parameter logic signed [19:0] ANGLE0 = 20'sd20753,
-  parameter logic signed [19:0] ANGLE1 = 20'sd10417
+  parameter int SHIFT = 3,
+  parameter logic signed [19:0] ANGLE = 20'sd20753
 ) (
   input  logic               clk,
   input  logic signed [19:0] x_in,
@@ -15,25 +14,14 @@ module txpc_cordic_stage #(
   output logic [1:0]         quad_out
 );
 
-  logic               up0;
-  logic               up1;
-  logic signed [19:0] x_mid;
-  logic signed [19:0] y_mid;
-  logic signed [19:0] z_mid;
+  logic up;
 
-  // ITERATION FIRST
-  assign up0 = ~z_in[19];
-  assign x_mid = up0 ? x_in - (y_in >>> FIRST) : x_in + (y_in >>> FIRST);
-  assign y_mid = up0 ? y_in + (x_in >>> FIRST) : y_in - (x_in >>> FIRST);
-  assign z_mid = up0 ? z_in - ANGLE0 : z_in + ANGLE0;
-
-  // ITERATION FIRST + 1
-  assign up1 = ~z_mid[19];
+  assign up = ~z_in[19];
 
   always_ff @(posedge clk) begin
-    x_out <= up1 ? x_mid - (y_mid >>> (FIRST + 1)) : x_mid + (y_mid >>> (FIRST + 1));
-    y_out <= up1 ? y_mid + (x_mid >>> (FIRST + 1)) : y_mid - (x_mid >>> (FIRST + 1));
-    z_out <= up1 ? z_mid - ANGLE1 : z_mid + ANGLE1;
+    x_out <= up ? x_in - (y_in >>> SHIFT) : x_in + (y_in >>> SHIFT);
+    y_out <= up ? y_in + (x_in >>> SHIFT) : y_in - (x_in >>> SHIFT);
+    z_out <= up ? z_in - ANGLE : z_in + ANGLE;
     quad_out <= quad_in;
   end
 

@@ -1,11 +1,11 @@
-// Carry-save reduction of a set of rows to a sum and a carry row.
+// Carry-save reduction of a set of rows to a given number of rows.
 module txpc_csa_tree #(
   parameter int ROWS = 3,
-  parameter int WIDTH = 16
+  parameter int WIDTH = 16,
+  parameter int KEEP = 2
 ) (
   input  logic [ROWS*WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]      sum,
-  output logic [WIDTH-1:0]      carry
+  output logic [KEEP*WIDTH-1:0] reduced
 );
 
   function automatic int rows_after(input int levels);
@@ -23,7 +23,7 @@ module txpc_csa_tree #(
     count = ROWS;
     levels = 0;
     for (int level = 0; level < 32; level++) begin
-      if (count > 2) begin
+      if (count > KEEP) begin
         count = 2 * (count / 3) + count % 3;
         levels++;
       end
@@ -32,6 +32,7 @@ module txpc_csa_tree #(
   endfunction
 
   localparam int LEVELS = level_count();
+  localparam int LEFT = rows_after(LEVELS);
 
   logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] stage;
 
@@ -69,7 +70,13 @@ module txpc_csa_tree #(
     end
   end
 
-  assign sum = stage[LEVELS][0];
-  assign carry = stage[LEVELS][1];
+  // OUTPUT ROWS
+  for (genvar r = 0; r < KEEP; r++) begin : g_output
+    if (r < LEFT) begin : g_row
+      assign reduced[r*WIDTH +: WIDTH] = stage[LEVELS][r];
+    end else begin : g_empty
+      assign reduced[r*WIDTH +: WIDTH] = '0;
+    end
+  end
 
 endmodule

@@ -1,4 +1,4 @@
-// One Horner step of the interpolator, a multiply-add over two cycles.
+// One Horner step of the interpolator, a multiply-add over three cycles.
 module txpc_horner_step #(
   parameter int A_WIDTH = 19,
   parameter int C_WIDTH = 20,
@@ -17,14 +17,16 @@ module txpc_horner_step #(
 
   localparam int WIDTH = OUT_WIDTH + OUT_SHIFT;
   localparam int ROWS = 11;
+  localparam int PARTIAL = 4;
 
-  logic [10*WIDTH-1:0] product_rows;
-  logic [WIDTH-1:0]    addend;
-  logic [WIDTH-1:0]    tree_sum;
-  logic [WIDTH-1:0]    tree_carry;
-  logic [WIDTH-1:0]    sum_q;
-  logic [WIDTH-1:0]    carry_q;
-  logic [WIDTH-1:0]    total;
+  logic [10*WIDTH-1:0]      product_rows;
+  logic [WIDTH-1:0]         addend;
+  logic [PARTIAL*WIDTH-1:0] partial;
+  logic [PARTIAL*WIDTH-1:0] partial_q;
+  logic [2*WIDTH-1:0]       pair;
+  logic [WIDTH-1:0]         sum_q;
+  logic [WIDTH-1:0]         carry_q;
+  logic [WIDTH-1:0]         total;
 
   // PARTIAL PRODUCTS AND ADDEND
   txpc_booth_rows #(
@@ -41,22 +43,36 @@ module txpc_horner_step #(
 
   assign addend = WIDTH'(c) << C_SHIFT;
 
-  // FIRST CYCLE: CARRY-SAVE TREE
+  // FIRST CYCLE: UPPER TREE LEVELS
   txpc_csa_tree #(
     .ROWS(ROWS),
-    .WIDTH(WIDTH)
-  ) u_tree (
+    .WIDTH(WIDTH),
+    .KEEP(PARTIAL)
+  ) u_upper (
     .rows({addend, product_rows}),
-    .sum(tree_sum),
-    .carry(tree_carry)
+    .reduced(partial)
   );
 
   always_ff @(posedge clk) begin
-    sum_q <= tree_sum;
-    carry_q <= tree_carry;
+    partial_q <= partial;
   end
 
-  // SECOND CYCLE: FINAL ADD AND FLOOR SHIFT
+  // SECOND CYCLE: LOWER TREE LEVELS
+  txpc_csa_tree #(
+    .ROWS(PARTIAL),
+    .WIDTH(WIDTH),
+    .KEEP(2)
+  ) u_lower (
+    .rows(partial_q),
+    .reduced(pair)
+  );
+
+  always_ff @(posedge clk) begin
+    sum_q <= pair[0 +: WIDTH];
+    carry_q <= pair[WIDTH +: WIDTH];
+  end
+
+  // THIRD CYCLE: FINAL ADD AND FLOOR SHIFT
   assign total = sum_q + carry_q;
 
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Cubic causal B-spline interpolator, nine cycles from fire to sample.
+// Cubic causal B-spline interpolator, fifteen cycles from fire to sample.
 module txpc_interpolator (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,150 +11,157 @@ module txpc_interpolator (
   output logic         busy
 );
 
-  localparam logic signed [45:0] RECIPROCAL = 46'sd174763;   // round(2^24 / 96)
-  localparam logic signed [45:0] HALF = 46'sd8388608;        // 2^23
+  localparam int LATENCY = 15;
+  localparam int MU_STAGES = 8;
+  localparam logic [45:0] HALF = 46'd8388608;        // 2^23
+  localparam logic [17:0] RECIPROCAL = 18'd174763;    // round(2^24 / 96)
 
   // VALID PIPELINE
-  logic [8:0] valid_pipe;
+  logic [LATENCY-1:0] valid_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[7:0], in_valid};
+      valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
     end
   end
 
-  assign out_valid = valid_pipe[8];
+  assign out_valid = valid_pipe[LATENCY-1];
   assign busy = |valid_pipe;
 
-  // WINDOW CAPTURE
-  logic [191:0] window_q;
-  logic [1:0]   adv_q;
-
-  always_ff @(posedge clk) begin
-    window_q <= in_window;
-    adv_q <= in_adv;
-  end
-
   // MU PIPELINE AND BOOTH DIGITS
-  // Each Horner step gets its own copy of mu, recoded once for both rails.
-  logic [15:0] mu_1;
-  logic [15:0] mu_2;
-  logic [15:0] mu_3;
-  logic [15:0] mu_4;
-  logic [15:0] mu_5;
-  logic [7:0]  neg_1;
-  logic [7:0]  one_1;
-  logic [7:0]  two_1;
-  logic [7:0]  neg_3;
-  logic [7:0]  one_3;
-  logic [7:0]  two_3;
+  // Each Horner step recodes its own copy of mu, and each rail registers its
+  // own digits to halve their fanout.
+  logic [15:0] mu [1:MU_STAGES];
+  logic [7:0]  neg_2;
+  logic [7:0]  one_2;
+  logic [7:0]  two_2;
   logic [7:0]  neg_5;
   logic [7:0]  one_5;
   logic [7:0]  two_5;
-  logic [8:0]  step2_neg;
-  logic [8:0]  step2_one;
-  logic [8:0]  step2_two;
-  logic [8:0]  step1_neg;
-  logic [8:0]  step1_one;
-  logic [8:0]  step1_two;
-  logic [8:0]  step0_neg;
-  logic [8:0]  step0_one;
-  logic [8:0]  step0_two;
+  logic [7:0]  neg_8;
+  logic [7:0]  one_8;
+  logic [7:0]  two_8;
 
   always_ff @(posedge clk) begin
-    mu_1 <= in_mu;
-    mu_2 <= mu_1;
-    mu_3 <= mu_2;
-    mu_4 <= mu_3;
-    mu_5 <= mu_4;
+    mu[1] <= in_mu;
+    for (int k = 2; k <= MU_STAGES; k++) begin
+      mu[k] <= mu[k-1];
+    end
   end
 
-  txpc_booth_recode u_recode_1 (.value(mu_1), .neg(neg_1), .one(one_1), .two(two_1));
-  txpc_booth_recode u_recode_3 (.value(mu_3), .neg(neg_3), .one(one_3), .two(two_3));
-  txpc_booth_recode u_recode_5 (.value(mu_5), .neg(neg_5), .one(one_5), .two(two_5));
-
-  // mu is unsigned, so a ninth digit of weight 4^8 takes back the negative
-  // weight that digit 7 gives bit 15.
-  always_ff @(posedge clk) begin
-    step2_neg <= {1'b0, neg_1};
-    step2_one <= {mu_1[15], one_1};
-    step2_two <= {1'b0, two_1};
-    step1_neg <= {1'b0, neg_3};
-    step1_one <= {mu_3[15], one_3};
-    step1_two <= {1'b0, two_3};
-    step0_neg <= {1'b0, neg_5};
-    step0_one <= {mu_5[15], one_5};
-    step0_two <= {1'b0, two_5};
-  end
+  txpc_booth_recode u_recode_2 (.value(mu[2]), .neg(neg_2), .one(one_2), .two(two_2));
+  txpc_booth_recode u_recode_5 (.value(mu[5]), .neg(neg_5), .one(one_5), .two(two_5));
+  txpc_booth_recode u_recode_8 (.value(mu[8]), .neg(neg_8), .one(one_8), .two(two_8));
 
   // RAILS
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
-    logic signed [15:0] entry [6];
+    logic signed [15:0] entry_q [6];
+    logic [1:0]         adv_q [4];                 // one copy per tap
     logic signed [15:0] x0;
     logic signed [15:0] x1;
     logic signed [15:0] x2;
     logic signed [15:0] x3;
-    logic signed [18:0] c3;
-    logic signed [19:0] c2;
-    logic signed [18:0] c1;
-    logic signed [18:0] c0;
+    logic signed [16:0] x1_minus_x3;
+    logic signed [16:0] x1_plus_x3;
+    logic signed [16:0] x0_minus_x3;
+    logic signed [16:0] x1_minus_x2;
+    logic signed [15:0] x2_q;
     logic signed [18:0] c3_q;
     logic signed [19:0] c2_q;
-    logic signed [18:0] c1_q [3];
-    logic signed [18:0] c0_q [5];
+    logic signed [18:0] c1_q [4];
+    logic signed [18:0] c0_q [7];
+    logic [8:0]         step2_neg;
+    logic [8:0]         step2_one;
+    logic [8:0]         step2_two;
+    logic [8:0]         step1_neg;
+    logic [8:0]         step1_one;
+    logic [8:0]         step1_two;
+    logic [8:0]         step0_neg;
+    logic [8:0]         step0_one;
+    logic [8:0]         step0_two;
     logic signed [24:0] s2;
     logic signed [25:0] s1;
     logic signed [26:0] s0;
-    logic signed [45:0] scaled;
+    logic [11*46-1:0]   scale_rows;
+    logic [2*46-1:0]    scale_pair;
+    logic [45:0]        scale_sum_q;
+    logic [45:0]        scale_carry_q;
+    logic [45:0]        scaled;
     logic signed [21:0] rounded;
     logic signed [15:0] y;
 
-    // Window select
-    for (genvar j = 0; j < 6; j++) begin : g_entry
-      assign entry[j] = window_q[32*j+16*rail +: 16];
+    // Window capture
+    always_ff @(posedge clk) begin
+      for (int j = 0; j < 6; j++) begin
+        entry_q[j] <= in_window[32*j+16*rail +: 16];
+      end
+      for (int k = 0; k < 4; k++) begin
+        adv_q[k] <= in_adv;
+      end
     end
 
+    // Window select
     always_comb begin
-      case (adv_q)
-        2'd0: begin
-          x3 = entry[0];
-          x2 = entry[1];
-          x1 = entry[2];
-          x0 = entry[3];
-        end
-        2'd1: begin
-          x3 = entry[1];
-          x2 = entry[2];
-          x1 = entry[3];
-          x0 = entry[4];
-        end
-        default: begin
-          x3 = entry[2];
-          x2 = entry[3];
-          x1 = entry[4];
-          x0 = entry[5];
-        end
+      case (adv_q[3])
+        2'd0: x3 = entry_q[0];
+        2'd1: x3 = entry_q[1];
+        default: x3 = entry_q[2];
+      endcase
+      case (adv_q[2])
+        2'd0: x2 = entry_q[1];
+        2'd1: x2 = entry_q[2];
+        default: x2 = entry_q[3];
+      endcase
+      case (adv_q[1])
+        2'd0: x1 = entry_q[2];
+        2'd1: x1 = entry_q[3];
+        default: x1 = entry_q[4];
+      endcase
+      case (adv_q[0])
+        2'd0: x0 = entry_q[3];
+        2'd1: x0 = entry_q[4];
+        default: x0 = entry_q[5];
       endcase
     end
 
-    // Difference network
-    assign c3 = 19'(x0) - 19'(x1) - (19'(x1) <<< 1) + 19'(x2) + (19'(x2) <<< 1) - 19'(x3);
-    assign c2 = 20'(x1) + (20'(x1) <<< 1) - (20'(x2) <<< 2) - (20'(x2) <<< 1) + 20'(x3) + (20'(x3) <<< 1);
-    assign c1 = 19'(x1) + (19'(x1) <<< 1) - 19'(x3) - (19'(x3) <<< 1);
-    assign c0 = 19'(x1) + (19'(x2) <<< 2) + 19'(x3);
-
+    // Difference network, pairs
     always_ff @(posedge clk) begin
-      c3_q <= c3;
-      c2_q <= c2;
-      c1_q[0] <= c1;
-      c1_q[1] <= c1_q[0];
-      c1_q[2] <= c1_q[1];
-      c0_q[0] <= c0;
-      for (int k = 1; k < 5; k++) begin
+      x1_minus_x3 <= 17'(x1) - 17'(x3);
+      x1_plus_x3 <= 17'(x1) + 17'(x3);
+      x0_minus_x3 <= 17'(x0) - 17'(x3);
+      x1_minus_x2 <= 17'(x1) - 17'(x2);
+      x2_q <= x2;
+    end
+
+    // Difference network, coefficients
+    always_ff @(posedge clk) begin
+      c3_q <= 19'(x0_minus_x3) - 19'(x1_minus_x2) - (19'(x1_minus_x2) <<< 1);
+      c2_q <= 20'(x1_plus_x3) + (20'(x1_plus_x3) <<< 1) - (20'(x2_q) <<< 2) - (20'(x2_q) <<< 1);
+      c1_q[0] <= 19'(x1_minus_x3) + (19'(x1_minus_x3) <<< 1);
+      c0_q[0] <= 19'(x1_plus_x3) + (19'(x2_q) <<< 2);
+      for (int k = 1; k < 4; k++) begin
+        c1_q[k] <= c1_q[k-1];
+      end
+      for (int k = 1; k < 7; k++) begin
         c0_q[k] <= c0_q[k-1];
       end
+    end
+
+    // Horner digits
+    // mu is unsigned, so a ninth digit of weight 4^8 takes back the negative
+    // weight that digit 7 gives bit 15.
+    always_ff @(posedge clk) begin
+      step2_neg <= {1'b0, neg_2};
+      step2_one <= {mu[2][15], one_2};
+      step2_two <= {1'b0, two_2};
+      step1_neg <= {1'b0, neg_5};
+      step1_one <= {mu[5][15], one_5};
+      step1_two <= {1'b0, two_5};
+      step0_neg <= {1'b0, neg_8};
+      step0_one <= {mu[8][15], one_8};
+      step0_two <= {1'b0, two_8};
     end
 
     // Horner steps
@@ -186,7 +193,7 @@ module txpc_interpolator (
       .one(step1_one),
       .two(step1_two),
       .a(s2),
-      .c(c1_q[2]),
+      .c(c1_q[3]),
       .s(s1)
     );
 
@@ -202,14 +209,38 @@ module txpc_interpolator (
       .one(step0_one),
       .two(step0_two),
       .a(s1),
-      .c(c0_q[4]),
+      .c(c0_q[6]),
       .s(s0)
     );
 
-    // Divide by 96, round and saturate
-    assign scaled = 46'(s0) * RECIPROCAL;
-    assign rounded = 22'((scaled + HALF) >>> 24);
+    // Divide by 96, carry-save product
+    for (genvar bit_index = 0; bit_index < 18; bit_index++) begin : g_scale
+      if (RECIPROCAL[bit_index]) begin : g_row
+        localparam int ROW = $countones(RECIPROCAL[bit_index:0]) - 1;
+        assign scale_rows[46*ROW +: 46] = 46'(s0) << bit_index;
+      end
+    end
 
+    assign scale_rows[46*10 +: 46] = HALF;
+
+    txpc_csa_tree #(.ROWS(11), .WIDTH(46), .KEEP(2)) u_scale (
+      .rows(scale_rows),
+      .reduced(scale_pair)
+    );
+
+    always_ff @(posedge clk) begin
+      scale_sum_q <= scale_pair[0 +: 46];
+      scale_carry_q <= scale_pair[46 +: 46];
+    end
+
+    // Round
+    assign scaled = scale_sum_q + scale_carry_q;
+
+    always_ff @(posedge clk) begin
+      rounded <= 22'(scaled >> 24);
+    end
+
+    // Saturate
     always_ff @(posedge clk) begin
       if (rounded > 22'sd32767) begin
         y <= 16'sh7fff;

@@ -82,19 +82,21 @@ def quantized(value):
 
 # FIR
 def test_fir_coefficients():
-    assert txpc.FIR_COEFFICIENTS == [115, -950, 3028, -5352, 3371, 15960, 3371, -5352, 3028, -950, 115]
+    assert txpc.FIR_COEFFICIENTS == fir_design.design(txpc.FIR_TAPS)
+    assert txpc.FIR_COEFFICIENTS == txpc.FIR_COEFFICIENTS[::-1]
     assert sum(txpc.FIR_COEFFICIENTS) == 1 << 14
 
 
 def test_fir_impulse_response():
     model = fresh_model()
-    for sample in [txpc.join_sample(16384, -16384)] + [0] * 12:
+    taps = txpc.FIR_TAPS
+    for sample in [txpc.join_sample(16384, -16384)] + [0] * (taps + 1):
         model.transfer(sample)
     rail_i = [pair[0] for pair in model.core.samples]
     rail_q = [pair[1] for pair in model.core.samples]
-    assert rail_i[:11] == txpc.FIR_COEFFICIENTS
-    assert rail_q[:11] == [-h for h in txpc.FIR_COEFFICIENTS]
-    assert rail_i[11:] == [0, 0]
+    assert rail_i[:taps] == txpc.FIR_COEFFICIENTS
+    assert rail_q[:taps] == [-h for h in txpc.FIR_COEFFICIENTS]
+    assert rail_i[taps:] == [0, 0]
 
 
 @pytest.mark.parametrize("frequency", [0.0, 0.05, 0.1, 0.2, 0.25])
@@ -106,7 +108,7 @@ def test_fir_tone_response(frequency):
     expected = amplitude * fir_design.response(txpc.FIR_COEFFICIENTS, frequency)
     for n in range(100, 400):
         i, q = model.core.samples[n]
-        reference = expected * cmath.exp(2j * math.pi * frequency * (n - 5))
+        reference = expected * cmath.exp(2j * math.pi * frequency * (n - (txpc.FIR_TAPS - 1) // 2))
         assert abs(complex(i, q) - reference) < 1.5
 
 

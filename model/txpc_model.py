@@ -5,7 +5,7 @@ from dataclasses import dataclass
 import fir_design
 
 # FORMATS
-FIR_TAPS = 11
+FIR_TAPS = 15
 FIR_COEFFICIENTS = fir_design.design(FIR_TAPS)
 FIR_SCALE_BITS = 14
 

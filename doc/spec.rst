@@ -55,9 +55,11 @@ exact because no two live indices are more than 2,100 apart.
 Droop-compensation FIR
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An 11-tap symmetric FIR with 16-bit signed coefficients ``h[j]``, scaled by
-2\ :sup:`14` (the tap count is the design's sizing parameter and may be 7 to 15
-after trial synthesis). For each rail::
+A 15-tap symmetric FIR with 16-bit signed coefficients ``h[j]``, scaled by
+2\ :sup:`14`. The tap count is the design's sizing parameter (7 to 15). The
+first synthesis at 11 taps gave 39,240 cells and 44,651 after placement, so
+we took 15 taps, which brings the block nearest to 50,000 placed cells.
+For each rail::
 
     acc[i]  = sum_j h[j] * in[i-j]            (exact)
     fir[i]  = sat16((acc[i] + 2^13) >> 14)
@@ -67,7 +69,7 @@ The coefficients are the least-squares fit of ``1 / sinc(f)^4`` over
 a DC gain of exactly 1.0 (sum 16,384). ``model/fir_design.py`` computes them
 and prints the SystemVerilog constants. The peak gain is about 1.5 at
 ``f = 0.25``, so the IFFT keeps 4 dB of back-off to avoid saturation here. The
-group delay is ``(taps - 1) / 2`` = 5 samples.
+group delay is ``(taps - 1) / 2`` = 7 samples.
 
 Delay evaluator
 ~~~~~~~~~~~~~~~
@@ -255,7 +257,7 @@ Latency is counted from the transfer of sample ``n`` at ``in_*`` to the first
 output transfer whose window holds FIR output ``n`` as its newest sample,
 with an empty buffer, ``E = 0`` and ``out_ready`` high. The limit is 36
 cycles. The FIR and B-spline are causal, so no output waits for a later
-sample. Their group delay of ``(taps - 1) / 2 + 2`` samples (7 for 11 taps) is
+sample. Their group delay of ``(taps - 1) / 2 + 2`` samples (9 for 15 taps) is
 a delay of the signal, not a wait, and firmware subtracts it from the delay
 that it programs.
 

@@ -66,17 +66,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +figures",
       "+test=reload",
       "+test=idle_load",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=latency",
-      "+test=wrap",
-      "+test=stalls",
-      "+test=registers",
+      "+test=core_reset +reset_sweep=core",
+      "+test=apb_reset +reset_sweep=apb",
+      "+test=latency +gap_pct=25 +max_latency=36",
+      "+test=wrap +stall_pct=2 +stall_max=600",
+      "+test=stalls +stall1 +stall_pct=10",
+      "+test=registers +forward",
       "+test=slots",
-      "+test=random"
+      "+test=random +seed=7 +gap_pct=20 +stall_pct=15"
     ]
   },
   "spec": "doc/spec.rst",

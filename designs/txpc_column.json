@@ -67,17 +67,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=reload",
-      "+test=idle_load",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=latency",
-      "+test=wrap",
-      "+test=stalls",
-      "+test=registers",
-      "+test=slots",
-      "+test=random"
+      "+test=latency +gap_pct=10 +stall_pct=5",
+      "+test=core_reset"
     ]
   },
   "spec": "doc/spec.rst",

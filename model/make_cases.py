@@ -154,8 +154,11 @@ def workload():
     case.coefficient_set(1, 0x00010100, delay_terms(12.48, 3e-4, 2e-9), frequency_terms(1800.0, 0.12),
                          ue_delay=delay_terms(0.35), ue_frequency=frequency_terms(-150.0))
 
-    # warm-up slot so that the burst starts with the delay settled
+    # warm-up slot so that the burst starts with the delay settled; the idle
+    # cycles let the climb from E = 0 finish before the first sample, so the
+    # latency figure is taken with an empty pipeline as the specification counts it
     case.strobe(0x00010000)
+    case.idle(48)
     case.stream(band_limited(case.rng, 256))
     case.drain()
 

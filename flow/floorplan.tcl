@@ -93,7 +93,7 @@ puts "skid [$skid getName], store [$store getName]"
 proc place_macro_at {inst x y} {
   global dbu site_width row_height
   set x [expr {round($x / $site_width) * $site_width}]
-  set y [expr {round($y / $row_height) * $row_height}]
+  set y [expr {round($y / $::macro_y_grid) * $::macro_y_grid}]
   $inst setOrient R0
   $inst setLocation [expr {int(round($x * $dbu))}] [expr {int(round($y * $dbu))}]
   $inst setPlacementStatus FIRM
@@ -114,7 +114,7 @@ foreach bank $input_banks {
 
 # The store sits above the last bank, among the evaluators.
 set store_x [expr {$bank_east - $bank_width}]
-set store_y [expr {ceil(($bank_height + $store_gap) / $row_height) * $row_height}]
+set store_y [expr {ceil(($bank_height + $store_gap) / $macro_y_grid) * $macro_y_grid}]
 place_macro_at $store $store_x $store_y
 
 # The skid bank stands on the east edge, centred, pins facing west.

@@ -33,6 +33,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set row_halo 2.0                           ;# rows kept off each macro edge
 set macro_halo 2.0                         ;# placement blockage around each macro
+# Macro rows snap to 2.16 um, a multiple of the row height (0.27) and of the M4
+# track pitch (0.048), or the SRAMs' M4 pins fall between tracks and get no access.
+set macro_y_grid 2.16
 set macro_row_start 0.15                   ;# share of the width left west of bank 0 for the FIR
 set bank_channel 8.0                       ;# logic channel west of each input bank
 set store_gap 6.0                          ;# rows between bank 3 and the store above it
@@ -70,3 +73,22 @@ set clock_layers M4-M7
 # CLOCK TREE TRIAL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL
+
+# CLOCK TREE
+# Trunks run on M5 to M7, where the wire estimate of the tree is priced.
+set cts_trunk_layers M5-M7
+set cts_max_skew 40                        ;# ps, leaves 20 ps of the 60 ps budget to routing
+set hold_margin 10                         ;# ps
+set slvt_limit 0.35
+
+# ROUTING
+# Usage stays under 30% on every layer and the one hot spot lies on the south
+# edge by the bank channels. Flat and heavier derates routed alike.
+set route_layer_adjustment {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set route_threads 8
+set route_wns_floor -30                    ;# ps at global route, below which detailed routing does not start
+
+# FILL
+# Each threshold flavour needs fill of its own implant next to it.
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+set decap_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}

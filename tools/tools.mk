@@ -10,3 +10,15 @@ LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads $(THREADS) -no_init
 
 # Warnings of the report stage for constraints that match nothing
 UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .* not found|\[WARNING STA-0471\]
+
+# EQUIVALENCE
+# The script writes the reference from the RTL, takes the scan outputs off a
+# copy of the netlist and proves it with the stages of synthesis as hints.
+EQUIVALENCE = tools/equiv.sh
+
+# COLUMN
+COLUMN_SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth_column.tcl
+
+# VERSIONS
+TOOL_VERSIONS = for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) poppy eqcheck; do \
+  printf '%-10s %s\n' $$tool "$$($$tool --version 2>&1 | tail -1)"; done

@@ -2,7 +2,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan place stitch detail report timing cts-trial picture \
-        check-floorplan check-floorplan-spoiled early ci-flow clean FORCE
+        check-floorplan check-floorplan-spoiled early ci-flow clean FORCE \
+        netlist equiv column-synth ci versions
 
 DESIGN := txpc
 BUILD_DIR ?= build/$(DESIGN)
@@ -119,19 +120,262 @@ check-floorplan-spoiled: $(B)/placed.def
 $(B)/placed.def: $(B)/detail_place.odb
 	cp $(B)/detail_place.def $@
 
-early: $(B)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(B)/placed.def
-
-picture: doc/txpc_placed.png
-doc/txpc_placed.png: $(B)/placed.def flow/picture.py
-	python3 flow/picture.py
-	test -s $@
+picture: doc/txpc_layout.png
+doc/txpc_layout.png: $(B)/final.def flow/picture.py
+	QT_QPA_PLATFORM=offscreen python3 flow/picture.py $(B)/final.def $@
 
 ci-flow: $(B)/placed_timing.rpt $(B)/placed.def
 	$(MAKE) check-floorplan check-floorplan-spoiled
 	@cat $(B)/stage_times.txt
 
+# EQUIVALENCE
+# The netlist of the last placed stage is proved against the RTL, with the
+# SRAMs as black boxes and scan held off.
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_128x64.lib
+EQUIV_MACROS := fakeram_256x64 fakeram7_128x64
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 1200
+
+$(B)/detail_place.v: $(B)/detail_place.odb scripts/write_netlist.tcl
+	$(LAYOUT) scripts/write_netlist.tcl > $(B)/logs/write_netlist.log 2>&1 || { tail -30 $(B)/logs/write_netlist.log; exit 1; }
+	test -s $@
+
+netlist: $(B)/detail_place.v
+
+equiv: $(B)/detail_place.v $(B)/synth.v
+	EQUIV_DIR=$(B)/equiv EQUIV_TOP=$(DESIGN) EQUIV_NETLIST=$(B)/detail_place.v \
+	EQUIV_STAGES=$(B)/synth_stages EQUIV_SOURCES="$(RTL_SOURCES)" EQUIV_LIBS="$(EQUIV_LIBS)" \
+	EQUIV_BOXES="$(EQUIV_MACROS)" EQUIV_REMOVE_PORTS=n_scan_out EQUIV_CLOCKS="clk pclk" \
+	EQUIV_CONSTANTS="s_scan_en=0" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(EQUIVALENCE)
+
+# COLUMN
+# The column is a frame around four hardened copies, so txpc stays a black box.
+COLUMN := txpc_column
+COLUMN_DIR := build/$(COLUMN)
+COLUMN_SOURCES := rtl/txpc_pkg.sv rtl/txpc.sv rtl/txpc_column.sv
+COLUMN_SDC := constraints/txpc_column_func.sdc
+
+$(COLUMN_DIR)/synth.v: $(COLUMN_SOURCES) $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk
+	@mkdir -p $(@D)/logs
+	SYNTH_OUT_DIR=$(@D) SYNTH_THREADS=$(THREADS) SYNTH_TOP=$(COLUMN) SYNTH_BLACKBOX=$(DESIGN) \
+	SYNTH_SDC=$(COLUMN_SDC) SYNTH_SOURCES="$(COLUMN_SOURCES)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(COLUMN_SYNTHESIS) > $(@D)/logs/synth.log 2>&1 || { tail -30 $(@D)/logs/synth.log; exit 1; }
+
+column-synth: $(COLUMN_DIR)/synth.v
+
+# CI
+CI_DIR := build/ci
+
+# Both levels are judged even when the first fails.
+early: $(B)/placed.def $(COLUMN_DIR)/synth.v
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --early $(B)/placed.def --out $(CI_DIR)/early_$(DESIGN) || status=1; \
+	signoff run signoff/$(COLUMN).toml --early $(COLUMN_DIR)/synth.v --out $(CI_DIR)/early_$(COLUMN) || status=1; \
+	exit $$status
+
+ci:
+	@CI_DIR=$(CI_DIR) MAKE="$(MAKE)" bash scripts/ci.sh
+
+versions:
+	@$(TOOL_VERSIONS)
+
 clean:
 	rm -rf $(B)
 
 FORCE:
+
+# CLOCK TREE, ROUTING AND HAND-OFF
+.PHONY: cts route fill final gds views layout
+cts_INPUTS := $(B)/detail_place.odb flow/corners.tcl flow/figures.tcl
+global_route_INPUTS := $(B)/cts.odb flow/corners.tcl flow/figures.tcl
+detail_route_INPUTS := $(B)/global_route.odb flow/corners.tcl flow/figures.tcl
+fill_INPUTS := $(B)/detail_route.odb flow/corners.tcl flow/figures.tcl
+final_INPUTS := $(B)/fill.odb flow/corners.tcl flow/figures.tcl
+ROUTE_STAGES := cts global_route detail_route fill final
+$(foreach stage,$(ROUTE_STAGES),$(eval $(call layout_stage,$(stage))))
+
+cts: $(B)/cts.odb
+route: $(B)/detail_route.odb
+fill: $(B)/fill.odb
+final: $(B)/final.odb
+
+$(B)/final.gds: $(B)/final.odb flow/gds.py
+	start=$$(date +%s); \
+	klayout -zz -rd def_file=$(B)/final.def -rd gds_file=$@ -rd top=$(DESIGN) -r flow/gds.py \
+	  > $(B)/logs/gds.log 2>&1 || { tail -30 $(B)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(B)/stage_times.txt
+
+gds: $(B)/final.gds
+
+# Each corner's views come from a session of their own. The LEF is written
+# with the slow one.
+VIEW_CORNERS := SS TT FF
+define view_corner
+$(B)/views/$(DESIGN)_$(1).lib: $(B)/final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(B)/views
+	VIEW_CORNER=$(1) $$(LAYOUT) flow/views.tcl > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+$(B)/views/$(DESIGN).lef: $(B)/views/$(DESIGN)_SS.lib
+
+views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib) $(B)/views/$(DESIGN).lef
+
+layout: gds views
+	@for stage in $(ROUTE_STAGES); do echo "[$$stage]"; cat $(B)/$$stage.figures; done | tee $(B)/figures.txt
+
+# OWN CHECKS
+# Each check prints its FIGURE lines and a PASS or FAIL line against the
+# specification's limit, and each spoiled variant must fail.
+include tools/checks.mk
+
+.PHONY: checks checks-spoiled check-reset check-reset-rtl check-reset-synth check-reset-final \
+        check-reset-spoiled check-scan check-scan-spoiled check-slvt check-slvt-spoiled \
+        check-clock check-clock-spoiled check-power check-power-spoiled check-views
+
+CK := build/checks
+CHECK_CELLS := $(CK)/cells.v
+CHECK_MACROS := sim/fakeram_256x64.v sim/fakeram7_128x64.v
+CHECK_SYNTH_NETLIST ?= $(B)/synth.v
+CHECK_FINAL_NETLIST ?= $(B)/final.v
+CHECK_SCAN_DB ?= $(B)/detail_place.odb
+CHECK_SLVT_DEF ?= $(B)/final.def
+CHECK_CLOCK_DEF ?= $(B)/cts_trial.def
+CHECK_CLOCK_SPEF ?=
+CHECK_POWER_NETLIST ?= $(CHECK_SYNTH_NETLIST)
+CHECK_POWER_SPEF ?=
+CHECK_POWER_DIR ?= $(CK)/power
+CHECK_VIEW_DIR ?= $(B)/views
+CHECK_SPEF ?= $(B)/final.spef
+
+# Per copy, from the plan's split of the specification's 350 ps and 80 ps
+CLOCK_INSERTION_PS := 295
+CLOCK_SKEW_PS := 60
+
+checks: check-reset check-scan check-slvt check-clock check-power check-views
+checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled
+
+# A spoiled run that passes is an error; one that fails shows its FAIL lines.
+define expect_failure
+	if $(1) > $(2) 2>&1; then echo "$(3) passed a spoiled input"; exit 1; \
+	else grep -E '^(FAIL|FATAL)' $(2); fi
+endef
+
+$(CHECK_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# RESET, FOUR STATES
+RESET_SOURCES := $(CHECK_MACROS) scripts/reset_check_tb.sv
+
+check-reset: check-reset-rtl check-reset-synth
+
+check-reset-rtl: $(CHECK_CELLS)
+	@mkdir -p $(CK)
+	$(call simulate,reset_check_tb,$(RTL_SOURCES) $(RESET_SOURCES),$(CHECK_CELLS)) 2>&1 | tee $(CK)/reset_rtl.log
+
+check-reset-synth: $(CHECK_CELLS) $(CHECK_SYNTH_NETLIST)
+	@mkdir -p $(CK)
+	$(call simulate_netlist,reset_check_tb,$(CHECK_SYNTH_NETLIST) $(RESET_SOURCES),$(CHECK_CELLS),GATE_NETLIST) 2>&1 | tee $(CK)/reset_synth.log
+
+check-reset-final: $(CHECK_CELLS) $(CHECK_FINAL_NETLIST)
+	@mkdir -p $(CK)
+	$(call simulate_netlist,reset_check_tb,$(CHECK_FINAL_NETLIST) $(RESET_SOURCES),$(CHECK_CELLS),GATE_NETLIST) 2>&1 | tee $(CK)/reset_final.log
+
+check-reset-spoiled: $(CHECK_CELLS)
+	@mkdir -p $(CK)
+	$(call expect_failure,$(call simulate,reset_check_tb,$(RTL_SOURCES) $(RESET_SOURCES),$(CHECK_CELLS),,$$(cat tests/cases/reset_skipped.args)),$(CK)/reset_spoiled.log,check-reset)
+
+# SCAN SHIFT
+# The netlist is written from the placed database with the chains walked
+# for their inverters. Lengths come from the stitch record.
+define scan_netlist
+	@mkdir -p $(1)
+	CHECK_DIR=$(1) CHECK_DB=$(CHECK_SCAN_DB) CHECK_CHAIN_RECORD=$(dir $(CHECK_SCAN_DB))scan_chains.txt CHECK_SPOIL=$(2) \
+	  $(CHECK_LAYOUT) scripts/scan_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
+	grep '^chain' $(1)/netlist.log
+endef
+scan_shift = $(call simulate_netlist,scan_shift_tb,$(1)/txpc_scan.v $(CHECK_MACROS) scripts/scan_shift_tb.sv,$(CHECK_CELLS),,+chains=$(1)/chains.txt)
+
+check-scan: $(CHECK_CELLS) $(CHECK_SCAN_DB)
+	$(call scan_netlist,$(CK)/scan,)
+	$(call scan_shift,$(CK)/scan) 2>&1 | tee $(CK)/scan.log
+
+check-scan-spoiled: $(CHECK_CELLS) $(CHECK_SCAN_DB)
+	$(call scan_netlist,$(CK)/scan_spoiled,tests/cases/scan_chain_spoiled.tcl)
+	$(call expect_failure,$(call scan_shift,$(CK)/scan_spoiled),$(CK)/scan_spoiled.log,check-scan)
+
+# SLVT SHARE
+check-slvt: $(CHECK_SLVT_DEF)
+	@mkdir -p $(CK)
+	CHECK_DEF=$(CHECK_SLVT_DEF) openroad -no_init -no_splash -exit -threads 2 scripts/check_slvt.tcl 2>&1 | tee $(CK)/slvt.log
+
+check-slvt-spoiled: $(CHECK_SLVT_DEF)
+	@mkdir -p $(CK)
+	$(call expect_failure,CHECK_DEF=$(CHECK_SLVT_DEF) CHECK_SPOIL=tests/cases/slvt_spoiled.tcl \
+	  openroad -no_init -no_splash -exit -threads 2 scripts/check_slvt.tcl,$(CK)/slvt_spoiled.log,check-slvt)
+
+# CLOCK INSERTION AND SKEW AT SS
+CLOCK_RUN = CHECK_DEF=$(CHECK_CLOCK_DEF) CHECK_SPEF=$(CHECK_CLOCK_SPEF) CHECK_INSERTION_PS=$(CLOCK_INSERTION_PS) \
+  CHECK_SKEW_PS=$(CLOCK_SKEW_PS) openroad -no_init -no_splash -exit -threads 2 scripts/check_clock_tree.tcl
+
+check-clock: $(CHECK_CLOCK_DEF)
+	@mkdir -p $(CK)
+	$(CLOCK_RUN) 2>&1 | tee $(CK)/clock.log
+
+check-clock-spoiled: $(CHECK_CLOCK_DEF)
+	@mkdir -p $(CK)
+	$(call expect_failure,CHECK_SPOIL=tests/cases/clock_tree_spoiled.tcl $(CLOCK_RUN),$(CK)/clock_spoiled.log,check-clock)
+
+# IDLE AGAINST FULL-LOAD POWER
+# One workload run gives the windows, and one run for each window gives its
+# activity, from the window's start until the run is stopped at its end.
+POWER_SOURCES = $(CHECK_MACROS) $(CHECK_CELLS) tb/txpc_tb.sv scripts/power_window_tb.sv
+POWER_SCOPE := power_window_tb.bench.dut
+
+define power_check
+	@mkdir -p $(2)
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,,+test=workload +figures) > $(2)/windows.log 2>&1 \
+	  || { tail -20 $(2)/windows.log; exit 1; }
+	grep -q '^BENCH PASS' $(2)/windows.log || { echo "FAIL the workload run does not pass on $(1)"; exit 1; }
+	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)/windows.log; }; \
+	load_start=$$(figure load_start_ns); load_end=$$(figure load_end_ns); \
+	idle_start=$$(figure idle_start_ns); idle_end=$$(figure idle_end_ns); \
+	test -n "$$load_start" -a -n "$$load_end" -a -n "$$idle_start" -a -n "$$idle_end" \
+	  || { echo "FAIL the workload run printed no power windows"; exit 1; }; \
+	echo "load window $$load_start to $$load_end ns, idle window $$idle_start to $$idle_end ns"; \
+	load_from=$$(awk "BEGIN {print int($$load_start * 1000)}"); \
+	idle_from=$$(awk "BEGIN {print int($$idle_start * 1000)}"); \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,,+test=workload +stop_ns=$$load_end \
+	  $(call activity,$(2)/load.saif,$(POWER_SCOPE),$$load_from)) > $(2)/load.log 2>&1; \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,,+test=workload +stop_ns=$$idle_end \
+	  $(call activity,$(2)/idle.saif,$(POWER_SCOPE),$$idle_from)) > $(2)/idle.log 2>&1
+	CHECK_NETLIST=$(1) CHECK_SPEF=$(CHECK_POWER_SPEF) CHECK_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
+	  CHECK_LOAD_SAIF=$(2)/load.saif CHECK_IDLE_SAIF=$(2)/idle.saif \
+	  sta -no_init -no_splash -exit -threads 2 scripts/check_idle_power.tcl > $(2)/power.log 2>&1 \
+	  || { grep -E '^(FIGURE|FAIL|ESTIMATE|Annotated)' $(2)/power.log; exit 1; }
+	grep -E '^(FIGURE|PASS|ESTIMATE|Annotated)' $(2)/power.log
+endef
+
+check-power: $(CHECK_CELLS) $(CHECK_POWER_NETLIST)
+	$(call power_check,$(CHECK_POWER_NETLIST),$(CHECK_POWER_DIR))
+
+# The spoiled netlist has every clock gate enabled.
+$(CK)/power_spoiled/txpc_gates_open.v: $(CHECK_POWER_NETLIST) tests/cases/clock_gates_open.sed
+	@mkdir -p $(@D)
+	sed -f tests/cases/clock_gates_open.sed $< > $@
+
+check-power-spoiled: $(CHECK_CELLS) $(CK)/power_spoiled/txpc_gates_open.v
+	$(call expect_failure,$(MAKE) --no-print-directory check-power CHECK_POWER_NETLIST=$(CK)/power_spoiled/txpc_gates_open.v \
+	  CHECK_POWER_DIR=$(CK)/power_spoiled,$(CK)/power_spoiled.log,check-power)
+
+# LIBERTY VIEWS AGAINST FLAT TIMING
+check-views:
+	@mkdir -p $(CK)/views
+	python3 scripts/check_views.py $(CHECK_VIEW_DIR) $(CHECK_FINAL_NETLIST) $(CHECK_SPEF) $(CK)/views 2>&1 | tee $(CK)/views.log

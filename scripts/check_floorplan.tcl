@@ -196,29 +196,31 @@ foreach inst [$block getInsts] {
   }
 }
 set chains [expr {$scan_clk_chains + $scan_pclk_chains}]
-# Repair may have put buffers into the chain, so the walk goes through them.
+# Repair may put buffers and inverters into the chain, so the walk searches
+# through both, breadth first. The chain's polarity is left to the shift
+# simulation.
 proc chain_step {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set buffer_out "NULL"
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
-        return [list flop $inst]
+  set frontier [list $net]
+  for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+          return [list flop $inst]
+        }
+        if {([string match BUF* $master] || [string match INV* $master]) && [$iterm isInputSignal]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
       }
-      if {[string match BUF* $master] && [$iterm isInputSignal]} {
-        set buffer_out [[$inst findITerm Y] getNet]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match "${::scan_out_port}*" [$bterm getName]]} {
+          return [list port [$bterm getName]]
+        }
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    if {$buffer_out eq "NULL"} {
-      return {}
-    }
-    set net $buffer_out
+    set frontier $next
   }
   return {}
 }
@@ -265,7 +267,7 @@ if {$unchained > 0} {
 set enable [[$block findBTerm $scan_enable_port] getNet]
 foreach name [dict keys $scan_flops] {
   set net [[[$block findInst $name] findITerm SE] getNet]
-  for {set level 0} {$level < 4 && $net ne $enable && $net ne "NULL"} {incr level} {
+  for {set level 0} {$level < 16 && $net ne $enable && $net ne "NULL"} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {

@@ -1,0 +1,47 @@
+#!/bin/bash
+# No -e here, so that a failed step is counted and the next one still runs.
+set -uo pipefail
+
+ci_dir=${CI_DIR:-build/ci}
+make_command=${MAKE:-make}
+mkdir -p "$ci_dir/logs"
+rm -f "$ci_dir/closing.txt"
+passed=0
+failed=0
+summary=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  local log=$ci_dir/logs/$name.log
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local outcome
+  outcome=$(grep -o '^SIGNOFF [A-Z]*' "$log" | tail -1)
+  local verdict=PASS
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+  else
+    verdict="FAIL (exit $status)"
+    failed=$((failed + 1))
+  fi
+  summary+=("$(printf '%-16s %-16s %5d s  %s' "$name" "$verdict" $((SECONDS - start)) "$outcome")")
+}
+
+# SOURCES
+step signoff_txpc signoff run signoff/txpc.toml --only lock,design,bench,mutants -j 8 --out "$ci_dir/so_txpc"
+step signoff_column signoff run signoff/txpc_column.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column"
+step model python3 -m pytest -q model/
+
+# FLOW
+step flow $make_command ci-flow
+step equiv $make_command equiv
+step early $make_command early
+
+# SUMMARY
+echo
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed" | tee "$ci_dir/closing.txt"
+[ "$failed" -eq 0 ]

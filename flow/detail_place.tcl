@@ -8,6 +8,8 @@ set_dont_use [concat $dont_use $placement_dont_use]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # REPAIR AND LEGALIZE
+# Every switching port gets its own buffer next to the pin.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

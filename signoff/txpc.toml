@@ -111,6 +111,17 @@ reason = "Scan flops are swapped in after the floorplan and stitched by location
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "test=workload,figures"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["s_apb_penable"]
+reason = "The completer starts a transfer on PSEL alone and answers in the access phase, so that a copy whose reset is released one cycle after the copy below still answers an access whose setup phase it missed. PENABLE carries no information it needs."
+
+# COVERAGE
+[[coverage.exclude]]
+module = "txpc_interpolator"
+text = ["rounded > 22'sd32767", "rounded < -22'sd32768"]
+reason = "The cubic B-spline weights are non-negative and sum to one, and the floors in the Horner steps lower s0 by less than 3/96 of an LSB, so the rounded output stays within [-32768, 32767] and the clamp never acts."

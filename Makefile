@@ -245,15 +245,15 @@ CHECK_CELLS := $(CK)/cells.v
 CHECK_MACROS := sim/fakeram_256x64.v sim/fakeram7_128x64.v
 CHECK_SYNTH_NETLIST ?= $(B)/synth.v
 CHECK_FINAL_NETLIST ?= $(B)/final.v
+CHECK_FINAL_SPEF ?= $(B)/final.spef
 CHECK_SCAN_DB ?= $(B)/detail_place.odb
 CHECK_SLVT_DEF ?= $(B)/final.def
-CHECK_CLOCK_DEF ?= $(B)/cts_trial.def
-CHECK_CLOCK_SPEF ?=
+CHECK_CLOCK_DEF ?= $(B)/final.def
+CHECK_CLOCK_SPEF ?= $(CHECK_FINAL_SPEF)
 CHECK_POWER_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 CHECK_POWER_SPEF ?=
 CHECK_POWER_DIR ?= $(CK)/power
 CHECK_VIEW_DIR ?= $(B)/views
-CHECK_SPEF ?= $(B)/final.spef
 
 # Per copy, from the plan's split of the specification's 350 ps and 80 ps
 CLOCK_INSERTION_PS := 295
@@ -262,7 +262,7 @@ CLOCK_SKEW_PS := 60
 checks: check-reset check-scan check-slvt check-clock check-power check-views
 checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled
 
-# A spoiled run that passes is an error; one that fails shows its FAIL lines.
+# A spoiled run must fail, and its FAIL lines are shown.
 define expect_failure
 	if $(1) > $(2) 2>&1; then echo "$(3) passed a spoiled input"; exit 1; \
 	else grep -E '^(FAIL|FATAL)' $(2); fi
@@ -274,7 +274,7 @@ $(CHECK_CELLS): scripts/cell_models.py
 # RESET, FOUR STATES
 RESET_SOURCES := $(CHECK_MACROS) scripts/reset_check_tb.sv
 
-check-reset: check-reset-rtl check-reset-synth
+check-reset: check-reset-rtl check-reset-synth check-reset-final
 
 check-reset-rtl: $(CHECK_CELLS)
 	@mkdir -p $(CK)
@@ -329,6 +329,8 @@ check-clock: $(CHECK_CLOCK_DEF)
 	@mkdir -p $(CK)
 	$(CLOCK_RUN) 2>&1 | tee $(CK)/clock.log
 
+# The spoil moves a leaf buffer, so its wires are estimated from placement.
+check-clock-spoiled: CHECK_CLOCK_SPEF :=
 check-clock-spoiled: $(CHECK_CLOCK_DEF)
 	@mkdir -p $(CK)
 	$(call expect_failure,CHECK_SPOIL=tests/cases/clock_tree_spoiled.tcl $(CLOCK_RUN),$(CK)/clock_spoiled.log,check-clock)
@@ -366,7 +368,7 @@ endef
 check-power: $(CHECK_CELLS) $(CHECK_POWER_NETLIST)
 	$(call power_check,$(CHECK_POWER_NETLIST),$(CHECK_POWER_DIR))
 
-# The spoiled netlist has every clock gate enabled.
+# The spoiled netlist holds the five root clock gates open.
 $(CK)/power_spoiled/txpc_gates_open.v: $(CHECK_POWER_NETLIST) tests/cases/clock_gates_open.sed
 	@mkdir -p $(@D)
 	sed -f tests/cases/clock_gates_open.sed $< > $@
@@ -378,4 +380,82 @@ check-power-spoiled: $(CHECK_CELLS) $(CK)/power_spoiled/txpc_gates_open.v
 # LIBERTY VIEWS AGAINST FLAT TIMING
 check-views:
 	@mkdir -p $(CK)/views
-	python3 scripts/check_views.py $(CHECK_VIEW_DIR) $(CHECK_FINAL_NETLIST) $(CHECK_SPEF) $(CK)/views 2>&1 | tee $(CK)/views.log
+	python3 scripts/check_views.py $(CHECK_VIEW_DIR) $(CHECK_FINAL_NETLIST) $(CHECK_FINAL_SPEF) $(CK)/views 2>&1 | tee $(CK)/views.log
+
+# COLUMN LAYOUT
+# The column places four routed copies of the block and builds its frame,
+# grid and clock trunks around them. Its stages read the block's views, so a
+# new block layout reruns them.
+.PHONY: column-layout column-floorplan column-pdn column-place column-cts column-route column-fill column-final \
+        column-gds flat-timing
+COLUMN_BUILD_DIR := $(COLUMN_DIR)
+CB := $(COLUMN_BUILD_DIR)
+COLUMN_BLOCK_DIR ?= $(B)
+export COLUMN_BUILD_DIR COLUMN_BLOCK_DIR
+
+# The block's hand-off files are hashed, not made, so that a column run never
+# starts a block run of its own.
+COLUMN_BLOCK_FILES := $(addprefix $(COLUMN_BLOCK_DIR)/,views/$(DESIGN).lef views/$(DESIGN)_SS.lib \
+  views/$(DESIGN)_TT.lib views/$(DESIGN)_FF.lib final.gds final.v final.spef)
+$(CB)/block.sum: FORCE
+	$(call stamp,$(COLUMN_BLOCK_FILES),)
+
+$(CB)/$(DESIGN).lef: $(CB)/block.sum flow/column_copy_lef.tcl
+	tclsh flow/column_copy_lef.tcl $(COLUMN_BLOCK_DIR)/views/$(DESIGN).lef $@
+
+COLUMN_FLOW_COMMON := flow/column_settings.tcl flow/column_libraries.tcl tools/tools.mk Makefile \
+  $(COLUMN_SDC) $(CB)/$(DESIGN).lef $(CB)/block.sum
+
+column_floorplan_INPUTS := $(CB)/synth.v
+column_pdn_INPUTS := $(CB)/floorplan.odb
+column_place_INPUTS := $(CB)/pdn.odb
+column_cts_INPUTS := $(CB)/place.odb
+column_route_INPUTS := $(CB)/cts.odb
+column_fill_INPUTS := $(CB)/route.odb
+column_final_INPUTS := $(CB)/fill.odb
+COLUMN_STAGES := floorplan pdn place cts route fill final
+
+define column_stage
+$(CB)/$(1).sum: $$(column_$(1)_INPUTS) flow/column_$(1).tcl $(COLUMN_FLOW_COMMON) FORCE
+	$$(call stamp,$$(column_$(1)_INPUTS) flow/column_$(1).tcl $(COLUMN_FLOW_COMMON),$(THREADS))
+
+$(CB)/$(1).odb: $(CB)/$(1).sum
+	@mkdir -p $(CB)/logs
+	start=$$$$(date +%s); \
+	$$(LAYOUT) flow/column_$(1).tcl > $(CB)/logs/$(1).log 2>&1 || { tail -30 $(CB)/logs/$(1).log; exit 1; }; \
+	echo "column_$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(CB)/stage_times.txt
+
+column-$(1): $(CB)/$(1).odb
+endef
+$(foreach stage,$(COLUMN_STAGES),$(eval $(call column_stage,$(stage))))
+
+# The copies' cells come from the block's own GDS.
+$(CB)/final.gds: $(CB)/final.odb flow/column_gds.py $(CB)/block.sum
+	start=$$(date +%s); \
+	klayout -zz -rd def_file=$(CB)/final.def -rd gds_file=$@ -rd top=$(COLUMN) \
+	  -rd copy_lef=$(CB)/$(DESIGN).lef -rd copy_gds=$(COLUMN_BLOCK_DIR)/final.gds -r flow/column_gds.py \
+	  > $(CB)/logs/gds.log 2>&1 || { tail -30 $(CB)/logs/gds.log; exit 1; }; \
+	echo "column_gds $$(( $$(date +%s) - start )) s" >> $(CB)/stage_times.txt
+
+column-gds: $(CB)/final.gds
+
+column-layout: $(CB)/final.gds
+	@cat $(CB)/final.figures
+
+# FLAT TIMING
+# One session for each mode and corner, each reading both levels' routed
+# netlists and parasitics.
+FLAT_DIR := $(CB)/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := SS TT FF
+
+flat-timing: $(CB)/final.odb $(CB)/block.sum
+	@mkdir -p $(FLAT_DIR)
+	status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BLOCK_DIR=$(COLUMN_BLOCK_DIR) FLAT_COLUMN_DIR=$(CB) \
+	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL)' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
+	  grep -q '^PASS' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "PASS flat timing"; else echo "FAIL flat timing"; exit 1; fi

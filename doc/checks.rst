@@ -1,0 +1,134 @@
+Own checks
+==========
+
+Sign-off measures most targets of ``txpc``. The checks here cover the rest:
+a four-state reset simulation, a scan shift simulation through every chain,
+and the targets for SLVT share, clock insertion and skew, idle power and the
+Liberty views. Each is a make target that prints its figures as
+``FIGURE name value`` and ends with a ``PASS`` or ``FAIL`` line. A check
+whose input is missing fails. Results live in ``build/checks/``.
+
+Checks
+------
+
+===============  ==========================  ================================  =============================  =================
+check            limit                       script                            figure                         status
+===============  ==========================  ================================  =============================  =================
+``check-reset``  no control output or root   ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     fail on the final
+                 gate enable unknown after                                                                    netlist
+                 reset
+``check-scan``   every chain shifts          ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        fail
+                                             ``scripts/scan_shift_tb.sv``
+``check-slvt``   at most 35% of cells        ``scripts/check_slvt.tcl``        ``slvt_share_pct``             pass
+``check-clock``  295 ps insertion and 60 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
+                 skew in a copy, 350 ps and                                    ``clock_skew_ps``
+                 80 ps in the column
+``check-power``  idle at most 15% of full    ``scripts/power_window_tb.sv``,   ``idle_power_ratio_pct``       pass, estimate
+                 load                        ``scripts/check_idle_power.tcl``
+``check-views``  10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  fail
+                 SS, TT and FF               ``scripts/port_timing.tcl``
+===============  ==========================  ================================  =============================  =================
+
+The copy's clock limits are the plan's share of the specification's 350 ps
+and 80 ps, which leaves 55 ps of insertion and 20 ps of skew to the column's
+own tree. The column's checks are not written yet.
+
+Every check except ``check-views`` has a spoiled variant (``make
+checks-spoiled``), which must fail:
+
+===========================  ===================================================
+target                       spoiled input
+===========================  ===================================================
+``check-reset-spoiled``      the APB reset is never asserted
+                             (``tests/cases/reset_skipped.args``)
+``check-scan-spoiled``       one scan flop is bypassed
+                             (``tests/cases/scan_chain_spoiled.tcl``)
+``check-slvt-spoiled``       simple gates swapped to SLVT
+                             (``tests/cases/slvt_spoiled.tcl``)
+``check-clock-spoiled``      one leaf clock buffer shrunk and moved to the core
+                             corner (``tests/cases/clock_tree_spoiled.tcl``)
+``check-power-spoiled``      the five root clock gates held open
+                             (``tests/cases/clock_gates_open.sed``)
+===========================  ===================================================
+
+Rules
+-----
+
+- Reset. Both resets are asserted together with both clocks running, and
+  released after ten ``pclk`` cycles. From the eighth cycle of reset to 40
+  ``pclk`` cycles after the release, the twelve control outputs and the
+  enables of the five root clock gates are sampled at every falling ``clk``
+  edge, and none may be unknown. Data outputs are not checked.
+- Scan. The netlist is written from the placed or final database. Each chain
+  is walked from ``s_scan_in`` to ``n_scan_out`` for its inverters, and its
+  length is taken from the stitch record (``scan_chains.txt``). With
+  ``s_scan_en`` high and both clocks at 5 ns, each chain shifts its own
+  128-bit pseudo-random pattern, which must appear at ``n_scan_out`` after
+  exactly the chain's length, inverted once for every flop and inverter.
+- SLVT share. Cells whose master ends in ``_SL`` are counted against every
+  standard cell of the DEF. Fill, tap and decap cells carry no logic and are
+  left out, and the SRAM macros are not cells.
+- Clock. The tree is timed at SS with propagated clocks, the constraints'
+  5% derate and extracted parasitics, or a placement estimate with clock
+  wires on M5 when no SPEF is given. The registers are the edge-triggered
+  ones on ``clk``, so clock gates and SRAMs are left out. Insertion is the
+  late arrival of the rising edge at their clock pins, and skew is the
+  latest late arrival less the earliest early one.
+- Idle power. The workload run gives the load and idle windows, and it must
+  pass on the netlist. Each window is simulated again, with the activity of
+  every cell pin written from the window's start until the run is stopped at
+  its end. Power is computed at TT with the functional constraints, and
+  standard-cell power is the total less the macros. The figure is an
+  estimate while it rests on the synthesized netlist, which has no
+  parasitics and no clock tree.
+- Views. Each corner's view is wrapped in a one-instance netlist and timed
+  against the flat final netlist with its SPEF. Both runs read the
+  functional SDC without driving cells, as the views are written, and
+  without derates, since a derate would scale a view's arcs whole. The worst
+  setup and hold slack from every input and to every output must agree
+  within 10 ps, and a port timed in only one run fails.
+
+The simulations use the kit's cell models, renamed for LVT and SLVT,
+stripped of their timing and given 10 ps from clock to output
+(``scripts/cell_models.py``). The simulator and its options are named in
+``tools/checks.mk``.
+
+Results
+-------
+
+We ran the checks on the layout of ``txpc`` with 48,085 cells and on a
+netlist synthesized from the same RTL.
+
+==============  ============================================  ================================
+check           input                                         result
+==============  ============================================  ================================
+reset           RTL                                           0 unknown, pass
+reset           synthesized netlist                           0 unknown, pass
+reset           final netlist                                 ``n_scan_out[1]`` unknown, fail
+scan            final database                                9 of 9 chains fail
+slvt            final DEF                                     5.80% (2,791 of 48,085), pass
+clock           final DEF and SPEF                            227.4 ps max, 218.0 ps mean,
+                                                              48.5 ps skew, pass
+power           synthesized netlist, estimate                 0.80% (0.137 of 17.05 mW), pass
+views           final views, netlist and SPEF                 37.3 ps worst at SS, fail
+==============  ============================================  ================================
+
+Scan fails because synthesis ties low the test enable of each of its
+inferred clock gates, and the stitch connects only the root gates to
+``s_scan_en``. Those gates then pass an unknown clock in shift. With every
+gate's test enable moved to ``s_scan_en`` in a copy of the written netlist,
+all nine chains shifted correctly, and the spoiled copy failed on one chain
+only. The reset failure comes from chain 1, which ends on a FIR flop without a
+reset (``first_sum``), so ``n_scan_out[1]`` stays unknown after reset. The
+workload run also fails on the final netlist, on that output and on
+``in_ready`` in the first cycles of reset, so idle power has not been
+measured there.
+
+The views agree with flat timing within 1 ps on every output. Their setup
+and hold constraints on the inputs are up to 37 ps more pessimistic,
+because the views are written with the SDC's 5% derates, which land in the
+constraint arcs. An SS view written without the derates agreed within
+9.7 ps on every port.
+
+Not yet run: the column's chains, tree and views, and idle power on the
+final netlist with parasitics.

@@ -12,4 +12,11 @@ run  commit                    stage reached   WNS ps   TNS ps     hold ps  over
 r01  RTL of txpc (fc6eaf6)     detail place    -124.6   -4,992.7   -6.7     n/a       n/a    9,770.5      ``r01_first_placement``
 r02  same database as r01      repair trial    0.0      0.0        n/a      n/a       n/a    n/a          ``r01_first_placement``
 r03  FIR at 15 taps (96a5466)  detail place    +17.8    0.0        -9.6     n/a       n/a    10,645.9     ``r03_pipelined``
+r04  flow to GDS (8596ebf)     GDS, sign-off   +20.3    0.0        +6.0     0         0      10,645.9     ``r04_first_signoff``
+r05  port buffers (265a620)    GDS             +22.4    0.0        +8.5     0         0      10,645.9     ``r04_first_signoff``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
+
+From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
+after extraction of the routed layout; r04's are the sign-off command's,
+r05's the flow's final report. Overflow is at global route, DRC the
+router's check and the kit deck's markers beyond those of stock blocks.

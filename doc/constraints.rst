@@ -30,16 +30,16 @@ it. The flow must therefore read the SDC again once the tree is built, with
 handshake, so ``in_ready`` has the 400 ps of ``in_data`` and ``out_ready``
 the 355 ps of ``out_data``.
 
-==============================================  =====  ==========  ===========
-ports                                           clock  functional  shift
-==============================================  =====  ==========  ===========
-``in_data``, ``in_valid``, ``in_ready``         clk    400 ps      2500 ps
-``out_data``, ``out_valid``, ``out_ready``      clk    355 ps      2500 ps
-``s_slot_strobe``, ``s_time_base``, ``n_`` pair clk    320 ps      2500 ps
-``s_scan_in[7:0]``, ``n_scan_out[7:0]``         clk    320 ps      2500 ps
-``s_scan_in[8]``, ``n_scan_out[8]``             pclk   2500 ps     2500 ps
-``s_apb_*``, ``n_apb_*``                        pclk   2500 ps     2500 ps
-==============================================  =====  ==========  ===========
+================================================  =====  ==========  =======
+ports                                             clock  functional  shift
+================================================  =====  ==========  =======
+``in_data``, ``in_valid``, ``in_ready``           clk    400 ps      2500 ps
+``out_data``, ``out_valid``, ``out_ready``        clk    355 ps      2500 ps
+``s_slot_strobe``, ``s_time_base``, ``n_`` pair   clk    320 ps      2500 ps
+``s_scan_in[7:0]``, ``n_scan_out[7:0]``           clk    320 ps      2500 ps
+``s_scan_in[8]``, ``n_scan_out[8]``               pclk   2500 ps     2500 ps
+``s_apb_*``, ``n_apb_*``                          pclk   2500 ps     2500 ps
+================================================  =====  ==========  =======
 
 Every minimum delay is 0, so data must not change before the mean clock
 arrival on either side of a boundary.

@@ -60,6 +60,11 @@ low only while the core is in reset or the input buffer and pipeline are
 full. ``in_valid`` may fall and ``in_data`` may change at any edge (gaps and
 bursts of any length are allowed).
 
+When the block is empty, that is every output that needs no new sample has
+been taken and no set load is in progress, and ``out_ready`` is high, the
+first output whose window holds a newly transferred sample is transferred
+exactly 29 ``clk`` cycles after that sample.
+
 Slot strobe and time base
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -69,7 +74,9 @@ forwarded north from that register, so copy k sees them k cycles after copy 0,
 always together. The strobe's mark is the index of the first sample
 transferred at or after the edge that registers the strobe. The first sample
 of a slot must be transferred at least 16 cycles after the strobe is at the
-column's south pins.
+column's south pins. A copy on its own also takes a shorter gap, down to a
+sample transferred at the edge that registers the strobe. The mark is then
+found the same way and the first outputs of the slot wait for the load.
 
 APB
 ~~~
@@ -88,6 +95,24 @@ is low. Registers in the core domain are reached through a four-phase
 handshake and take about six ``pclk`` cycles of wait states. Registers in the
 APB domain complete with no wait state.
 
+Resets
+~~~~~~
+
+Each reset pin is synchronized to its own clock, so it reaches the ports a
+few edges after the pin changes. This also holds for a pulse shorter than one
+cycle.
+
+- ``in_ready`` and ``out_valid`` are low from the fourth rising ``clk`` edge
+  after ``s_rst_n`` falls up to the fifth rising edge after it rises, both
+  included. Transfers at the first three edges after the fall still belong to
+  the stream before the reset, and samples taken there are lost with it.
+- ``s_apb_pready`` is low over the same span of ``pclk`` edges around
+  ``s_presetn``, so an access set up at the first edge after the release
+  completes at the sixth.
+- A pulse on ``s_rst_n`` shorter than one ``clk`` cycle holds the core domain
+  in reset for two cycles, and the APB side sees it like a longer reset
+  (``BRIDGE.CORE_RESET`` and the outcomes below).
+
 Registers
 ---------
 
@@ -95,20 +120,20 @@ Byte addresses in the copy's space. Unmapped addresses read 0 and complete
 with ``PSLVERR``; writes to them are ignored with ``PSLVERR``. A write to a
 read-only register is ignored and completes with ``OKAY``.
 
-=============  ======  ====  ===========================================================
-address        name    dom   fields
-=============  ======  ====  ===========================================================
-0x000          ID      apb   RO ``0x54585043``
-0x004          BRIDGE  apb   RO ``[0]`` CORE_RESET (synchronized core reset),
-                             ``[1]`` BUSY (a handshake is in progress)
-0x010          STATUS  core  sticky, write 1 to clear: ``[0]`` DELAY_JUMP, ``[1]`` NO_MATCH,
-                             ``[2]`` SATURATED, ``[3]`` STROBE_LOST
-0x014          SLOT    core  RO ``[3:0]`` SET in use, ``[8]`` LOADED (a set has been
-                             applied since reset), ``[16]`` PENDING (a switch is pending)
-0x018          SLOT_TIME core  RO time base latched at the last strobe
-0x400-0x7FC    COEF    core  coefficient window; set ``s``, word ``k`` at
-                             ``0x400 + 0x40 s + 8 k``, low half at +0, high half at +4
-=============  ======  ====  ===========================================================
+=============  =========  ====  ===========================================================
+address        name       dom   fields
+=============  =========  ====  ===========================================================
+0x000          ID         apb   RO ``0x54585043``
+0x004          BRIDGE     apb   RO ``[0]`` CORE_RESET (synchronized core reset),
+                                ``[1]`` BUSY (a handshake is in progress)
+0x010          STATUS     core  sticky, write 1 to clear: ``[0]`` DELAY_JUMP, ``[1]`` NO_MATCH,
+                                ``[2]`` SATURATED, ``[3]`` STROBE_LOST
+0x014          SLOT       core  RO ``[3:0]`` SET in use, ``[8]`` LOADED (a set has been
+                                applied since reset), ``[16]`` PENDING (a switch is pending)
+0x018          SLOT_TIME  core  RO time base latched at the last strobe
+0x400-0x7FC    COEF       core  coefficient window; set ``s``, word ``k`` at
+                                ``0x400 + 0x40 s + 8 k``, low half at +0, high half at +4
+=============  =========  ====  ===========================================================
 
 Core-domain registers reset with the core. The coefficient store has no
 reset.
@@ -167,8 +192,12 @@ APB access beyond the last copy              Completes with PSLVERR from the col
 core-domain access while the core is in      Completes at once with PSLVERR; writes are not
 reset                                        applied. A commit acknowledged with OKAY is
                                              always in the store.
-core reset during a core-domain access       The access ends with PSLVERR. A commit may or
-                                             may not have been applied; a read returns 0.
+core reset during a core-domain access       The access ends with PSLVERR and a read
+                                             returns 0, unless the core answered it before
+                                             the reset. Then it ends with OKAY and a read
+                                             returns the register's value. A commit that
+                                             ends with PSLVERR may or may not have been
+                                             applied. The access never hangs.
 APB reset during a commit                    The commit is applied whole or not at all.
 two hops in flight                           Not possible: a copy serves or forwards one
                                              access at a time, as APB3 does.

@@ -288,22 +288,22 @@ Units and clocks
 
 Data flows west to east. Each unit is one or more modules in ``rtl/``.
 
-=====================  ============================================  ==============
-unit                   modules                                       clock branch
-=====================  ============================================  ==============
-input port, FIR        ``txpc_input_port``, ``txpc_fir``             port: ungated; FIR: ``fir``
-input buffer           ``txpc_input_buffer``, ``txpc_sram_256x64``   ``interp``
-timing control         ``txpc_timing_control``                       ``interp``
-interpolator           ``txpc_interpolator``                         ``interp``
-evaluators, loader     ``txpc_coef_store``, ``txpc_sram_128x64``     ``eval``
+=====================  ================================================  ==============
+unit                   modules                                           clock branch
+=====================  ================================================  ==============
+input port, FIR        ``txpc_input_port``, ``txpc_fir``                 port: ungated; FIR: ``fir``
+input buffer           ``txpc_input_buffer``, ``txpc_sram_256x64``       ``interp``
+timing control         ``txpc_timing_control``                           ``interp``
+interpolator           ``txpc_interpolator``                             ``interp``
+evaluators, loader     ``txpc_coef_store``, ``txpc_sram_128x64``         ``eval``
 NCO, rotator           ``txpc_nco``, ``txpc_cordic``, ``txpc_rotator``   ``nco``
-output skid buffer     ``txpc_output_buffer``                        ``skid``
-APB side               ``txpc_apb_regs``, ``txpc_apb_bridge``        ``pclk``
-crossings              ``txpc_cmd_handshake``, ``txpc_sync_bit``,    ungated
+output skid buffer     ``txpc_output_buffer``                            ``skid``
+APB side               ``txpc_apb_regs``, ``txpc_apb_bridge``            ``pclk``
+crossings              ``txpc_cmd_handshake``, ``txpc_sync_bit``,        ungated
                        ``txpc_reset_sync``
-chain, activity        ``txpc_chain``, ``txpc_activity``             ungated
-clock gates            ``txpc_clock_gate``                           root of ``clk``
-=====================  ============================================  ==============
+chain, activity        ``txpc_chain``, ``txpc_activity``                 ungated
+clock gates            ``txpc_clock_gate``                               root of ``clk``
+=====================  ================================================  ==============
 
 The delay and frequency evaluators sit in ``txpc_timing_control``, because
 they close the one-cycle loop with the slip decision (known risk 1); the phase
@@ -313,25 +313,25 @@ accumulator sits in ``txpc_nco`` and steps on the same fire signal (known risk
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
-=========================================================  ======
-step                                                       cycles
-=========================================================  ======
-input port register                                        1
-FIR: delay line, pre-add, constant multiplies, tree,       5
+==========================================================  ======
+step                                                        cycles
+==========================================================  ======
+input port register (loads at the transfer edge)            0
+FIR: delay line, pre-add, constant multiplies, tree,        5
 round and saturate
-bypass into the window FIFO (buffer empty), or pair        1 (2+2)
+bypass into the window FIFO (buffer empty), or pair         1 (2+2)
 packing, bank write, bank read and read register
-timing control fire                                        1
-window select and difference network                      3
-Horner, three steps of three cycles                        9
-divide by 6, round and saturate                            3
-rotator, round and saturate                                5
-skid bypass and output port register                       2
-total with the bypass (36 allowed)                         30
-=========================================================  ======
+timing control fire                                         1
+window select and difference network                        3
+Horner, three steps of three cycles                         9
+divide by 6, round and saturate                             3
+rotator, round and saturate                                 5
+skid bypass and output port register                        2
+total with the bypass (36 allowed)                          29
+==========================================================  ======
 
 The interpolator, the NCO and the rotator were first built with two-cycle
-Horner steps, a one-cycle divide and a four-cycle rotator (23 cycles in
+Horner steps, a one-cycle divide and a four-cycle rotator (22 cycles in
 all). The first placed run missed the clock by 124.6 ps in the rotator's
 tree and by about 50 ps in the Horner steps and the CORDIC, so each of
 those stages was split once more. The interpolator and the NCO are both

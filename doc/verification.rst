@@ -21,12 +21,16 @@ command                     bench action
 ``error ADDR``              APB read; expects PSLVERR
 ``strobe TIME``             one-cycle strobe with ``s_time_base = TIME``, with at least
                             16 cycles before the next sample
+``burst_strobe TIME``       the same strobe, raised in the cycle that presents the first
+                            sample of the next ``samples`` command, so that this sample
+                            is transferred at the edge that registers the strobe
 ``samples N``               transfer the next ``N`` (decimal) samples of ``in.hex``
 ``idle N``                  ``N`` (decimal) cycles with ``in_valid`` low
 ``drain``                   wait until every expected output so far has arrived
-``core_reset N``            hold ``s_rst_n`` low for ``N`` (decimal) cycles, in mid-traffic;
-                            the expected outputs of the segment are dropped from the
-                            first one not yet received, and the next segment begins
+``core_reset N``            hold ``s_rst_n`` low for ``N`` (decimal) cycles, in mid-traffic,
+                            or for part of one cycle with ``N = 0``; from the fourth edge
+                            after the fall the expected outputs of the segment are
+                            dropped and the next segment begins
 ``apb_reset N``             hold ``s_presetn`` low for ``N`` (decimal) ``pclk`` cycles
 ==========================  ==============================================================
 
@@ -38,6 +42,19 @@ data in order, whatever the stalls and gaps, and uses ``W`` for latency.
 
 The bench adds random ``in_valid`` gaps and ``out_ready`` stalls from its
 plusargs; they never change the expected data.
+
+Besides the data, every run checks these rules of ``interface.rst`` at the
+ports:
+
+- ``in_ready`` and ``out_valid`` stay low in the reset window of each core
+  reset, and ``s_apb_pready`` in that of each APB reset, counted in edges
+  from the pins.
+- The latency of a sample that finds the block empty. The bench applies
+  this rule to samples with no transfer in the 40 cycles before, no strobe
+  in the 16 cycles before, every earlier output taken and no stall until
+  the output.
+- The handshake, forwarding and feedthrough rules, and no unknown value on a
+  control output after reset.
 
 Runs
 ----
@@ -51,16 +68,19 @@ workload           4,096-sample full-rate burst, then an idle window;  R8, power
                    prints the throughput and latency figures
 reload             slot reloads that cross an integer, both ways       R1, case 1
 idle_load          coefficient writes and strobes while idle           R2
-core_reset         core reset alone in mid-traffic, commits at every   R3, R5, case 3
-                   cycle offset, access right after reset, doubled
-                   strobe
+core_reset         core reset alone in mid-traffic, also shorter than  R3, R5, case 3
+                   a cycle, long and short resets at every cycle
+                   offset of a commit and of a read, access right
+                   after reset, doubled strobe
 apb_reset          APB reset alone in mid-traffic and in commits       R3
-latency            bursts with gaps and odd lengths                    R8, case 4
+latency            bursts with gaps and odd lengths, steep delay       R8, case 4
+                   ramps that slip while the timing control waits
 wrap               more than 2,048 samples with long output stalls     R11
 stalls             single-cycle ``out_ready`` stalls                   R12
 registers          register map, errors, forwarding north              interface
 slots              queued, replaced and lost strobes, no match, phase  case 2, R5
-                   reset, saturation
+                   reset, saturation, a strobe with the first sample
+                   of a burst
 random             random gaps and stalls over a delay and Doppler     all
                    ramp
 =================  ==================================================  =================
@@ -75,3 +95,41 @@ run, measured for each output whose ``W`` is new as the cycles from the
 transfer of sample ``W`` to that output's transfer). It also prints
 ``FIGURE load_start_ns``, ``load_end_ns``, ``idle_start_ns`` and
 ``idle_end_ns`` for the power windows.
+
+Coverage
+--------
+
+The runs together reach every line and branch of the RTL except the clamp
+after the interpolator's divide by 6, which no input reaches. The cubic
+B-spline is a convex combination of four samples and the floors in the Horner
+steps only lower it, so we exclude the clamp in ``signoff/txpc.toml`` with
+that reason.
+
+Mutants that no test reaches
+----------------------------
+
+The mutant check draws 50 mutants, and four of them change nothing that a
+port can show. We keep them as survivors and give the reason here.
+
+=================================  ===============================  ==================================================
+mutant                             change                           why no port shows it
+=================================  ===============================  ==================================================
+``txpc_activity.sv`` line 67       ``~rst_n`` stuck at 0 in         Only the first cycle of a core reset that starts
+                                   ``interp_enable``                while the stream is idle loses its ``interp``
+                                                                    edge. The enable register opens the gate for the
+                                                                    next edge, and the synchronizer holds the reset
+                                                                    for at least two cycles, so the same registers
+                                                                    are reset one edge later with the same result.
+``txpc_rotator.sv`` line 151       ``i_scaled[13]`` stuck at 0 in   A 19-bit value is above 32,767 exactly when it is
+                                   ``i_scaled > 32767``             positive and one of bits 15 to 17 is set. Bit 13
+                                                                    cannot change that, so the mutant is equivalent.
+``txpc_activity.sv`` line 59       ``switch_pending`` stuck at 1    The ``eval`` gate then also opens for stream work
+                                   in ``eval_open``                 with no switch pending. With no strobe, load or
+                                                                    commit in progress every register behind it
+                                                                    reloads its own value, so the extra edges change
+                                                                    only clock power.
+``txpc_cordic.sv`` line 38         reset inverted on                The CORDIC's busy flag is a subset of the
+                                   ``valid_pipe``                   interpolator's, which is OR'ed into the same gate
+                                                                    enable. Its valid output feeds only an assertion
+                                                                    that the mutant check leaves out.
+=================================  ===============================  ==================================================

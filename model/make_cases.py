@@ -93,6 +93,7 @@ class Case:
         self.commands = []
         self.samples = []
         self.expected_strobes = {}
+        self.burst_strobes = set()
 
     def write(self, address, data):
         self.commands.append(("write", address, data & 0xFFFFFFFF))
@@ -123,9 +124,11 @@ class Case:
     def error(self, address):
         self.commands.append(("error", address))
 
-    def strobe(self, time_base, expect=None):
+    def strobe(self, time_base, expect=None, with_sample=False):
         if expect is not None:
             self.expected_strobes[len(self.commands)] = expect
+        if with_sample:
+            self.burst_strobes.add(len(self.commands))
         self.commands.append(("strobe", time_base))
 
     def stream(self, values):
@@ -283,6 +286,12 @@ def core_reset():
     case.stream(tone(300, 0.05))
     case.core_reset(10)
     case.idle(64)
+    case.strobe(times[2])
+    case.stream(band_limited(case.rng, 200))
+
+    # a pulse shorter than one clock cycle resets the core like a long one
+    case.core_reset(0)
+    case.idle(64)
     case.read(txpc.SLOT_ADDRESS)
     case.strobe(times[3])
     case.stream(band_limited(case.rng, 300))
@@ -332,6 +341,8 @@ def latency():
     case.coefficient_set(1, 0x00600100, delay_terms(0.0), frequency_terms(1200.0, 0.02))
     case.coefficient_set(2, 0x00600200, delay_terms(0.5), frequency_terms(-600.0),
                          ue_delay=delay_terms(-0.5), ue_frequency=frequency_terms(600.0))
+    case.coefficient_set(3, 0x00600300, delay_terms(-0.7, 1 / 48), frequency_terms(300.0))
+    case.coefficient_set(4, 0x00600400, delay_terms(8.6, -1 / 40), frequency_terms(-300.0))
 
     case.strobe(0x00600000)
     bursts = [(1, 60), (3, 45), (17, 80), (2, 33), (255, 70), (1, 40), (64, 90), (5, 50)]
@@ -351,6 +362,16 @@ def latency():
     case.idle(75)
     case.stream(tone(3, 0.11))
     case.drain()
+
+    # Steep ramps slip every few dozen outputs, so that slips meet the cycles
+    # in which the timing control waits for input.
+    for time in (0x00600300, 0x00600400):
+        case.strobe(time)
+        for length, gap in [(150, 45), (9, 50), (230, 38), (1, 60), (120, 0)]:
+            case.stream(band_limited(case.rng, length))
+            if gap:
+                case.idle(gap)
+        case.drain()
     case.read(txpc.SLOT_ADDRESS)
     case.read(txpc.STATUS_ADDRESS)
     return case
@@ -459,7 +480,7 @@ def slots():
     case.start_times()
     time = {name: 0x00A00000 + 0x100 * k for k, name in enumerate(
         ["first", "same_time", "replaced", "replacing", "disabled", "reset", "saturate",
-         "climb", "queue_a", "queue_b", "queue_c", "pending"])}
+         "climb", "queue_a", "queue_b", "queue_c", "pending", "burst"])}
     case.coefficient_set(0, time["first"], delay_terms(6.2, 1e-4), frequency_terms(1000.0))
     case.coefficient_set(1, time["same_time"], delay_terms(6.0), frequency_terms(-2000.0))
     case.coefficient_set(2, time["same_time"], delay_terms(9.0), frequency_terms(3000.0))
@@ -473,6 +494,7 @@ def slots():
     case.coefficient_set(10, time["queue_a"], delay_terms(405.3), frequency_terms(-800.0))
     case.coefficient_set(11, time["queue_b"], delay_terms(405.1), frequency_terms(-900.0))
     case.coefficient_set(12, time["queue_c"], delay_terms(404.9), frequency_terms(-1000.0))
+    case.coefficient_set(13, time["burst"], delay_terms(404.8, 2e-4), frequency_terms(-1100.0, 0.1))
 
     case.strobe(time["first"], expect="pending")
     case.stream(band_limited(case.rng, 400))
@@ -553,6 +575,14 @@ def slots():
     case.read(txpc.STATUS_ADDRESS)
     case.read(txpc.SLOT_ADDRESS)
     case.read(txpc.SLOT_TIME_ADDRESS)
+
+    # A strobe registered at the edge that transfers the first sample of a
+    # burst marks that sample, and the first outputs wait for the load.
+    case.idle(100)
+    case.strobe(time["burst"], expect="pending", with_sample=True)
+    case.stream(band_limited(case.rng, 200))
+    case.drain()
+    case.read(txpc.SLOT_ADDRESS)
     return case
 
 
@@ -649,6 +679,8 @@ def stim_lines(case, trace):
             lines.append(f"read {command[1]:04x} {value:08x} {command[2]:08x}")
         elif kind == "error":
             lines.append(f"error {command[1]:04x}")
+        elif kind == "strobe" and position in case.burst_strobes:
+            lines.append(f"burst_strobe {command[1]:08x}")
         elif kind == "strobe":
             lines.append(f"strobe {command[1]:08x}")
         elif kind == "drain":

@@ -8,15 +8,15 @@ the RTL's own paths.
 
 Placed timing at SS missed by 124.6 ps, with 179 failing endpoints:
 
-=====================================================  ========  =========
-start and end                                          endpoints  worst ps
-=====================================================  ========  =========
-``u_rotator`` data registers to sum and carry         61         -124.6
-``u_interpolator`` Horner rail to Horner rail          43         -56.9
-``u_nco.u_cordic`` stage to stage                      59         -51.6
-``u_fir``, ``u_timing_control``, ``u_coef_store``      14         -14.0
-``n_rst_n``, ``n_presetn`` (feedthrough bound)        2          -9.4
-=====================================================  ========  =========
+==================================================  =========  ========
+start and end                                       endpoints  worst ps
+==================================================  =========  ========
+``u_rotator`` data registers to sum and carry       61         -124.6
+``u_interpolator`` Horner rail to Horner rail       43         -56.9
+``u_nco.u_cordic`` stage to stage                   59         -51.6
+``u_fir``, ``u_timing_control``, ``u_coef_store``   14         -14.0
+``n_rst_n``, ``n_presetn`` (feedthrough bound)      2          -9.4
+==================================================  =========  ========
 
 The rotator path starts at one data register that drives an inverter with a
 fanout of 32 into the Booth rows and then six full adders, each 70 to 110 ps

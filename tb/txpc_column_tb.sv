@@ -306,7 +306,7 @@ module txpc_column_tb;
         if (output_segment[k] < segment_first.size() - 1) expected_index[k] = segment_first[output_segment[k]];
         else fail($sformatf("copy %0d: no expected segment %0d for the core reset", k, output_segment[k]));
       end
-      if (out_valid[k] === 1'b1 && out_ready[k] === 1'b1) check_output(k, out_data[k]);
+      if (armed && out_valid[k] === 1'b1 && out_ready[k] === 1'b1) check_output(k, out_data[k]);
     end
   end
 
@@ -417,11 +417,21 @@ module txpc_column_tb;
     @(posedge clk);
     #(period_ns * 0.37);
     s_rst_n = 1'b0;
-    repeat (hold) @(posedge clk);
-    #(period_ns * 0.61);
-    s_rst_n = 1'b1;
-    segment_bases.push_back(samples_requested);
-    segment_requests++;
+    fork
+      begin
+        repeat (hold) @(posedge clk);
+        #(period_ns * 0.61);
+        s_rst_n = 1'b1;
+      end
+
+      // The reset reaches the ports at the fourth edge, so transfers up to the third still belong to the old segment.
+      begin
+        repeat (3) @(posedge clk);
+        #(period_ns * 0.1);
+        segment_bases.push_back(samples_requested);
+        segment_requests++;
+      end
+    join
 
     // first pclk cycle after the release
     apb_access(1'b0, {2'(COPIES - 1), ADDR_SLOT}, '0, data, error, done);
@@ -444,10 +454,17 @@ module txpc_column_tb;
   int core_low_edges = 0;
   int core_high_edges = 0;
   int apb_low_edges = 0;
+  int clk_edges_released = 1000;
+  int scan_quiet_edges = 0;
+  int scan_quiet_pclk_edges = 0;
   bit held_valid [COPIES] = '{default: 1'b0};
   logic [31:0] held_data [COPIES];
 
+  // A pulse shorter than a cycle is never low at an edge, so its release is taken from the pin.
+  always @(posedge s_rst_n) clk_edges_released = 0;
+
   always @(posedge clk) begin
+    if (clk_edges_released < 1000) clk_edges_released++;
     if (s_rst_n === 1'b1) begin
       core_high_edges++;
       core_low_edges = 0;
@@ -455,10 +472,15 @@ module txpc_column_tb;
       core_low_edges++;
       core_high_edges = 0;
     end
+
+    // Scan shift moves the flops of a netlist off their reset values, including the plain stages after the
+    // reset synchronizer, so the ports are judged again only once the reset has flushed them.
+    if (s_scan_en === 1'b0) scan_quiet_edges++;
+    else scan_quiet_edges = 0;
     for (int k = 0; k < COPIES; k++) begin
-      if (core_low_edges >= 5 && (in_ready[k] !== 1'b0 || out_valid[k] !== 1'b0))
+      if (core_low_edges >= 5 && scan_quiet_edges >= 5 && (in_ready[k] !== 1'b0 || out_valid[k] !== 1'b0))
         fail($sformatf("copy %0d: in_ready or out_valid is not low with the core in reset", k));
-      if (armed && core_high_edges > RESET_SETTLE && held_valid[k]
+      if (armed && core_high_edges > RESET_SETTLE && clk_edges_released > RESET_SETTLE && held_valid[k]
           && (out_valid[k] !== 1'b1 || out_data[k] !== held_data[k]))
         fail($sformatf("copy %0d: output changed before its transfer", k));
       held_valid[k] = out_valid[k] === 1'b1 && out_ready[k] !== 1'b1;
@@ -472,7 +494,10 @@ module txpc_column_tb;
   always @(posedge pclk) begin
     if (s_presetn === 1'b1) apb_low_edges = 0;
     else apb_low_edges++;
-    if (apb_low_edges >= 5 && s_apb_pready !== 1'b0) fail("s_apb_pready is not low with the APB domain in reset");
+    if (s_scan_en === 1'b0) scan_quiet_pclk_edges++;
+    else scan_quiet_pclk_edges = 0;
+    if (apb_low_edges >= 5 && scan_quiet_pclk_edges >= 5 && s_apb_pready !== 1'b0)
+      fail("s_apb_pready is not low with the APB domain in reset");
     if (armed && $isunknown(s_apb_pready)) fail("s_apb_pready is unknown after reset");
   end
 

@@ -22,6 +22,10 @@ module txpc_tb;
   localparam int IDLE_SETTLE = 32;
   localparam int MIN_IDLE_WINDOW = 200;
   localparam int SWEEP_OFFSETS = 41;
+  localparam int ASSERT_EDGES = 4;
+  localparam int RELEASE_EDGES = 5;
+  localparam int START_LATENCY = 29;
+  localparam int QUIET_CYCLES = 40;
   localparam real STALL_TOLERANCE = 0.005;
 
   // PLUSARGS
@@ -244,20 +248,50 @@ module txpc_tb;
              stimulus.size(), expected_data.size(), segment_first.size() - 1);
   endtask
 
-  // SLOT STROBE
+  // SLOT STROBE AND INPUT STREAM
+  // One process drives both, so that a strobe can go out with the first sample of a burst.
   int strobes_requested = 0;
   int strobes_sent = 0;
   int strobe_cycle = -1000000;
+  int load_cycle = -1000000;
+  bit strobe_with_sample = 0;
   logic [31:0] strobe_time;
   logic [31:0] free_time_base = 32'h7000_0000;
+  int samples_requested = 0;
+  int samples_sent = 0;
+  int last_input_cycle = 0;
+  int held_off_cycles = 0;
 
-  // The time base counts between strobes, so that a latch outside the strobe cycle shows.
   always @(posedge clk) begin
+    bit present;
+
+    // input transfers
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      sample_cycle[samples_sent] = cycle;
+      samples_sent++;
+      last_input_cycle = cycle;
+    end
+    if (in_valid === 1'b1 && in_ready !== 1'b1 && s_rst_n === 1'b1) held_off_cycles++;
+
+    // next sample
+    gap_state = scramble(gap_state);
+    present = samples_sent < samples_requested && cycle + 1 >= strobe_cycle + STROBE_GAP
+              && !(gap_pct > 0 && gap_state % 100 < gap_pct);
+    if (present) begin
+      in_valid <= 1'b1;
+      in_data <= stimulus[samples_sent];
+    end else begin
+      in_valid <= 1'b0;
+      in_data <= ~gap_state;
+    end
+
+    // The time base counts between strobes, so that a latch outside the strobe cycle shows.
     free_time_base = free_time_base + 1;
-    if (strobes_sent < strobes_requested) begin
+    if (strobes_sent < strobes_requested && (!strobe_with_sample || present)) begin
       s_slot_strobe <= 1'b1;
       s_time_base <= strobe_time;
-      strobe_cycle = cycle + 1;
+      if (!strobe_with_sample) strobe_cycle = cycle + 1;
+      load_cycle = cycle + 1;
       strobes_sent++;
     end else begin
       s_slot_strobe <= 1'b0;
@@ -267,34 +301,18 @@ module txpc_tb;
 
   task automatic send_strobe(logic [31:0] time_value);
     strobe_time = time_value;
+    strobe_with_sample = 0;
     strobes_requested++;
     wait (strobes_sent == strobes_requested);
     @(posedge clk);
   endtask
 
-  // INPUT STREAM
-  int samples_requested = 0;
-  int samples_sent = 0;
-  int last_input_cycle = 0;
-  int held_off_cycles = 0;
-
-  always @(posedge clk) begin
-    if (in_valid === 1'b1 && in_ready === 1'b1) begin
-      sample_cycle[samples_sent] = cycle;
-      samples_sent++;
-      last_input_cycle = cycle;
-    end
-    if (in_valid === 1'b1 && in_ready !== 1'b1 && s_rst_n === 1'b1) held_off_cycles++;
-    gap_state = scramble(gap_state);
-    if (samples_sent < samples_requested && cycle + 1 >= strobe_cycle + STROBE_GAP
-        && !(gap_pct > 0 && gap_state % 100 < gap_pct)) begin
-      in_valid <= 1'b1;
-      in_data <= stimulus[samples_sent];
-    end else begin
-      in_valid <= 1'b0;
-      in_data <= ~gap_state;
-    end
-  end
+  // The strobe waits for the next samples command and goes out with its first sample.
+  task automatic post_burst_strobe(logic [31:0] time_value);
+    strobe_time = time_value;
+    strobe_with_sample = 1;
+    strobes_requested++;
+  endtask
 
   // OUTPUT STALLS
   int stall_left = 0;
@@ -326,13 +344,28 @@ module txpc_tb;
   int largest_latency_sample = -1;
   int mismatches = 0;
   int outputs_checked = 0;
+  int start_checks = 0;
   bit stream_closed = 0;
+
+  // A sample that finds the block empty, with out_ready high until its output, sees the bare pipeline.
+  function automatic bit starts_empty(int sample, int previous_output);
+    int first;
+    first = segment_bases[output_segment];
+    if (sample > first && sample_cycle[sample - 1] > sample_cycle[sample] - QUIET_CYCLES) return 0;
+    if (previous_output >= 0 && previous_output >= sample_cycle[sample]) return 0;
+    if (stall_edges.size() > 0 && stall_edges[$] >= sample_cycle[sample]) return 0;
+    if (sample_cycle[sample] < load_cycle + STROBE_GAP) return 0;
+    return 1;
+  endfunction
 
   function automatic void check_output(logic [31:0] data);
     int window;
     int sample;
     int latency;
+    int previous_output;
 
+    previous_output = -1;
+    if (expected_index > segment_first[output_segment]) previous_output = output_cycle[expected_index - 1];
     last_output_cycle = cycle;
     if (stream_closed || output_segment >= segment_first.size() - 1
         || expected_index >= segment_first[output_segment + 1]) begin
@@ -367,6 +400,12 @@ module txpc_tb;
         if (max_latency > 0 && latency > max_latency)
           fail($sformatf("latency of sample %0d of segment %0d is %0d cycles, limit %0d", window,
                          output_segment, latency, max_latency));
+        if (starts_empty(sample, previous_output)) begin
+          start_checks++;
+          if (latency != START_LATENCY)
+            fail($sformatf("sample %0d of segment %0d found the block empty and took %0d cycles, not %0d", window,
+                           output_segment, latency, START_LATENCY));
+        end
       end
     end
     expected_index++;
@@ -379,7 +418,8 @@ module txpc_tb;
       if (output_segment < segment_first.size() - 1) expected_index = segment_first[output_segment];
       else fail($sformatf("out.hex has no segment %0d for the core reset", output_segment));
     end
-    if (out_valid === 1'b1 && out_ready === 1'b1) check_output(out_data);
+    // A netlist starts from random state, so outputs count only once both resets have acted.
+    if (armed && out_valid === 1'b1 && out_ready === 1'b1) check_output(out_data);
   end
 
   // NORTH COMPLETER
@@ -582,13 +622,23 @@ module txpc_tb;
     @(posedge clk);
     #(period_ns * 0.37);
     s_rst_n = 1'b0;
-    repeat (hold) @(posedge clk);
-    #(period_ns * 0.61);
-    s_rst_n = 1'b1;
-    if (new_segment) begin
-      segment_bases.push_back(samples_sent);
-      segment_requests++;
-    end
+    fork
+      begin
+        repeat (hold) @(posedge clk);
+        #(period_ns * 0.61);
+        s_rst_n = 1'b1;
+      end
+
+      // The reset reaches the ports at the fourth edge, so transfers up to the third still belong to the old segment.
+      begin
+        repeat (ASSERT_EDGES - 1) @(posedge clk);
+        #(period_ns * 0.1);
+        if (new_segment) begin
+          segment_bases.push_back(samples_sent);
+          segment_requests++;
+        end
+      end
+    join
 
     // first pclk cycle after the release
     apb_access(1'b0, ADDR_SLOT, '0, data, error, done);
@@ -615,9 +665,15 @@ module txpc_tb;
 
   // PORT CHECKS
   bit armed = 0;
+  int clk_edges_asserted = 1000;
+  int clk_edges_released = 1000;
+  int pclk_edges_asserted = 1000;
+  int pclk_edges_released = 1000;
   int core_low_edges = 0;
   int core_high_edges = 0;
   int apb_low_edges = 0;
+  int scan_quiet_edges = 0;
+  int scan_quiet_pclk_edges = 0;
   bit held_valid = 0;
   logic [31:0] held_data;
   logic previous_strobe;
@@ -632,14 +688,27 @@ module txpc_tb;
       core_high_edges = 0;
     end
 
+    // Edges are counted from the pin, so that a pulse shorter than a cycle counts too.
+    if (clk_edges_asserted < 1000) clk_edges_asserted++;
+    if (clk_edges_released < 1000) clk_edges_released++;
+    if (armed && clk_edges_asserted >= ASSERT_EDGES && (s_rst_n !== 1'b1 || clk_edges_released <= RELEASE_EDGES)
+        && (in_ready === 1'b1 || out_valid === 1'b1))
+      fail($sformatf("in_ready or out_valid is high at clk edge %0d after s_rst_n fell and %0d after it rose",
+                     clk_edges_asserted, clk_edges_released));
+
+    // Scan shift moves the flops of a netlist off their reset values, including the plain stages after the
+    // reset synchronizer, so the ports are judged again only once the reset has flushed them.
+    if (s_scan_en === 1'b0) scan_quiet_edges++;
+    else scan_quiet_edges = 0;
+
     // core in reset
-    if (core_low_edges >= 5) begin
+    if (core_low_edges >= 5 && scan_quiet_edges >= 5) begin
       if (in_ready !== 1'b0) fail("in_ready is not low with the core in reset");
       if (out_valid !== 1'b0) fail("out_valid is not low with the core in reset");
     end
 
     // Outputs and the chain registers may drop while a core reset acts, so they are judged only well clear of one.
-    if (armed && core_high_edges > RESET_SETTLE) begin
+    if (armed && core_high_edges > RESET_SETTLE && clk_edges_released > RESET_SETTLE) begin
       if (held_valid && out_valid !== 1'b1) fail("out_valid fell before its transfer");
       else if (held_valid && out_data !== held_data) fail("out_data changed before its transfer");
       if (n_slot_strobe !== previous_strobe) fail("n_slot_strobe is not s_slot_strobe one cycle later");
@@ -663,12 +732,27 @@ module txpc_tb;
       fail("n_rst_n, n_presetn or n_scan_en does not follow its south pin");
   end
 
+  always @(negedge s_rst_n) clk_edges_asserted = 0;
+  always @(posedge s_rst_n) clk_edges_released = 0;
+  always @(negedge s_presetn) pclk_edges_asserted = 0;
+  always @(posedge s_presetn) pclk_edges_released = 0;
+
   always @(posedge pclk) begin
     if (s_presetn === 1'b1) apb_low_edges = 0;
     else apb_low_edges++;
 
+    // reset window
+    if (pclk_edges_asserted < 1000) pclk_edges_asserted++;
+    if (pclk_edges_released < 1000) pclk_edges_released++;
+    if (armed && pclk_edges_asserted >= ASSERT_EDGES
+        && (s_presetn !== 1'b1 || pclk_edges_released <= RELEASE_EDGES) && s_apb_pready === 1'b1)
+      fail($sformatf("s_apb_pready is high at pclk edge %0d after s_presetn fell and %0d after it rose",
+                     pclk_edges_asserted, pclk_edges_released));
+
     // APB domain in reset
-    if (apb_low_edges >= 5) begin
+    if (s_scan_en === 1'b0) scan_quiet_pclk_edges++;
+    else scan_quiet_pclk_edges = 0;
+    if (apb_low_edges >= 5 && scan_quiet_pclk_edges >= 5) begin
       if (s_apb_pready !== 1'b0) fail("s_apb_pready is not low with the APB domain in reset");
       if (n_apb_psel !== 1'b0) fail("n_apb_psel is not low with the APB domain in reset");
     end
@@ -786,6 +870,10 @@ module txpc_tb;
           if ($sscanf(line, "%s %h", command, data) != 2) abort({where, ": ", line});
           send_strobe(data);
         end
+        "burst_strobe": begin
+          if ($sscanf(line, "%s %h", command, data) != 2) abort({where, ": ", line});
+          post_burst_strobe(data);
+        end
         "samples": begin
           if ($sscanf(line, "%s %d", command, count) != 2) abort({where, ": ", line});
           send_samples(count, line_number);
@@ -854,7 +942,7 @@ module txpc_tb;
   endtask
 
   // COMMIT SWEEP
-  task automatic commit_sweep(bit apb_side);
+  task automatic commit_sweep(bit apb_side, bit short_pulse);
     logic [31:0] old_low;
     logic [31:0] old_high;
     logic [31:0] new_low;
@@ -879,6 +967,7 @@ module txpc_tb;
 
     kind = "core";
     if (apb_side) kind = "APB";
+    if (short_pulse) kind = "short core";
     acknowledged = 0;
     refused = 0;
     abandoned = 0;
@@ -916,6 +1005,10 @@ module txpc_tb;
             repeat (3) @(posedge pclk);
             #1.1;
             s_presetn = 1'b1;
+          end else if (short_pulse) begin
+            s_rst_n = 1'b0;
+            #(period_ns * 0.4);
+            s_rst_n = 1'b1;
           end else begin
             s_rst_n = 1'b0;
             repeat (offset % 2 == 0 ? 24 : 6) @(posedge clk);
@@ -955,6 +1048,60 @@ module txpc_tb;
     end
     $display("commit sweep with %s reset: %0d offsets, %0d OKAY, %0d PSLVERR, %0d abandoned, %0d applied",
              kind, SWEEP_OFFSETS, acknowledged, refused, abandoned, applied);
+  endtask
+
+  // READ SWEEP
+  // A read that the core answered before the reset reached it ends with OKAY and the word; any other ends
+  // with PSLVERR and 0.
+  task automatic read_sweep();
+    logic [31:0] word;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    bit read_finished;
+    int answered;
+    int refused;
+    string where;
+
+    answered = 0;
+    refused = 0;
+    apb_read(ADDR_SWEEP_HIGH, word, "read sweep set-up");
+    if (word == 0) fail("read sweep set-up: the word under test is 0");
+
+    for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
+      where = $sformatf("core reset at offset %0d of a read", offset);
+      read_finished = 0;
+      @(posedge pclk);
+      fork
+        begin
+          apb_access(1'b0, ADDR_SWEEP_HIGH, '0, rdata, error, done);
+          read_finished = 1;
+        end
+        begin
+          repeat (offset) @(posedge clk);
+          #(period_ns * 0.29);
+          s_rst_n = 1'b0;
+          if (offset % 3 == 2) #(period_ns * 0.4);
+          else begin
+            repeat (offset % 3 == 0 ? 24 : 6) @(posedge clk);
+            #(period_ns * 0.53);
+          end
+          s_rst_n = 1'b1;
+          wait (read_finished);
+        end
+      join
+
+      if (!done) fail({where, ": no completion"});
+      else if (error) begin
+        refused++;
+        if (rdata !== '0) fail($sformatf("%s: PSLVERR with data %h", where, rdata));
+      end else begin
+        answered++;
+        if (rdata !== word) fail($sformatf("%s: OKAY with %h, the word is %h", where, rdata, word));
+      end
+      wait_core_ready();
+    end
+    $display("read sweep with core reset: %0d offsets, %0d OKAY, %0d PSLVERR", SWEEP_OFFSETS, answered, refused);
   endtask
 
   // FIGURES
@@ -1020,6 +1167,7 @@ module txpc_tb;
     end
     $display("latency: largest %0d cycles (input sample %0d), %0d at burst starts, %0d at burst ends",
              largest_latency, largest_latency_sample, latency_start, latency_end);
+    $display("latency: %0d samples found the block empty", start_checks);
     if ((print_figures || max_latency > 0) && largest_latency < 0) fail("no latency was measured");
 
     // single-cycle stalls
@@ -1099,8 +1247,12 @@ module txpc_tb;
     run_stim();
     close_stream();
     if (forward_test) forward_sequence();
-    if (reset_sweep == "core") commit_sweep(1'b0);
-    if (reset_sweep == "apb") commit_sweep(1'b1);
+    if (reset_sweep == "core") begin
+      commit_sweep(1'b0, 1'b0);
+      commit_sweep(1'b0, 1'b1);
+      read_sweep();
+    end
+    if (reset_sweep == "apb") commit_sweep(1'b1, 1'b0);
     report_figures();
 
     repeat (20) @(posedge clk);

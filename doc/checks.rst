@@ -14,10 +14,10 @@ Checks
 ===============  ==========================  ================================  =============================  =================
 check            limit                       script                            figure                         status
 ===============  ==========================  ================================  =============================  =================
-``check-reset``  no control output or root   ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     fail on the final
-                 gate enable unknown after                                                                    netlist
+``check-reset``  no control output or root   ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     pass
+                 gate enable unknown after
                  reset
-``check-scan``   every chain shifts          ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        fail
+``check-scan``   every chain shifts          ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        pass
                                              ``scripts/scan_shift_tb.sv``
 ``check-slvt``   at most 35% of cells        ``scripts/check_slvt.tcl``        ``slvt_share_pct``             pass
 ``check-clock``  295 ps insertion and 60 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
@@ -25,7 +25,7 @@ check            limit                       script                            f
                  80 ps in the column
 ``check-power``  idle at most 15% of full    ``scripts/power_window_tb.sv``,   ``idle_power_ratio_pct``       pass, estimate
                  load                        ``scripts/check_idle_power.tcl``
-``check-views``  10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  fail
+``check-views``  10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  pass
                  SS, TT and FF               ``scripts/port_timing.tcl``
 ===============  ==========================  ================================  =============================  =================
 
@@ -96,39 +96,57 @@ stripped of their timing and given 10 ps from clock to output
 Results
 -------
 
-We ran the checks on the layout of ``txpc`` with 48,085 cells and on a
-netlist synthesized from the same RTL.
+We ran the checks on the layout of ``txpc`` with 46,995 cells and on a
+netlist synthesized from the same RTL. The reset, scan and view figures come
+from the layout whose stitch connects every clock gate to the scan enable.
 
 ==============  ============================================  ================================
 check           input                                         result
 ==============  ============================================  ================================
 reset           RTL                                           0 unknown, pass
 reset           synthesized netlist                           0 unknown, pass
-reset           final netlist                                 ``n_scan_out[1]`` unknown, fail
-scan            final database                                9 of 9 chains fail
+reset           final netlist                                 0 unknown, pass
+scan            placed database                               9 of 9 chains shift, pass
 slvt            final DEF                                     5.80% (2,791 of 48,085), pass
 clock           final DEF and SPEF                            227.4 ps max, 218.0 ps mean,
                                                               48.5 ps skew, pass
 power           synthesized netlist, estimate                 0.80% (0.137 of 17.05 mW), pass
-views           final views, netlist and SPEF                 37.3 ps worst at SS, fail
+views           final views, netlist and SPEF                 8.82 ps worst at SS, 6.23 at TT,
+                                                              5.12 at FF, pass
 ==============  ============================================  ================================
 
-Scan fails because synthesis ties low the test enable of each of its
-inferred clock gates, and the stitch connects only the root gates to
-``s_scan_en``. Those gates then pass an unknown clock in shift. With every
-gate's test enable moved to ``s_scan_en`` in a copy of the written netlist,
-all nine chains shifted correctly, and the spoiled copy failed on one chain
-only. The reset failure comes from chain 1, which ends on a FIR flop without a
-reset (``first_sum``), so ``n_scan_out[1]`` stays unknown after reset. The
-workload run also fails on the final netlist, on that output and on
-``in_ready`` in the first cycles of reset, so idle power has not been
-measured there.
+The SLVT, clock and power rows are from the previous layout (48,085 cells)
+and were not run again.
 
-The views agree with flat timing within 1 ps on every output. Their setup
-and hold constraints on the inputs are up to 37 ps more pessimistic,
-because the views are written with the SDC's 5% derates, which land in the
-constraint arcs. An SS view written without the derates agreed within
-9.7 ps on every port.
+Scan failed before because synthesis ties low the test enable of each of
+its 889 inferred clock gates, and the stitch connected only the five root
+gates to ``s_scan_en``. In shift those gates passed no clock. The stitch now
+puts every gate's test enable on the scan enable tree, and the floorplan
+check fails on any gate whose test enable does not come from
+``s_scan_en``. The final netlist holds 900 tie cells instead of 1,789.
+
+The reset check failed on ``n_scan_out[1]``, because chain 1 ended on a FIR
+flop without a reset (``first_sum``). Each chain now ends on a flop whose
+value the asserted resets fix, which the stitch finds by tracing back from
+the reset pins.
+
+==============  ============================  ============================
+chain           last flop before              last flop now
+==============  ============================  ============================
+1               ``u_fir`` ``first_sum``       ``u_interpolator`` step 2
+                                              ``partial_q``
+7               ``u_nco.u_cordic`` ``z``      ``u_nco.u_cordic`` ``x``
+8               ``u_apb_bridge``              ``u_apb_regs``
+                ``n_apb_pwdata``              acknowledge synchronizer,
+                                              second stage
+==============  ============================  ============================
+
+The views were written with the SDC's 5% derates, which land whole in the
+setup and hold arcs of the inputs, and were up to 37.3 ps too pessimistic
+at SS. They are now written without derates and without driving cells.
+The largest remaining differences are on the setup arcs of the APB inputs
+(``s_apb_paddr[5]`` at SS, ``s_apb_pwrite`` at TT and FF), where the views
+are pessimistic.
 
 Not yet run: the column's chains, tree and views, and idle power on the
 final netlist with parasitics.

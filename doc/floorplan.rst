@@ -87,10 +87,24 @@ the grid is built. After global placement the flops are sorted into eight
 ``clk`` chains and one ``pclk`` chain. The ``clk`` flops are split into eight
 strips by x, and each strip is walked from south to north in a serpentine of
 2 um rows. A chain runs from ``s_scan_in[k]`` to a buffer on
-``n_scan_out[k]``, and never ends on a flop that matches the synchronizer
-patterns in ``flow/settings.tcl``. The scan enable is held from placement
-repair and then buffered as a two-level tree by location, with at most 32
-flops on a leaf buffer and 8 leaves on a branch buffer.
+``n_scan_out[k]``.
+
+The last flop of a chain drives ``n_scan_out[k]`` in functional operation,
+so it must hold a known value while the resets are asserted. We trace each
+candidate's value back from the asserted reset pins through buffers,
+inverters, simple AND and OR gates and flops whose clock keeps running in
+reset. Complex gates count as unknown. The stitch ends the chain on the flop
+nearest the end of its serpentine that passes this test and does not match
+the synchronizer patterns in ``flow/settings.tcl``. A strip without such a
+flop stops the flow.
+
+Synthesis infers about 890 clock gates (``ICGx1``) besides the five root
+gates and ties their test enables low, which would stop every gated branch
+in shift. The stitch therefore moves the test enable of every clock gate
+onto the scan enable tree and removes the tie cells that are left without a
+load. The scan enable is held from placement repair and then buffered as a
+two-level tree by location, with at most 32 flops or gates on a leaf buffer
+and 8 leaves on a branch buffer.
 
 Checks
 ------
@@ -105,11 +119,14 @@ these rules:
 - every pin on its edge and layer, each ``s_`` pin at the x of its ``n_``
   twin in the same order, and no north or south pin over a macro,
 - nine chains from ``s_scan_in[k]`` to ``n_scan_out[k]`` that hold every
-  scan flop once, no chain ending on a synchronizer, and every scan enable
-  fed from ``s_scan_en`` through the buffer tree,
+  scan flop once, no chain ending on a synchronizer, and the scan enable of
+  every flop and the test enable of every clock gate fed from ``s_scan_en``
+  through the buffer tree,
 - signal layers no higher than M7, no supply wire above M7, and supply pins
   on M7 alone.
 
 ``make check-floorplan-spoiled`` runs the same check after
-``tests/cases/floorplan_spoiled.tcl`` mirrors one bank and moves one north
-pin by two tracks, and passes only if the check fails.
+``tests/cases/floorplan_spoiled.tcl`` mirrors one bank, moves one north pin
+by two tracks and ties the test enable of one inferred clock gate low. It
+passes only if the check fails, and the log shows one failure for each of
+the three.

@@ -77,6 +77,114 @@ proc serpentine {flops row_pitch} {
   return $order
 }
 
+# VALUES IN RESET
+# n_scan_out must be known once reset has acted, so a chain ends on a flop
+# whose output the asserted resets fix. Values are traced back through
+# buffers, inverters, simple gates and flops whose clock runs in reset.
+# Complex gates count as unknown, which only passes over some flops.
+set held_values [dict create]
+dict for {port level} $reset_port_levels {
+  dict set held_values [[$block findBTerm $port] getNet] $level
+}
+dict set held_values [[$block findBTerm $scan_enable_port] getNet] 0
+
+proc net_value {net depth} {
+  global held_values
+  if {$net eq "NULL" || $depth > 48} {
+    return ""
+  }
+  if {[dict exists $held_values $net]} {
+    return [dict get $held_values $net]
+  }
+  dict set held_values $net ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set held_values $net [reset_value $iterm [expr {$depth + 1}]]
+    }
+  }
+  return [dict get $held_values $net]
+}
+
+proc pin_value {inst pin depth} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return ""
+  }
+  return [net_value [$iterm getNet] $depth]
+}
+
+proc invert {value} {
+  return [expr {$value eq "" ? "" : 1 - $value}]
+}
+
+proc reset_value {output depth} {
+  set inst [$output getInst]
+  set master [[$inst getMaster] getName]
+  switch -regexp -matchvar match -- $master {
+    {^(BUF|HB)} { return [pin_value $inst A $depth] }
+    {^INV} { return [invert [pin_value $inst A $depth]] }
+    {^TIEHI} { return 1 }
+    {^TIELO} { return 0 }
+    {^(N?)(AND|OR)[0-9]x} {
+      set inverted [expr {[lindex $match 1] eq "N"}]
+      set controlling [expr {[lindex $match 2] eq "AND" ? 0 : 1}]
+      set known 1
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set value [net_value [$iterm getNet] $depth]
+        if {$value eq $controlling} {
+          return [expr {$controlling ^ $inverted}]
+        }
+        if {$value eq ""} {
+          set known 0
+        }
+      }
+      return [expr {$known ? (1 - $controlling) ^ $inverted : ""}]
+    }
+    {^DFFASRHQN} {
+      if {[pin_value $inst RESETN $depth] eq "0"} { return 1 }
+      if {[pin_value $inst SETN $depth] eq "0"} { return 0 }
+    }
+  }
+  if {![regexp {^(DFFHQN|SDFH|DFFASRHQN)} $master] || ![clock_runs [[$inst findITerm CLK] getNet] $depth]} {
+    return ""
+  }
+  if {[$inst findITerm SE] ne "NULL" && [pin_value $inst SE $depth] ne "0"} {
+    return ""
+  }
+  return [invert [pin_value $inst D $depth]]
+}
+
+# A clock runs in reset when every gate on its way from the port is held open.
+proc clock_runs {net depth} {
+  for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {[pin_value $driver ENA $depth] ne "1" && [pin_value $driver SE $depth] ne "1"} {
+        return 0
+      }
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return 0
+    }
+  }
+  return 0
+}
+
 set row_pitch [expr {int(2.0 * $dbu)}]
 set chains {}
 foreach {domain count} [list clk $scan_clk_chains pclk $scan_pclk_chains] {
@@ -87,16 +195,20 @@ foreach {domain count} [list clk $scan_clk_chains pclk $scan_pclk_chains] {
     set first [expr {$strip * $total / $count}]
     set last [expr {($strip + 1) * $total / $count - 1}]
     set order [serpentine [lrange $flops $first $last] $row_pitch]
-    # A chain must not end on the first stage of a synchronizer.
-    for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
-      set name [[lindex $order $tail] getName]
+    # The chain ends on the flop nearest its serpentine end that holds a
+    # known value in reset and is not the first stage of a synchronizer.
+    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+      set flop [lindex $order $tail]
       set unsafe 0
       foreach pattern $sync_first_stage {
-        if {[string match $pattern $name]} {
+        if {[string match $pattern [$flop getName]]} {
           set unsafe 1
         }
       }
-      if {!$unsafe} break
+      if {!$unsafe && [reset_value [$flop findITerm QN] 0] ne ""} break
+    }
+    if {$tail < 0} {
+      error "no flop of $domain strip $strip holds a known value in reset"
     }
     set order [concat [lrange $order 0 [expr {$tail - 1}]] [lrange $order [expr {$tail + 1}] end] [list [lindex $order $tail]]]
     lappend chains [list $domain $order]
@@ -163,8 +275,8 @@ foreach chain $chains {
 close $report
 
 # SCAN ENABLE TREE
-# Flop enables are grouped by place under leaf buffers, the leaves under
-# branch buffers, and the branches hang on the port with the gates' test enables.
+# Flop and clock gate enables are grouped by place under leaf buffers, and
+# the leaves under branch buffers on the port.
 proc buffer_group {block master name sinks} {
   set net [odb::dbNet_create $block $name]
   set sum_x 0
@@ -203,18 +315,45 @@ proc group_by_place {block master prefix sinks size} {
 
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 $enable_net setDoNotTouch 0
-set flop_enables {}
+set enables {}
+set gates 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flop_enables [$inst findITerm SE]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend enables [$inst findITerm SE]
+  } elseif {[string match ICG* $master]} {
+    lappend enables [$inst findITerm SE]
+    incr gates
   }
 }
-set leaves [group_by_place $block $buffer_master scan_enable_leaf $flop_enables $scan_leaf_fanout]
+set leaves [group_by_place $block $buffer_master scan_enable_leaf $enables $scan_leaf_fanout]
 set branches [group_by_place $block $buffer_master scan_enable_branch $leaves $scan_branch_fanout]
 foreach input $branches {
   $input connect $enable_net
 }
-puts "scan enable tree: [llength $flop_enables] flops, [llength $leaves] leaf and [llength $branches] branch buffers"
+puts "scan enable tree: [llength $enables] enables of which $gates on clock gates,\
+  [llength $leaves] leaf and [llength $branches] branch buffers"
+
+# Synthesis tied the test enable of each inferred clock gate low, which
+# would stop its clock in shift. A tie cell left without a load goes.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+  }
+}
+puts "removed $removed tie cells without a load"
 global_connect
 
 write_db $build_dir/scan_stitch.odb

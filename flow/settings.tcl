@@ -61,6 +61,7 @@ set scan_enable_port s_scan_en
 set scan_in_port s_scan_in
 set scan_out_port n_scan_out
 set sync_first_stage {*sync_first* *u_sync*stage1*}
+set reset_port_levels {s_rst_n 0 s_presetn 0}   ;# asserted levels, which fix the chain ends
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_leaf_fanout 32
 set scan_branch_fanout 8

@@ -264,9 +264,21 @@ dict for {name count} $scan_flops {
 if {$unchained > 0} {
   fail "$unchained scan flops are not on exactly one chain"
 }
+# Every scan flop and every clock gate, inferred ones included, must take
+# its test enable from the port, or a gated branch stops in shift.
 set enable [[$block findBTerm $scan_enable_port] getNet]
-foreach name [dict keys $scan_flops] {
-  set net [[[$block findInst $name] findITerm SE] getNet]
+set enable_users [dict keys $scan_flops]
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend enable_users [$inst getName]
+    incr gate_count
+  }
+}
+puts "scan enable: [dict size $scan_flops] flops and $gate_count clock gates"
+foreach name $enable_users {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm SE] getNet]
   for {set level 0} {$level < 16 && $net ne $enable && $net ne "NULL"} {incr level} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -274,14 +286,17 @@ foreach name [dict keys $scan_flops] {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq ""} {
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
       break
     }
     set net [[$driver findITerm A] getNet]
   }
   if {$net ne $enable} {
-    fail "scan enable of $name does not come from $scan_enable_port through its buffer tree"
-    break
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      fail "test enable of clock gate $name does not come from $scan_enable_port through its buffer tree"
+    } else {
+      fail "scan enable of $name does not come from $scan_enable_port through its buffer tree"
+    }
   }
 }
 

@@ -18,3 +18,15 @@ foreach bpin [[$spoiled_block findBTerm n_slot_strobe] getBPins] {
     odb::dbBox_create $bpin $layer {*}$shifted
   }
 }
+foreach spoiled_gate [$spoiled_block getInsts] {
+  if {[[$spoiled_gate getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  set spoiled_tie [odb::dbInst_create $spoiled_block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] spoiled_scan_enable_tie]
+  set spoiled_net [odb::dbNet_create $spoiled_block spoiled_scan_enable]
+  [$spoiled_tie findITerm L] connect $spoiled_net
+  [$spoiled_gate findITerm SE] disconnect
+  [$spoiled_gate findITerm SE] connect $spoiled_net
+  $spoiled_tie setLocation [[$spoiled_gate getBBox] xMin] [[$spoiled_gate getBBox] yMin]
+  $spoiled_tie setPlacementStatus PLACED
+  puts "spoiled: [$spoiled_gate getName] has its test enable tied low"
+  break
+}

@@ -292,8 +292,10 @@ module txpc (
 
     // ALIGNMENT CHECK
     // Both units are built fifteen cycles deep and share one gate enable, so their valid flags agree.
+    // The check also waits for the reset pin, because from a random start the synchronized reset
+    // can read high for the first edges, before any reset has reached the pipelines.
     always_ff @(posedge clk) begin
-        if (core_rst_n) begin
+        if (core_rst_n && s_rst_n) begin
             assert (interp_valid == nco_valid)
             else $error("interpolator and NCO outputs out of step");
         end

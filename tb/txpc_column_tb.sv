@@ -662,10 +662,12 @@ module txpc_column_tb;
     end
     load_case();
 
-    // power-on reset
+    // power-on reset, with the scan enable pulse away from the clock edge
     repeat (3) @(posedge clk);
+    #(period_ns * 0.37);
     s_scan_en = 1'b1;
     repeat (4) @(posedge clk);
+    #(period_ns * 0.37);
     s_scan_en = 1'b0;
     repeat (10) @(posedge pclk);
     armed = 1;

@@ -1227,9 +1227,13 @@ module txpc_tb;
     load_case();
 
     // power-on reset, with a scan enable pulse while both domains are held
+    // The pulse moves away from the clock edge, because in a netlist every flop
+    // samples it and an edge-aligned change races the flops in zero delay.
     repeat (3) @(posedge clk);
+    #(period_ns * 0.37);
     s_scan_en = 1'b1;
     repeat (4) @(posedge clk);
+    #(period_ns * 0.37);
     s_scan_en = 1'b0;
     repeat (10) @(posedge pclk);
     armed = 1;

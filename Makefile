@@ -451,7 +451,7 @@ FLAT_CORNERS := SS TT FF
 
 flat-timing: $(CB)/final.odb $(CB)/block.sum
 	@mkdir -p $(FLAT_DIR)
-	status=0; \
+	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BLOCK_DIR=$(COLUMN_BLOCK_DIR) FLAT_COLUMN_DIR=$(CB) \
 	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \

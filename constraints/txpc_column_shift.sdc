@@ -3,11 +3,14 @@ create_clock -name clk -period 5000.0 [get_ports clk]
 create_clock -name pclk -period 5000.0 [get_ports pclk]
 
 # PORT CLOCKS
-# The ports count from the copies' mean register arrival, as in functional
-# mode, with the same estimates until the flat timing run measures them.
+# Every register of the column sits inside a copy, so the port budgets count
+# from virtual clocks whose source latency is the copies' mean register
+# arrival, as the flat timing run of the routed column measures it at each
+# corner (clk through the column's trunk and a copy's tree, pclk likewise).
+# The layout flow has no corner role and takes the slow figures.
 set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-set core_register_arrival [dict get {slow 320 typical 220 fast 160} $corner_role]
-set apb_register_arrival [dict get {slow 290 typical 200 fast 145} $corner_role]
+set core_register_arrival [dict get {slow 266.0 typical 206.4 fast 174.2} $corner_role]
+set apb_register_arrival [dict get {slow 186.0 typical 147.1 fast 126.2} $corner_role]
 create_clock -name clk_virtual -period 5000.0
 create_clock -name pclk_virtual -period 5000.0
 set_clock_latency -source $core_register_arrival [get_clocks clk_virtual]

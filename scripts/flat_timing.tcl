@@ -1,0 +1,122 @@
+set mode $::env(FLAT_MODE)
+set process $::env(FLAT_CORNER)
+set block_dir $::env(FLAT_BLOCK_DIR)
+set column_dir $::env(FLAT_COLUMN_DIR)
+set copies 4
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# LIBRARIES OF ONE CORNER
+# The SRAMs have a typical view only, which stands in at every corner.
+foreach vt {RVT LVT SLVT} {
+  foreach group [list AO_${vt}_%_nldm_211120.lib.gz INVBUF_${vt}_%_nldm_220122.lib.gz OA_${vt}_%_nldm_211120.lib.gz \
+                      SIMPLE_${vt}_%_nldm_211120.lib.gz SEQ_${vt}_%_nldm_220123.lib] {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $process] $group]
+  }
+}
+read_liberty $lib_dir/fakeram_256x64.lib
+read_liberty $lib_dir/fakeram7_128x64.lib
+
+# BOTH LEVELS
+read_verilog $block_dir/final.v
+read_verilog $column_dir/final.v
+link_design txpc_column
+
+# CONSTRAINTS
+# The column's own file gives the clocks, ports and resets. The copies'
+# crossings, reset bounds and SRAM derates are added as each copy's own file
+# sets them, because that file names the copy's ports.
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $process]
+set ::clock_tree_built 1
+read_sdc constraints/txpc_column_$mode.sdc
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_ports {s_rst_n s_presetn}]
+set_propagated_clock [get_clocks {clk pclk}]
+
+# PARASITICS
+for {set k 0} {$k < $copies} {incr k} {
+  read_spef -path "g_copy\[$k\].u_txpc" $block_dir/final.spef
+}
+read_spef $column_dir/final.spef
+
+# MEAN REGISTER ARRIVAL
+# Taken as sign-off takes it, midway between early and late at each rising
+# clock pin, without the SRAMs and the clock gates.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match fakeram* $cell] || [string match ICG* $cell]} continue
+    set sum [expr {$sum + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# CLOCK TREE
+proc arrival_spread {clock} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+}
+
+set tag "${mode}_$process"
+set failures 0
+foreach clock {clk pclk} {
+  puts [format "FIGURE %s_mean_arrival_%s_ps %.1f" $clock $process [mean_arrival $clock]]
+  set latency [expr {$clock eq "clk" ? $core_register_arrival : $apb_register_arrival}]
+  puts [format "FIGURE %s_sdc_latency_%s_ps %.1f" $clock $process $latency]
+}
+if {$process eq "SS"} {
+  lassign [arrival_spread clk] insertion skew
+  puts [format "FIGURE clk_insertion_ps %.1f" $insertion]
+  puts [format "FIGURE clk_skew_ps %.1f" $skew]
+}
+
+# WORST SLACK
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts [format "FIGURE setup_slack_%s_ps %.1f" $tag $setup]
+puts [format "FIGURE hold_slack_%s_ps %.1f" $tag $hold]
+if {$setup < 0 || $hold < 0} {
+  incr failures
+}
+report_checks -path_delay max -group_path_count 3 -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+# CHAIN HOPS
+# A hop runs from a flop of copy k through its north pins into a flop of
+# copy k + 1, through the south pins that abut them.
+for {set k 0} {$k < $copies - 1} {incr k} {
+  set north [get_pins "g_copy\\\[$k\\\].u_txpc/n_*"]
+  set next [expr {$k + 1}]
+  set south [get_pins "g_copy\\\[$next\\\].u_txpc/s_*"]
+  foreach {kind flag} {setup max hold min} {
+    set paths [find_timing_paths -through $north -through $south -path_delay $flag -group_path_count 1]
+    if {[llength $paths] == 0} {
+      puts "FAIL no timed path across hop $k to $next"
+      incr failures
+      continue
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    puts [format "FIGURE hop_%d_%d_%s_slack_%s_ps %.1f" $k $next $kind $tag $slack]
+    if {$slack < 0} {
+      incr failures
+    }
+  }
+}
+
+if {$failures == 0} {
+  puts "PASS flat timing $mode at $process"
+} else {
+  puts "FAIL flat timing $mode at $process: $failures checks below zero or missing"
+}

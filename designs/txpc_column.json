@@ -68,7 +68,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=latency +gap_pct=10 +stall_pct=5",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=reload",
+      "+test=idle_load",
+      "+test=apb_reset",
+      "+test=wrap +stall_pct=2 +stall_max=600",
+      "+test=stalls +stall1 +stall_pct=10",
+      "+test=random +seed=7 +gap_pct=20 +stall_pct=15",
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

@@ -30,6 +30,9 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
 set rows [expr {2 * int(ceil(sqrt($core_area * $aspect_ratio) / $row_height / 2))}]
+if {[info exists frozen_rows]} {
+  set rows $frozen_rows
+}
 set height [expr {$rows * $row_height}]
 set width [expr {int(ceil($height / $aspect_ratio / $site_width)) * $site_width}]
 puts [format "outline %.3f x %.3f um, cells %.1f um2, macros %.1f um2, %d rows" \

@@ -28,6 +28,9 @@ set placement_dont_use {*_ASAP7_75t_SL}        ;# SLVT waits for the clock tree 
 # FLOORPLAN
 set utilization 0.54
 set aspect_ratio 0.5                       ;# height over width
+# The outline was derived from the synthesized netlist at 54% and fixed at
+# RTL freeze (42,615 cells, 370 rows, 199.854 x 99.900 um).
+set frozen_rows 370
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25

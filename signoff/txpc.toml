@@ -125,3 +125,14 @@ reason = "The completer starts a transfer on PSEL alone and answers in the acces
 module = "txpc_interpolator"
 text = ["rounded > 22'sd32767", "rounded < -22'sd32768"]
 reason = "The cubic B-spline weights are non-negative and sum to one, and the floors in the Horner steps lower s0 by less than 3/96 of an LSB, so the rounded output stays within [-32768, 32767] and the clamp never acts."
+
+# OUTLINE FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_width_um"
+min = 199.854
+max = 199.854
+
+[[goal]]
+figure = "die_height_um"
+min = 99.9
+max = 99.9

@@ -14,6 +14,7 @@ r02  same database as r01      repair trial    0.0      0.0        n/a      n/a 
 r03  FIR at 15 taps (96a5466)  detail place    +17.8    0.0        -9.6     n/a       n/a    10,645.9     ``r03_pipelined``
 r04  flow to GDS (8596ebf)     GDS, sign-off   +20.3    0.0        +6.0     0         0      10,645.9     ``r04_first_signoff``
 r05  port buffers (265a620)    GDS             +22.4    0.0        +8.5     0         0      10,645.9     ``r04_first_signoff``
+r06  RTL freeze (c6e1f77)      sign-off PASS   +25.9    0.0        +8.3     0         0      10,645.9     ``r06_block_signoff``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both

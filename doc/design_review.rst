@@ -63,15 +63,17 @@ First review
      - serious
      - No lockup latch; chains end on a scan flop; hold across the hop comes
        from the balanced column tree and the copy's hold repair.
-     - sign-off ``shift`` mode at both levels, flat column timing, scan shift
-       simulation (not run yet)
+     - sign-off ``shift`` mode of the block (r06, passes); flat timing of the
+       column in ``shift`` (chain hops +4,445 ps setup, +80 ps hold at worst);
+       scan shift simulation of the block (passes) and of the column
    * - R7
      - Column port budgets counted from the port, 350 ps ahead of the
        registers, leave ``out0_data`` 157 ps.
      - serious
      - The column times its ports against a virtual clock at the copies'
        measured mean register arrival.
-     - sign-off ``txpc_column`` and the flat timing run (not run yet)
+     - sign-off ``txpc_column``; the flat timing run, whose measured mean
+       register arrivals agree with the virtual clocks within 0.6 ps
    * - R8
      - A latency counted to the centred output waits for later samples, far
        past 36 cycles at a burst end.
@@ -90,7 +92,8 @@ First review
      - serious
      - SLVT clock buffers and gates, trunks on M5 to M7, 295 ps per copy and
        55 ps in the column.
-     - trial clock tree, own insertion and skew script (not run yet)
+     - own insertion and skew check: 227.7 ps and 48.2 ps in the block (r06),
+       295.9 ps and 22.7 ps at the copies' registers in the column
    * - R11
      - The kit's 256x64 model ORs writes and the 128x64 has none, so the
        bit-exact check fails once the buffer wraps.
@@ -107,14 +110,15 @@ First review
      - Copy 3's ``n_scan_out`` is not a column port.
      - minor
      - ``n_scan_out[8:0]`` of copy 3 are column ports.
-     - column RTL; scan shift simulation through the column (not run yet)
+     - column RTL; scan shift simulation through the column
    * - R14
      - A copy that meets 320 ps on each side may spend more inside, so the
        copy's budgets alone do not prove the hop.
      - minor
      - None to the budgets, which are the specification's; the hop is proved
        flat.
-     - flat timing of the column, every mode and corner (not run yet)
+     - flat timing of the column in both modes at SS, TT and FF: hops at
+       least +334.8 ps setup and +80.2 ps hold
 
 Second reading
 --------------
@@ -159,8 +163,9 @@ Second reading
      - serious
      - Two more plain flops after each reset synchronizer; only their output
        resets logic and drives gate enables, so assertion is synchronous too.
-     - RTL structure (sign-off crossings check, not run yet); bench run
-       ``core_reset``
+     - sign-off ``crossings`` check of the routed block (r06, passes); bench
+       run ``core_reset`` (reset at every offset, and a pulse shorter than a
+       cycle)
    * - S4
      - An unpaired sample waits in the packing register for its partner:
        after an input gap or at the end of an odd burst the output waits far

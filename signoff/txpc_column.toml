@@ -85,6 +85,8 @@ reason = "The copies' chains are stitched in their own layout and joined end to 
 
 # POWER
 [power]
+# The column's workload run carries the four streams from start to end, so
+# its whole length is the power window.
 workload = "test=workload"
 # Bumps of 16 um stand 43.2 um apart for each rail, each centred on an M9
 # strap of its rail, with the VSS array offset by 21.6 um in y. A bump feeds
@@ -141,8 +143,6 @@ sources.VSS = [
   ["M9", 195.4, 295.4], ["M9", 195.4, 302.4], ["M9", 195.4, 309.4], ["M9", 195.4, 338.6], ["M9", 195.4, 345.6], ["M9", 195.4, 352.6],
   ["M9", 195.4, 381.8], ["M9", 195.4, 388.8], ["M9", 195.4, 395.8],
 ]
-from_ns = "load_start_ns"
-to_ns = "load_end_ns"
 
 # COVERAGE
 [[coverage.exclude]]

@@ -298,7 +298,7 @@ check-reset-spoiled: $(CHECK_CELLS)
 define scan_netlist
 	@mkdir -p $(1)
 	CHECK_DIR=$(1) CHECK_DB=$(CHECK_SCAN_DB) CHECK_CHAIN_RECORD=$(dir $(CHECK_SCAN_DB))scan_chains.txt CHECK_SPOIL=$(2) \
-	  $(CHECK_LAYOUT) scripts/scan_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
+	  CHECK_NETLIST=$(1)/txpc_scan.v $(CHECK_LAYOUT) scripts/scan_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
 	grep '^chain' $(1)/netlist.log
 endef
 scan_shift = $(call simulate_netlist,scan_shift_tb,$(1)/txpc_scan.v $(CHECK_MACROS) scripts/scan_shift_tb.sv,$(CHECK_CELLS),,+chains=$(1)/chains.txt)
@@ -382,6 +382,78 @@ check-views:
 	@mkdir -p $(CK)/views
 	python3 scripts/check_views.py $(CHECK_VIEW_DIR) $(CHECK_FINAL_NETLIST) $(CHECK_FINAL_SPEF) $(CK)/views 2>&1 | tee $(CK)/views.log
 
+# COLUMN CHECKS
+# The column is checked flat, on its final netlist and parasitics with the
+# block's in each copy. These targets only read both levels' final files,
+# so that a check never starts a layout run, and a missing file fails.
+.PHONY: checks-column checks-column-spoiled check-column-reset check-column-reset-spoiled \
+        check-column-scan check-column-scan-spoiled check-column-clock check-column-clock-spoiled
+
+CKC := $(CK)/column
+COLUMN_RESET_FILES := $(B)/final.v $(COLUMN_DIR)/final.v
+COLUMN_SCAN_FILES := $(B)/final.odb $(B)/final.v $(B)/scan_chains.txt $(COLUMN_DIR)/final.odb
+COLUMN_CLOCK_FILES := $(B)/final.v $(B)/final.spef $(COLUMN_DIR)/final.v $(COLUMN_DIR)/final.spef
+
+define need_files
+	@mkdir -p $(CKC)
+	@for file in $(1); do test -s $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+endef
+
+checks-column: check-column-reset check-column-scan check-column-clock
+checks-column-spoiled: check-column-reset-spoiled check-column-scan-spoiled check-column-clock-spoiled
+
+# COLUMN RESET, FOUR STATES
+column_reset = $(call simulate_netlist,reset_check_tb,$(1) $(B)/final.v $(RESET_SOURCES),$(CHECK_CELLS),COLUMN)
+
+check-column-reset: $(CHECK_CELLS)
+	$(call need_files,$(COLUMN_RESET_FILES))
+	$(call column_reset,$(COLUMN_DIR)/final.v) 2>&1 | tee $(CKC)/reset.log
+
+# The spoiled column leaves both reset pins of copy 3 open.
+check-column-reset-spoiled: $(CHECK_CELLS)
+	$(call need_files,$(COLUMN_RESET_FILES))
+	sed -f tests/cases/column_reset_open.sed $(COLUMN_DIR)/final.v > $(CKC)/txpc_column_reset_open.v
+	$(call expect_failure,$(call column_reset,$(CKC)/txpc_column_reset_open.v),$(CKC)/reset_spoiled.log,check-column-reset)
+
+# COLUMN SCAN SHIFT
+# The copy's chains are walked on the block's final database. The column's
+# walk passes each copy as one stage and writes the netlist that is shifted.
+define column_scan_netlist
+	@mkdir -p $(1)/copy
+	CHECK_DIR=$(1)/copy CHECK_DB=$(B)/final.odb CHECK_CHAIN_RECORD=$(B)/scan_chains.txt \
+	  $(CHECK_LAYOUT) scripts/scan_netlist.tcl > $(1)/copy/netlist.log 2>&1 || { tail -20 $(1)/copy/netlist.log; exit 1; }
+	CHECK_DIR=$(1) CHECK_DB=$(COLUMN_DIR)/final.odb CHECK_COPY_CHAINS=$(1)/copy/chains.txt \
+	  CHECK_NETLIST=$(1)/txpc_column_scan.v CHECK_SPOIL=$(2) \
+	  $(CHECK_LAYOUT) scripts/scan_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -20 $(1)/netlist.log; exit 1; }
+	grep '^chain' $(1)/netlist.log
+endef
+column_scan_shift = $(call simulate_netlist,scan_shift_tb,$(1)/txpc_column_scan.v $(B)/final.v $(CHECK_MACROS) \
+  scripts/scan_shift_tb.sv,$(CHECK_CELLS),COLUMN,+chains=$(1)/chains.txt)
+
+check-column-scan: $(CHECK_CELLS)
+	$(call need_files,$(COLUMN_SCAN_FILES))
+	$(call column_scan_netlist,$(CKC)/scan,)
+	$(call column_scan_shift,$(CKC)/scan) 2>&1 | tee $(CKC)/scan.log
+
+# The spoiled column crosses chains 3 and 4 between copies 1 and 2.
+check-column-scan-spoiled: $(CHECK_CELLS)
+	$(call need_files,$(COLUMN_SCAN_FILES))
+	$(call column_scan_netlist,$(CKC)/scan_spoiled,tests/cases/column_scan_spoiled.tcl)
+	$(call expect_failure,$(call column_scan_shift,$(CKC)/scan_spoiled),$(CKC)/scan_spoiled.log,check-column-scan)
+
+# COLUMN CLOCK INSERTION AND SKEW AT SS
+COLUMN_CLOCK_RUN = CHECK_COLUMN_DIR=$(COLUMN_DIR) CHECK_BLOCK_DIR=$(B) CHECK_INSERTION_PS=350 CHECK_SKEW_PS=80 \
+  $(CHECK_LAYOUT) scripts/check_clock_tree.tcl
+
+check-column-clock:
+	$(call need_files,$(COLUMN_CLOCK_FILES))
+	$(COLUMN_CLOCK_RUN) 2>&1 | tee $(CKC)/clock.log
+
+# The spoil sets 80 ps on the wire from the column's trunk to copy 3.
+check-column-clock-spoiled:
+	$(call need_files,$(COLUMN_CLOCK_FILES))
+	$(call expect_failure,CHECK_SPOIL=tests/cases/column_clock_spoiled.tcl $(COLUMN_CLOCK_RUN),$(CKC)/clock_spoiled.log,check-column-clock)
+
 # COLUMN LAYOUT
 # The column places four routed copies of the block and builds its frame,
 # grid and clock trunks around them. Its stages read the block's views, so a
@@ -459,3 +531,14 @@ flat-timing: $(CB)/final.odb $(CB)/block.sum
 	  grep -q '^PASS' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
 	done; done; \
 	if [ $$status = 0 ]; then echo "PASS flat timing"; else echo "FAIL flat timing"; exit 1; fi
+
+# SIGN-OFF
+# Both levels are built to GDS, judged by the sign-off command and then by
+# the own checks, each step running even when an earlier one failed.
+.PHONY: signoff
+SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-floorplan \
+  flat-timing check-column-reset check-column-scan check-column-clock
+
+# The recipe does not name the MAKE variable, so that make -n only prints it.
+signoff:
+	@SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" bash scripts/signoff.sh

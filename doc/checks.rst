@@ -1,55 +1,74 @@
 Own checks
 ==========
 
-Sign-off measures most targets of ``txpc``. The checks here cover the rest:
-a four-state reset simulation, a scan shift simulation through every chain,
-and the targets for SLVT share, clock insertion and skew, idle power and the
-Liberty views. Each is a make target that prints its figures as
+Sign-off measures most targets of ``txpc`` and ``txpc_column``. The checks
+here cover the rest: a four-state reset simulation, a scan shift simulation
+through every chain, and the targets for SLVT share, clock insertion and
+skew, idle power and the Liberty views. The column has its own reset, scan
+and clock checks, run flat on its final netlist with the block's final
+netlist in each copy. Each check is a make target that prints its figures as
 ``FIGURE name value`` and ends with a ``PASS`` or ``FAIL`` line. A check
-whose input is missing fails. Results live in ``build/checks/``.
+whose input is missing fails. Results live in ``build/checks/``, and the
+column's in ``build/checks/column/``.
 
 Checks
 ------
 
-===============  ==========================  ================================  =============================  =================
-check            limit                       script                            figure                         status
-===============  ==========================  ================================  =============================  =================
-``check-reset``  no control output or root   ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     pass
-                 gate enable unknown after
-                 reset
-``check-scan``   every chain shifts          ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        pass
-                                             ``scripts/scan_shift_tb.sv``
-``check-slvt``   at most 35% of cells        ``scripts/check_slvt.tcl``        ``slvt_share_pct``             pass
-``check-clock``  295 ps insertion and 60 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
-                 skew in a copy, 350 ps and                                    ``clock_skew_ps``
-                 80 ps in the column
-``check-power``  idle at most 15% of full    ``scripts/power_window_tb.sv``,   ``idle_power_ratio_pct``       pass, estimate
-                 load                        ``scripts/check_idle_power.tcl``
-``check-views``  10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  pass
-                 SS, TT and FF               ``scripts/port_timing.tcl``
-===============  ==========================  ================================  =============================  =================
+======================  ==========================  ================================  =============================  ==============
+check                   limit                       script                            figure                         status
+======================  ==========================  ================================  =============================  ==============
+``check-reset``         no control output or root   ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     pass
+                        gate enable unknown after
+                        reset
+``check-scan``          every chain shifts          ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        pass
+                                                    ``scripts/scan_shift_tb.sv``
+``check-slvt``          at most 35% of cells        ``scripts/check_slvt.tcl``        ``slvt_share_pct``             pass
+``check-clock``         295 ps insertion and 60 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
+                        skew in a copy                                                ``clock_skew_ps``
+``check-power``         idle at most 15% of full    ``scripts/power_window_tb.sv``,   ``idle_power_ratio_pct``       pass, estimate
+                        load                        ``scripts/check_idle_power.tcl``
+``check-views``         10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  pass
+                        SS, TT and FF               ``scripts/port_timing.tcl``
+``check-column-reset``  no control output of the    ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     pass
+                        column unknown after reset
+``check-column-scan``   every chain shifts through  ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        pass
+                        all four copies             ``scripts/scan_shift_tb.sv``
+``check-column-clock``  350 ps insertion and 80 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
+                        skew over the column                                          ``clock_skew_ps``
+======================  ==========================  ================================  =============================  ==============
 
 The copy's clock limits are the plan's share of the specification's 350 ps
 and 80 ps, which leaves 55 ps of insertion and 20 ps of skew to the column's
-own tree. The column's checks are not written yet.
+own tree. The column's check holds the whole path, from the column's clock
+port to the copies' registers, to the specification's figures.
 
 Every check except ``check-views`` has a spoiled variant (``make
-checks-spoiled``), which must fail:
+checks-spoiled`` and ``make checks-column-spoiled``), which must fail:
 
-===========================  ===================================================
-target                       spoiled input
-===========================  ===================================================
-``check-reset-spoiled``      the APB reset is never asserted
-                             (``tests/cases/reset_skipped.args``)
-``check-scan-spoiled``       one scan flop is bypassed
-                             (``tests/cases/scan_chain_spoiled.tcl``)
-``check-slvt-spoiled``       simple gates swapped to SLVT
-                             (``tests/cases/slvt_spoiled.tcl``)
-``check-clock-spoiled``      one leaf clock buffer shrunk and moved to the core
-                             corner (``tests/cases/clock_tree_spoiled.tcl``)
-``check-power-spoiled``      the five root clock gates held open
-                             (``tests/cases/clock_gates_open.sed``)
-===========================  ===================================================
+================================  =======================================================
+target                            spoiled input
+================================  =======================================================
+``check-reset-spoiled``           the APB reset is never asserted
+                                  (``tests/cases/reset_skipped.args``)
+``check-scan-spoiled``            one scan flop is bypassed
+                                  (``tests/cases/scan_chain_spoiled.tcl``)
+``check-slvt-spoiled``            simple gates swapped to SLVT
+                                  (``tests/cases/slvt_spoiled.tcl``)
+``check-clock-spoiled``           one leaf clock buffer shrunk and moved to the core
+                                  corner (``tests/cases/clock_tree_spoiled.tcl``)
+``check-power-spoiled``           the five root clock gates held open
+                                  (``tests/cases/clock_gates_open.sed``)
+``check-column-reset-spoiled``    both reset pins of copy 3 left open
+                                  (``tests/cases/column_reset_open.sed``)
+``check-column-scan-spoiled``     chains 3 and 4 crossed between copies 1 and 2
+                                  (``tests/cases/column_scan_spoiled.tcl``)
+``check-column-clock-spoiled``    80 ps on the wire from the column's trunk to copy
+                                  3's clock pin (``tests/cases/column_clock_spoiled.tcl``)
+================================  =======================================================
+
+``make signoff`` runs every check in the first table after both layouts and
+both sign-off runs (``scripts/signoff.sh``), together with the floorplan
+check and flat timing. The spoiled variants are not part of it.
 
 Rules
 -----
@@ -74,6 +93,15 @@ Rules
   ones on ``clk``, so clock gates and SRAMs are left out. Insertion is the
   late arrival of the rising edge at their clock pins, and skew is the
   latest late arrival less the earliest early one.
+- Column. The reset check samples the column's eleven control outputs
+  (``in0_ready`` to ``in3_ready``, ``out0_valid`` to ``out3_valid``,
+  ``s_apb_pready``, ``s_apb_pslverr`` and ``n_scan_out``) as above. For
+  scan, the copy's chains are walked on the block's final database, and the
+  column's walk passes each copy as one stage, so that a chain is four
+  times the copy's length and carries its inverters four times. The clock
+  check links both levels' final netlists, reads the block's SPEF once for
+  each copy by its instance path and the column's SPEF, and times the
+  copies' registers at SS with the column's constraints.
 - Idle power. The workload run gives the load and idle windows, and it must
   pass on the netlist. Each window is simulated again, with the activity of
   every cell pin written from the window's start until the run is stopped at
@@ -113,10 +141,20 @@ clock           final DEF and SPEF                            227.4 ps max, 218.
 power           synthesized netlist, estimate                 0.80% (0.137 of 17.05 mW), pass
 views           final views, netlist and SPEF                 8.82 ps worst at SS, 6.23 at TT,
                                                               5.12 at FF, pass
+column reset    both levels' final netlists                   0 unknown, pass
+column scan     both levels' final databases                  9 of 9 chains shift (5,080 to
+                                                              5,084 flops, 800 on ``pclk``),
+                                                              pass
+column clock    both levels' final netlists and SPEFs         295.9 ps max, 285.8 ps mean,
+                                                              57.0 ps skew, pass
 ==============  ============================================  ================================
 
 The SLVT, clock and power rows are from the previous layout (48,085 cells)
 and were not run again.
+
+The column's skew of 57.0 ps holds the 5% derate between the earliest early
+arrival and the latest late one. The late arrivals alone spread over
+22.7 ps, the figure of the column's flat timing run.
 
 Scan failed before because synthesis ties low the test enable of each of
 its 889 inferred clock gates, and the stitch connected only the five root
@@ -148,5 +186,5 @@ The largest remaining differences are on the setup arcs of the APB inputs
 (``s_apb_paddr[5]`` at SS, ``s_apb_pwrite`` at TT and FF), where the views
 are pessimistic.
 
-Not yet run: the column's chains, tree and views, and idle power on the
-final netlist with parasitics.
+Not yet run: the column's views, and idle power on the final netlist with
+parasitics.

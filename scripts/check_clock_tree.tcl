@@ -1,16 +1,51 @@
-source flow/settings.tcl
-source flow/libraries.tcl
-read_def $::env(CHECK_DEF)
+# DESIGN
+# A column is linked flat from both levels' final netlists, so that its
+# figures count the copies' registers behind the column's trunk.
+set column_dir [expr {[info exists ::env(CHECK_COLUMN_DIR)] ? $::env(CHECK_COLUMN_DIR) : ""}]
+if {$column_dir eq ""} {
+  source flow/settings.tcl
+  source flow/libraries.tcl
+  read_def $::env(CHECK_DEF)
+  set source $::env(CHECK_DEF)
+} else {
+  set block_dir $::env(CHECK_BLOCK_DIR)
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach vt {RVT LVT SLVT} {
+    foreach group [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz \
+                        SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+      read_liberty $lib_dir/asap7sc7p5t_$group
+    }
+  }
+  read_liberty $lib_dir/fakeram_256x64.lib
+  read_liberty $lib_dir/fakeram7_128x64.lib
+  read_verilog $block_dir/final.v
+  read_verilog $column_dir/final.v
+  link_design txpc_column
+  set source $column_dir/final.v
+}
 if {[info exists ::env(CHECK_SPOIL)] && $::env(CHECK_SPOIL) ne ""} {
   source $::env(CHECK_SPOIL)
 }
-read_sdc $sdc_file
+
+# CONSTRAINTS
+if {$column_dir eq ""} {
+  read_sdc $sdc_file
+} else {
+  set ::env(SIGNOFF_ROLE) slow
+  read_sdc constraints/txpc_column_func.sdc
+}
 set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Without a SPEF the wires are estimated from placement, with clock wires
 # priced on M5 as the tree builder prices them, so the figures are estimates.
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+if {$column_dir ne ""} {
+  for {set k 0} {$k < 4} {incr k} {
+    read_spef -path "g_copy\[$k\].u_txpc" $block_dir/final.spef
+  }
+  read_spef $column_dir/final.spef
+  set basis "extracted parasitics of both levels"
+} elseif {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   read_spef $::env(CHECK_SPEF)
   set basis "extracted parasitics"
 } else {
@@ -34,7 +69,7 @@ foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] 
   lappend early [list [get_property $pin arrival_min_rise] [get_full_name $pin]]
 }
 if {[llength $late] == 0} {
-  puts "FAIL no register on clk in $::env(CHECK_DEF)"
+  puts "FAIL no register on clk in $source"
   exit 1
 }
 set late [lsort -real -index 0 $late]

@@ -6,6 +6,41 @@ module reset_check_tb;
   logic        pclk = 1'b0;
   logic        s_rst_n = 1'b0;
   logic        s_presetn = 1'b0;
+  logic        s_scan_en = 1'b0;
+  logic [8:0]  s_scan_in = '0;
+  logic [8:0]  n_scan_out;
+
+  always #0.4445 clk = ~clk;
+  always #2.5 pclk = ~pclk;
+
+  // BLOCK OR COLUMN
+`ifdef COLUMN
+  `include "column_tb_ports.svh"
+
+  txpc_column dut (.*);
+
+  // CONTROLS UNDER CHECK
+  localparam int CONTROLS = 11;
+  localparam string NAMES [CONTROLS] = '{
+    "in0_ready", "in1_ready", "in2_ready", "in3_ready", "out0_valid", "out1_valid",
+    "out2_valid", "out3_valid", "s_apb_pready", "s_apb_pslverr", "n_scan_out"};
+
+  logic [CONTROLS-1:0] unknown;
+
+  always_comb begin
+    unknown[0] = $isunknown(in0_ready);
+    unknown[1] = $isunknown(in1_ready);
+    unknown[2] = $isunknown(in2_ready);
+    unknown[3] = $isunknown(in3_ready);
+    unknown[4] = $isunknown(out0_valid);
+    unknown[5] = $isunknown(out1_valid);
+    unknown[6] = $isunknown(out2_valid);
+    unknown[7] = $isunknown(out3_valid);
+    unknown[8] = $isunknown(s_apb_pready);
+    unknown[9] = $isunknown(s_apb_pslverr);
+    unknown[10] = $isunknown(n_scan_out);
+  end
+`else
   logic [31:0] in_data = '0;
   logic        in_valid = 1'b0;
   logic        in_ready;
@@ -34,15 +69,9 @@ module reset_check_tb;
   logic [31:0] n_time_base;
   logic        n_rst_n;
   logic        n_presetn;
-  logic        s_scan_en = 1'b0;
-  logic [8:0]  s_scan_in = '0;
   logic        n_scan_en;
-  logic [8:0]  n_scan_out;
 
   txpc dut (.*);
-
-  always #0.4445 clk = ~clk;
-  always #2.5 pclk = ~pclk;
 
   // CONTROLS UNDER CHECK
   localparam int CONTROLS = 17;
@@ -87,6 +116,7 @@ module reset_check_tb;
     unknown[15] = $isunknown(nco_enable);
     unknown[16] = $isunknown(skid_enable);
   end
+`endif
 
   // SAMPLING
   // Controls are sampled at every falling clk edge once the reset has
@@ -126,7 +156,7 @@ module reset_check_tb;
 
     $display("FIGURE reset_unknown_controls %0d", $countones(seen));
     $display("checked %0d controls at %0d clk edges", CONTROLS, samples);
-    if (seen == '0) $display("PASS no control output or root gate enable is unknown after reset");
+    if (seen == '0) $display("PASS none of the %0d controls is unknown after reset", CONTROLS);
     else $fatal(1, "FAIL %0d controls are unknown after reset", $countones(seen));
     $finish;
   end

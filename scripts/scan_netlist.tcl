@@ -9,12 +9,18 @@ set block [ord::get_db_block]
 # CHAIN WALK
 # A QN net also feeds the logic, so a buffer or inverter is taken as part
 # of the chain only when a scan input or a port lies behind it. Inverters
-# on the way are counted, as they change the expected polarity.
+# on the way are counted, as they change the expected polarity. In a
+# column the chain passes whole copies, from a scan input to the scan
+# output of the same index.
 proc next_stage {net depth} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [[$inst getMaster] getName]] && $pin eq "SI"} {
       return [list flop $inst [[$inst findITerm QN] getNet] 0]
+    }
+    if {[[$inst getMaster] isBlock] && $pin eq "$::scan_in_port\[$::index\]"} {
+      return [list copy $inst [[$inst findITerm "$::scan_out_port\[$::index\]"] getNet] 0]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -40,21 +46,45 @@ proc next_stage {net depth} {
   return {}
 }
 
-# LENGTHS FROM THE STITCH RECORD
+# LENGTHS
+# A block's lengths come from its stitch record. A column chain passes
+# every copy once, so its length is the copy's times the number of copies,
+# and each pass adds the inverters of the copy's own walk.
 set record [dict create]
-set handle [open $::env(CHECK_CHAIN_RECORD)]
-foreach line [split [read $handle] \n] {
-  if {[regexp {^chain ([0-9]+) \S+ ([0-9]+) flops} $line -> index length]} {
-    dict set record $index $length
+set copy_inverters [dict create]
+set copies 0
+if {[info exists ::env(CHECK_COPY_CHAINS)] && $::env(CHECK_COPY_CHAINS) ne ""} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      incr copies
+    }
   }
+  set handle [open $::env(CHECK_COPY_CHAINS)]
+  foreach line [split [read $handle] \n] {
+    if {[llength $line] == 3} {
+      lassign $line index length inverters
+      dict set record $index [expr {$copies * $length}]
+      dict set copy_inverters $index $inverters
+    }
+  }
+  close $handle
+} else {
+  set handle [open $::env(CHECK_CHAIN_RECORD)]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^chain ([0-9]+) \S+ ([0-9]+) flops} $line -> index length]} {
+      dict set record $index $length
+    }
+  }
+  close $handle
 }
-close $handle
 
+# WALK
 set chains [expr {$scan_clk_chains + $scan_pclk_chains}]
 set listing [open $check_dir/chains.txt w]
 for {set index 0} {$index < $chains} {incr index} {
   set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
   set flops 0
+  set passed_copies 0
   set inverters 0
   set end none
   set order [open $check_dir/chain_$index.txt w]
@@ -67,14 +97,21 @@ for {set index 0} {$index < $chains} {incr index} {
       set end $object
       break
     }
-    incr flops
+    if {$kind eq "copy"} {
+      incr passed_copies
+      incr inverters [dict get $copy_inverters $index]
+    } else {
+      incr flops
+    }
     puts $order [$object getName]
   }
   close $order
   set expected [expr {[dict exists $record $index] ? [dict get $record $index] : 0}]
   puts $listing "$index $expected $inverters"
-  puts "chain $index: $flops flops and $inverters inverters to $end, $expected flops in the stitch record"
+  puts "chain $index: $flops flops, $passed_copies copies and $inverters inverters to $end, $expected flops expected"
 }
 close $listing
 
-write_verilog $check_dir/txpc_scan.v
+if {[info exists ::env(CHECK_NETLIST)] && $::env(CHECK_NETLIST) ne ""} {
+  write_verilog $::env(CHECK_NETLIST)
+}

@@ -10,6 +10,16 @@ module scan_shift_tb;
   logic        pclk = 1'b0;
   logic        s_rst_n = 1'b0;
   logic        s_presetn = 1'b0;
+  logic        s_scan_en = 1'b0;
+  logic [8:0]  s_scan_in = '0;
+  logic [8:0]  n_scan_out;
+
+  // BLOCK OR COLUMN
+`ifdef COLUMN
+  `include "column_tb_ports.svh"
+
+  txpc_column dut (.*);
+`else
   logic [31:0] in_data = '0;
   logic        in_valid = 1'b0;
   logic        in_ready;
@@ -38,12 +48,10 @@ module scan_shift_tb;
   logic [31:0] n_time_base;
   logic        n_rst_n;
   logic        n_presetn;
-  logic        s_scan_en = 1'b0;
-  logic [8:0]  s_scan_in = '0;
   logic        n_scan_en;
-  logic [8:0]  n_scan_out;
 
   txpc dut (.*);
+`endif
 
   // Both clocks run at 5 ns in shift mode, in phase, so one loop drives
   // every chain.

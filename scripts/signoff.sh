@@ -1,0 +1,58 @@
+#!/bin/bash
+# No -e here, so that a failed step is counted and the next one still runs.
+set -uo pipefail
+
+log_dir=${SIGNOFF_LOG_DIR:-build/signoff_steps}
+make_command=make
+checks=${SIGNOFF_CHECKS:?no own checks given}
+mkdir -p "$log_dir"
+rm -f "$log_dir/closing.txt"
+passed=0
+failed=0
+summary=()
+
+# A sign-off run passes only with SIGNOFF PASS. OPEN exits 0 but leaves
+# the level unsigned, so it counts as failed here.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name: $*"
+  local log=$log_dir/$name.log
+  "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  local outcome
+  outcome=$(grep -o '^SIGNOFF [A-Z]*' "$log" | tail -1)
+  local verdict=PASS
+  if [ "$status" -ne 0 ]; then
+    verdict="FAIL (exit $status)"
+  elif [ -n "$outcome" ] && [ "$outcome" != "SIGNOFF PASS" ]; then
+    verdict=FAIL
+  fi
+  if [ "$verdict" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+  summary+=("$(printf '%-28s %-14s %6d s  %s' "$name" "$verdict" $((SECONDS - start)) "$outcome")")
+}
+
+# LAYOUT
+step layout $make_command layout
+step column-layout $make_command column-layout
+
+# SIGN-OFF COMMAND
+# The column's levels check reads the block's run from its default folder.
+step signoff_txpc signoff run signoff/txpc.toml -j 8
+step signoff_txpc_column signoff run signoff/txpc_column.toml -j 8
+
+# OWN CHECKS
+for target in $checks; do
+  step "$target" $make_command "$target"
+done
+
+# SUMMARY
+echo
+printf '%s\n' "${summary[@]}"
+echo "$passed passed, $failed failed" | tee "$log_dir/closing.txt"
+[ "$failed" -eq 0 ]

@@ -46,7 +46,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk Makefile $(SDC_FILE)
+# The Makefile itself is left out of the sums: the settings that a stage
+# reads are in flow/, and the thread count is summed with each stage.
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(SDC_FILE)
 
 # SYNTHESIS
 $(B)/synth.sum: $(RTL_SOURCES) tools/synth.tcl $(SDC_FILE) Makefile FORCE
@@ -475,7 +477,7 @@ $(CB)/block.sum: FORCE
 $(CB)/$(DESIGN).lef: $(CB)/block.sum flow/column_copy_lef.tcl
 	tclsh flow/column_copy_lef.tcl $(COLUMN_BLOCK_DIR)/views/$(DESIGN).lef $@
 
-COLUMN_FLOW_COMMON := flow/column_settings.tcl flow/column_libraries.tcl tools/tools.mk Makefile \
+COLUMN_FLOW_COMMON := flow/column_settings.tcl flow/column_libraries.tcl tools/tools.mk \
   $(COLUMN_SDC) $(CB)/$(DESIGN).lef $(CB)/block.sum
 
 column_floorplan_INPUTS := $(CB)/synth.v
@@ -542,3 +544,18 @@ SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power chec
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:
 	@SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" bash scripts/signoff.sh
+
+# HAND-OFF
+# The views, the routed netlist, parasitics, GDS and the pin-order file of the
+# block, gathered for the chip team.
+.PHONY: handoff
+HANDOFF_DIR := $(B)/handoff
+
+$(B)/views/$(DESIGN)_pins.csv: $(B)/final.def flow/pin_order.py
+	python3 flow/pin_order.py $< $@
+
+handoff: views $(B)/views/$(DESIGN)_pins.csv
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN)_*.lib \
+	  $(B)/views/$(DESIGN)_views.sdc $(B)/views/$(DESIGN)_pins.csv $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)

@@ -240,7 +240,7 @@ include tools/checks.mk
 
 .PHONY: checks checks-spoiled check-reset check-reset-rtl check-reset-synth check-reset-final \
         check-reset-spoiled check-scan check-scan-spoiled check-slvt check-slvt-spoiled \
-        check-clock check-clock-spoiled check-power check-power-spoiled check-views
+        check-clock check-clock-spoiled check-power check-power-spoiled check-views check-views-spoiled
 
 CK := build/checks
 CHECK_CELLS := $(CK)/cells.v
@@ -262,7 +262,8 @@ CLOCK_INSERTION_PS := 295
 CLOCK_SKEW_PS := 60
 
 checks: check-reset check-scan check-slvt check-clock check-power check-views
-checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled
+checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled \
+  check-views-spoiled
 
 # A spoiled run must fail, and its FAIL lines are shown.
 define expect_failure
@@ -383,6 +384,13 @@ check-power-spoiled: $(CHECK_CELLS) $(CK)/power_spoiled/txpc_gates_open.v
 check-views:
 	@mkdir -p $(CK)/views
 	python3 scripts/check_views.py $(CHECK_VIEW_DIR) $(CHECK_FINAL_NETLIST) $(CHECK_FINAL_SPEF) $(CK)/views 2>&1 | tee $(CK)/views.log
+
+# The spoiled view has 30 ps more setup on in_valid at SS.
+check-views-spoiled:
+	@mkdir -p $(CK)/views_spoiled
+	python3 tests/cases/views_spoiled.py $(CHECK_VIEW_DIR) $(CK)/views_spoiled/lib
+	$(call expect_failure,python3 scripts/check_views.py $(CK)/views_spoiled/lib $(CHECK_FINAL_NETLIST) \
+	  $(CHECK_FINAL_SPEF) $(CK)/views_spoiled/work,$(CK)/views_spoiled.log,check-views)
 
 # COLUMN CHECKS
 # The column is checked flat, on its final netlist and parasitics with the

@@ -42,8 +42,8 @@ and 80 ps, which leaves 55 ps of insertion and 20 ps of skew to the column's
 own tree. The column's check holds the whole path, from the column's clock
 port to the copies' registers, to the specification's figures.
 
-Every check except ``check-views`` has a spoiled variant (``make
-checks-spoiled`` and ``make checks-column-spoiled``), which must fail:
+Every check has a spoiled variant (``make checks-spoiled`` and ``make
+checks-column-spoiled``), which must fail:
 
 ================================  =======================================================
 target                            spoiled input
@@ -58,6 +58,8 @@ target                            spoiled input
                                   corner (``tests/cases/clock_tree_spoiled.tcl``)
 ``check-power-spoiled``           the five root clock gates held open
                                   (``tests/cases/clock_gates_open.sed``)
+``check-views-spoiled``           30 ps more setup on ``in_valid`` in the SS view
+                                  (``tests/cases/views_spoiled.py``)
 ``check-column-reset-spoiled``    both reset pins of copy 3 left open
                                   (``tests/cases/column_reset_open.sed``)
 ``check-column-scan-spoiled``     chains 3 and 4 crossed between copies 1 and 2

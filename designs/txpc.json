@@ -60,7 +60,9 @@
     "files": [
       "tb/txpc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

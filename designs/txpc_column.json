@@ -61,7 +61,9 @@
     "files": [
       "tb/txpc_column_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -13,34 +13,21 @@ module txpc_tb;
   localparam logic [31:0] SLOT_STATE_BITS = 32'h0001_0100;
 
   // BENCH LIMITS
-  localparam int STROBE_GAP = 16;
-  localparam int MAX_ERRORS = 5;
-  localparam int APB_TIMEOUT = 400;
-  localparam int PROGRESS_TIMEOUT = 20000;
-  localparam int FLUSH_CYCLES = 200;
-  localparam int RESET_SETTLE = 8;
   localparam int IDLE_SETTLE = 32;
   localparam int MIN_IDLE_WINDOW = 200;
   localparam int SWEEP_OFFSETS = 41;
-  localparam int ASSERT_EDGES = 4;
   localparam int RELEASE_EDGES = 5;
   localparam int START_LATENCY = 29;
   localparam int QUIET_CYCLES = 40;
   localparam real STALL_TOLERANCE = 0.005;
 
   // PLUSARGS
-  string test_name;
-  string case_dir;
   string reset_sweep;
-  int seed = 1;
-  int gap_pct = 0;
-  int stall_pct = 0;
   int stall_max = 8;
   bit stall_single = 0;
   int max_latency = 0;
   bit print_figures = 0;
   bit forward_test = 0;
-  real period_ns = 0.8889;
 
   // PORTS
   logic clk = 1'b0;
@@ -119,126 +106,21 @@ module txpc_tb;
     .n_scan_out(n_scan_out)
   );
 
-  // ERRORS
-  int error_count = 0;
-
-  function automatic void fail(string message);
-    error_count++;
-    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    if (error_count == MAX_ERRORS) begin
-      $display("BENCH FAIL: stopped after %0d errors", error_count);
-      $finish;
-    end
-  endfunction
-
-  function automatic void abort(string message);
-    $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
-    $finish;
-  endfunction
-
-  function automatic string outcome(bit done, bit error);
-    if (!done) return "no completion";
-    return error ? "PSLVERR" : "OKAY";
-  endfunction
+  `include "txpc_bench_common.svh"
 
   // RANDOM STREAMS
-  function automatic logic [31:0] scramble(logic [31:0] state);
-    logic [31:0] x;
-    x = state;
-    x = x ^ (x << 13);
-    x = x ^ (x >> 17);
-    x = x ^ (x << 5);
-    return x;
-  endfunction
-
-  function automatic logic [31:0] seed_state(int stream);
-    logic [31:0] x;
-    x = 32'(seed) * 32'h9E37_79B9 + 32'(stream) * 32'h85EB_CA6B + 32'h2545_F491;
-    if (x == 0) x = 32'h1;
-    return scramble(scramble(x));
-  endfunction
-
   logic [31:0] gap_state;
   logic [31:0] stall_state;
-  logic [31:0] request_state;
   logic [31:0] completer_state;
 
-  // CLOCKS
-  int clk_high_ps;
-  int clk_low_ps;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    clk_high_ps = int'(period_ns * 1000.0) / 2;
-    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
-    forever begin
-      #(clk_low_ps / 1000.0) clk = 1'b1;
-      #(clk_high_ps / 1000.0) clk = 1'b0;
-    end
-  end
-
-  // The APB clock starts at an odd phase, so its edges drift across the core clock.
-  initial begin
-    #1.37;
-    forever #2.5 pclk = ~pclk;
-  end
-
-  int cycle = 0;
-  realtime first_edge_ns;
-
-  always @(posedge clk) begin
-    if (cycle == 0) first_edge_ns = $realtime;
-    cycle <= cycle + 1;
-  end
-
-  function automatic real edge_ns(int edge_index);
-    return first_edge_ns + edge_index * (clk_high_ps + clk_low_ps) / 1000.0;
-  endfunction
-
-  // WATCHDOG
-  initial begin
-    int watchdog_us;
-    watchdog_us = 150;
-    void'($value$plusargs("watchdog_us=%d", watchdog_us));
-    #(watchdog_us * 1000.0);
-    abort($sformatf("watchdog expired after %0d us", watchdog_us));
-  end
-
   // CASE FILES
-  logic [31:0] stimulus[$];
-  logic [31:0] expected_data[$];
-  int expected_window[$];
-  int segment_first[$];
   int sample_cycle[];
   int sample_latency[];
   int output_cycle[];
 
   task automatic load_case();
-    int fd;
-    string line;
-    string word;
-    logic [31:0] value;
-    int window;
-
-    fd = $fopen({case_dir, "/in.hex"}, "r");
-    if (fd == 0) abort({"cannot open ", case_dir, "/in.hex"});
-    while ($fscanf(fd, "%h", value) == 1) stimulus.push_back(value);
-    $fclose(fd);
-
-    fd = $fopen({case_dir, "/out.hex"}, "r");
-    if (fd == 0) abort({"cannot open ", case_dir, "/out.hex"});
-    segment_first.push_back(0);
-    while ($fgets(line, fd) > 0) begin
-      if ($sscanf(line, "%s", word) != 1) continue;
-      if (word == "seg") segment_first.push_back(expected_data.size());
-      else if ($sscanf(line, "%h %d", value, window) == 2) begin
-        expected_data.push_back(value);
-        expected_window.push_back(window);
-      end else abort({"cannot read ", case_dir, "/out.hex line: ", line});
-    end
+    read_case();
     segment_first.push_back(expected_data.size());
-    $fclose(fd);
-
     sample_cycle = new[stimulus.size()];
     sample_latency = new[stimulus.size()];
     output_cycle = new[expected_data.size()];
@@ -308,7 +190,7 @@ module txpc_tb;
   endtask
 
   // The strobe waits for the next samples command and goes out with its first sample.
-  task automatic post_burst_strobe(logic [31:0] time_value);
+  task automatic command_burst_strobe(logic [31:0] time_value, string where);
     strobe_time = time_value;
     strobe_with_sample = 1;
     strobes_requested++;
@@ -334,8 +216,6 @@ module txpc_tb;
   end
 
   // OUTPUT CHECK
-  int segment_bases[$] = '{0};
-  int segment_requests = 0;
   int output_segment = 0;
   int expected_index = 0;
   int newest_window = -1000000;
@@ -345,7 +225,6 @@ module txpc_tb;
   int mismatches = 0;
   int outputs_checked = 0;
   int start_checks = 0;
-  bit stream_closed = 0;
 
   // A sample that finds the block empty, with out_ready high until its output, sees the bare pipeline.
   function automatic bit starts_empty(int sample, int previous_output);
@@ -426,7 +305,6 @@ module txpc_tb;
   // Stimulus accesses that go north meet the tie of a column's last copy, ready at once with PSLVERR. The
   // forwarding sequence switches to a completer with wait states and mixed responses.
   bit north_tie = 1;
-  bit forward_pending = 0;
   int north_completions = 0;
   bit north_busy = 0;
   int north_waits = 0;
@@ -487,80 +365,15 @@ module txpc_tb;
   end
 
   // APB REQUESTER
-  // Tasks post one request at a time, and a clocked process runs the transfer, so that every response is
-  // sampled like any other registered output.
-  int apb_requests = 0;
-  int apb_served = 0;
-  int apb_phase = 0;
-  int apb_waits = 0;
-  bit request_write;
-  logic [15:0] request_address;
-  logic [31:0] request_wdata;
-  logic [31:0] response_rdata;
-  bit response_error;
-  bit response_done;
-
-  always @(posedge pclk) begin
-    if (apb_phase != 0 && s_presetn !== 1'b1) begin
-      s_apb_psel <= 1'b0;
-      s_apb_penable <= 1'b0;
-      response_done = 0;
-      forward_pending = 0;
-      apb_phase = 0;
-      apb_served++;
-    end else if (apb_phase == 0) begin
-      if (apb_served < apb_requests && s_presetn === 1'b1) begin
-        request_state = scramble(request_state);
-        s_apb_psel <= 1'b1;
-        s_apb_penable <= 1'b0;
-        s_apb_pwrite <= request_write;
-        s_apb_paddr <= request_address;
-        s_apb_pwdata <= request_write ? request_wdata : request_state;
-        forward_pending = request_address[15:14] != 2'd0;
-        apb_phase = 1;
-      end
-    end else if (apb_phase == 1) begin
-      s_apb_penable <= 1'b1;
-      apb_waits = 0;
-      apb_phase = 2;
-    end else if (s_apb_pready === 1'b1) begin
-      response_rdata = s_apb_prdata;
-      response_error = s_apb_pslverr === 1'b1;
-      response_done = 1;
-      if ($isunknown(s_apb_pslverr) || (!request_write && !response_error && $isunknown(s_apb_prdata)))
-        fail($sformatf("APB response to %h is unknown", request_address));
-      s_apb_psel <= 1'b0;
-      s_apb_penable <= 1'b0;
-      forward_pending = 0;
-      apb_phase = 0;
-      apb_served++;
-    end else if (++apb_waits > APB_TIMEOUT) begin
-      fail($sformatf("APB access to %h hung", request_address));
-      s_apb_psel <= 1'b0;
-      s_apb_penable <= 1'b0;
-      response_done = 0;
-      forward_pending = 0;
-      apb_phase = 0;
-      apb_served++;
-    end
-  end
+  always @(posedge pclk) step_apb_requester();
 
   task automatic apb_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit done);
-    int ticket;
     int completions_at_start;
 
     wait (apb_served == apb_requests);
     completions_at_start = north_completions;
-    request_write = write;
-    request_address = address;
-    request_wdata = wdata;
-    apb_requests++;
-    ticket = apb_requests;
-    wait (apb_served == ticket);
-    rdata = response_done ? response_rdata : '0;
-    error = response_done && response_error;
-    done = response_done;
+    apb_transfer(write, address, wdata, rdata, error, done);
     if (!done) return;
 
     // forwarding
@@ -614,31 +427,16 @@ module txpc_tb;
   endtask
 
   // RESETS
-  task automatic core_reset(int hold, bit new_segment);
+  function automatic int next_segment_base();
+    return samples_sent;
+  endfunction
+
+  task automatic core_reset(int hold);
     logic [31:0] data;
     bit error;
     bit done;
 
-    @(posedge clk);
-    #(period_ns * 0.37);
-    s_rst_n = 1'b0;
-    fork
-      begin
-        repeat (hold) @(posedge clk);
-        #(period_ns * 0.61);
-        s_rst_n = 1'b1;
-      end
-
-      // The reset reaches the ports at the fourth edge, so transfers up to the third still belong to the old segment.
-      begin
-        repeat (ASSERT_EDGES - 1) @(posedge clk);
-        #(period_ns * 0.1);
-        if (new_segment) begin
-          segment_bases.push_back(samples_sent);
-          segment_requests++;
-        end
-      end
-    join
+    pulse_core_reset(hold);
 
     // first pclk cycle after the release
     apb_access(1'b0, ADDR_SLOT, '0, data, error, done);
@@ -651,12 +449,7 @@ module txpc_tb;
   task automatic apb_reset(int hold);
     logic [31:0] data;
 
-    @(posedge pclk);
-    #1.9;
-    s_presetn = 1'b0;
-    repeat (hold) @(posedge pclk);
-    #2.3;
-    s_presetn = 1'b1;
+    pulse_apb_reset(hold);
 
     // first pclk cycle after the release
     apb_read(ADDR_ID, data, "first access after an APB reset");
@@ -664,42 +457,23 @@ module txpc_tb;
   endtask
 
   // PORT CHECKS
-  bit armed = 0;
   int clk_edges_asserted = 1000;
-  int clk_edges_released = 1000;
   int pclk_edges_asserted = 1000;
   int pclk_edges_released = 1000;
-  int core_low_edges = 0;
-  int core_high_edges = 0;
-  int apb_low_edges = 0;
-  int scan_quiet_edges = 0;
-  int scan_quiet_pclk_edges = 0;
   bit held_valid = 0;
   logic [31:0] held_data;
   logic previous_strobe;
   logic [31:0] previous_time_base;
 
   always @(posedge clk) begin
-    if (s_rst_n === 1'b1) begin
-      core_high_edges++;
-      core_low_edges = 0;
-    end else begin
-      core_low_edges++;
-      core_high_edges = 0;
-    end
+    count_clk_edges();
 
     // Edges are counted from the pin, so that a pulse shorter than a cycle counts too.
     if (clk_edges_asserted < 1000) clk_edges_asserted++;
-    if (clk_edges_released < 1000) clk_edges_released++;
     if (armed && clk_edges_asserted >= ASSERT_EDGES && (s_rst_n !== 1'b1 || clk_edges_released <= RELEASE_EDGES)
         && (in_ready === 1'b1 || out_valid === 1'b1))
       fail($sformatf("in_ready or out_valid is high at clk edge %0d after s_rst_n fell and %0d after it rose",
                      clk_edges_asserted, clk_edges_released));
-
-    // Scan shift moves the flops of a netlist off their reset values, including the plain stages after the
-    // reset synchronizer, so the ports are judged again only once the reset has flushed them.
-    if (s_scan_en === 1'b0) scan_quiet_edges++;
-    else scan_quiet_edges = 0;
 
     // core in reset
     if (core_low_edges >= 5 && scan_quiet_edges >= 5) begin
@@ -738,8 +512,7 @@ module txpc_tb;
   always @(posedge s_presetn) pclk_edges_released = 0;
 
   always @(posedge pclk) begin
-    if (s_presetn === 1'b1) apb_low_edges = 0;
-    else apb_low_edges++;
+    count_pclk_edges();
 
     // reset window
     if (pclk_edges_asserted < 1000) pclk_edges_asserted++;
@@ -750,8 +523,6 @@ module txpc_tb;
                      pclk_edges_asserted, pclk_edges_released));
 
     // APB domain in reset
-    if (s_scan_en === 1'b0) scan_quiet_pclk_edges++;
-    else scan_quiet_pclk_edges = 0;
     if (apb_low_edges >= 5 && scan_quiet_pclk_edges >= 5) begin
       if (s_apb_pready !== 1'b0) fail("s_apb_pready is not low with the APB domain in reset");
       if (n_apb_psel !== 1'b0) fail("n_apb_psel is not low with the APB domain in reset");
@@ -770,12 +541,12 @@ module txpc_tb;
   int idle_first[$];
   int idle_last[$];
 
-  task automatic send_samples(int count, int line_number);
+  task automatic send_samples(int count, string where);
     int progress_cycle;
     int sent_before;
 
     if (samples_requested + count > stimulus.size())
-      abort($sformatf("stim.txt line %0d: in.hex holds only %0d samples", line_number, stimulus.size()));
+      abort($sformatf("%s: in.hex holds only %0d samples", where, stimulus.size()));
     burst_segment.push_back(segment_requests);
     burst_first.push_back(samples_requested);
     burst_count.push_back(count);
@@ -788,7 +559,7 @@ module txpc_tb;
         sent_before = samples_sent;
         progress_cycle = cycle;
       end else if (cycle - progress_cycle > PROGRESS_TIMEOUT) begin
-        fail($sformatf("stim.txt line %0d: no input transfer for %0d cycles", line_number, PROGRESS_TIMEOUT));
+        fail($sformatf("%s: no input transfer for %0d cycles", where, PROGRESS_TIMEOUT));
         return;
       end
     end
@@ -828,73 +599,26 @@ module txpc_tb;
     end
   endtask
 
-  task automatic run_stim();
-    int fd;
-    int line_number;
-    int count;
-    string line;
-    string command;
-    string where;
-    logic [31:0] address;
-    logic [31:0] data;
-    logic [31:0] mask;
+  task automatic command_write(logic [31:0] address, logic [31:0] data, string where);
+    apb_write(address[15:0], data, where);
+  endtask
+
+  task automatic command_read(logic [31:0] address, logic [31:0] data, logic [31:0] mask, string where);
+    logic [31:0] rdata;
+
+    apb_read(address[15:0], rdata, where);
+    if ((rdata & mask) !== data)
+      fail($sformatf("%s: read %h gave %h, expected %h under mask %h", where, address, rdata, data, mask));
+  endtask
+
+  task automatic command_error(logic [31:0] address, string where);
     logic [31:0] rdata;
     bit error;
     bit done;
 
-    fd = $fopen({case_dir, "/stim.txt"}, "r");
-    if (fd == 0) abort({"cannot open ", case_dir, "/stim.txt"});
-    line_number = 0;
-    while ($fgets(line, fd) > 0) begin
-      line_number++;
-      if ($sscanf(line, "%s", command) != 1 || command.getc(0) == "#") continue;
-      where = $sformatf("stim.txt line %0d", line_number);
-      case (command)
-        "write": begin
-          if ($sscanf(line, "%s %h %h", command, address, data) != 3) abort({where, ": ", line});
-          apb_write(address[15:0], data, where);
-        end
-        "read": begin
-          if ($sscanf(line, "%s %h %h %h", command, address, data, mask) != 4) abort({where, ": ", line});
-          apb_read(address[15:0], rdata, where);
-          if ((rdata & mask) !== data)
-            fail($sformatf("%s: read %h gave %h, expected %h under mask %h", where, address, rdata, data, mask));
-        end
-        "error": begin
-          if ($sscanf(line, "%s %h", command, address) != 2) abort({where, ": ", line});
-          apb_access(1'b0, address[15:0], '0, rdata, error, done);
-          if (!done || !error) fail($sformatf("%s: read %h ended with %s, expected PSLVERR", where, address,
-                                              outcome(done, error)));
-        end
-        "strobe": begin
-          if ($sscanf(line, "%s %h", command, data) != 2) abort({where, ": ", line});
-          send_strobe(data);
-        end
-        "burst_strobe": begin
-          if ($sscanf(line, "%s %h", command, data) != 2) abort({where, ": ", line});
-          post_burst_strobe(data);
-        end
-        "samples": begin
-          if ($sscanf(line, "%s %d", command, count) != 2) abort({where, ": ", line});
-          send_samples(count, line_number);
-        end
-        "idle": begin
-          if ($sscanf(line, "%s %d", command, count) != 2) abort({where, ": ", line});
-          idle_cycles(count);
-        end
-        "drain": drain(where);
-        "core_reset": begin
-          if ($sscanf(line, "%s %d", command, count) != 2) abort({where, ": ", line});
-          core_reset(count, 1'b1);
-        end
-        "apb_reset": begin
-          if ($sscanf(line, "%s %d", command, count) != 2) abort({where, ": ", line});
-          apb_reset(count);
-        end
-        default: abort({where, ": unknown command ", command});
-      endcase
-    end
-    $fclose(fd);
+    apb_access(1'b0, address[15:0], '0, rdata, error, done);
+    if (!done || !error) fail($sformatf("%s: read %h ended with %s, expected PSLVERR", where, address,
+                                        outcome(done, error)));
   endtask
 
   task automatic close_stream();
@@ -1227,28 +951,14 @@ module txpc_tb;
     load_case();
 
     // power-on reset, with a scan enable pulse while both domains are held
-    // The pulse moves away from the clock edge, because in a netlist every flop
-    // samples it and an edge-aligned change races the flops in zero delay.
-    repeat (3) @(posedge clk);
-    #(period_ns * 0.37);
-    s_scan_en = 1'b1;
-    repeat (4) @(posedge clk);
-    #(period_ns * 0.37);
-    s_scan_en = 1'b0;
-    repeat (10) @(posedge pclk);
-    armed = 1;
-    repeat (2) @(posedge pclk);
-    #0.9;
-    s_presetn = 1'b1;
-    #1.7;
-    s_rst_n = 1'b1;
+    power_on_reset();
     apb_read(ADDR_ID, data, "first access after power-on reset");
     if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
     wait_core_ready();
     apb_read(ADDR_STATUS, data, "STATUS after power-on reset");
     if (data[3:0] !== 4'b0000) fail($sformatf("STATUS reads %h after power-on reset", data));
 
-    run_stim();
+    run_stim("");
     close_stream();
     if (forward_test) forward_sequence();
     if (reset_sweep == "core") begin
@@ -1259,10 +969,7 @@ module txpc_tb;
     if (reset_sweep == "apb") commit_sweep(1'b1, 1'b0);
     report_figures();
 
-    repeat (20) @(posedge clk);
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", error_count);
-    $finish;
+    finish_bench();
   end
 
 endmodule

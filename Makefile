@@ -469,7 +469,7 @@ check-column-clock-spoiled:
 # grid and clock trunks around them. Its stages read the block's views, so a
 # new block layout reruns them.
 .PHONY: column-layout column-floorplan column-pdn column-place column-cts column-route column-fill column-final \
-        column-gds flat-timing
+        column-gds column-bumps flat-timing
 COLUMN_BUILD_DIR := $(COLUMN_DIR)
 CB := $(COLUMN_BUILD_DIR)
 COLUMN_BLOCK_DIR ?= $(B)
@@ -523,6 +523,11 @@ column-gds: $(CB)/final.gds
 
 column-layout: $(CB)/final.gds
 	@cat $(CB)/final.figures
+
+# The sign-off feed points lie on the M9 straps under each bump, so they are
+# written again whenever the grid changes.
+column-bumps: $(CB)/pdn.odb flow/column_bumps.py
+	python3 flow/column_bumps.py $(CB)/pdn.def signoff/$(COLUMN).toml
 
 # FLAT TIMING
 # One session for each mode and corner, each reading both levels' routed

@@ -64,8 +64,8 @@ extraction sees a wire.
 Grid
 ----
 
-The copies' supply pins are their M7 straps (0.544 um, 10.8 um pitch). The
-column adds:
+The copies' supply pins are their M7 straps (0.544 um at a 10.8 um pitch, 19
+for each rail). The column adds:
 
 =====  ========  ========  ======================================================
 layer  width     pitch     purpose
@@ -73,20 +73,28 @@ layer  width     pitch     purpose
 M1/M2  0.018 um  rows      rails of the frame rows
 M7     0.544 um  one pair  at the west and east frame edges, joining every frame
        each side           rail to M8
-M8     1.6 um    10.1 um   across the whole column, crossing every M7 strap of
-                           every copy
-M9     1.6 um    21.6 um   down the whole column; the column's supply pins with M8
+M8     2.0 um    9.99 um   across the whole column, one pair on every copy's
+                           mid-height
+M9     2.0 um    6.0 um    down the whole column; the column's supply pins with M8
 =====  ========  ========  ======================================================
 
-Straps this long need 1 um of spacing. The copies' M7 pins reach 9 nm past
-their outline, so adjacent copies' pins overlap in slivers at each seam,
-which take no via. The M8 offset (first strap centred at 7.0 um, VSS first)
-keeps every M8 strap clear of the seams.
+M8 and M9 are at the deck's maximum width of 2 um, and straps this long need
+1 um of spacing, so M9 at 6.0 um is as dense as the deck allows.
+
+The M8 pitch is a tenth of the copy height, so every copy sees the same
+straps. A VSS strap is centred 1.5 um below and a VDD strap 1.5 um above each
+copy's mid-height, which leaves 0.5 um of M7 between the mid-height and either
+strap. The same offset keeps every M8 strap 0.5 um clear of the seams. The
+copies' M7 pins reach 9 nm past their outline, so adjacent copies' pins
+overlap in slivers at each seam, which take no via. The first pair starts at
+14.97 um, because the pair at 4.98 um would overlap the end of the west
+frame's VSS strap by only 67 nm.
 
 Vias are made by the grid generator with these cut pitches, which keep the
 via spacing rules of the kit's deck:
 
-- M7 to M8 and M8 to M9: 0.114 um,
+- M7 to M8: 0.078 um, which gives 7 x 26 cuts at every crossing,
+- M8 to M9: 0.114 um,
 - the stack from a frame rail up to a frame strap: 0.078 um.
 
 The frame straps are M7 at the copies' strap width, so that they meet M8 by
@@ -97,22 +105,66 @@ stacked up to M8, and the deck found 65 M6 pads over its maximum width and
 Bumps
 -----
 
-We feed the grid from bumps of 16 um at a pitch of 43.2 um for each rail, two
-M9 strap pitches. Each bump is centred on an M9 strap of its rail. The VSS
-array is offset by half a pitch (21.6 um) in y and by 19.0 um in x, onto the
-VSS strap nearest the middle, so that VDD and VSS bumps alternate about
-29 um apart. This gives 50 VDD and 45 VSS bumps over the
-column. Each bump feeds its strap at three points under the pad, 7 um apart,
-and these points are the ``power.sources`` of sign-off.
+We feed the grid from bumps of 16 um at a pitch of 42 um for each rail, which
+is seven M9 periods. The VDD array starts at (11.5, 6.78) um and the VSS
+array is offset by half a pitch (21 um) in x and y, so the two rails form a
+checkerboard with 29.7 um between neighbouring bumps, centred on the column
+within 25 nm. Every bump is centred on an M9 strap of its rail, so every pad
+covers three straps of its rail. We moved from 43.2 um to 42 um for that
+reason, since 43.2 um does not divide into 6 um straps. The chip continues
+the array past the column, and 50 VDD and 50 VSS pads reach into it.
 
-The pitch follows from the share of the static drop that the column may use.
+Each bump feeds every strap of its rail under the pad at points 2 um apart,
+eight a strap, and these 1185 points a rail are the ``power.sources`` of
+sign-off. ``make column-bumps`` writes them into ``signoff/txpc_column.toml``
+from the grid (``flow/column_bumps.py``), and must be run again whenever the
+grid changes.
+
+Static drop
+-----------
+
 Of the specification's 3% per rail, 1.0% is spent inside a copy and 2.0% in
-the column's grid. On ASAP7 a mesh up to M9 with bumps 50 um apart for each
-rail and feed points under the pad reads about 1.3% at 1.6 W/mm2. The drop
-goes roughly with the square of the pitch, so 43.2 um gives about 1.0% at
-1.6 W/mm2 and reaches the 2.0% share at about 3.3 W/mm2. A copy is 0.02 mm2
-and its power is not yet measured, so that margin covers up to about 65 mW
-a copy.
+the column's grid. We aim at 1.6% in the column to leave room for the spread
+between runs. Each copy draws 59.3 mW on the workload (2.7 W/mm2 over the
+column), so every rail carries 84.8 mA a copy and 339 mA in all, and a bump
+about 6.8 mA.
+
+Sign-off's solver hangs a copy's whole current on one node, tied to the
+middle of each of its M7 pins, which is 4.5 mA a pin. In silicon that current
+is spread over the copy, but the check counts from the midpoint, so the grid
+must carry it from there. The drop then has two main parts:
+
+- Along the pin to the nearest M8 strap. A 0.544 um pin has 0.74 ohm/um. In
+  the first grid the nearest strap was up to 3.6 um away, and the drop map
+  shows 2.2 mA over that length, or 6.0 mV. With the M8 pair 0.5 um away it
+  is 3.8 mA over 0.39 ohm, or 1.5 mV.
+- From that M8 line to the bump rows, up to 21 um away, through M9 and the
+  copies' pins. A rail's M9 has 0.401 x 21.6 / 1.6 = 5.4 ohm a square at the
+  first pitch and 0.401 x 6.0 / 2.0 = 1.2 at the new one, and the M7 pins add
+  8.0 in parallel. Half of 0.4 mA/um running 21 um gives about 14 mV in the
+  first grid and 4.4 mV in the new one.
+
+The solver agrees with that split. On the first grid, an ideal M9 took the
+worst drop from 17.7 to 11.6 mV and an ideal M8 to 14.0 mV, while ideal V7
+or V8 cuts gained only 1 mV. The changes below were added one after another
+and measured with the same solver on the grid stage's database. The first
+and last rows are full sign-off runs.
+
+==========================================================  =======  =======
+grid                                                        VDD      VSS
+==========================================================  =======  =======
+first grid, three points a bump                             2.52%    2.39%
+feed points over the whole pad                              2.49%    2.44%
+and M8 pairs of 2 um at the copies' mid-heights             2.13%    1.97%
+and M9 of 2 um at 6.0 um                                    1.00%    0.94%
+and M7 to M8 cuts at 0.078 um                               0.95%    0.89%
+and bumps at 42 um, on the straps                           0.81%    0.91%
+==========================================================  =======  =======
+
+The worst points are now copy 1 for VDD (5.65 mV) and copy 3 for VSS
+(6.37 mV), against copy 2 (17.7 mV) and copy 1 (16.7 mV) before. The copies'
+mid-heights sit at different distances from the bump rows, which is why the
+copies differ by up to 1.9 mV.
 
 Clock trunks
 ------------
@@ -201,8 +253,9 @@ latencies in the constraints by at most 0.6 ps.
 What was not checked
 --------------------
 
-- The static drop of the column's grid was not measured, because sign-off
-  could not run the workload for power, so the bump pitch rests on the
-  estimate above.
+- The static drop counts each copy's current at the middle of its pins, as
+  sign-off does. How it spreads inside a copy is left to the block's own run.
+- Current density in the grid is not judged. The largest current in any
+  segment is 6.9 mA (VDD), in the M9 under a bump.
 - The deck checks a sample of the die's windows (185 of 924), so rule
   breaks in windows that it did not draw stay unseen.

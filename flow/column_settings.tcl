@@ -40,18 +40,21 @@ set we_pin_layer M4
 set ns_pin_layer M5
 
 # GRID
-# M8 straps cross every M7 supply pin of the copies, and M9 straps carry the
-# bump current down the column. Straps this long need 1 um of spacing. The M8
-# offset keeps every strap clear of the seams between copies, where the copies'
-# pins overlap by 18 nm and leave slivers that take no via.
+# Sign-off ties each copy's current to the middle of its M7 pins (0.74 ohm/um),
+# so one M8 pair straddles every copy's mid-height, 0.5 um to each side. An M8
+# pitch of a tenth of the copy height repeats that in every copy and keeps the
+# straps 0.5 um clear of the seams, where the copies' pins overlap in slivers
+# that take no via. The offset skips the pair at 4.98 um, whose VSS strap would
+# only graze the end of the west frame strap. M8 and M9 are at the deck's
+# 2 um maximum width, with the 1 um spacing that straps this long need.
 set rail_pitch 0.54
 # The frame straps are M7 at the copies' strap width, so that they meet M8 by
 # the same via as the copies' pins. A frame strap stacked up from M5 left M6
 # and M7 pads that broke the deck's M6 width and V7 enclosure rules.
 set frame_strap {0.544 0.128 210.33 0.2}   ;# width spacing pitch offset, frame edges only
-set m8_strap {1.6 1.0 10.1 7.0}
-set m9_strap {1.6 1.0 21.6 1.0}
-set m7_m8_cut_pitch {0.114 0.114}
+set m8_strap {2.0 1.0 9.99 14.97}
+set m9_strap {2.0 1.0 6.0 2.5}
+set m7_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 set frame_rail_cut_pitch {0.078 0.078}      ;# M6 to M7 within the rail stack
 

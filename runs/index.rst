@@ -15,9 +15,12 @@ r03  FIR at 15 taps (96a5466)  detail place    +17.8    0.0        -9.6     n/a 
 r04  flow to GDS (8596ebf)     GDS, sign-off   +20.3    0.0        +6.0     0         0      10,645.9     ``r04_first_signoff``
 r05  port buffers (265a620)    GDS             +22.4    0.0        +8.5     0         0      10,645.9     ``r04_first_signoff``
 r06  RTL freeze (c6e1f77)      sign-off PASS   +25.9    0.0        +8.3     0         0      10,645.9     ``r06_block_signoff``
+r07  column (efd08e4)          sign-off PASS   +74.1    0.0        +31.2    0         0      43.2         ``r07_column``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
 after extraction of the routed layout; r04's are the sign-off command's,
-r05's the flow's final report. Overflow is at global route, DRC the
+r05's the flow's final report. r07 is the column: its slack covers the
+column's own paths (the copies are timed by their views), and its area is
+the frame's cells. Overflow is at global route, DRC the
 router's check and the kit deck's markers beyond those of stock blocks.

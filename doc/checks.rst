@@ -25,7 +25,7 @@ check                   limit                       script                      
 ``check-slvt``          at most 35% of cells        ``scripts/check_slvt.tcl``        ``slvt_share_pct``             pass
 ``check-clock``         295 ps insertion and 60 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
                         skew in a copy                                                ``clock_skew_ps``
-``check-power``         idle at most 15% of full    ``scripts/power_window_tb.sv``,   ``idle_power_ratio_pct``       pass, estimate
+``check-power``         idle at most 15% of full    ``scripts/power_window_tb.sv``,   ``idle_power_ratio_pct``       pass
                         load                        ``scripts/check_idle_power.tcl``
 ``check-views``         10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  pass
                         SS, TT and FF               ``scripts/port_timing.tcl``
@@ -137,10 +137,10 @@ reset           RTL                                           0 unknown, pass
 reset           synthesized netlist                           0 unknown, pass
 reset           final netlist                                 0 unknown, pass
 scan            placed database                               9 of 9 chains shift, pass
-slvt            final DEF                                     5.80% (2,791 of 48,085), pass
-clock           final DEF and SPEF                            227.4 ps max, 218.0 ps mean,
-                                                              48.5 ps skew, pass
-power           synthesized netlist, estimate                 0.80% (0.137 of 17.05 mW), pass
+slvt            final DEF                                     4.33%, pass
+clock           final DEF and SPEF                            227.7 ps max, 217.8 ps mean,
+                                                              48.2 ps skew, pass
+power           final netlist with its SPEF                   1.89% (0.631 of 33.435 mW), pass
 views           final views, netlist and SPEF                 8.82 ps worst at SS, 6.23 at TT,
                                                               5.12 at FF, pass
 column reset    both levels' final netlists                   0 unknown, pass
@@ -151,8 +151,9 @@ column clock    both levels' final netlists and SPEFs         295.9 ps max, 285.
                                                               57.0 ps skew, pass
 ==============  ============================================  ================================
 
-The SLVT, clock and power rows are from the previous layout (48,085 cells)
-and were not run again.
+The power figure on the synthesized netlist, without a clock tree or
+parasitics, was 0.80% (0.137 of 17.05 mW); the final netlist's clock tree
+and wires raise both windows.
 
 The column's skew of 57.0 ps holds the 5% derate between the earliest early
 arrival and the latest late one. The late arrivals alone spread over

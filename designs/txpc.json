@@ -101,7 +101,7 @@
   "lineage": {
     "kind": "own",
     "documents": [
-      "the B-spline sample rate conversion paper, Section 3"
+      "Arbitrary-ratio sample rate conversion by B-spline interpolation for software defined radio, Section 3, Simplified B-Spline Implementation"
     ]
   }
 }

@@ -116,8 +116,10 @@ Interpolator and the sense of mu
 
 The window for output ``m`` is ``x0 = x[w], x1 = x[w-1], x2 = x[w-2],
 x3 = x[w-3]``, where ``w`` is the window position. The cubic causal B-spline
-(the B-spline sample rate conversion paper, Section 3) is evaluated as a
-delay-and-difference network and a Horner polynomial in ``mu``::
+is evaluated as a delay-and-difference network and a Horner polynomial in
+``mu``, as in the paper on arbitrary-ratio sample rate conversion by
+B-spline interpolation for software defined radio (Section 3, Simplified
+B-Spline Implementation)::
 
     c3 = x0 - 3 x1 + 3 x2 - x3
     c2 = 3 (x1 - 2 x2 + x3)

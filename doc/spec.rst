@@ -383,6 +383,9 @@ controller, on the ungated clock, opens each gate one cycle before its unit
 has work, from registered inputs: ``in_valid`` at the port, the units' busy
 flags, a pending commit, a registered strobe until its set is loaded, and the
 synchronized core reset, which opens every gate (design review R2, R4).
+Synthesis adds about 890 enable gates inside the branches. The scan stitch
+puts the test enable of every gate, root and inferred, on the scan enable
+tree, because a gate whose test enable is tied low passes no clock in shift.
 
 Clock tree targets at SS: insertion at most 295 ps and skew at most 60 ps in a
 copy, 55 ps of insertion and 20 ps of copy-to-copy skew in the column's own

@@ -38,3 +38,8 @@ min = 0.999
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+[[goal]]
+figure = "die_area_um2"
+min = 19965
+max = 19966

@@ -387,6 +387,55 @@ Synthesis adds about 890 enable gates inside the branches. The scan stitch
 puts the test enable of every gate, root and inferred, on the scan enable
 tree, because a gate whose test enable is tied low passes no clock in shift.
 
+A gate passes an edge of ``clk`` when its enable is high in the low phase
+before that edge. The enables are registered from the activity of the cycle
+before, so every cycle of work is followed by one more edge. The table gives
+the conditions that open each branch at edge ``k``. A value "at ``k``" is the
+one that the registers sample at edge ``k``, and the core reset is the
+synchronized one that the logic uses (``core_rst_n`` low).
+
+==========================  ====================================================
+branch                      open at edge ``k`` when
+==========================  ====================================================
+every branch                the core reset is asserted at ``k`` or at ``k - 1``
+``fir``                     at ``k - 1``: ``in_valid`` at the pin, the input port
+                            register holds a sample (``port_valid``) or the FIR
+                            does (``fir_busy``)
+``interp``, ``nco``,        at ``k - 1``: stream work, that is any ``fir``
+``skid``                    condition, a busy flag of the input buffer, timing
+                            control, interpolator, NCO, rotator or skid buffer,
+                            or a set being loaded (``store_loading``)
+``eval``                    the registered strobe at ``k`` or at ``k - 1``, or at
+                            ``k - 1`` the store busy (strobe capture, match,
+                            load, a window read or a commit in progress) or
+                            stream work while a switch is pending (``sw_valid``)
+==========================  ====================================================
+
+At every other edge with ``s_scan_en`` low the branch must be closed. With
+the stream idle and no strobe, commit, load or switch pending, each branch is
+therefore closed from the second edge after its last cycle of work, which is
+what the idle power target rests on.
+
+Each unit's busy flag must be high in every cycle in which the unit holds a
+sample, because the enables are built from those flags. The interpolator and
+the NCO each hold a sample for the 15 edges after its fire and deliver it
+together, so ``interp_valid`` equals ``nco_valid`` in every cycle.
+
+The enables are wider than the work of each branch in three places:
+
+- The ``interp``, ``nco`` and ``skid`` gates share one enable, so each of
+  these branches runs while any unit of the stream has work.
+- The stream branches also run while a set is loaded, because a finished
+  load can allow a fire that was waiting for it.
+- The ``eval`` branch runs for every cycle of stream work while a switch is
+  pending, because the store takes the switch at a fire and has no other
+  view of it.
+
+The extra edges cost clock power only. With no sample in flight a unit's
+valid flags stay low, so nothing that its data registers take reaches an
+output, and the store's registers reload their own values while no strobe,
+load or commit is in progress.
+
 Clock tree targets at SS: insertion at most 295 ps and skew at most 60 ps in a
 copy, 55 ps of insertion and 20 ps of copy-to-copy skew in the column's own
 tree, which gives the specification's 350 ps and 80 ps for the column.

@@ -105,31 +105,81 @@ B-spline is a convex combination of four samples and the floors in the Horner
 steps only lower it, so we exclude the clamp in ``signoff/txpc.toml`` with
 that reason.
 
-Mutants that no test reaches
-----------------------------
+Mutants that no port shows
+--------------------------
 
-The mutant check draws 50 mutants, and four of them change nothing that a
-port can show. We keep them as survivors and give the reason here.
+The mutant check draws 50 mutants and runs every run above on each. Four of
+them change nothing that a port can show, so they survive the testbench. The
+mutant check with ``--only mutants`` on the frozen RTL caught 28 of 30
+mutants over all modules (at least 26 needed) and 18 of 20 in control logic
+(at least 14). These are the counts of the whole run r06, and the survivors
+are those of the last whole run. We keep them listed, and each is caught by a
+check of our own or proved equivalent.
 
-=================================  ===============================  ==================================================
-mutant                             change                           why no port shows it
-=================================  ===============================  ==================================================
-``txpc_activity.sv`` line 67       ``~rst_n`` stuck at 0 in         Only the first cycle of a core reset that starts
-                                   ``interp_enable``                while the stream is idle loses its ``interp``
-                                                                    edge. The enable register opens the gate for the
-                                                                    next edge, and the synchronizer holds the reset
-                                                                    for at least two cycles, so the same registers
-                                                                    are reset one edge later with the same result.
-``txpc_rotator.sv`` line 151       ``i_scaled[13]`` stuck at 0 in   A 19-bit value is above 32,767 exactly when it is
-                                   ``i_scaled > 32767``             positive and one of bits 15 to 17 is set. Bit 13
-                                                                    cannot change that, so the mutant is equivalent.
-``txpc_activity.sv`` line 59       ``switch_pending`` stuck at 1    The ``eval`` gate then also opens for stream work
-                                   in ``eval_open``                 with no switch pending. With no strobe, load or
-                                                                    commit in progress every register behind it
-                                                                    reloads its own value, so the extra edges change
-                                                                    only clock power.
-``txpc_cordic.sv`` line 38         reset inverted on                The CORDIC's busy flag is a subset of the
-                                   ``valid_pipe``                   interpolator's, which is OR'ed into the same gate
-                                                                    enable. Its valid output feeds only an assertion
-                                                                    that the mutant check leaves out.
-=================================  ===============================  ==================================================
+Three of them act on the clock gates or the units' busy flags, which no port
+shows. The testbench that sign-off runs may not reach inside the design, and
+the mutant check simulates a flattened copy whose internal nets have lost
+their names, so these checks stand in a bench of their own.
+``tb/txpc_gate_tb.sv`` instantiates ``txpc_tb``, repeats its runs and
+watches the five gated clocks and the activity controller's inputs by
+hierarchical names. At every ``clk`` edge after the power-on reset, with
+``s_scan_en`` low, it checks that:
+
+- each branch is clocked exactly at the edges that the table of
+  ``spec.rst`` (Clock gating) opens, counted from the rising edges of the
+  gated clocks;
+- ``interp_busy`` and ``nco_busy`` are high for the 15 edges after each fire;
+- ``nco_valid`` equals ``interp_valid``.
+
+``make check-gates`` runs the eleven runs of ``designs/txpc.json`` in the
+simulator, and all pass. They also pass in Verilator with a plain latch
+model of the gate cell, which no target runs. ``make check-gates-spoiled``
+copies the RTL, applies one mutant with a sed script from ``tests/cases/``
+and removes the RTL's alignment assertion, as the mutant check does, and
+fails for each of the three mutants. The gated edges that
+``make check-gates`` counted in the workload run and in ``idle_load``:
+
+==================  ======  =====  ===============================  ====
+run                 edges   fir    interp, nco, skid                eval
+==================  ======  =====  ===============================  ====
+``workload``        8,846   4,383  4,489                            186
+``idle_load``       6,456   1,337  1,456                            257
+==================  ======  =====  ===============================  ====
+
+The rotator's mutant is equivalent, and ``make mutant-proof`` proves it. The
+script writes the mutated module from ``rtl/txpc_rotator.sv`` with
+``tests/cases/rotator_bit13.sed``, synthesizes it, proves the netlist equal
+to the mutated source and then to the original module, with free registers
+and the original's unreset registers taken to power up as needed. Both
+proofs end with exit 0. ``make mutant-proof-spoiled`` clears bit 15 instead,
+which changes the clamp, and the second proof ends with exit 1 (a difference
+on ``out_data[10]``).
+
+=============================  ==========================  ======================================  ==============================
+mutant                         change                      why no port shows it                    caught by
+=============================  ==========================  ======================================  ==============================
+``txpc_activity.sv`` line 67   ``~rst_n`` stuck at 0 in    Only the first cycle of a core reset    ``check-gates``, run
+                               ``interp_enable``           that starts while the stream is idle    ``core_reset``: "interp gate
+                                                           loses its ``interp`` edge. The enable   held clk edge 7864, where its
+                                                           register opens the gate for the next    branch must be open"
+                                                           edge, and the synchronizer holds the
+                                                           reset for at least two cycles, so the
+                                                           same registers are reset one edge
+                                                           later with the same result.
+``txpc_rotator.sv`` line 151   ``i_scaled[13]`` stuck at   A 19-bit value is above 32,767 exactly  ``mutant-proof``: equal to
+                               0 in ``i_scaled > 32767``   when it is positive and one of bits 15  ``rtl/txpc_rotator.sv``
+                                                           to 17 is set. Bit 13 cannot change      (exit 0)
+                                                           that, so the mutant is equivalent.
+``txpc_activity.sv`` line 59   ``switch_pending`` stuck    The ``eval`` gate then also opens for   ``check-gates``, all eleven
+                               at 1 in ``eval_open``       stream work with no switch pending.     runs, first in ``workload``:
+                                                           With no strobe, load or commit in       "eval gate passed clk edge
+                                                           progress every register behind it       2160, where its branch must
+                                                           reloads its own value, so the extra     be closed"
+                                                           edges change only clock power.
+``txpc_cordic.sv`` line 38     reset inverted on           The CORDIC's busy flag is a subset of   ``check-gates``, all eleven
+                               ``valid_pipe``              the interpolator's, which is OR'ed      runs, first in ``workload``:
+                                                           into the same gate enable, so no gate   "nco_busy is low 2 cycles
+                                                           edge changes either. Its valid output   after a fire"
+                                                           feeds only an assertion that the
+                                                           mutant check leaves out.
+=============================  ==========================  ======================================  ==============================

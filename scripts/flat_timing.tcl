@@ -4,6 +4,18 @@ set block_dir $::env(FLAT_BLOCK_DIR)
 set column_dir $::env(FLAT_COLUMN_DIR)
 set copies 4
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set tag "${mode}_$process"
+set failures 0
+
+# DELAY MODEL
+# Both designs are timed with the delay model of the sign-off timer. The
+# setup file also defines joint_switching, which turns on and off the layout
+# timer's own model of gate inputs that switch together.
+if {![info exists ::env(FLAT_TIMER_SETUP)] || ![file readable $::env(FLAT_TIMER_SETUP)]} {
+  puts "FAIL flat timing $mode at $process: no delay model setup (FLAT_TIMER_SETUP)"
+  exit 1
+}
+source $::env(FLAT_TIMER_SETUP)
 
 # LIBRARIES OF ONE CORNER
 # The SRAMs have a typical view only, which stands in at every corner.
@@ -15,9 +27,58 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty $lib_dir/fakeram7_128x64.lib
+set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $process]
+set ::clock_tree_built 1
+
+# INTERNAL WORST SLACK
+# Paths that start at a register or SRAM of one copy and end at a register,
+# SRAM or clock gate of the same copy, keyed by copy number. The block alone
+# has the key "block".
+proc copy_key {pin} {
+  if {[regexp {^g_copy\[(\d+)\]\.u_txpc/} [get_full_name $pin] -> copy]} {
+    return $copy
+  }
+  return block
+}
+
+proc internal_slack {delay} {
+  set starts {}
+  foreach pin [all_registers -clock_pins] {
+    dict lappend starts [copy_key $pin] $pin
+  }
+  set ends {}
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+  foreach pin [concat [all_registers -data_pins] [all_registers -async_pins] \
+                      [get_pins -of_objects $gates -filter "lib_pin_name == ENA"]] {
+    dict lappend ends [copy_key $pin] $pin
+  }
+  set worst {}
+  dict for {key from} $starts {
+    if {![dict exists $ends $key]} continue
+    set slacks {}
+    foreach path [find_timing_paths -from $from -to [dict get $ends $key] -path_delay $delay -group_path_count 1] {
+      lappend slacks [get_property $path slack]
+    }
+    if {[llength $slacks] > 0} {
+      dict set worst $key [tcl::mathfunc::min {*}$slacks]
+    }
+  }
+  return $worst
+}
+
+# BLOCK ALONE
+# The block is timed first on its own netlist, parasitics and constraints, so
+# that each copy can be held to the block's internal margin. Linking the
+# column afterwards deletes these constraints.
+read_verilog $block_dir/final.v
+link_design txpc
+read_sdc constraints/txpc_$mode.sdc
+set_propagated_clock [get_clocks {clk pclk}]
+read_spef $block_dir/final.spef
+set block_setup [internal_slack max]
+set block_hold [internal_slack min]
 
 # BOTH LEVELS
-read_verilog $block_dir/final.v
 read_verilog $column_dir/final.v
 link_design txpc_column
 
@@ -25,8 +86,6 @@ link_design txpc_column
 # The column's own file gives the clocks, ports and resets. The copies'
 # crossings, reset bounds and SRAM derates are added as each copy's own file
 # sets them, because that file names the copy's ports.
-set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $process]
-set ::clock_tree_built 1
 read_sdc constraints/txpc_column_$mode.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
@@ -42,6 +101,10 @@ for {set k 0} {$k < $copies} {incr k} {
   read_spef -path "g_copy\[$k\].u_txpc" $block_dir/final.spef
 }
 read_spef $column_dir/final.spef
+
+if {[info exists ::env(FLAT_SPOIL)] && $::env(FLAT_SPOIL) ne ""} {
+  source $::env(FLAT_SPOIL)
+}
 
 # MEAN REGISTER ARRIVAL
 # Taken as sign-off takes it, midway between early and late at each rising
@@ -69,8 +132,6 @@ proc arrival_spread {clock} {
   return [list [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
-set tag "${mode}_$process"
-set failures 0
 foreach clock {clk pclk} {
   puts [format "FIGURE %s_mean_arrival_%s_ps %.1f" $clock $process [mean_arrival $clock]]
   set latency [expr {$clock eq "clk" ? $core_register_arrival : $apb_register_arrival}]
@@ -92,6 +153,45 @@ if {$setup < 0 || $hold < 0} {
 }
 report_checks -path_delay max -group_path_count 3 -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
+
+# COPIES AGAINST THE BLOCK
+# Each copy's internal paths are held to the block alone, in setup and in
+# hold, so that the block's own sign-off margin holds in the column. A slack
+# that is missing or not a finite time fails.
+proc known_slack {worst key} {
+  if {![dict exists $worst $key]} {
+    return 0
+  }
+  set slack [dict get $worst $key]
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e6}]
+}
+
+set copy_loss_limit 5.0
+set copy_setup [internal_slack max]
+set copy_hold [internal_slack min]
+foreach {kind block_worst copy_worst} [list setup $block_setup $copy_setup hold $block_hold $copy_hold] {
+  if {![known_slack $block_worst block]} {
+    puts "FAIL no internal $kind slack of the block alone"
+    incr failures
+    continue
+  }
+  set reference [dict get $block_worst block]
+  puts [format "FIGURE block_%s_slack_%s_ps %.1f" $kind $tag $reference]
+  for {set k 0} {$k < $copies} {incr k} {
+    if {![known_slack $copy_worst $k]} {
+      puts "FAIL no internal $kind slack in copy $k"
+      incr failures
+      continue
+    }
+    set slack [dict get $copy_worst $k]
+    puts [format "FIGURE copy_%d_%s_slack_%s_ps %.1f" $k $kind $tag $slack]
+    if {$slack < $reference - $copy_loss_limit} {
+      puts [format "FAIL copy %d %s slack %.1f ps is %.1f ps below the block's %.1f ps" \
+        $k $kind $slack [expr {$reference - $slack}] $reference]
+      incr failures
+    }
+  }
+}
 
 # CHAIN HOPS
 # A hop runs from a flop of copy k through its north pins into a flop of
@@ -115,8 +215,16 @@ for {set k 0} {$k < $copies - 1} {incr k} {
   }
 }
 
+# INPUTS SWITCHING TOGETHER
+# For information only. The layout timer's own model of inputs that switch
+# together is pessimistic and depends on the copy's instance name.
+joint_switching 1
+puts [format "FIGURE setup_slack_joint_switching_%s_ps %.1f" $tag [worst_slack -max]]
+joint_switching 0
+
 if {$failures == 0} {
   puts "PASS flat timing $mode at $process"
 } else {
-  puts "FAIL flat timing $mode at $process: $failures checks below zero or missing"
+  puts "FAIL flat timing $mode at $process: $failures checks below zero, over the limit or missing"
+  exit 1
 }

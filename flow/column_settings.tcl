@@ -12,7 +12,7 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set copy_lef $build_dir/txpc.lef                ;# clipped copy of the block's view
+set copy_lef $block_dir/views/txpc.lef          ;# the block's delivered abstract
 set lib_dir $platform_dir/lib/NLDM
 set cell_libs {}
 foreach vt {R L SL} {

@@ -30,8 +30,13 @@ def port_timing(environment, table):
         sys.exit(f"FAIL timing run for {table.name} did not finish, see {log}")
     entries = {}
     for line in table.read_text().splitlines():
-        port, delay, slack = line.split()
-        entries[(port, delay)] = None if slack == "none" else float(slack)
+        fields = line.split()
+        if len(fields) != 4:
+            sys.exit(f"FAIL unreadable line in {table}: {line}")
+        port, delay, edge, slack = fields
+        entries[(port, delay, edge)] = None if slack == "none" else float(slack)
+    if not entries:
+        sys.exit(f"FAIL timing run for {table.name} timed no port")
     return entries
 
 
@@ -59,20 +64,24 @@ def main():
                                 CHECK_TABLE=str(work / f"view_{corner}.txt")),
                            work / f"view_{corner}.txt")
         corner_worst = 0.0
+        worst_key = None
         for key in sorted(flat):
             if key not in view:
-                failures.append(f"{corner} {key[0]} {key[1]}: no such port in the view")
+                failures.append(f"{corner} {' '.join(key)}: no such port in the view")
                 continue
             if (flat[key] is None) != (view[key] is None):
-                failures.append(f"{corner} {key[0]} {key[1]}: timed in only one of flat ({flat[key]}) and view ({view[key]})")
+                failures.append(f"{corner} {' '.join(key)}: timed in only one of flat ({flat[key]}) and view ({view[key]})")
                 continue
             if flat[key] is None:
                 continue
             difference = abs(flat[key] - view[key])
-            corner_worst = max(corner_worst, difference)
+            if worst_key is None or difference > corner_worst:
+                corner_worst = difference
+                worst_key = key
             if difference > LIMIT_PS:
-                failures.append(f"{corner} {key[0]} {key[1]}: flat slack {flat[key]:.1f} ps, view {view[key]:.1f} ps")
-        print(f"{corner}: {len(flat)} port checks, worst difference {corner_worst:.2f} ps")
+                failures.append(f"{corner} {' '.join(key)}: flat slack {flat[key]:.1f} ps, view {view[key]:.1f} ps")
+        worst_arc = f" ({' '.join(worst_key)})" if worst_key else ""
+        print(f"{corner}: {len(flat)} port checks, worst difference {corner_worst:.2f} ps{worst_arc}")
         worst = max(worst, corner_worst)
 
     print(f"FIGURE views_worst_difference_ps {worst:.2f}")

@@ -31,20 +31,22 @@ if {$kind eq "flat"} {
   read_spef $::env(CHECK_SPEF)
 }
 
-# WORST SLACK OF EVERY PORT
+# WORST SLACK OF EVERY PORT AND EDGE
+# Rise and fall at the port are two arcs of the view, so each is compared.
 set table [open $::env(CHECK_TABLE) w]
-set clock_ports [get_ports {clk pclk}]
 foreach port [concat [all_inputs] [all_outputs]] {
   set name [get_full_name $port]
   if {$name in {clk pclk}} continue
-  set side [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set side [expr {[get_property $port direction] eq "input" ? "from" : "to"}]
   foreach delay {max min} {
-    set paths [find_timing_paths $side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-    set slack none
-    foreach path $paths {
-      set slack [format %.2f [get_property $path slack]]
+    foreach edge {rise fall} {
+      set paths [find_timing_paths -${edge}_$side $port -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      set slack none
+      foreach path $paths {
+        set slack [format %.2f [get_property $path slack]]
+      }
+      puts $table "$name $delay $edge $slack"
     }
-    puts $table "$name $delay $slack"
   }
 }
 close $table

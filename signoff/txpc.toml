@@ -136,3 +136,49 @@ max = 199.854
 figure = "die_height_um"
 min = 99.9
 max = 99.9
+
+# COMMITTED VIEWS
+# make update-views copies them from the build into views/.
+[[rebuilt]]
+committed = "views/txpc.lef"
+built = "build/txpc/views/txpc.lef"
+
+[[rebuilt]]
+committed = "views/txpc_SS.lib"
+built = "build/txpc/views/txpc_SS.lib"
+
+[[rebuilt]]
+committed = "views/txpc_TT.lib"
+built = "build/txpc/views/txpc_TT.lib"
+
+[[rebuilt]]
+committed = "views/txpc_FF.lib"
+built = "build/txpc/views/txpc_FF.lib"
+
+[[rebuilt]]
+committed = "views/txpc_pins.csv"
+built = "build/txpc/views/txpc_pins.csv"
+
+[[rebuilt]]
+committed = "views/txpc_func_SS.sdc"
+built = "build/txpc/views/txpc_func_SS.sdc"
+
+[[rebuilt]]
+committed = "views/txpc_func_TT.sdc"
+built = "build/txpc/views/txpc_func_TT.sdc"
+
+[[rebuilt]]
+committed = "views/txpc_func_FF.sdc"
+built = "build/txpc/views/txpc_func_FF.sdc"
+
+[[rebuilt]]
+committed = "views/txpc_shift_SS.sdc"
+built = "build/txpc/views/txpc_shift_SS.sdc"
+
+[[rebuilt]]
+committed = "views/txpc_shift_TT.sdc"
+built = "build/txpc/views/txpc_shift_TT.sdc"
+
+[[rebuilt]]
+committed = "views/txpc_shift_FF.sdc"
+built = "build/txpc/views/txpc_shift_FF.sdc"

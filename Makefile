@@ -220,15 +220,27 @@ gds: $(B)/final.gds
 # Each corner's views come from a session of their own. The LEF is written
 # with the slow one.
 VIEW_CORNERS := SS TT FF
+VIEW_TIMER_SETUP := tools/views_timer.tcl
 define view_corner
-$(B)/views/$(DESIGN)_$(1).lib: $(B)/final.odb flow/views.tcl $(FLOW_COMMON)
-	@mkdir -p $(B)/views
-	VIEW_CORNER=$(1) $$(LAYOUT) flow/views.tcl > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
+$(B)/views/$(DESIGN)_$(1).lib: $(B)/final.odb flow/views.tcl $(VIEW_TIMER_SETUP) $(FLOW_COMMON)
+	@mkdir -p $(B)/views $(B)/logs
+	VIEW_CORNER=$(1) VIEW_TIMER_SETUP=$(VIEW_TIMER_SETUP) $$(LAYOUT) flow/views.tcl \
+	  > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 $(B)/views/$(DESIGN).lef: $(B)/views/$(DESIGN)_SS.lib
 
-views: $(foreach corner,$(VIEW_CORNERS),$(B)/views/$(DESIGN)_$(corner).lib) $(B)/views/$(DESIGN).lef
+VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.csv \
+  $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
+views: $(addprefix $(B)/views/,$(VIEW_FILES))
+
+# COMMITTED VIEWS
+# views/ holds the small views of the signed-off layout, and sign-off finds
+# them equal to the ones just built ([[rebuilt]] in signoff/txpc.toml). GDS,
+# netlist and parasitics are not committed.
+.PHONY: update-views
+update-views: views
+	cp $(addprefix $(B)/views/,$(VIEW_FILES)) views/
 
 layout: gds views
 	@for stage in $(ROUTE_STAGES); do echo "[$$stage]"; cat $(B)/$$stage.figures; done | tee $(B)/figures.txt
@@ -240,7 +252,8 @@ include tools/checks.mk
 
 .PHONY: checks checks-spoiled check-reset check-reset-rtl check-reset-synth check-reset-final \
         check-reset-spoiled check-scan check-scan-spoiled check-slvt check-slvt-spoiled \
-        check-clock check-clock-spoiled check-power check-power-spoiled check-views check-views-spoiled
+        check-clock check-clock-spoiled check-power check-power-spoiled check-views check-views-spoiled \
+        check-lef check-lef-spoiled
 
 CK := build/checks
 CHECK_CELLS := $(CK)/cells.v
@@ -261,9 +274,9 @@ CHECK_VIEW_DIR ?= $(B)/views
 CLOCK_INSERTION_PS := 295
 CLOCK_SKEW_PS := 60
 
-checks: check-reset check-scan check-slvt check-clock check-power check-views
+checks: check-reset check-scan check-slvt check-clock check-power check-views check-lef check-handoff-sdc
 checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled \
-  check-views-spoiled
+  check-views-spoiled check-lef-spoiled check-handoff-sdc-spoiled
 
 # A spoiled run must fail, and its FAIL lines are shown.
 define expect_failure
@@ -392,6 +405,21 @@ check-views-spoiled:
 	$(call expect_failure,python3 scripts/check_views.py $(CK)/views_spoiled/lib $(CHECK_FINAL_NETLIST) \
 	  $(CHECK_FINAL_SPEF) $(CK)/views_spoiled/work,$(CK)/views_spoiled.log,check-views)
 
+# LEF ABSTRACT WITHIN THE OUTLINE
+CHECK_LEF ?= $(CHECK_VIEW_DIR)/$(DESIGN).lef
+CHECK_GDS ?= $(B)/final.gds
+
+check-lef:
+	@mkdir -p $(CK)
+	python3 scripts/check_lef.py $(CHECK_LEF) $(CHECK_GDS) 2>&1 | tee $(CK)/lef.log
+
+# The spoiled abstract moves in_valid off the west edge, leaves the south
+# 0.5 um of M3 unobstructed and pushes the M7 obstruction past the south edge.
+check-lef-spoiled:
+	@mkdir -p $(CK)/lef_spoiled
+	sed -f tests/cases/lef_spoiled.sed $(CHECK_LEF) > $(CK)/lef_spoiled/$(DESIGN).lef
+	$(call expect_failure,python3 scripts/check_lef.py $(CK)/lef_spoiled/$(DESIGN).lef $(CHECK_GDS),$(CK)/lef_spoiled.log,check-lef)
+
 # COLUMN CHECKS
 # The column is checked flat, on its final netlist and parasitics with the
 # block's in each copy. These targets only read both levels' final files,
@@ -464,6 +492,26 @@ check-column-clock-spoiled:
 	$(call need_files,$(COLUMN_CLOCK_FILES))
 	$(call expect_failure,CHECK_SPOIL=tests/cases/column_clock_spoiled.tcl $(COLUMN_CLOCK_RUN),$(CKC)/clock_spoiled.log,check-column-clock)
 
+# INTEGRATION FIGURES
+# Clock, scan enable, reset, chain and hop figures of the routed block for
+# doc/integration.rst, one timer session a corner. Like the column checks it
+# only reads the block's final files, and a missing figure fails.
+.PHONY: integration-figures
+INTEGRATION_DIR ?= $(B)/integration
+INTEGRATION_DB ?= $(B)/final.odb
+INTEGRATION_SPEF ?= $(B)/final.spef
+INTEGRATION_CORNERS := SS TT FF
+
+integration-figures:
+	@mkdir -p $(INTEGRATION_DIR)
+	@status=0; \
+	for corner in $(INTEGRATION_CORNERS); do \
+	  FIGURES_CORNER=$$corner FIGURES_DB=$(INTEGRATION_DB) FIGURES_SPEF=$(INTEGRATION_SPEF) \
+	    $(CHECK_LAYOUT) scripts/integration_figures.tcl > $(INTEGRATION_DIR)/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|FAIL)' $(INTEGRATION_DIR)/$$corner.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "PASS integration figures"; else echo "FAIL integration figures"; exit 1; fi
+
 # COLUMN LAYOUT
 # The column places four routed copies of the block and builds its frame,
 # grid and clock trunks around them. Its stages read the block's views, so a
@@ -482,11 +530,8 @@ COLUMN_BLOCK_FILES := $(addprefix $(COLUMN_BLOCK_DIR)/,views/$(DESIGN).lef views
 $(CB)/block.sum: FORCE
 	$(call stamp,$(COLUMN_BLOCK_FILES),)
 
-$(CB)/$(DESIGN).lef: $(CB)/block.sum flow/column_copy_lef.tcl
-	tclsh flow/column_copy_lef.tcl $(COLUMN_BLOCK_DIR)/views/$(DESIGN).lef $@
-
 COLUMN_FLOW_COMMON := flow/column_settings.tcl flow/column_libraries.tcl tools/tools.mk \
-  $(COLUMN_SDC) $(CB)/$(DESIGN).lef $(CB)/block.sum
+  $(COLUMN_SDC) $(CB)/block.sum
 
 column_floorplan_INPUTS := $(CB)/synth.v
 column_pdn_INPUTS := $(CB)/floorplan.odb
@@ -515,7 +560,7 @@ $(foreach stage,$(COLUMN_STAGES),$(eval $(call column_stage,$(stage))))
 $(CB)/final.gds: $(CB)/final.odb flow/column_gds.py $(CB)/block.sum
 	start=$$(date +%s); \
 	klayout -zz -rd def_file=$(CB)/final.def -rd gds_file=$@ -rd top=$(COLUMN) \
-	  -rd copy_lef=$(CB)/$(DESIGN).lef -rd copy_gds=$(COLUMN_BLOCK_DIR)/final.gds -r flow/column_gds.py \
+	  -rd copy_lef=$(COLUMN_BLOCK_DIR)/views/$(DESIGN).lef -rd copy_gds=$(COLUMN_BLOCK_DIR)/final.gds -r flow/column_gds.py \
 	  > $(CB)/logs/gds.log 2>&1 || { tail -30 $(CB)/logs/gds.log; exit 1; }; \
 	echo "column_gds $$(( $$(date +%s) - start )) s" >> $(CB)/stage_times.txt
 
@@ -531,44 +576,119 @@ column-bumps: $(CB)/pdn.odb flow/column_bumps.py
 
 # FLAT TIMING
 # One session for each mode and corner, each reading both levels' routed
-# netlists and parasitics.
+# netlists and parasitics. Each session times the block alone first, holds
+# every copy's internal paths to it and takes the delay model that
+# FLAT_TIMER_SETUP sets up. Like the column checks, these targets only read
+# the final files, so that they never start a layout run.
+.PHONY: flat-timing-spoiled
 FLAT_DIR := $(CB)/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
+FLAT_FILES := $(addprefix $(COLUMN_BLOCK_DIR)/,final.v final.spef) $(addprefix $(CB)/,final.v final.spef)
+FLAT_RUN = FLAT_BLOCK_DIR=$(COLUMN_BLOCK_DIR) FLAT_COLUMN_DIR=$(CB) FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) \
+  $(CHECK_LAYOUT) scripts/flat_timing.tcl
 
-flat-timing: $(CB)/final.odb $(CB)/block.sum
+flat-timing:
+	$(call need_files,$(FLAT_FILES))
 	@mkdir -p $(FLAT_DIR)
 	@status=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_BLOCK_DIR=$(COLUMN_BLOCK_DIR) FLAT_COLUMN_DIR=$(CB) \
-	    $(LAYOUT) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FIGURE|PASS|FAIL)' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
 	  grep -q '^PASS' $(FLAT_DIR)/$${mode}_$$corner.log || status=1; \
 	done; done; \
 	if [ $$status = 0 ]; then echo "PASS flat timing"; else echo "FAIL flat timing"; exit 1; fi
 
+# The spoiled column slows every cell of copy 2 by a late derate of 1.06.
+flat-timing-spoiled:
+	$(call need_files,$(FLAT_FILES))
+	@mkdir -p $(FLAT_DIR)
+	$(call expect_failure,FLAT_MODE=func FLAT_CORNER=SS FLAT_SPOIL=tests/cases/flat_timing_spoiled.tcl $(FLAT_RUN),$(FLAT_DIR)/spoiled.log,flat-timing)
+
 # SIGN-OFF
 # Both levels are built to GDS, judged by the sign-off command and then by
 # the own checks, each step running even when an earlier one failed.
 .PHONY: signoff
-SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-floorplan \
-  flat-timing check-column-reset check-column-scan check-column-clock
+SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-floorplan \
+  flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:
-	@SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" bash scripts/signoff.sh
+	@SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
 # HAND-OFF
-# The views, the routed netlist, parasitics, GDS and the pin-order file of the
-# block, gathered for the chip team.
-.PHONY: handoff
+# The views, the routed netlist, parasitics, GDS, pin-order file and
+# constraints of the block, gathered for the chip team with the sign-off
+# reports of both levels and the results of the own checks.
+.PHONY: handoff check-handoff-sdc check-handoff-sdc-spoiled
 HANDOFF_DIR := $(B)/handoff
+SIGNOFF_REPORT_DIR ?= build/signoff
+SIGNOFF_LOG_DIR ?= build/signoff_steps
 
 $(B)/views/$(DESIGN)_pins.csv: $(B)/final.def flow/pin_order.py
+	@mkdir -p $(@D)
 	python3 flow/pin_order.py $< $@
+	sed -i '1i # Generated by make views from the routed block, do not edit.' $@
 
-handoff: views $(B)/views/$(DESIGN)_pins.csv
-	@mkdir -p $(HANDOFF_DIR)
+# HAND-OFF CONSTRAINTS
+# The project's SDC counts port budgets from the mean register arrival, which
+# moves with the corner, so each mode and corner gets a file of its own with
+# that arrival written out as numbers.
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(B)/views/$(DESIGN)_$(mode)_$(corner).sdc))
+
+define handoff_sdc
+$(B)/views/$(DESIGN)_$(1)_$(2).sdc: $(B)/final.odb $(B)/final.spef flow/handoff_sdc.tcl flow/settings.tcl constraints/$(DESIGN)_$(1).sdc
+	@mkdir -p $(B)/views $(B)/logs
+	SDC_FILE=constraints/$(DESIGN)_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@ $$(CHECK_LAYOUT) flow/handoff_sdc.tcl \
+	  > $(B)/logs/handoff_sdc_$(1)_$(2).log 2>&1 || { tail -30 $(B)/logs/handoff_sdc_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# Each hand-off file is read alone on the final netlist and parasitics, and
+# compared with the project's own file, read in a session before it. The
+# resets have no clock and are bounded by set_max_delay alone.
+HANDOFF_UNDELAYED_PORTS := s_rst_n s_presetn n_rst_n n_presetn
+handoff_sdc_session = SDC_FILE=constraints/$(DESIGN)_$(1).sdc CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_TABLE=$(4) \
+  CHECK_REFERENCE_TABLE=$(5) CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_SPEF=$(CHECK_FINAL_SPEF) \
+  CHECK_UNDELAYED_PORTS="$(HANDOFF_UNDELAYED_PORTS)" $(CHECK_LAYOUT) scripts/check_handoff_sdc.tcl
+
+check-handoff-sdc: $(HANDOFF_SDC_FILES)
+	@mkdir -p $(CK)/handoff_sdc
+	@status=0; \
+	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  run=$(CK)/handoff_sdc/$${mode}_$$corner; \
+	  $(call handoff_sdc_session,$$mode,$$corner,constraints/$(DESIGN)_$$mode.sdc,$$run.project.tsv,) \
+	    > $$run.project.log 2>&1 || { tail -5 $$run.project.log; status=1; continue; }; \
+	  $(call handoff_sdc_session,$$mode,$$corner,$(B)/views/$(DESIGN)_$${mode}_$$corner.sdc,$$run.tsv,$$run.project.tsv) \
+	    > $$run.log 2>&1 || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL)' $$run.log || status=1; \
+	done; done; \
+	if [ $$status = 0 ]; then echo "PASS hand-off constraints"; else echo "FAIL hand-off constraints"; exit 1; fi
+
+# The spoiled file sources the sign-off helper by its path, names an APB port
+# that does not exist, gives in_data 1000 ps more input delay and drops the
+# reason of the reset feedthrough bounds.
+HANDOFF_SPOILED := $(CK)/handoff_sdc_spoiled
+check-handoff-sdc-spoiled: $(B)/views/$(DESIGN)_func_SS.sdc
+	@mkdir -p $(HANDOFF_SPOILED)
+	sed -f tests/cases/handoff_sdc_spoiled.sed $< > $(HANDOFF_SPOILED)/$(DESIGN)_func_SS.sdc
+	$(call handoff_sdc_session,func,SS,constraints/$(DESIGN)_func.sdc,$(HANDOFF_SPOILED)/project.tsv,) \
+	  > $(HANDOFF_SPOILED)/project.log 2>&1 || { tail -5 $(HANDOFF_SPOILED)/project.log; exit 1; }
+	$(call expect_failure,$(call handoff_sdc_session,func,SS,$(HANDOFF_SPOILED)/$(DESIGN)_func_SS.sdc,$(HANDOFF_SPOILED)/spoiled.tsv,$(HANDOFF_SPOILED)/project.tsv),$(HANDOFF_SPOILED).log,check-handoff-sdc)
+
+# SIGN-OFF REPORTS AND SUMS
+# A hand-off needs SIGNOFF PASS at both levels, on the files that are handed
+# off, and no failed step in the last make signoff. Within make signoff the
+# steps so far stand in steps.txt, since closing.txt is written last.
+HANDOFF_STEPS ?= $(firstword $(wildcard $(SIGNOFF_LOG_DIR)/steps.txt) $(SIGNOFF_LOG_DIR)/closing.txt)
+
+handoff: views $(B)/views/$(DESIGN)_pins.csv $(HANDOFF_SDC_FILES)
+	rm -rf $(HANDOFF_DIR)
+	python3 scripts/handoff_report.py --reports $(SIGNOFF_REPORT_DIR) --levels $(DESIGN) $(COLUMN) \
+	  --steps $(HANDOFF_STEPS) --checks $(SIGNOFF_CHECKS) --out $(HANDOFF_DIR)/signoff
 	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN)_*.lib \
-	  $(B)/views/$(DESIGN)_views.sdc $(B)/views/$(DESIGN)_pins.csv $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+	  $(B)/views/$(DESIGN)_pins.csv $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
+	@ls -R $(HANDOFF_DIR)

@@ -144,6 +144,91 @@ The typical and fast figures scale these by the delay of a
 ``BUFx4_ASAP7_75t_R`` at 11.5 fF (49.8, 34.1 and 25.1 ps at SS, TT and FF).
 The flow reads the slow figures, as it has no corner role.
 
+Hand-off constraints
+--------------------
+
+The chip team gets one SDC file for each mode and corner,
+``txpc_<mode>_<corner>.sdc`` in ``build/txpc/views``, which needs no file
+of this machine. Each is the project's mode file with the sign-off helper's
+lines replaced by the mean clock arrival as numbers. ``flow/handoff_sdc.tcl``
+writes it in one router session per mode and corner, on ``final.odb`` with
+``final.spef``. The session reads the project's file as sign-off does, takes
+the reference register that the timer holds for each clock and writes its
+arrival at that corner into the port delays:
+
+- an input adds the late arrival to its ``-max`` budget and the early
+  arrival to its ``-min`` budget,
+- an output subtracts the early arrival from its ``-max`` budget and the
+  late arrival from its ``-min`` budget, because the capturing edge comes
+  early for setup and late for hold.
+
+Each file also sets ``set_propagated_clock`` on both clocks, since the
+numbers hold only with the routed tree. Clocks, uncertainty, derates, case
+analysis, drivers, loads and exceptions are copied with their comments.
+The arrivals are the same in both modes:
+
+======  ==============  ===============  ============================
+corner  clk late/early  pclk late/early  sign-off's mean, clk / pclk
+======  ==============  ===============  ============================
+SS      218.6 / 185.9   131.6 / 113.5    205.4 / 124.9
+TT      164.5 / 139.8   101.1 / 87.3     154.6 / 96.3
+FF      133.5 / 116.6   84.3 / 73.5      127.2 / 80.9
+======  ==============  ===============  ============================
+
+The sign-off figures are the ``clock_arrival`` figures of the block's
+sign-off report. They sit 2 to 3 ps above ours because sign-off extracts its
+own parasitics, where we read ``final.spef``.
+
+Note that the project's outputs are timed against a register inside the
+block, which shares the top of the tree with the launching register. Their
+slack therefore carries the reconvergence credit of that shared part, which
+no plain number can carry. The hand-off files give outputs up to 14.1 ps
+(SS), 13.8 ps (TT) and 8.7 ps (FF) less slack than the project's own files.
+Inputs carry no such credit and agree exactly.
+
+``make check-handoff-sdc`` reads each hand-off file alone on the final
+netlist and SPEF of its corner, after a session with the project's file, and
+fails unless:
+
+- no line sources a file, reads the environment, calls the helper or names
+  an absolute path,
+- every exception stands in a run of lines under a comment,
+- reading the file gives no error or warning, so no name matches nothing,
+- both clocks are propagated and no clock pin lacks a clock,
+- every port has a delay, apart from the clocks and the four reset ports
+  ``s_rst_n``, ``s_presetn``, ``n_rst_n`` and ``n_presetn``, which must be
+  timed by their ``set_max_delay`` bound,
+- ``check_setup`` finds no unconstrained endpoint other than an input that
+  drives nothing (``s_apb_penable``),
+- the worst setup and hold slack of every path group agrees with the
+  project's file within 0.1 ps,
+- with the reconvergence credit turned off in both sessions, the worst setup
+  and hold slack of every port agrees within 0.1 ps, and with it on no port
+  has more slack than with the project's file.
+
+We ran it on the signed-off layout of r06, whose final files match the
+hashes in the block's sign-off report. All six files passed:
+
+=====  ======  ===============  ==============  ==========  ==========  ========
+mode   corner  clk setup/hold   pclk hold       group diff  port diff   credit
+=====  ======  ===============  ==============  ==========  ==========  ========
+func   SS      19.92 / 27.71    28.78           0.004       0.004       14.14
+func   TT      191.20 / 16.39   18.51           0.002       0.005       13.79
+func   FF      252.92 / 9.91    8.29            0.003       0.003       8.69
+shift  SS      2049.36 / 27.71  28.78           0.004       0.004       14.14
+shift  TT      2180.33 / 16.39  18.51           0.002       0.005       13.79
+shift  FF      2252.81 / 9.91   8.29            0.003       0.003       8.69
+=====  ======  ===============  ==============  ==========  ==========  ========
+
+All figures are in ps. Slack comes from the router's timer with the kit's
+Liberty and ``final.spef``, so it differs from sign-off's by a few ps.
+``make check-handoff-sdc-spoiled`` spoils the functional SS file with
+``tests/cases/handoff_sdc_spoiled.sed`` and failed as it must, on the
+sourced helper, the two bounds without a reason, the unknown port, the port
+without a delay, an unconstrained endpoint and the slack of ``clk`` and of
+``in_data``. No hand-off file has been read by sign-off or by another
+timer.
+
 What was checked
 ----------------
 

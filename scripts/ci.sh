@@ -34,6 +34,7 @@ step() {
 step signoff_txpc signoff run signoff/txpc.toml --only lock,design,bench,mutants,coverage -j 8 --out "$ci_dir/so_txpc"
 step signoff_column signoff run signoff/txpc_column.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column"
 step model python3 -m pytest -q model/
+step gates $make_command check-gates check-gates-spoiled mutant-proof mutant-proof-spoiled
 
 # FLOW
 step flow $make_command ci-flow

@@ -5,6 +5,7 @@ set -uo pipefail
 log_dir=${SIGNOFF_LOG_DIR:-build/signoff_steps}
 make_command=make
 checks=${SIGNOFF_CHECKS:?no own checks given}
+read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 mkdir -p "$log_dir"
 rm -f "$log_dir/closing.txt"
 passed=0
@@ -43,13 +44,21 @@ step column-layout $make_command column-layout
 
 # SIGN-OFF COMMAND
 # The column's levels check reads the block's run from its default folder.
-step signoff_txpc signoff run signoff/txpc.toml -j 8
-step signoff_txpc_column signoff run signoff/txpc_column.toml -j 8
+step signoff_txpc signoff run signoff/txpc.toml -j 8 "${flags[@]}"
+step signoff_txpc_column signoff run signoff/txpc_column.toml -j 8 "${flags[@]}"
 
 # OWN CHECKS
 for target in $checks; do
   step "$target" $make_command "$target"
 done
+
+# HAND-OFF
+# Gathered last, from both levels' reports and the steps so far.
+{
+  printf '%s\n' "${summary[@]}"
+  echo "$passed passed, $failed failed"
+} > "$log_dir/steps.txt"
+step handoff $make_command handoff
 
 # SUMMARY
 echo

@@ -274,9 +274,11 @@ CHECK_VIEW_DIR ?= $(B)/views
 CLOCK_INSERTION_PS := 295
 CLOCK_SKEW_PS := 60
 
-checks: check-reset check-scan check-slvt check-clock check-power check-views check-lef check-handoff-sdc
+checks: check-reset check-scan check-slvt check-clock check-power check-views check-lef check-handoff-sdc \
+  check-gates mutant-proof
 checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled \
-  check-views-spoiled check-lef-spoiled check-handoff-sdc-spoiled
+  check-views-spoiled check-lef-spoiled check-handoff-sdc-spoiled \
+  check-gates-spoiled mutant-proof-spoiled
 
 # A spoiled run must fail, and its FAIL lines are shown.
 define expect_failure
@@ -438,7 +440,8 @@ define need_files
 endef
 
 checks-column: check-column-reset check-column-scan check-column-clock
-checks-column-spoiled: check-column-reset-spoiled check-column-scan-spoiled check-column-clock-spoiled
+checks-column-spoiled: check-column-reset-spoiled check-column-scan-spoiled check-column-clock-spoiled \
+  flat-timing-spoiled
 
 # COLUMN RESET, FOUR STATES
 column_reset = $(call simulate_netlist,reset_check_tb,$(1) $(B)/final.v $(RESET_SOURCES),$(CHECK_CELLS),COLUMN)
@@ -610,7 +613,8 @@ flat-timing-spoiled:
 # the own checks, each step running even when an earlier one failed.
 .PHONY: signoff
 SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-floorplan \
-  flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof
+  flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof \
+  integration-figures
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:

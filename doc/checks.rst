@@ -4,7 +4,7 @@ Own checks
 Sign-off measures most targets of ``txpc`` and ``txpc_column``. The checks
 here cover the rest: a four-state reset simulation, a scan shift simulation
 through every chain, and the targets for SLVT share, clock insertion and
-skew, idle power and the Liberty views. The column has its own reset, scan
+skew, idle power, the Liberty views and the LEF abstract. The column has its own reset, scan
 and clock checks, run flat on its final netlist with the block's final
 netlist in each copy. Each check is a make target that prints its figures as
 ``FIGURE name value`` and ends with a ``PASS`` or ``FAIL`` line. A check
@@ -29,6 +29,20 @@ check                   limit                       script                      
                         load                        ``scripts/check_idle_power.tcl``
 ``check-views``         10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  pass
                         SS, TT and FF               ``scripts/port_timing.tcl``
+``check-lef``           abstract inside the         ``scripts/check_lef.py``          ``lef_shapes_outside``,        pass
+                        outline, pins on the edge,                                    ``lef_pins_off_edge``,
+                        layout covered                                                ``lef_uncovered_layout_um2``
+``check-handoff-sdc``   every port constrained,     ``flow/handoff_sdc.tcl``,         ``PASS`` per file              pass
+                        nothing unmatched, slack    ``scripts/check_handoff_sdc.tcl``
+                        equal to the project's SDC
+``check-gates``         each root gate open and     ``tb/txpc_gate_tb.sv``            gated edges per run            pass
+                        closed as the specification
+                        says, in all eleven runs
+``mutant-proof``        rotator's bit-13 mutant     ``tools/mutant_proof.sh``         proof exit code                pass
+                        equal to the RTL
+``flat-timing``         no violation, every copy    ``scripts/flat_timing.tcl``       ``copy_k_setup_slack_*``,      pass
+                        within 5 ps of the block                                      ``copy_k_hold_slack_*``
+                        alone
 ``check-column-reset``  no control output of the    ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     pass
                         column unknown after reset
 ``check-column-scan``   every chain shifts through  ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        pass
@@ -60,17 +74,34 @@ target                            spoiled input
                                   (``tests/cases/clock_gates_open.sed``)
 ``check-views-spoiled``           30 ps more setup on ``in_valid`` in the SS view
                                   (``tests/cases/views_spoiled.py``)
+``check-lef-spoiled``             ``in_valid`` moved off the west edge, the south
+                                  0.5 um of M3 left open and the M7 obstruction
+                                  pushed past the south edge
+                                  (``tests/cases/lef_spoiled.sed``)
+``check-gates-spoiled``           one of the three gate mutants in a copy of the RTL
+                                  (``tests/cases/gate_*.sed``,
+                                  ``tests/cases/cordic_reset_inverted.sed``)
+``mutant-proof-spoiled``          bit 15 cleared instead of bit 13
+                                  (``tests/cases/rotator_bit15.sed``)
+``flat-timing-spoiled``           every cell of copy 2 at a late derate of 1.06
+                                  (``tests/cases/flat_timing_spoiled.tcl``)
 ``check-column-reset-spoiled``    both reset pins of copy 3 left open
                                   (``tests/cases/column_reset_open.sed``)
 ``check-column-scan-spoiled``     chains 3 and 4 crossed between copies 1 and 2
                                   (``tests/cases/column_scan_spoiled.tcl``)
 ``check-column-clock-spoiled``    80 ps on the wire from the column's trunk to copy
                                   3's clock pin (``tests/cases/column_clock_spoiled.tcl``)
+``check-handoff-sdc-spoiled``     the functional SS hand-off SDC sources the sign-off
+                                  helper, names a missing port, moves ``in_data`` by
+                                  1000 ps and drops a reason
+                                  (``tests/cases/handoff_sdc_spoiled.sed``)
 ================================  =======================================================
 
 ``make signoff`` runs every check in the first table after both layouts and
 both sign-off runs (``scripts/signoff.sh``), together with the floorplan
-check and flat timing. The spoiled variants are not part of it.
+check, flat timing and ``check-handoff-sdc``, which holds the hand-off SDC
+files to the project's own (``doc/constraints.rst``). The spoiled variants
+are not part of it.
 
 Rules
 -----
@@ -115,13 +146,74 @@ Rules
   against the flat final netlist with its SPEF. Both runs read the
   functional SDC without driving cells, as the views are written, and
   without derates, since a derate would scale a view's arcs whole. The worst
-  setup and hold slack from every input and to every output must agree
-  within 10 ps, and a port timed in only one run fails.
+  setup and hold slack of a rising and of a falling edge, from every input
+  and to every output, must agree within 10 ps, and a port timed in only
+  one run fails. Both runs use sign-off's timer, which takes each input of a
+  gate on its own, and the views are written with the router's model of
+  inputs that switch together turned off (``tools/views_timer.tcl``).
+- LEF. Every pin and obstruction of the abstract must lie inside the
+  outline of its ``SIZE``, which must equal the die area of the GDS, and
+  every pin shape must touch the edge. The GDS is merged layer by layer
+  through the kit's layer map and clipped to the outline. On every routing
+  layer, and on every obstructed cut layer, it must be covered by the
+  obstructions and pins of that layer. Implant layers have no GDS layer in
+  the map and are only listed. Layout past the outline cannot be shown by
+  the abstract, so the check prints how far each layer reaches past it.
 
 The simulations use the kit's cell models, renamed for LVT and SLVT,
 stripped of their timing and given 10 ps from clock to output
 (``scripts/cell_models.py``). The simulator and its options are named in
 ``tools/checks.mk``.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the column flat in both modes at SS, TT and FF,
+one layout timer session each (``scripts/flat_timing.tcl``). The session
+first times the block alone on its final netlist, SPEF and own constraints.
+It then links the column, reads the block's SPEF once for each copy by its
+instance path and the column's SPEF, and adds the copies' crossing bounds and
+SRAM derates to the column's constraints. It reports the worst setup and
+hold slack, every chain hop, the mean register arrival against the latency
+in the SDC and, at SS, insertion and skew.
+
+A copy's internal paths start at a register or SRAM of that copy and end at
+a register, SRAM or clock gate enable of the same copy. In every mode and
+corner, each copy's internal worst setup and hold slack must be within 5 ps
+of the block alone, and every slack must be positive. A missing path, a
+slack that cannot be read and a session without its delay model setup all
+fail. ``flat-timing-spoiled`` gives every cell of copy 2 a late derate of
+1.06 (``tests/cases/flat_timing_spoiled.tcl``), which costs that copy 8.4 ps
+of setup slack, and must fail.
+
+Both designs are timed with the delay model of sign-off's timer. The layout
+timer also has a model of gate inputs that switch together, which sign-off
+does not have. It added 11 to 15 ps to a MAJ arc in the CORDIC carry
+chains, and the gates it picks depend on the instance name, so the copies
+came out 5.0 to 16.5 ps below the block alone at SS. The file named by
+``FLAT_TIMER_SETUP`` in ``tools/checks.mk`` turns the model off. The worst
+setup slack with it on is still printed for information
+(``setup_slack_joint_switching_*``). With the model off, the layout timer
+gave the same block and flat worst slack at SS as OpenSTA on the same files
+(20.3 ps setup, 27.7 ps hold).
+
+The last run, on the signed-off layouts of both levels, passed in every mode
+and corner:
+
+=====  ======  ==================  ==================  ====================
+mode   corner  block alone         worst copy          flat, model on
+                setup / hold (ps)   setup / hold (ps)   worst setup (ps)
+=====  ======  ==================  ==================  ====================
+func   SS      20.3 / 27.7         20.3 / 27.7         3.5
+func   TT      273.9 / 16.4        273.9 / 16.4        172.3
+func   FF      405.9 / 9.9         406.0 / 9.9         238.2
+shift  SS      643.5 / 27.7        643.5 / 27.7        643.3
+shift  TT      726.3 / 16.4        726.3 / 16.4        726.2
+shift  FF      773.2 / 9.9         773.2 / 9.9         773.2
+=====  ======  ==================  ==================  ====================
+
+The last column is the whole column's worst path. At TT and FF it runs from
+a column port, where the model does not matter.
 
 Results
 -------
@@ -141,8 +233,10 @@ slvt            final DEF                                     4.33%, pass
 clock           final DEF and SPEF                            227.7 ps max, 217.8 ps mean,
                                                               48.2 ps skew, pass
 power           final netlist with its SPEF                   1.89% (0.631 of 33.435 mW), pass
-views           final views, netlist and SPEF                 8.82 ps worst at SS, 6.23 at TT,
-                                                              5.12 at FF, pass
+views           final views, netlist and SPEF                 0.57 ps worst at SS, 0.48 at TT,
+                                                              0.44 at FF, pass
+lef             abstract and final GDS                        0 shapes outside, 0 pins off the
+                                                              edge, 0 um2 uncovered, pass
 column reset    both levels' final netlists                   0 unknown, pass
 column scan     both levels' final databases                  9 of 9 chains shift (5,080 to
                                                               5,084 flops, 800 on ``pclk``),
@@ -184,10 +278,48 @@ chain           last flop before              last flop now
 
 The views were written with the SDC's 5% derates, which land whole in the
 setup and hold arcs of the inputs, and were up to 37.3 ps too pessimistic
-at SS. They are now written without derates and without driving cells.
-The largest remaining differences are on the setup arcs of the APB inputs
-(``s_apb_paddr[5]`` at SS, ``s_apb_pwrite`` at TT and FF), where the views
-are pessimistic.
+at SS. Written without derates and without driving cells, they still
+differed by up to 8.82 ps, on the setup arcs of ``s_apb_paddr[5]``,
+``[12]``, ``[13]`` and ``s_apb_pwrite`` and on the hold arc of
+``n_apb_pready``, always on the pessimistic side.
+
+The cause was the router's timer, which writes the views. It times two
+inputs of a gate that carry one signal as switching together. In the APB
+decode that added 7.94 ps to the ``A1`` arc of the ``AO221x1`` behind
+``s_apb_paddr[5]``, and took 16.2 ps off an ``AO32x1`` arc on the hold
+path of ``n_apb_pready``. Sign-off's timer and the check's flat run take
+each input on its own. The views are now written with that model off
+(``tools/views_timer.tcl``). With it off, a router session on the r06
+database gave the path from ``s_apb_paddr[5]`` 2116.62 ps of setup slack
+at SS, against 2116.69 ps in the check's flat run and 2107.87 ps with the
+model on. The check also compares rise and fall separately now, 1,312 arcs
+at each corner where it compared 656 ports.
+
+Both columns below come from the current check on the r06 layout, before
+with the views of r06 and after with the views written by the new flow:
+
+======  ==================================  ==================================
+corner  before                              after
+======  ==================================  ==================================
+SS      8.82 ps, ``s_apb_paddr[5]`` setup,  0.57 ps, ``n_time_base[21]``
+        rise                                setup, rise
+TT      6.23 ps, ``s_apb_pwrite`` setup,    0.48 ps, ``s_apb_prdata[24]``
+        fall                                setup, fall
+FF      5.12 ps, ``s_apb_pwrite`` setup,    0.44 ps, ``n_scan_out[3]``
+        fall                                setup, rise
+======  ==================================  ==================================
+
+Note that the flow's own timing reports keep the router's model, so their
+slack can differ from sign-off's by a few ps.
+
+The abstract was written with every occupied layer blocked from the
+bounding box of the layout, which ran 23 nm past the south and north edges,
+and its M7 supply pins reached 9 nm past them. It is now clipped to the
+outline as it is written, and ``check-lef`` finds it inside the outline
+with the layout of M1 to M7 covered. The GDS itself still reaches past the
+south and north edges, by 9 nm on M1, M2 and M7, 12 nm on M4, 17 nm on M3
+and 23 nm on M5. All of it is supply metal: the boundary rails, the M7
+straps, and the grid's M5 straps with their via stacks down to the rails.
 
 Not yet run: the column's views, and idle power on the final netlist with
 parasitics.

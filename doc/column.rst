@@ -51,11 +51,17 @@ row next to their south and north edges. A frame rail that touches a copy's
 obstruction counts as a short, and two sites also keep the wells apart by
 their horizontal spacing rule (54 nm).
 
-The block's abstract bloats its obstructions 23 nm past the outline. That
-bloat covers the pins of the copy abutted next to it and the last part of
-every wire into a copy's edge pins. The column is therefore laid out with a
-copy of the abstract whose obstructions are clipped to the outline
-(``flow/column_copy_lef.tcl``), and sign-off reads the same copy.
+The column is laid out from the block's delivered abstract and GDS
+(``build/txpc/views/txpc.lef`` and ``build/txpc/final.gds``), and sign-off
+reads the same files. The abstract's pins and obstructions end at the
+outline, so no obstruction of one copy covers the pins of the copy next to
+it or the wires that reach its edge pins (``check-lef``). An earlier
+abstract reached 23 nm past the outline and the column read a clipped copy
+of it. With the delivered abstract the column's DEF came out identical to
+that of r07, and its GDS differs only in the date stamps of its cells. The
+sign-off checks that read the abstract or the GDS (placement, grid, macros,
+routing, lvs, levels, parasitics, slack, electrical, power and ir) passed
+on it. The DRC deck was not run again, since the GDS content is unchanged.
 
 Abutted pins meet edge to edge and need no routing. Each of the 390 nets
 between two copies still gets one M5 stub inside its two pins, so that
@@ -85,8 +91,9 @@ The M8 pitch is a tenth of the copy height, so every copy sees the same
 straps. A VSS strap is centred 1.5 um below and a VDD strap 1.5 um above each
 copy's mid-height, which leaves 0.5 um of M7 between the mid-height and either
 strap. The same offset keeps every M8 strap 0.5 um clear of the seams. The
-copies' M7 pins reach 9 nm past their outline, so adjacent copies' pins
-overlap in slivers at each seam, which take no via. The first pair starts at
+copies' M7 pins end at the outline in the abstract, but their straps reach
+9 nm past it in the layout, so adjacent copies' straps overlap in slivers at
+each seam, which take no via. The first pair starts at
 14.97 um, because the pair at 4.98 um would overlap the end of the west
 frame's VSS strap by only 67 nm.
 
@@ -212,9 +219,9 @@ routed column with both levels' netlists and parasitics:
 =======  ========================  =========================
 corner   ``clk_virtual`` latency   ``pclk_virtual`` latency
 =======  ========================  =========================
-SS       266.0 ps                  186.0 ps
-TT       206.4 ps                  147.1 ps
-FF       174.2 ps                  126.2 ps
+SS       266.2 ps                  187.8 ps
+TT       206.1 ps                  148.5 ps
+FF       173.6 ps                  127.5 ps
 =======  ========================  =========================
 
 The layout flow has one session for both corners and no corner role, so it
@@ -233,22 +240,31 @@ each chain hop, from copy k's flops through its north pins into copy k+1's
 flops. The copies' own crossing bounds and SRAM derates are added to the
 column's constraints, since the block's file names the block's ports.
 
-=====  ======  ========  ========  ================  ================
-mode   corner  setup     hold      worst hop setup   worst hop hold
-=====  ======  ========  ========  ================  ================
-func   SS      3.5 ps    27.7 ps   334.8 ps          200.2 ps
-func   TT      172.2 ps  16.4 ps   507.5 ps          125.6 ps
-func   FF      238.1 ps  9.9 ps    607.0 ps          80.2 ps
-shift  SS      643.3 ps  27.7 ps   4445.9 ps         200.2 ps
-shift  TT      726.2 ps  16.4 ps   4618.6 ps         125.6 ps
-shift  FF      773.2 ps  9.9 ps    4718.1 ps         80.2 ps
-=====  ======  ========  ========  ================  ================
+Each session also times the block alone with its own constraints, and every
+copy's internal worst setup and hold must stay within 5 ps of it
+(``doc/checks.rst``). Both are timed with sign-off's delay model
+(``tools/flat_timing_model.tcl``).
 
-Every mode and corner passes. The worst setup path at SS lies inside copy 0,
-between two CORDIC stages, and has 3.5 ps in the column against 22.4 ps in
-the block's own run, so the copies lose up to 19 ps once they sit behind
-the column's trunk. The measured mean arrivals of this layout differ from the
-latencies in the constraints by at most 0.6 ps.
+=====  ======  ========  ========  ================  ================  ==================
+mode   corner  setup     hold      worst hop setup   worst hop hold    worst copy against
+                                                                       block alone
+=====  ======  ========  ========  ================  ================  ==================
+func   SS      20.3 ps   27.7 ps   334.8 ps          200.0 ps          0.0 / 0.0 ps
+func   TT      172.6 ps  16.4 ps   507.6 ps          125.5 ps          0.0 / 0.0 ps
+func   FF      238.8 ps  9.9 ps    607.1 ps          80.1 ps           0.0 / 0.0 ps
+shift  SS      643.5 ps  27.7 ps   4445.9 ps         200.0 ps          0.0 / 0.0 ps
+shift  TT      726.3 ps  16.4 ps   4618.7 ps         125.5 ps          0.0 / 0.0 ps
+shift  FF      773.2 ps  9.9 ps    4718.2 ps         80.1 ps           0.0 / 0.0 ps
+=====  ======  ========  ========  ================  ================  ==================
+
+Every mode and corner passes (``make flat-timing`` on the column of run
+r09). The worst setup path at SS lies inside a copy and has the same 20.3 ps
+as in the block alone, and at TT and FF the worst path starts at a column
+port. The layout timer's model of inputs that switch together, which
+sign-off's timer does not have, once put copy 0 at 3.5 ps. It picks gates by
+instance name, not by anything the trunk does (run r09), and the check
+still prints the worst setup with it on. The measured mean arrivals of this
+layout equal the latencies in the constraints to 0.1 ps.
 
 What was not checked
 --------------------

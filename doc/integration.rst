@@ -1,0 +1,513 @@
+Integration of txpc
+===================
+
+``txpc`` is hardened once as a macro of 199.854 x 99.900 um with six SRAMs,
+46,995 placed cells and its supply pins on M7. The modem abuts four copies
+north to south, either as the signed-off ``txpc_column`` (211.950 x
+412.560 um, copies inside a thin frame) or as bare copies in the chip's own
+floorplan. The copies pass APB, the slot strobe and time base, both resets,
+scan enable and nine scan chains from copy to copy through pins that meet
+edge to edge. The chip therefore connects only the south edge of copy 0, the
+north edge of copy 3, each copy's stream pins on the west and east edges and
+the two clocks.
+
+Every figure below names the run that made it. The runs are listed in the
+last section.
+
+Hand-off and views
+------------------
+
+``make handoff`` gathers these files in ``build/txpc/handoff``. The small
+views are also committed in ``views/``, and every sign-off run of the block
+checks them equal to the ones just built (``[[rebuilt]]``).
+
+=====================================  ===================================================
+file                                   contents
+=====================================  ===================================================
+``txpc.lef``                           abstract: signal pins, M7 supply pins, obstructions
+``txpc_SS.lib``, ``_TT``, ``_FF``      timing models, one corner each
+``txpc_func_SS.sdc`` and the other     stand-alone constraints of each mode (``func``,
+five                                   ``shift``) and corner (SS, TT, FF)
+``txpc_pins.csv``                      pin-order file (below)
+``final.gds``                          layout, with the SRAMs as empty cells
+``final.v``                            routed netlist without tap, fill and decap cells
+``final.spef``                         parasitics, one extraction for every corner
+``signoff/``                           each level's ``report.json`` and a summary of it
+                                       (``txpc_summary.txt``, ``txpc_column_summary.txt``),
+                                       and the own checks' results (``own_checks.txt``)
+``SHA256SUMS``                         checksums of every file above
+=====================================  ===================================================
+
+The Liberty views are written from the functional constraints without
+driving cells and without derates, one session for each corner, so the chip
+applies its own. At SS, TT and FF they agree with flat extracted timing
+within 0.57, 0.48 and 0.44 ps on every rising and falling port arc,
+against a limit of 10 ps (check-views, r09). There is no view of shift mode, and shift across a
+column is timed flat instead (flat-timing). The kit has one set of
+extraction rules, so the same SPEF serves every corner.
+
+The block was signed off in both modes at SS, TT and FF with 5% OCV, setup
+at SS with +25.9 ps and hold at FF with +8.3 ps (r06).
+
+The kit has no layout of the SRAMs. The GDS holds them as empty cells by
+their LEF abstracts, and DRC and LVS took them as black boxes (r06). The
+chip must stream in the SRAMs' own layout where it has one.
+
+SRAM timing
+~~~~~~~~~~~
+
+The SRAMs (five ``fakeram_256x64`` and one ``fakeram7_128x64``) have a
+typical timing view only. It stands in at every corner, with a 10% derate
+instead of 5%. These figures rest on it and are estimates:
+
+- paths into and out of the SRAMs, whose worst setup slack is 415.7 ps at SS
+  and whose worst hold slack is 13.8 ps at FF (integration-figures),
+- the minimum-period check of the SRAM clock pins,
+- the SRAMs' share of power and static drop.
+
+No timed path runs from a port through an SRAM pin, or from an SRAM to a
+port (integration-figures, ``sram_port_paths`` 0 at every corner). The port
+arcs of the views therefore do not rest on the SRAM model.
+
+Placing the copies
+------------------
+
+Every copy stands in R0 (``N`` in DEF). Copy 0 is the southernmost, and copy
+k sits 99.9 k um above it with no gap, so that the north pins of
+copy k land on the south pins of copy k+1. A mirrored copy would put its
+``s_`` pins on the north edge.
+
+The origins must keep the grids that the pins and rows need:
+
+- x on a multiple of 0.432 um, the common step of the site (0.054 um) and
+  the M5 track (0.048 um), so that the north and south pins stay on M5
+  tracks,
+- y on a multiple of 2.16 um, the common step of a row pair (0.54 um) and
+  the M4 track, so that rows and rails keep their order.
+
+The block holds 370 rows of 0.27 um. Row 0 is ``N`` with VSS on the south
+edge, and row 369 is ``FS`` with VSS on the north edge. Because the count is
+even, both edges carry VSS. At each seam the two copies share one VSS rail,
+and the alternation of ``N`` and ``FS`` rows goes on across it. The chip's
+rows must follow the same rule, with an ``FS`` row below copy 0 and an ``N``
+row above copy 3.
+
+Three details of the abstract need care:
+
+- The copy height is not a multiple of the M4 pitch, so the west and east
+  pins of copies 1 to 3 lie up to 24 nm off a single M4 track pattern. The
+  column gives each copy its own M4 track pattern.
+- Every shape of the LEF lies inside the outline, with the pins on the edge
+  and the obstructions up to it, so copies abut without an edited view. The
+  column is built from the delivered LEF, and ``check-lef`` finds every GDS
+  shape of the obstructed layers inside the outline covered by it.
+- The M7 supply pins reach 9 nm past the outline, so the pins of adjacent
+  copies overlap in slivers at each seam. No via is placed there.
+
+Abutted pins need no routing. The column still puts a short M5 stub inside
+each of the 390 pin pairs between copies, because extraction sees no net
+without a wire and sign-off then fails the parasitics check (r07).
+
+Pin-order file
+~~~~~~~~~~~~~~
+
+``flow/pin_order.py`` writes ``txpc_pins.csv`` from the final DEF. It stops
+without a file if any ``s_`` pin and its ``n_`` twin (``n_scan_out[k]`` for
+``s_scan_in[k]``) differ in position. After one comment line, each line
+holds one signal pin:
+
+=====================  ================================================================
+column                 meaning
+=====================  ================================================================
+edge                   ``west``, ``south``, ``north`` or ``east``, in that order
+order                  index along the edge, from the south end (west, east) or from
+                       the west end (south, north), starting at 0
+pin                    pin name, with the bit index
+direction              ``input`` or ``output``
+layer                  M4 (west, east) or M5 (south, north)
+position               distance along the edge in um, from the same end as the order
+=====================  ================================================================
+
+On the signed-off DEF it lists 330 signal pins: 36 on the west and 34 on the
+east edge at a pitch of 0.48 um, and 130 on each of the south and north
+edges at 0.288 um (six M5 tracks), from x = 137.436 um to 174.588 um, all in
+pairs at equal positions (pin-order).
+
+Ends of the column
+------------------
+
+Between copies every chain pin is abutted. The table gives what remains at
+the two ends and what ``txpc_column``'s frame does with it.
+
+===================================  =======================================  ==================================
+pins                                 chip with bare copies                    ``txpc_column`` frame
+===================================  =======================================  ==================================
+copy 3 ``n_apb_pready``,             tie high, so that an access beyond       ties them (2 TIEHI), in the
+``n_apb_pslverr``                    the last copy ends with an error         north frame
+copy 3 ``n_apb_prdata[31:0]``        tie to any constant                      ties them low (32 TIELO)
+copy 3 other ``n_`` outputs          leave open                               leaves them open
+copy 3 ``n_scan_out[8:0]``           to the tester                            column ports ``n_scan_out[8:0]``
+copy 0 ``s_apb_*``                   the chip's APB3 requester on ``pclk``    column ports
+copy 0 ``s_slot_strobe``,            from registers on ``clk``, within        column ports
+``s_time_base[31:0]``                320 ps of the mean register arrival
+copy 0 ``s_rst_n``, ``s_presetn``    the chip's resets, asynchronous          column ports
+copy 0 ``s_scan_en``                 held low in function, high in shift      column port
+copy 0 ``s_scan_in[8:0]``            the tester, or a constant in function    column ports
+===================================  =======================================  ==================================
+
+The scan flops keep their setup and hold checks on SI in functional mode,
+so a scan input that the chip drives is timed against ``clk`` there too,
+with the strobe's 320 ps budget (``constraints.rst``).
+
+The frame is 6.048 um wide on the west and east sides and 6.48 um on the
+south and north. Besides the ties it holds a ``BUFx4_ASAP7_75t_R`` on every
+switching port (411 cells, scan enable included), the ``clk`` and ``pclk``
+trunks of three fixed ``BUFx16f_ASAP7_75t_SL`` each, taps and fill. It has
+no register. Its ports are named after the block's (``in0_data`` to
+``in3_ready``, ``out0_data`` to ``out3_ready``, the ``s_`` pins of copy 0
+and ``n_scan_out`` of copy 3), and its outputs are timed with 10 fF.
+
+Clocks
+------
+
+``clk`` and ``pclk`` enter each copy on the west edge at mid-height, 0.48 um
+apart on M4. The chip balances the column against the front end with the
+mean arrival at the registers. The figures count the 10,168 edge-triggered
+registers on ``clk`` and the 202 on ``pclk``, without the SRAMs and the
+clock gates. They are timed with the ``BUFx8_ASAP7_75t_R`` driver that the
+constraints place on each clock pin, and with the 5% derate. The earliest
+arrival takes the early derate, the latest the late one, and the mean lies
+midway between the two at each register, which is the arrival without
+derate (integration-figures).
+
+=======  ======  ===========  =======  =========  =================  =====================
+clock    corner  earliest ps  mean ps  latest ps  root buffer ps     register transition ps
+=======  ======  ===========  =======  =========  =================  =====================
+clk      SS      179.5        202.2    227.7      14.9               47.1
+clk      TT      134.9        152.2    170.4      10.9               34.5
+clk      FF      110.7        125.0    142.6      8.8                29.9
+pclk     SS      112.5        122.6    133.3      12.0               18.7
+pclk     TT      86.2         94.2     102.5      8.7                13.3
+pclk     FF      72.0         78.9     86.1       7.0                10.6
+=======  ======  ===========  =======  =========  =================  =====================
+
+The root buffer figure is the arrival at the input of the first buffer
+behind the pin. It holds the driver model and the pin's wire, which the
+chip's own driver replaces. The pins load the driver with 10.22 fF
+(``clk``) and 8.39 fF (``pclk``) at SS (views).
+
+In ``txpc_column`` the trunks take 76.0 ps (``clk``) and 74.9 ps (``pclk``)
+at SS from the column's ports to the copy pins, with 0.2 ps between copies
+(column-layout). From the column's ports, the mean arrival at the copies'
+registers is 266.2, 206.1 and 173.6 ps on ``clk`` and 187.8, 148.5 and
+127.5 ps on ``pclk`` at SS, TT and FF (flat-timing, r09). At SS the registers see
+the clock between 238.9 ps (early) and 295.9 ps (late) after the column's
+port (check-column-clock).
+
+The transition at the ``clk`` and ``pclk`` pins must stay within 80 ps,
+which the Liberty views give as the pins' ``max_transition``. The column's
+trunk gives 42 ps at SS (column layout of r07, ``column.rst``), and the
+constraints' driver 31.9 ps on ``clk`` and 27.5 ps on ``pclk`` at SS
+(integration-figures). Every internal path of the block starts and ends
+behind the same root buffer, so its slack hardly depends on that
+transition. With the clock pins driven at 42, 54, 60, 80 and 100 ps the
+block's worst setup stayed at 20.31 ps at SS and within 0.24 ps at FF, and
+its worst hold at 27.71 ps at SS and 9.91 ps at FF, in both modes (run r09,
+the router's timer). The insertion does move: the latest register arrival
+at SS grows from 220.3 ps at 42 ps to 225.7 ps at 80 ps.
+
+Gated and ungated registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five root clock gates (``u_gate_fir``, ``_interp``, ``_eval``, ``_nco``,
+``_skid``) sit at the first level of the ``clk`` tree and stop nearly the
+whole tree while the stream idles. Synthesis added 889 enable gates below
+and beside them. A register counts as free running when no gate lies
+between it and its clock pin, and as enable gated when only gates of
+synthesis lie there (integration-figures).
+
+==================================  ============  ============  =====================
+registers                           clock         free running  enable gated only
+==================================  ============  ============  =====================
+``u_input_port``                    ``clk``       2             64
+``u_output_buffer``                 ``clk``       1             32
+``u_chain`` (strobe, time base)     ``clk``       33            0
+``u_activity``                      ``clk``       3             0
+``u_core_reset`` (synchronizer)     ``clk``       4             0
+``u_core_regs``                     ``clk``       7             32
+``u_cmd_handshake``                 ``clk``       10            106
+``u_apb_regs``                      ``pclk``      9             138
+``u_apb_bridge``                    ``pclk``      2             49
+``u_apb_reset`` (synchronizer)      ``pclk``      4             0
+==================================  ============  ============  =====================
+
+The other 9,874 ``clk`` registers sit behind a root gate: 2,115 behind
+``fir``, 4,516 behind ``interp``, 1,032 behind ``eval``, 1,741 behind
+``nco`` and 470 behind ``skid``. ``pclk`` has no root gate, but synthesis
+put 187 of its 202 registers behind enable gates. The test enable of every
+gate, root and inferred, is ``s_scan_en``, so every gate is open in shift.
+
+Resets
+------
+
+``s_rst_n`` resets the core domain and ``s_presetn`` the APB domain. Each
+passes through every copy as a buffered feedthrough to the copy above, and
+each copy releases it into its own domain through a two-flop synchronizer
+and two further flops. The feedthrough has no register
+(integration-figures, ``rst_n_hop_registers`` 0). Its delay from pin to pin,
+with a ``BUFx4_ASAP7_75t_R`` driver, 3 fF of load and the 5% derate, is
+(integration-figures):
+
+==================================  ======  =======  =======
+feedthrough                         corner  minimum  maximum
+==================================  ======  =======  =======
+``s_rst_n`` to ``n_rst_n``          SS      97.3 ps  112.1
+``s_rst_n`` to ``n_rst_n``          TT      70.7     81.4
+``s_rst_n`` to ``n_rst_n``          FF      55.5     63.7
+``s_presetn`` to ``n_presetn``      SS      95.8     110.6
+``s_presetn`` to ``n_presetn``      TT      69.7     80.2
+``s_presetn`` to ``n_presetn``      FF      54.8     62.8
+==================================  ======  =======  =======
+
+The block bounds each feedthrough to 150 ps and the column bounds the path
+from its ports to every copy's reset pins to 600 ps. At SS a reset edge
+reaches copy 3 within 3 x 112.1 = 336 ps of copy 0, less than one ``clk``
+period. Every copy therefore samples the release at the same edge as copy 0
+or at the next one. A release edge that falls inside a synchronizer's
+setup window can also leave a lower copy one cycle behind the one above it,
+so the copies leave reset within one cycle of each other, in either order.
+
+Seen from the ports, a copy holds ``in_ready`` and ``out_valid`` low from
+the fourth rising ``clk`` edge after ``s_rst_n`` falls up to the fifth after
+it rises (``interface.rst``). In a column we count one more cycle for the
+spread. Every copy then takes samples, and a slot strobe, from the seventh
+rising ``clk`` edge after ``s_rst_n`` rises at copy 0's pin.
+
+On APB a copy answers as follows while a domain is in reset:
+
+- APB domain in reset: ``s_apb_pready`` and ``n_apb_psel`` are low, so an
+  access waits and is not lost. An access forwarded to a copy still in
+  reset waits in the copy below. Each completer starts a transfer on
+  ``psel`` alone, so a copy released one cycle late still serves an access
+  whose setup phase it missed.
+- Core domain in reset: ``ID``, ``BRIDGE`` and writes to the low halves of
+  the coefficient window complete as usual, and ``BRIDGE.CORE_RESET`` reads
+  1. Every other register completes at once with ``PSLVERR``, and writes to
+  it are not applied.
+
+APB and slot strobe
+-------------------
+
+``paddr[15:14]`` is the hop count, so copy k is reached with hop count k and
+``paddr[13:0]`` is the byte address inside it (``interface.rst``). Each copy
+serves an access with hop count 0 and forwards any other north, with the
+count decremented, as a new APB3 transfer from registers. One register lies
+on the way north and one on the way back (integration-figures,
+``apb_forward_registers`` and ``apb_return_registers`` 1), so every hop adds
+two ``pclk`` cycles. An access to copy 0's APB-domain registers takes the
+two cycles of APB3 without wait states, and the core-domain registers add
+about six cycles of wait states for the handshake.
+
+=========  ====  =====================================  =========================
+hop count  copy  APB-domain register (``ID``,           core-domain register
+                 ``BRIDGE``, low coefficient halves)
+=========  ====  =====================================  =========================
+0          0     2 cycles (10 ns)                       about 8 cycles
+1          1     4 cycles (20 ns)                       about 10 cycles
+2          2     6 cycles (30 ns)                       about 12 cycles
+3          3     8 cycles (40 ns)                       about 14 cycles
+=========  ====  =====================================  =========================
+
+The slot strobe and the time base are registered once in each copy
+(integration-figures, ``strobe_hop_registers`` and ``time_base_hop_registers``
+1), so copy k sees them k cycles after copy 0. The first sample of a slot
+must be transferred at least 16 ``clk`` cycles after the strobe is at the
+column's south pins (``spec.rst``). A shorter gap would give the copies
+different marks for the same slot.
+
+Scan
+----
+
+Each copy has eight chains on ``clk`` and one on ``pclk``, from
+``s_scan_in[k]`` to ``n_scan_out[k]``, with no lockup latch. The scan flops
+(``SDFHx*``) have only QN, so each flop inverts, and so does each inverter
+between flops. The chains were walked on the final database from pin to pin
+(integration-figures).
+
+=====  ======  ===============  ====================  ================  =====================
+chain  clock   flops per copy   inverters per copy    copy's output     flops in the column
+=====  ======  ===============  ====================  ================  =====================
+0      clk     1,270            14                    true              5,080
+1      clk     1,271            6                     inverted          5,084
+2      clk     1,271            8                     inverted          5,084
+3      clk     1,271            12                    inverted          5,084
+4      clk     1,270            42                    true              5,080
+5      clk     1,271            8                     inverted          5,084
+6      clk     1,271            6                     inverted          5,084
+7      clk     1,271            8                     inverted          5,084
+8      pclk    200              0                     true              800
+=====  ======  ===============  ====================  ================  =====================
+
+A copy's output is inverted when the flops and inverters add up to an odd
+number. A column concatenates the copies' chains of the same index, from
+copy 0's ``s_scan_in[k]`` through every abutted pair to copy 3's
+``n_scan_out[k]``, so each chain is four times the copy's. Four passes
+always make an even count, and every chain of the column therefore shifts
+out the bits it took in, uninverted. The column's shift simulation confirms
+the lengths (check-column-scan). In shift both clocks run at 200 MHz,
+and chain 8 needs ``pclk``.
+
+Scan enable
+~~~~~~~~~~~
+
+``s_scan_en`` drives the SE pin of every scan flop and the test enable of
+every clock gate (11,260 loads) through a buffer tree, and passes through
+each copy to ``n_scan_en``. It is held constant by case analysis in both
+modes, so sign-off does not time it. We timed it from the pin on the final
+database with the pin freed (integration-figures):
+
+=======================================  =========  =========
+figure                                   SS         FF
+=======================================  =========  =========
+``s_scan_en`` to SE pins, earliest       47.8 ps    28.4 ps
+``s_scan_en`` to SE pins, latest         761.3 ps   367.5 ps
+largest transition at the SE pins        304.1 ps   154.4 ps
+``s_scan_en`` to ``n_scan_en``, minimum  162.9 ps   86.5 ps
+``s_scan_en`` to ``n_scan_en``, maximum  194.2 ps   103.8 ps
+=======================================  =========  =========
+
+The pin presents 15.45 fF at SS (views). Across a column, scan enable
+reaches the last SE pin of copy 3 after three feedthroughs and copy 3's own
+tree, 3 x 194.2 + 761.3 = 1,344 ps at SS, plus the frame's port buffer. The
+first SE pins of copy 0 see a change after 47.8 ps. The clock reaches the
+copies' registers between 238.9 and 295.9 ps after the column's ``clk``
+port (check-column-clock).
+
+A change of scan enable must reach no SE pin inside a register's setup and
+hold window. We take the SS figures, where both windows are widest, since at
+FF the clock arrivals and the scan enable delays are both smaller. A change
+must therefore enter the column no earlier than 0.25 ns (295.9 less 47.8 ps)
+and the SE hold time after a clock edge at the column's port. It must enter
+no later than 1.1 ns (1,344 less 238.9 ps), the frame buffer and the SE
+setup time before the next edge. With the 5 ns shift clock the tester changes scan enable in the middle
+of a cycle, which leaves at least 1 ns on either side. Scan enable then
+falls half a cycle before the capture edge and rises half a cycle after it,
+one shift cycle in all, and no dead cycle is needed. A capture at the
+functional period (888.9 ps) must come at least two core periods after the
+last shift edge, with scan enable falling in between, because it settles
+over more than one period.
+
+Power
+-----
+
+The copy's supply pins are its M7 straps, 0.544 um wide and as tall as the
+block, 19 for each rail at a pitch of 10.8 um: VSS at x = 1.728 + 10.8 n um
+and VDD at x = 2.400 + 10.8 n um, for n = 0 to 18 (views). Nothing of the
+block lies above M7.
+
+The block's drop was solved with every M7 pin held at the supply, so the
+chip must join every pin of both rails. The column's drop was solved on
+this grid, fed from bumps (``column.rst``):
+
+=====  ========  ========  ===========================================================
+layer  width     pitch     placement
+=====  ========  ========  ===========================================================
+M8     2.0 um    9.99 um   across the column, a VSS strap 1.5 um below and a VDD strap
+                           1.5 um above every copy's mid-height, 7 x 26 cuts of V7 at
+                           each crossing with an M7 pin
+M9     2.0 um    6.0 um    along the column
+bumps  16 um     42 um     for each rail, VDD from (11.5, 6.78) um, VSS offset by
+                           21 um in x and y, every bump centred on an M9 strap of its
+                           rail
+=====  ========  ========  ===========================================================
+
+The specification allows 3% of static drop per rail. We spend 1.0% inside
+a copy and 2.0% in the grid above it.
+
+=========================  ==========  ========  ========  ================
+level                      share       VDD       VSS       run
+=========================  ==========  ========  ========  ================
+``txpc``, M1 to M7         1.0%        0.72%     0.68%     sign-off, r06
+``txpc_column``, M8, M9    2.0%        0.81%     0.91%     sign-off, r07
+=========================  ==========  ========  ========  ================
+
+A chip grid other than this one must meet the 2.0% share by its own
+analysis.
+
+The power and drop figures count each SRAM at 1.8 mW on top of its view's
+own figure, as the specification asks. On the workload run at TT a copy
+draws 59.3 mW, which is 84.8 mA on each rail at 0.7 V, and 26.7 mW of it
+are the SRAMs (15.9 mW from their views and 6 x 1.8 mW). The column draws
+237.6 mW (sign-off, r06 and r07).
+
+With the stream idle, a copy draws 1.40 mW at TT on the final netlist with
+its parasitics: 0.631 mW in the standard cells and 0.773 mW of SRAM
+leakage from their views, without the 1.8 mW per SRAM. Over the full-load
+window of the same run it draws 49.3 mW, of which 33.4 mW are standard
+cells, so idle cell power is 1.89% of full load, against 15%
+(check-power on the final netlist).
+
+What was not checked
+--------------------
+
+- SRAM timing. The SRAMs' views are typical only, so the SRAM paths, the
+  SRAMs' minimum period and their power at SS and FF are estimates. The
+  thinnest of these is 13.8 ps of hold at FF.
+- The kit's DRC deck reads a sample of windows: 40 of 200 in the block
+  (r06) and 185 of 924 in the column (r07). Rule breaks in the other
+  windows stay unseen, apart from what the router's own rules catch.
+- Current density. Sign-off does not judge it, and the kit gives no limit.
+  The largest current in one segment is 0.62 mA (VDD) in the block (r06)
+  and 6.9 mA (VDD) in the M9 under a bump in the column (r07).
+- Scan enable. Its settling across the column, its hold against the capture
+  edge and the rule above are derived from the figures and were not
+  simulated with delays. The feedthrough is timed with 3 fF, while the next
+  copy's pin presents 15.45 fF, so the column's real feedthrough is somewhat
+  longer. Its largest transition (304.1 ps at SS) is close to the 320 ps
+  limit of sign-off's slew check.
+- The spread of reset release between copies is argued from the
+  feedthrough figures. The column's four-state reset check runs without
+  delays.
+- No views of the column were written.
+- The SRAMs have no layout, so DRC and LVS inside their outlines were not
+  run.
+- The drop counts each copy's current at the middle of its M7 pins, as
+  sign-off does.
+
+Runs behind the figures
+-----------------------
+
+The block's layout is the one signed off in r06, which the clean rebuilds
+of r08 and r10 reproduced unchanged. Its views and the column were written
+again in r09 (views with sign-off's delay model, the column from the
+delivered LEF), and the own checks named below ran in r09 and again in the
+release run r10, which ``make signoff SIGNOFF_FLAGS=--release`` made from a
+clean checkout. Figures from r06 and r07 that r10 repeats are cited by the
+earlier run.
+
+======================  ==========================================  ==================================================
+run                     target                                      log or report
+======================  ==========================================  ==================================================
+r06                     ``signoff run signoff/txpc.toml``           ``build/signoff/txpc/report.json``,
+                                                                    ``runs/r06_block_signoff.rst``
+r07                     ``signoff run signoff/txpc_column.toml``    ``build/signoff/txpc_column/report.json``,
+                                                                    ``runs/r07_column.rst``
+views                   ``make views``                              ``build/txpc/logs/views_SS.log``, ``_TT``, ``_FF``,
+                                                                    and the views in ``build/txpc/views/``
+check-views             ``make check-views``                        ``build/checks/views.log``
+column-layout           ``make column-layout``                      ``build/txpc_column/final.figures``
+flat-timing             ``make flat-timing``                        ``build/txpc_column/flat/func_SS.log``, ``_TT``,
+                                                                    ``_FF``
+check-column-clock      ``make check-column-clock``                 ``build/checks/column/clock.log``
+check-column-scan       ``make check-column-scan``                  ``build/checks/column/scan.log``
+check-power             ``make check-power`` on the final netlist   ``build/checks/power/power.log``,
+                        and SPEF                                    ``idle_power.rpt``, ``load_power.rpt``
+integration-figures     ``make integration-figures``                ``build/txpc/integration/SS.log``, ``TT.log``,
+                                                                    ``FF.log``
+pin-order               ``flow/pin_order.py`` on the final DEF, as  ``views/txpc_pins.csv``
+                        ``make views`` runs it
+r09                     own checks and both levels' sign-off on     ``runs/r09_closure.rst``
+                        the new views and column
+r10                     ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r10_release.rst``,
+                        from a clean checkout                       ``build/signoff_steps/``
+======================  ==========================================  ==================================================

@@ -17,6 +17,7 @@ r05  port buffers (265a620)    GDS             +22.4    0.0        +8.5     0   
 r06  RTL freeze (c6e1f77)      sign-off PASS   +25.9    0.0        +8.3     0         0      10,645.9     ``r06_block_signoff``
 r07  column (efd08e4)          sign-off PASS   +74.1    0.0        +31.2    0         0      43.2         ``r07_column``
 r08  clean clone (3d1bc02)     make signoff    +25.9    0.0        +8.3     0         0      10,645.9     ``r08_make_signoff``
+r09  views, column (47907e4)   sign-off PASS   +25.9    0.0        +8.3     0         0      10,645.9     ``r09_closure``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both

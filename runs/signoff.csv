@@ -18,16 +18,16 @@ txpc,setup_slack_ns,0.025883
 txpc,synth_cells,42615
 txpc,timed_endpoints,42684
 txpc,wire_length_um,225166
-txpc_column,cell_area_um2,43.2297
+txpc_column,cell_area_um2,43.3172
 txpc_column,core_area_um2,87442.1
 txpc_column,die_area_um2,87442.1
 txpc_column,excepted_endpoints,16
 txpc_column,exceptions,6
-txpc_column,hold_slack_ns,0.031208
+txpc_column,hold_slack_ns,0.03251
 txpc_column,max_delays_ns,0.6
 txpc_column,period_ns,0.8889
 txpc_column,power_mw,237.592
-txpc_column,setup_slack_ns,0.074102
+txpc_column,setup_slack_ns,0.073904
 txpc_column,synth_cells,2
 txpc_column,timed_endpoints,1586
-txpc_column,wire_length_um,3436.19
+txpc_column,wire_length_um,3436.5

@@ -112,9 +112,10 @@ The mutant check draws 50 mutants and runs every run above on each. Four of
 them change nothing that a port can show, so they survive the testbench. The
 mutant check with ``--only mutants`` on the frozen RTL caught 28 of 30
 mutants over all modules (at least 26 needed) and 18 of 20 in control logic
-(at least 14). These are the counts of the whole run r06, and the survivors
-are those of the last whole run. We keep them listed, and each is caught by a
-check of our own or proved equivalent.
+(at least 14). The whole runs r06 and r09 and the release run r10 gave the
+same counts and the same four survivors (mutants 5, 16, 97 and 100 of the
+draw). We keep them listed, and each is caught by a check of our own or
+proved equivalent.
 
 Three of them act on the clock gates or the units' busy flags, which no port
 shows. The testbench that sign-off runs may not reach inside the design, and

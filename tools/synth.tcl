@@ -18,7 +18,10 @@ set_dont_use $::env(SYNTH_DONT_USE)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
-set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
+# Port registers and the APB side stay ungated, as the specification's
+# clock-gating section asks: their enables keep their multiplexers.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) \
+  -except {u_input_port.* u_output_buffer.out_data* u_apb_regs.* u_apb_bridge.*}
 
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
 link_design

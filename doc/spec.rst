@@ -383,9 +383,31 @@ controller, on the ungated clock, opens each gate one cycle before its unit
 has work, from registered inputs: ``in_valid`` at the port, the units' busy
 flags, a pending commit, a registered strobe until its set is loaded, and the
 synchronized core reset, which opens every gate (design review R2, R4).
-Synthesis adds about 890 enable gates inside the branches. The scan stitch
-puts the test enable of every gate, root and inferred, on the scan enable
-tree, because a gate whose test enable is tied low passes no clock in shift.
+Synthesis adds about 830 enable gates inside the five branches. The scan
+stitch puts the test enable of every gate, root and inferred, on the scan
+enable tree, because a gate whose test enable is tied low passes no clock in
+shift.
+
+The port registers (``txpc_input_port``, and ``out_data`` and ``out_valid`` of
+``txpc_output_buffer``) and the whole APB side (``txpc_apb_regs``,
+``txpc_apb_bridge``, on ``pclk``) stay ungated: their enables keep their
+multiplexers, and synthesis is told to infer no gate for them. The reasons:
+
+- A port register is timed against the port budgets at the tree's mean
+  arrival, and the column balances its trunk to the copies' port registers.
+  A gate in front of some of them adds one cell of insertion to those leaves
+  only, and makes the clock at a port depend on an enable that the port's
+  own handshake computes.
+- ``pclk`` has no root gate, and the APB side is idle between accesses at a
+  fifth of the core clock's rate; its 202 registers are about 2% of the
+  registers, so gates there save little of the idle power that the root gates
+  already cut.
+- The chip team then sees exactly one gate level (the root gates) between
+  ``clk`` and any register of a branch, and none between either clock and the
+  port and APB registers.
+
+The figures before and after this rule are in the integration notes (section
+Clocks).
 
 A gate passes an edge of ``clk`` when its enable is high in the low phase
 before that edge. The enables are registered from the activity of the cycle

@@ -221,31 +221,35 @@ Gated and ungated registers
 
 Five root clock gates (``u_gate_fir``, ``_interp``, ``_eval``, ``_nco``,
 ``_skid``) sit at the first level of the ``clk`` tree and stop nearly the
-whole tree while the stream idles. Synthesis added 889 enable gates below
-and beside them. A register counts as free running when no gate lies
-between it and its clock pin, and as enable gated when only gates of
-synthesis lie there (integration-figures).
+whole tree while the stream idles. Synthesis added 835 enable gates inside
+the branches and in the core side of the command handshake and the core
+registers. The port registers and the APB side stay ungated, as the
+specification's clock-gating section decides: synthesis is told to infer no
+gate for them. A register counts as free running when no gate lies between
+it and its clock pin, and as enable gated when only gates of synthesis lie
+there (integration-figures). Release 1.0 had inferred gates on the port and
+APB registers too; the last column gives its count.
 
-==================================  ============  ============  =====================
-registers                           clock         free running  enable gated only
-==================================  ============  ============  =====================
-``u_input_port``                    ``clk``       2             64
-``u_output_buffer``                 ``clk``       1             32
-``u_chain`` (strobe, time base)     ``clk``       33            0
-``u_activity``                      ``clk``       3             0
-``u_core_reset`` (synchronizer)     ``clk``       4             0
-``u_core_regs``                     ``clk``       7             32
-``u_cmd_handshake``                 ``clk``       10            106
-``u_apb_regs``                      ``pclk``      9             138
-``u_apb_bridge``                    ``pclk``      2             49
-``u_apb_reset`` (synchronizer)      ``pclk``      4             0
-==================================  ============  ============  =====================
+==================================  ============  ============  =====================  ===========
+registers                           clock         free running  enable gated only      release 1.0
+==================================  ============  ============  =====================  ===========
+``u_input_port``                    ``clk``       66            0                      64 gated
+``u_output_buffer`` (port)          ``clk``       33            0                      32 gated
+``u_chain`` (strobe, time base)     ``clk``       33            0                      0
+``u_activity``                      ``clk``       3             0                      0
+``u_core_reset`` (synchronizer)     ``clk``       4             0                      0
+``u_core_regs``                     ``clk``       7             32                     32
+``u_cmd_handshake``                 ``clk``       10            106                    106
+``u_apb_regs``                      ``pclk``      147           0                      138 gated
+``u_apb_bridge``                    ``pclk``      51            0                      49 gated
+``u_apb_reset`` (synchronizer)      ``pclk``      4             0                      0
+==================================  ============  ============  =====================  ===========
 
 The other 9,874 ``clk`` registers sit behind a root gate: 2,115 behind
 ``fir``, 4,516 behind ``interp``, 1,032 behind ``eval``, 1,741 behind
-``nco`` and 470 behind ``skid``. ``pclk`` has no root gate, but synthesis
-put 187 of its 202 registers behind enable gates. The test enable of every
-gate, root and inferred, is ``s_scan_en``, so every gate is open in shift.
+``nco`` and 470 behind ``skid``. ``pclk`` has no gate at all. The test enable
+of every gate, root and inferred, is on the scan enable tree, so every gate
+is open in shift.
 
 Resets
 ------

@@ -126,6 +126,8 @@ address        name       dom   fields
 0x000          ID         apb   RO ``0x54585043``
 0x004          BRIDGE     apb   RO ``[0]`` CORE_RESET (synchronized core reset),
                                 ``[1]`` BUSY (a handshake is in progress)
+0x008          REVISION   apb   RO ``[15:8]`` MAJOR, ``[7:0]`` MINOR, ``[31:16]`` read 0.
+                                Release 1.1 reads ``0x00000101``.
 0x010          STATUS     core  sticky, write 1 to clear: ``[0]`` DELAY_JUMP, ``[1]`` NO_MATCH,
                                 ``[2]`` SATURATED, ``[3]`` STROBE_LOST
 0x014          SLOT       core  RO ``[3:0]`` SET in use, ``[8]`` LOADED (a set has been
@@ -136,7 +138,8 @@ address        name       dom   fields
 =============  =========  ====  ===========================================================
 
 Core-domain registers reset with the core. The coefficient store has no
-reset.
+reset. ID and REVISION are constants, so they read the same value in the
+first access after either reset and while the core is in reset.
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~

@@ -300,7 +300,8 @@ interpolator           ``txpc_interpolator``                             ``inter
 evaluators, loader     ``txpc_coef_store``, ``txpc_sram_128x64``         ``eval``
 NCO, rotator           ``txpc_nco``, ``txpc_cordic``, ``txpc_rotator``   ``nco``
 output skid buffer     ``txpc_output_buffer``                            ``skid``
-APB side               ``txpc_apb_regs``, ``txpc_apb_bridge``            ``pclk``
+APB side               ``txpc_apb_regs``, ``txpc_apb_bridge``,           ``pclk``
+                       ``txpc_tie``
 crossings              ``txpc_cmd_handshake``, ``txpc_sync_bit``,        ungated
                        ``txpc_reset_sync``
 chain, activity        ``txpc_chain``, ``txpc_activity``                 ungated
@@ -372,6 +373,23 @@ R12). Eight head registers cover the SRAM's read time when the buffer drains
 after a long stall; with four, single-cycle stalls left output bubbles.
 The timing control fires only while the skid buffer has a free place for
 every sample in flight, counted by the skid buffer from the fire pulses.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+REVISION (``interface.rst``) is the only register whose value can change
+after a release. Each of its 16 bits is driven by a tie cell of its own
+(``TIEHIx1`` for a 1, ``TIELOx1`` for a 0), instantiated through
+``txpc_tie`` as ``u_apb_regs.g_revision[i].u_tie``, and the tie cell's output
+is the read data of that bit. Synthesis keeps these cells and their nets
+(``u_apb_regs.revision[i]``), so that every bit reaches the read multiplexer
+from its own cell and no other pin shares it. The layout places a spare tie
+of the other polarity beside each one. A new revision is then a change of
+metal only, moving each changed bit's net from one tie to the other.
+
+The layout must also hold these nets unchanged from the floorplan on. The
+placement repair otherwise gives a second load pin of a tie net a new tie
+cell of its own, and that pin would keep the old value after a metal change.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -55,6 +55,9 @@ ports:
   the output.
 - The handshake, forwarding and feedthrough rules, and no unknown value on a
   control output after reset.
+- REVISION reads ``0x00000101`` with OKAY after power-on reset and after
+  every core and APB reset of the run, and a write of its complement after
+  power-on reset completes with OKAY and changes nothing.
 
 Runs
 ----

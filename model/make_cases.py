@@ -415,7 +415,10 @@ def registers():
     case.write(txpc.ID_ADDRESS, 0x12345678)
     case.read(txpc.ID_ADDRESS)
     case.read(txpc.BRIDGE_ADDRESS)
-    for address in (0x008, 0x00C, 0x01C, 0x020, 0x100, 0x3FC, 0x800, 0x3FFC):
+    case.read(txpc.REVISION_ADDRESS)
+    case.write(txpc.REVISION_ADDRESS, 0xFFFFFEFE)
+    case.read(txpc.REVISION_ADDRESS)
+    for address in (0x00C, 0x01C, 0x020, 0x100, 0x3FC, 0x800, 0x3FFC):
         case.error(address)
     case.error(0x4000)
 

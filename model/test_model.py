@@ -291,7 +291,10 @@ def test_strobe_rules():
 def test_register_map():
     model = fresh_model()
     assert model.apb_read(txpc.ID_ADDRESS) == (txpc.ID_VALUE, True)
-    assert model.apb_read(0x008) == (0, False)
+    assert model.apb_read(txpc.REVISION_ADDRESS) == (0x0101, True)
+    assert model.apb_write(txpc.REVISION_ADDRESS, 0xFFFFFFFF)
+    assert model.apb_read(txpc.REVISION_ADDRESS | 3) == (0x0101, True)
+    assert model.apb_read(0x00C) == (0, False)
     assert model.apb_read(0x4000) == (0, False)
     assert not model.apb_write(0x020, 1)
     model.core.status = 0xF

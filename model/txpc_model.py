@@ -17,8 +17,10 @@ CORDIC_ANGLES = [round(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 20)) for i i
 
 # REGISTERS
 ID_VALUE = 0x54585043
+REVISION_VALUE = 0x0101  # major 1, minor 1
 ID_ADDRESS = 0x000
 BRIDGE_ADDRESS = 0x004
+REVISION_ADDRESS = 0x008
 STATUS_ADDRESS = 0x010
 SLOT_ADDRESS = 0x014
 SLOT_TIME_ADDRESS = 0x018
@@ -300,7 +302,7 @@ class TxpcModel:
         if address >> 14:
             return False
         address &= 0x3FFC
-        if address in (ID_ADDRESS, BRIDGE_ADDRESS, SLOT_ADDRESS, SLOT_TIME_ADDRESS):
+        if address in (ID_ADDRESS, BRIDGE_ADDRESS, REVISION_ADDRESS, SLOT_ADDRESS, SLOT_TIME_ADDRESS):
             return True
         if address == STATUS_ADDRESS:
             self.core.status &= ~data
@@ -335,6 +337,8 @@ class TxpcModel:
             return ID_VALUE, True
         if address == BRIDGE_ADDRESS:
             return 0, True
+        if address == REVISION_ADDRESS:
+            return REVISION_VALUE, True
         if address == STATUS_ADDRESS:
             return core.status, True
         if address == SLOT_ADDRESS:

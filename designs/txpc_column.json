@@ -28,6 +28,7 @@
     "rtl/txpc_sram_128x64.sv",
     "rtl/txpc_sram_256x64.sv",
     "rtl/txpc_sync_bit.sv",
+    "rtl/txpc_tie.sv",
     "rtl/txpc_timing_control.sv",
     "rtl/txpc_column.sv"
   ],

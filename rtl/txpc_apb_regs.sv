@@ -29,6 +29,7 @@ module txpc_apb_regs (
 );
 
     localparam logic [31:0] IdValue = 32'h5458_5043;
+    localparam logic [15:0] RevisionValue = 16'h0101;  // major 1, minor 1
 
     typedef enum logic [1:0] {
         IDLE,
@@ -55,11 +56,24 @@ module txpc_apb_regs (
         .q  (core_reset_sync)
     );
 
+    // REVISION TIES
+    // Each bit has its own tie cell, so that a new revision is a change of metal only.
+    logic [15:0] revision;
+
+    for (genvar index = 0; index < 16; index++) begin : g_revision
+        txpc_tie #(
+            .VALUE(RevisionValue[index])
+        ) u_tie (
+            .value(revision[index])
+        );
+    end
+
     // ADDRESS DECODE
     logic [1:0]  hop;
     logic [13:0] offset;
     logic        is_id;
     logic        is_bridge;
+    logic        is_revision;
     logic        is_register;
     logic        is_window;
     logic        is_staging;
@@ -71,11 +85,12 @@ module txpc_apb_regs (
     assign offset = {s_apb_paddr[13:2], 2'b00};
     assign is_id = offset == 14'h000;
     assign is_bridge = offset == 14'h004;
+    assign is_revision = offset == 14'h008;
     assign is_register = offset == 14'h010 || offset == 14'h014 || offset == 14'h018;
     assign is_window = s_apb_paddr[13:10] == 4'b0001;
     assign is_staging = is_window && s_apb_pwrite && !s_apb_paddr[2];
     assign is_core = is_register || (is_window && !is_staging);
-    assign is_mapped = is_id || is_bridge || is_core || is_staging;
+    assign is_mapped = is_id || is_bridge || is_revision || is_core || is_staging;
 
     always_comb begin
         if (s_apb_pwrite) begin
@@ -84,6 +99,8 @@ module txpc_apb_regs (
             local_value = IdValue;
         end else if (is_bridge) begin
             local_value = {30'd0, request | acknowledge_sync, core_reset_sync};
+        end else if (is_revision) begin
+            local_value = {16'd0, revision};
         end else begin
             local_value = 32'd0;
         end

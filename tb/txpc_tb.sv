@@ -4,8 +4,10 @@ module txpc_tb;
 
   // REGISTER MAP
   localparam logic [31:0] ID_VALUE = 32'h5458_5043;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;  // release 1.1
   localparam logic [15:0] ADDR_ID = 16'h000;
   localparam logic [15:0] ADDR_BRIDGE = 16'h004;
+  localparam logic [15:0] ADDR_REVISION = 16'h008;
   localparam logic [15:0] ADDR_STATUS = 16'h010;
   localparam logic [15:0] ADDR_SLOT = 16'h014;
   localparam logic [15:0] ADDR_SWEEP_LOW = 16'h7F0;   // set 15, word 6
@@ -426,6 +428,23 @@ module txpc_tb;
     fail("BRIDGE still shows a core reset or a busy handshake after 60 reads");
   endtask
 
+  // REVISION
+  // A constant of the APB domain, so it answers OKAY also while the core is in reset.
+  task automatic check_revision(string where);
+    logic [31:0] data;
+    bit error;
+    bit done;
+
+    apb_access(1'b0, ADDR_REVISION, '0, data, error, done);
+    if (!done || error) fail($sformatf("%s: REVISION read ended with %s", where, outcome(done, error)));
+    else if (data !== REVISION_VALUE) fail($sformatf("%s: REVISION reads %h, expected %h", where, data, REVISION_VALUE));
+  endtask
+
+  task automatic check_revision_write(string where);
+    apb_write(ADDR_REVISION, ~REVISION_VALUE, where);
+    check_revision({where, ", after a write of its complement"});
+  endtask
+
   // RESETS
   function automatic int next_segment_base();
     return samples_sent;
@@ -443,6 +462,7 @@ module txpc_tb;
     if (!done) fail("SLOT read right after a core reset did not complete");
     else if (!error && (data & SLOT_STATE_BITS) != 0)
       fail($sformatf("SLOT reads %h right after a core reset", data));
+    check_revision("after a core reset");
     wait_core_ready();
   endtask
 
@@ -454,6 +474,7 @@ module txpc_tb;
     // first pclk cycle after the release
     apb_read(ADDR_ID, data, "first access after an APB reset");
     if (data !== ID_VALUE) fail($sformatf("ID reads %h right after an APB reset", data));
+    check_revision("after an APB reset");
   endtask
 
   // PORT CHECKS
@@ -753,6 +774,7 @@ module txpc_tb;
       else if (apb_side && first_error) fail({where, ": first access after the reset ended with PSLVERR"});
       else if (!first_error && first_data !== old_high && first_data !== new_high)
         fail($sformatf("%s: first access after the reset read %h", where, first_data));
+      check_revision(where);
 
       wait_core_ready();
       repeat (10) @(posedge pclk);
@@ -823,6 +845,7 @@ module txpc_tb;
         answered++;
         if (rdata !== word) fail($sformatf("%s: OKAY with %h, the word is %h", where, rdata, word));
       end
+      check_revision(where);
       wait_core_ready();
     end
     $display("read sweep with core reset: %0d offsets, %0d OKAY, %0d PSLVERR", SWEEP_OFFSETS, answered, refused);
@@ -954,6 +977,8 @@ module txpc_tb;
     power_on_reset();
     apb_read(ADDR_ID, data, "first access after power-on reset");
     if (data !== ID_VALUE) fail($sformatf("ID reads %h", data));
+    check_revision("after power-on reset");
+    check_revision_write("after power-on reset");
     wait_core_ready();
     apb_read(ADDR_STATUS, data, "STATUS after power-on reset");
     if (data[3:0] !== 4'b0000) fail($sformatf("STATUS reads %h after power-on reset", data));

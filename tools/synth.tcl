@@ -31,6 +31,17 @@ if {[llength $root_gates] > 0} {
   set_dont_touch $root_gates
 }
 
+# The REVISION bits come from instantiated tie cells, so that a new value is
+# a metal-only change. Their cells and nets are kept, so that no other pin
+# shares one of these ties and the nets keep their names
+# (u_apb_regs.revision[*]) for the layout.
+set revision_ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+if {[llength $revision_ties] == 0} {
+  error "no instantiated tie cells found for REVISION"
+}
+set_dont_touch $revision_ties
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $revision_ties]]
+
 # BUILD
 synthesize -effort medium -stages $out_dir/synth_stages
 

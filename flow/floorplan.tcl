@@ -6,6 +6,26 @@ read_verilog $build_dir/synth.v
 link_design $design
 read_sdc $sdc_file
 
+# REVISION TIES
+# Each REVISION bit keeps its own tie cell and net from here on. Placement
+# repair would otherwise give a second load of a tie net a tie of its own,
+# which a metal-only change of the revision would not move.
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match $revision_tie_pattern [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+  incr revision_ties
+}
+if {$revision_ties != $revision_tie_count} {
+  error "found $revision_ties REVISION tie cells, expected $revision_tie_count"
+}
+
 # OUTLINE FROM THE NETLIST
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

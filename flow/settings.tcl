@@ -25,6 +25,11 @@ foreach master $macro_masters {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* ICGx*DC_*}
 set placement_dont_use {*_ASAP7_75t_SL}        ;# SLVT waits for the clock tree and timing repair
 
+# REVISION
+# One tie cell for each bit of the REVISION register
+set revision_tie_pattern {u_apb_regs.g_revision*}
+set revision_tie_count 16
+
 # FLOORPLAN
 set utilization 0.54
 set aspect_ratio 0.5                       ;# height over width

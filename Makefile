@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn scan place stitch detail report timing cts-trial picture \
+.PHONY: all synth floorplan pdn scan place stitch spares detail report timing cts-trial picture \
         check-floorplan check-floorplan-spoiled early ci-flow clean FORCE \
         netlist equiv column-synth ci versions
 
@@ -70,8 +70,9 @@ pdn_INPUTS := $(B)/floorplan.odb
 scan_swap_INPUTS := $(B)/pdn.odb
 place_INPUTS := $(B)/scan_swap.odb
 scan_stitch_INPUTS := $(B)/place.odb
-detail_place_INPUTS := $(B)/scan_stitch.odb
-LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch detail_place
+spares_INPUTS := $(B)/scan_stitch.odb
+detail_place_INPUTS := $(B)/spares.odb
+LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares detail_place
 
 define layout_stage
 $(B)/$(1).sum: $$($(1)_INPUTS) flow/$(1).tcl $(FLOW_COMMON) FORCE
@@ -91,6 +92,7 @@ pdn: $(B)/pdn.odb
 scan: $(B)/scan_swap.odb
 place: $(B)/place.odb
 stitch: $(B)/scan_stitch.odb
+spares: $(B)/spares.odb
 detail: $(B)/detail_place.odb
 
 # REPORTS
@@ -230,9 +232,15 @@ endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 $(B)/views/$(DESIGN).lef: $(B)/views/$(DESIGN)_SS.lib
 
-VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.csv \
+VIEW_FILES := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.csv $(DESIGN)_spares.csv \
   $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(mode)_$(corner).sdc))
 views: $(addprefix $(B)/views/,$(VIEW_FILES))
+
+# The spare list is written again from the routed block, so that a
+# metal-only change reads the final places.
+$(B)/views/$(DESIGN)_spares.csv: $(B)/final.def flow/spare_list.py
+	@mkdir -p $(@D)
+	python3 flow/spare_list.py $< $@
 
 # COMMITTED VIEWS
 # views/ holds the small views of the signed-off layout, and sign-off finds
@@ -253,7 +261,7 @@ include tools/checks.mk
 .PHONY: checks checks-spoiled check-reset check-reset-rtl check-reset-synth check-reset-final \
         check-reset-spoiled check-scan check-scan-spoiled check-slvt check-slvt-spoiled \
         check-clock check-clock-spoiled check-power check-power-spoiled check-views check-views-spoiled \
-        check-lef check-lef-spoiled
+        check-lef check-lef-spoiled check-spares check-spares-spoiled
 
 CK := build/checks
 CHECK_CELLS := $(CK)/cells.v
@@ -274,10 +282,10 @@ CHECK_VIEW_DIR ?= $(B)/views
 CLOCK_INSERTION_PS := 295
 CLOCK_SKEW_PS := 60
 
-checks: check-reset check-scan check-slvt check-clock check-power check-views check-lef check-handoff-sdc \
+checks: check-reset check-scan check-slvt check-clock check-power check-views check-lef check-spares check-handoff-sdc \
   check-gates mutant-proof
 checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled \
-  check-views-spoiled check-lef-spoiled check-handoff-sdc-spoiled \
+  check-views-spoiled check-lef-spoiled check-spares-spoiled check-handoff-sdc-spoiled \
   check-gates-spoiled mutant-proof-spoiled
 
 # A spoiled run must fail, and its FAIL lines are shown.
@@ -421,6 +429,18 @@ check-lef-spoiled:
 	@mkdir -p $(CK)/lef_spoiled
 	sed -f tests/cases/lef_spoiled.sed $(CHECK_LEF) > $(CK)/lef_spoiled/$(DESIGN).lef
 	$(call expect_failure,python3 scripts/check_lef.py $(CK)/lef_spoiled/$(DESIGN).lef $(CHECK_GDS),$(CK)/lef_spoiled.log,check-lef)
+
+# SPARE CELLS WITHIN REACH
+CHECK_SPARES_DEF ?= $(B)/final.def
+
+check-spares: $(CHECK_SPARES_DEF)
+	@mkdir -p $(CK)
+	python3 scripts/check_spares.py $(CHECK_SPARES_DEF) 2>&1 | tee $(CK)/spares.log
+
+# The spoiled fabric lacks group 18, which stands in open rows above the banks.
+check-spares-spoiled: $(CHECK_SPARES_DEF)
+	@mkdir -p $(CK)
+	$(call expect_failure,python3 scripts/check_spares.py $(CHECK_SPARES_DEF) --drop-group 18,$(CK)/spares_spoiled.log,check-spares)
 
 # COLUMN CHECKS
 # The column is checked flat, on its final netlist and parasitics with the
@@ -612,7 +632,7 @@ flat-timing-spoiled:
 # Both levels are built to GDS, judged by the sign-off command and then by
 # the own checks, each step running even when an earlier one failed.
 .PHONY: signoff
-SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-floorplan \
+SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-spares check-floorplan \
   flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof \
   integration-figures
 

@@ -3,13 +3,13 @@ Own checks
 
 Sign-off measures most targets of ``txpc`` and ``txpc_column``. The checks
 here cover the rest: a four-state reset simulation, a scan shift simulation
-through every chain, and the targets for SLVT share, clock insertion and
-skew, idle power, the Liberty views and the LEF abstract. The column has its own reset, scan
-and clock checks, run flat on its final netlist with the block's final
-netlist in each copy. Each check is a make target that prints its figures as
-``FIGURE name value`` and ends with a ``PASS`` or ``FAIL`` line. A check
-whose input is missing fails. Results live in ``build/checks/``, and the
-column's in ``build/checks/column/``.
+through every chain, and the targets for SLVT share, clock insertion and skew,
+idle power, the Liberty views, the LEF abstract and the reach of the spare
+cells. The column has its own reset, scan and clock checks, run flat on its
+final netlist with the block's final netlist in each copy. Each check is a
+make target that prints its figures as ``FIGURE name value`` and ends with a
+``PASS`` or ``FAIL`` line. A check whose input is missing fails. Results live
+in ``build/checks/``, and the column's in ``build/checks/column/``.
 
 Checks
 ------
@@ -32,6 +32,8 @@ check                   limit                       script                      
 ``check-lef``           abstract inside the         ``scripts/check_lef.py``          ``lef_shapes_outside``,        pass
                         outline, pins on the edge,                                    ``lef_pins_off_edge``,
                         layout covered                                                ``lef_uncovered_layout_um2``
+``check-spares``        a spare of each kind within ``scripts/check_spares.py``       ``spare_reach_um.<master>``,   pass
+                        20 um of every row point                                      ``spare_share_pct``
 ``check-handoff-sdc``   every port constrained,     ``flow/handoff_sdc.tcl``,         ``PASS`` per file              pass
                         nothing unmatched, slack    ``scripts/check_handoff_sdc.tcl``
                         equal to the project's SDC
@@ -78,6 +80,7 @@ target                            spoiled input
                                   0.5 um of M3 left open and the M7 obstruction
                                   pushed past the south edge
                                   (``tests/cases/lef_spoiled.sed``)
+``check-spares-spoiled``          spare group 18 left out of the fabric
 ``check-gates-spoiled``           one of the three gate mutants in a copy of the RTL
                                   (``tests/cases/gate_*.sed``,
                                   ``tests/cases/cordic_reset_inverted.sed``)

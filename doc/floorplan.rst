@@ -106,6 +106,105 @@ load. The scan enable is held from placement repair and then buffered as a
 two-level tree by location, with at most 32 flops or gates on a leaf buffer
 and 8 leaves on a branch buffer.
 
+Spare cells
+-----------
+
+A functional change after a release must not touch the base layers, so the
+layout carries spare cells for it. After the chains are stitched,
+``flow/spares.tcl`` places one group of spares at the centre of each cell of
+an 8 by 4 grid over the die (24.98 um in both directions), 32 groups in all.
+A group fills three abutted rows of about 2.4 um. Each group is placed on
+legal sites clear of the taps and then fixed, so that detailed placement
+moves the logic around it and no later stage moves it. The 480 spare cells
+are 1.01% of the 47,453 placed cells of the routed block, which has 46,973
+cells without them (release 1.0 had 46,995).
+
+================  =====  ===================================================
+master (RVT)      count  inputs
+================  =====  ===================================================
+``NAND2x1``       2      tied low
+``NOR2x1``        2      tied low
+``INVx1``         2      tied low
+``BUFx2``         1      tied low (the kit has no ``BUFx1``)
+``AOI22x1``       1      tied low
+``OAI22x1``       1      tied low
+``XOR2x1``        1      tied low
+``DFFASRHQNx1``   2      ``D`` low, ``SETN`` and ``RESETN`` high, ``CLK`` on
+                         the core clock
+``TIEHIx1``       1      drives the register set and reset pins
+``TIELOx1``       2      one for each of the two lower rows
+================  =====  ===================================================
+
+Outputs are left open. Gates, ties and tie nets are dont_touch, so that
+repair, the tree builder and fill leave them as placed. The registers are
+not, because the tree builder stops on a dont_touch register (ODB-0370). The
+registers are not scan flops and join no chain, because the stage runs after
+the stitch.
+
+A point of the rows is at most ``24.98 / sqrt(2) = 17.7 um`` from the
+nearest grid point. The cells of a group lie up to 1.3 um from its centre,
+and a grid point that falls on a macro or its halo moves its group to the
+nearest rows that can hold it (7.8 um at most, 10 um allowed). The reach is
+therefore measured, not derived. ``make check-spares`` samples the rows every
+0.5 um outside the macro halos and finds every point within 20 um of a spare
+of each kind. The farthest point lies at the north-east corner of the skid
+bank, 19.79 um from a ``NAND2x1``.
+
+Spare registers and the clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare registers join the core clock tree now. Their clock pins are
+connected to the ``clk`` port net, ahead of the root gates, and the tree
+builder balances them with the other ungated registers. The other choice is
+to tie the clock pins and hang them on a nearby leaf in the metal-only
+change. We built the block both ways, and the table gives the routed
+figures of the own checks.
+
+=============================  ============  ===========  ============
+figure                         release 1.0   clock tied   clock joined
+=============================  ============  ===========  ============
+idle power, share of load      1.89%         1.85%        2.63%
+clock insertion at SS          227.7 ps      221.8 ps     223.7 ps
+clock skew at SS               48.2 ps       48.9 ps      51.0 ps
+=============================  ============  ===========  ============
+
+The joined registers are clocked on every core clock edge, also when the
+stream is idle. At TT in the idle window they take 0.09 mW, and the ungated
+branches that the tree builder added to reach the 32 groups take 0.19 mW,
+0.27 mW in all (0.620 against 0.892 mW). The share stays well within the
+specification's 15%. The skew figures move by a few picoseconds from one
+placement to the next, so the 2.1 ps between the two choices is within the
+noise of the flow.
+
+The choice decides what the metal-only change must declare in its sign-off
+configuration. With the registers joined now, the clock tree keeps its cells,
+places and sinks, and the change can hold ``clock_tree``, ``placement`` and
+``base_layers`` in ``[frozen]`` with no ``except`` entry. With tied clock
+pins, each register that the change uses becomes a new sink of the tree, so
+``clock_tree`` needs an ``except`` entry with a reason for every such
+register, and its clock arrives through an unbalanced wire on a leaf net that
+the tree builder never saw.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each tie cell whose name matches ``revision_tie_pattern`` in
+``flow/settings.tcl`` gets a tie of the other polarity
+(``revision_tie_partner_<bit>``), dont_touch with its output open. The pair
+is fixed on legal sites in one row next to where global placement put the
+tie, so that a new revision value is a change of metal only. The stage stops
+when the number of matches is neither zero nor ``revision_tie_count`` (16),
+and prints a warning when it is zero.
+
+Spare list
+~~~~~~~~~~
+
+The stage writes ``build/txpc/spares.csv``, and ``make views`` writes the
+list again from the routed DEF with ``flow/spare_list.py``, which ``make
+update-views`` copies to ``views/txpc_spares.csv``. Each row gives the instance, its kind (the master, or
+``revision_tie``), the master, the centre in um and the group. Sign-off
+compares the committed copy with the built one.
+
 Checks
 ------
 

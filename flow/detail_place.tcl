@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 set_thread_count $threads
-read_db $build_dir/scan_stitch.odb
+read_db $build_dir/spares.odb
 read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 set_dont_use [concat $dont_use $placement_dont_use]

@@ -74,6 +74,22 @@ set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# SPARES
+# Groups sit on a regular grid over the rows, one group a grid cell, and are
+# fixed in place so that a metal-only change finds them where the list says.
+set spare_pitch 25.0                       ;# um, at most reach times sqrt(2) less the group size
+set spare_reach 20.0                       ;# um from any row point to a spare of each kind
+set spare_search 10.0                      ;# um a group may move off its grid point to find rows
+set spare_suffix _ASAP7_75t_R
+set spare_group {
+  {DFFASRHQNx1 TIEHIx1 XOR2x1 INVx1}
+  {DFFASRHQNx1 TIELOx1 AOI22x1 INVx1}
+  {NAND2x1 NAND2x1 NOR2x1 NOR2x1 OAI22x1 BUFx2 TIELOx1}
+}                                          ;# one list a row, south to north
+set spare_clock_net clk                    ;# spare registers join the core tree at its root
+set revision_tie_pattern {*g_revision*}
+set revision_tie_count 16
+
 # CLOCK TREE TRIAL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_root_buffer BUFx12_ASAP7_75t_SL

@@ -182,3 +182,7 @@ built = "build/txpc/views/txpc_shift_TT.sdc"
 [[rebuilt]]
 committed = "views/txpc_shift_FF.sdc"
 built = "build/txpc/views/txpc_shift_FF.sdc"
+
+[[rebuilt]]
+committed = "views/txpc_spares.csv"
+built = "build/txpc/views/txpc_spares.csv"

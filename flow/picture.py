@@ -19,6 +19,8 @@ units = [
 ]
 other_colour = 0xd0d0d0
 macro_colour = 0x303030
+spare_colour = 0x000000
+spare_margin = 1.0                 # um drawn round each spare group, or it is lost at this scale
 
 # CELL SIZES FROM THE LEFS
 sizes = {}
@@ -43,11 +45,14 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("txpc")
 layers = {}
-for index, (prefix, colour) in enumerate(units + [("other", other_colour), ("macro", macro_colour), ("die", 0)]):
+for index, (prefix, colour) in enumerate(units + [("other", other_colour), ("macro", macro_colour), ("die", 0),
+                                                  ("spare", spare_colour)]):
     layers.setdefault(prefix, layout.layer(index + 1, 0))
 
 
 def unit_of(instance, master):
+    if instance.startswith(("spare_", "revision_tie_partner_")):
+        return "spare"
     if master in ("fakeram_256x64", "fakeram7_128x64"):
         return "macro"
     for prefix, _ in units:
@@ -69,7 +74,10 @@ for entry in section.split(";"):
     left = float(x) / units_per_um
     bottom = float(y) / units_per_um
     box = db.DBox(left, bottom, left + width, bottom + height)
-    top.shapes(layers[unit_of(instance, master)]).insert(box)
+    unit = unit_of(instance, master)
+    if unit == "spare":
+        box = box.enlarged(spare_margin, spare_margin)
+    top.shapes(layers[unit]).insert(box)
 
 top.shapes(layers["die"]).insert(db.DBox(*die))
 
@@ -83,7 +91,7 @@ view.select_cell(view.cellview(index).layout().cell("txpc").cell_index(), index)
 for prefix, layer in layers.items():
     props = lay.LayerPropertiesNode()
     props.source = "%d/0@%d" % (layout.get_info(layer).layer, index + 1)
-    colour = dict(units).get(prefix, other_colour if prefix == "other" else macro_colour)
+    colour = dict(units).get(prefix, {"other": other_colour, "spare": spare_colour}.get(prefix, macro_colour))
     props.fill_color = colour
     props.frame_color = colour if prefix != "die" else 0x000000
     props.dither_pattern = 0 if prefix != "die" else 1

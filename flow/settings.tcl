@@ -92,8 +92,6 @@ set spare_group {
   {NAND2x1 NAND2x1 NOR2x1 NOR2x1 OAI22x1 BUFx2 TIELOx1}
 }                                          ;# one list a row, south to north
 set spare_clock_net clk                    ;# spare registers join the core tree at its root
-set revision_tie_pattern {*g_revision*}
-set revision_tie_count 16
 
 # CLOCK TREE TRIAL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}

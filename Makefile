@@ -253,7 +253,7 @@ include tools/checks.mk
 .PHONY: checks checks-spoiled check-reset check-reset-rtl check-reset-synth check-reset-final \
         check-reset-spoiled check-scan check-scan-spoiled check-slvt check-slvt-spoiled \
         check-clock check-clock-spoiled check-power check-power-spoiled check-views check-views-spoiled \
-        check-lef check-lef-spoiled
+        check-lef check-lef-spoiled check-revision-metal check-revision-metal-spoiled
 
 CK := build/checks
 CHECK_CELLS := $(CK)/cells.v
@@ -275,10 +275,10 @@ CLOCK_INSERTION_PS := 295
 CLOCK_SKEW_PS := 60
 
 checks: check-reset check-scan check-slvt check-clock check-power check-views check-lef check-handoff-sdc \
-  check-gates mutant-proof
+  check-gates mutant-proof check-revision-metal
 checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled \
   check-views-spoiled check-lef-spoiled check-handoff-sdc-spoiled \
-  check-gates-spoiled mutant-proof-spoiled
+  check-gates-spoiled mutant-proof-spoiled check-revision-metal-spoiled
 
 # A spoiled run must fail, and its FAIL lines are shown.
 define expect_failure
@@ -421,6 +421,63 @@ check-lef-spoiled:
 	@mkdir -p $(CK)/lef_spoiled
 	sed -f tests/cases/lef_spoiled.sed $(CHECK_LEF) > $(CK)/lef_spoiled/$(DESIGN).lef
 	$(call expect_failure,python3 scripts/check_lef.py $(CK)/lef_spoiled/$(DESIGN).lef $(CHECK_GDS),$(CK)/lef_spoiled.log,check-lef)
+
+# REVISION AS A METAL CHANGE
+# A copy of the routed netlist has every REVISION bit moved to the tie of the
+# other polarity, to the bit's spare tie where the layout has one and by a
+# swap of the tie's master where it has none. Every load pin that synthesis
+# gave a bit must follow the move, the copy must read the new value in the
+# register run, and the unchanged netlist the release value. The reference
+# is not made here, so that a stale synthesis never pairs with this layout.
+REVISION_VALUE := 0101
+REVISION_MOVED := FEFE
+REVISION_PARTNER := revision_tie_partner_
+REVISION_TIES := $(shell awk '$$2 == "revision_tie_pattern" {gsub(/[{}]/, "", $$3); print $$3}' flow/settings.tcl)
+REVISION_BITS := $(shell awk '$$2 == "revision_tie_count" {print $$3}' flow/settings.tcl)
+REVISION_RUN := python3 -c "import json; print(next(run for run in json.load(open('designs/txpc.json'))['bench']['plusargs'] \
+  if run.split()[0] == '+test=registers'))"
+CHECK_REVISION_NETLIST ?= $(CHECK_FINAL_NETLIST)
+CHECK_REVISION_REFERENCE ?= $(CHECK_SYNTH_NETLIST)
+CHECK_REVISION_DIR ?= $(CK)/revision
+
+# revision_read NAME, NETLIST, VALUE: the register run expecting VALUE
+define revision_read
+log=$(CHECK_REVISION_DIR)/$(1).log; \
+if $(call simulate_netlist,txpc_tb,$(2) $(CHECK_MACROS) tb/txpc_tb.sv,$(CHECK_CELLS),,$$run +revision=$(3)) > $$log 2>&1 \
+    && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+  echo "FIGURE revision_read_$(1) 0x$(3)"; echo "PASS $(1) netlist reads 0x$(3)"; \
+else \
+  value=$$(grep -m 1 -o 'REVISION reads [0-9a-fxz]*' $$log | awk '{print "0x" toupper($$3)}' || true); \
+  echo "FIGURE revision_read_$(1) $${value:-none}"; \
+  echo "FAIL $(1) netlist: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log || tail -1 $$log)"; status=1; \
+fi
+endef
+
+check-revision-metal: $(CHECK_CELLS)
+	@mkdir -p $(CHECK_REVISION_DIR)
+	@for file in $(CHECK_REVISION_NETLIST) $(CHECK_REVISION_REFERENCE); do \
+	  test -s $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	@rm -f $(CHECK_REVISION_DIR)/txpc_moved.v
+	@status=0; \
+	python3 scripts/revision_metal.py --netlist $(CHECK_REVISION_NETLIST) --reference $(CHECK_REVISION_REFERENCE) \
+	  --cells $(CHECK_CELLS) $(CHECK_MACROS) --value $(REVISION_VALUE) --pattern '$(REVISION_TIES)' --bits $(REVISION_BITS) \
+	  --partner-prefix $(REVISION_PARTNER) --out $(CHECK_REVISION_DIR)/txpc_moved.v \
+	  > $(CHECK_REVISION_DIR)/move.log 2>&1 || status=1; \
+	grep -E '^(FIGURE|NOTE|PASS|FAIL)' $(CHECK_REVISION_DIR)/move.log || { tail -5 $(CHECK_REVISION_DIR)/move.log; status=1; }; \
+	test -s $(CHECK_REVISION_DIR)/txpc_moved.v || { echo "FAIL no moved netlist was written"; exit 1; }; \
+	run=$$($(REVISION_RUN)) || { echo "FAIL no register run in designs/txpc.json"; exit 1; }; \
+	$(call revision_read,release,$(CHECK_REVISION_NETLIST),$(REVISION_VALUE)); \
+	$(call revision_read,moved,$(CHECK_REVISION_DIR)/txpc_moved.v,$(REVISION_MOVED)); \
+	if [ $$status = 0 ]; then echo "PASS REVISION 0x$(REVISION_VALUE) to 0x$(REVISION_MOVED) moves every load and reads back"; \
+	else echo "FAIL REVISION 0x$(REVISION_VALUE) to 0x$(REVISION_MOVED) is not a clean change of the tie nets"; exit 1; fi
+
+# The spoiled netlist gives one load pin of a revision net a tie of its own.
+check-revision-metal-spoiled: $(CHECK_CELLS)
+	@mkdir -p $(CK)/revision_spoiled
+	python3 tests/cases/revision_split_tie.py $(CHECK_REVISION_NETLIST) $(CK)/revision_spoiled/txpc_split_tie.v '$(REVISION_TIES)'
+	$(call expect_failure,$(MAKE) --no-print-directory check-revision-metal \
+	  CHECK_REVISION_NETLIST=$(CK)/revision_spoiled/txpc_split_tie.v CHECK_REVISION_DIR=$(CK)/revision_spoiled,\
+	  $(CK)/revision_spoiled.log,check-revision-metal)
 
 # COLUMN CHECKS
 # The column is checked flat, on its final netlist and parasitics with the
@@ -614,7 +671,7 @@ flat-timing-spoiled:
 .PHONY: signoff
 SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-floorplan \
   flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof \
-  integration-figures
+  integration-figures check-revision-metal
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:

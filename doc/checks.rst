@@ -4,7 +4,8 @@ Own checks
 Sign-off measures most targets of ``txpc`` and ``txpc_column``. The checks
 here cover the rest: a four-state reset simulation, a scan shift simulation
 through every chain, and the targets for SLVT share, clock insertion and
-skew, idle power, the Liberty views and the LEF abstract. The column has its own reset, scan
+skew, idle power, the Liberty views and the LEF abstract, and a check that
+a new REVISION value is a change of metal only. The column has its own reset, scan
 and clock checks, run flat on its final netlist with the block's final
 netlist in each copy. Each check is a make target that prints its figures as
 ``FIGURE name value`` and ends with a ``PASS`` or ``FAIL`` line. A check
@@ -14,42 +15,47 @@ column's in ``build/checks/column/``.
 Checks
 ------
 
-======================  ==========================  ================================  =============================  ==============
-check                   limit                       script                            figure                         status
-======================  ==========================  ================================  =============================  ==============
-``check-reset``         no control output or root   ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     pass
-                        gate enable unknown after
-                        reset
-``check-scan``          every chain shifts          ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        pass
-                                                    ``scripts/scan_shift_tb.sv``
-``check-slvt``          at most 35% of cells        ``scripts/check_slvt.tcl``        ``slvt_share_pct``             pass
-``check-clock``         295 ps insertion and 60 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
-                        skew in a copy                                                ``clock_skew_ps``
-``check-power``         idle at most 15% of full    ``scripts/power_window_tb.sv``,   ``idle_power_ratio_pct``       pass
-                        load                        ``scripts/check_idle_power.tcl``
-``check-views``         10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  pass
-                        SS, TT and FF               ``scripts/port_timing.tcl``
-``check-lef``           abstract inside the         ``scripts/check_lef.py``          ``lef_shapes_outside``,        pass
-                        outline, pins on the edge,                                    ``lef_pins_off_edge``,
-                        layout covered                                                ``lef_uncovered_layout_um2``
-``check-handoff-sdc``   every port constrained,     ``flow/handoff_sdc.tcl``,         ``PASS`` per file              pass
-                        nothing unmatched, slack    ``scripts/check_handoff_sdc.tcl``
-                        equal to the project's SDC
-``check-gates``         each root gate open and     ``tb/txpc_gate_tb.sv``            gated edges per run            pass
-                        closed as the specification
-                        says, in all eleven runs
-``mutant-proof``        rotator's bit-13 mutant     ``tools/mutant_proof.sh``         proof exit code                pass
-                        equal to the RTL
-``flat-timing``         no violation, every copy    ``scripts/flat_timing.tcl``       ``copy_k_setup_slack_*``,      pass
-                        within 5 ps of the block                                      ``copy_k_hold_slack_*``
-                        alone
-``check-column-reset``  no control output of the    ``scripts/reset_check_tb.sv``     ``reset_unknown_controls``     pass
-                        column unknown after reset
-``check-column-scan``   every chain shifts through  ``scripts/scan_netlist.tcl``,     ``scan_chains_failing``        pass
-                        all four copies             ``scripts/scan_shift_tb.sv``
-``check-column-clock``  350 ps insertion and 80 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
-                        skew over the column                                          ``clock_skew_ps``
-======================  ==========================  ================================  =============================  ==============
+========================  ============================  ==================================  =============================  ==============
+check                     limit                         script                              figure                         status
+========================  ============================  ==================================  =============================  ==============
+``check-reset``           no control output or root     ``scripts/reset_check_tb.sv``       ``reset_unknown_controls``     pass
+                          gate enable unknown after
+                          reset
+``check-scan``            every chain shifts            ``scripts/scan_netlist.tcl``,       ``scan_chains_failing``        pass
+                                                        ``scripts/scan_shift_tb.sv``
+``check-slvt``            at most 35% of cells          ``scripts/check_slvt.tcl``          ``slvt_share_pct``             pass
+``check-clock``           295 ps insertion and 60 ps    ``scripts/check_clock_tree.tcl``    ``clock_insertion_max_ps``,    pass
+                          skew in a copy                                                    ``clock_skew_ps``
+``check-power``           idle at most 15% of full      ``scripts/power_window_tb.sv``,     ``idle_power_ratio_pct``       pass
+                          load                          ``scripts/check_idle_power.tcl``
+``check-views``           10 ps on every port arc at    ``scripts/check_views.py``,         ``views_worst_difference_ps``  pass
+                          SS, TT and FF                 ``scripts/port_timing.tcl``
+``check-lef``             abstract inside the           ``scripts/check_lef.py``            ``lef_shapes_outside``,        pass
+                          outline, pins on the edge,                                        ``lef_pins_off_edge``,
+                          layout covered                                                    ``lef_uncovered_layout_um2``
+``check-handoff-sdc``     every port constrained,       ``flow/handoff_sdc.tcl``,           ``PASS`` per file              pass
+                          nothing unmatched, slack      ``scripts/check_handoff_sdc.tcl``
+                          equal to the project's SDC
+``check-gates``           each root gate open and       ``tb/txpc_gate_tb.sv``              gated edges per run            pass
+                          closed as the specification
+                          says, in all eleven runs
+``mutant-proof``          rotator's bit-13 mutant       ``tools/mutant_proof.sh``           proof exit code                pass
+                          equal to the RTL
+``check-revision-metal``  every load of the 16          ``scripts/revision_metal.py``,      ``revision_loads_kept``,       pass
+                          REVISION nets follows a       ``tb/txpc_tb.sv``                   ``revision_read_moved``
+                          move to the other tie, and
+                          the moved copy reads
+                          ``0xFEFE``
+``flat-timing``           no violation, every copy      ``scripts/flat_timing.tcl``         ``copy_k_setup_slack_*``,      pass
+                          within 5 ps of the block                                          ``copy_k_hold_slack_*``
+                          alone
+``check-column-reset``    no control output of the      ``scripts/reset_check_tb.sv``       ``reset_unknown_controls``     pass
+                          column unknown after reset
+``check-column-scan``     every chain shifts through    ``scripts/scan_netlist.tcl``,       ``scan_chains_failing``        pass
+                          all four copies               ``scripts/scan_shift_tb.sv``
+``check-column-clock``    350 ps insertion and 80 ps    ``scripts/check_clock_tree.tcl``    ``clock_insertion_max_ps``,    pass
+                          skew over the column                                              ``clock_skew_ps``
+========================  ============================  ==================================  =============================  ==============
 
 The copy's clock limits are the plan's share of the specification's 350 ps
 and 80 ps, which leaves 55 ps of insertion and 20 ps of skew to the column's
@@ -95,6 +101,8 @@ target                            spoiled input
                                   helper, names a missing port, moves ``in_data`` by
                                   1000 ps and drops a reason
                                   (``tests/cases/handoff_sdc_spoiled.sed``)
+``check-revision-metal-spoiled``  one load pin of a REVISION net with two loads given a
+                                  tie cell of its own (``tests/cases/revision_split_tie.py``)
 ================================  =======================================================
 
 ``make signoff`` runs every check in the first table after both layouts and
@@ -151,6 +159,18 @@ Rules
   one run fails. Both runs use sign-off's timer, which takes each input of a
   gate on its own, and the views are written with the router's model of
   inputs that switch together turned off (``tools/views_timer.tcl``).
+- Revision. A copy of the routed netlist has every REVISION bit moved to
+  the tie of the other polarity. Where the layout has a spare tie
+  ``revision_tie_partner_N`` for bit ``N``, the bit's net is taken off its
+  own tie and put on the spare, as a metal change would do. Without spares
+  the tie's master is swapped between ``TIEHIx1`` and ``TIELOx1`` instead,
+  which moves the base layers and stands in until the spares are placed.
+  Every load pin of a bit's net in the synthesized netlist must be on the
+  same net in the copy, and that net must have one driver, a tie of the new
+  polarity. The register run of ``designs/txpc.json`` then runs on the copy
+  with ``+revision=FEFE`` and on the unchanged netlist with
+  ``+revision=0101``, and the bench expects that value in every REVISION
+  read, the case's own reads of ``0x008`` included.
 - LEF. Every pin and obstruction of the abstract must lie inside the
   outline of its ``SIZE``, which must equal the die area of the GDS, and
   every pin shape must touch the edge. The GDS is merged layer by layer

@@ -57,7 +57,10 @@ ports:
   control output after reset.
 - REVISION reads ``0x00000101`` with OKAY after power-on reset and after
   every core and APB reset of the run, and a write of its complement after
-  power-on reset completes with OKAY and changes nothing.
+  power-on reset completes with OKAY and changes nothing. With
+  ``+revision=HEX`` the bench expects that value instead, also in the case's
+  reads of ``0x008``, so that a netlist with a new revision can run the
+  cases (``check-revision-metal`` in ``checks.rst``).
 
 Runs
 ----

@@ -30,6 +30,7 @@ module txpc_tb;
   int max_latency = 0;
   bit print_figures = 0;
   bit forward_test = 0;
+  logic [31:0] expected_revision = REVISION_VALUE;
 
   // PORTS
   logic clk = 1'b0;
@@ -437,11 +438,11 @@ module txpc_tb;
 
     apb_access(1'b0, ADDR_REVISION, '0, data, error, done);
     if (!done || error) fail($sformatf("%s: REVISION read ended with %s", where, outcome(done, error)));
-    else if (data !== REVISION_VALUE) fail($sformatf("%s: REVISION reads %h, expected %h", where, data, REVISION_VALUE));
+    else if (data !== expected_revision) fail($sformatf("%s: REVISION reads %h, expected %h", where, data, expected_revision));
   endtask
 
   task automatic check_revision_write(string where);
-    apb_write(ADDR_REVISION, ~REVISION_VALUE, where);
+    apb_write(ADDR_REVISION, ~expected_revision, where);
     check_revision({where, ", after a write of its complement"});
   endtask
 
@@ -627,6 +628,8 @@ module txpc_tb;
   task automatic command_read(logic [31:0] address, logic [31:0] data, logic [31:0] mask, string where);
     logic [31:0] rdata;
 
+    // The case expects the release value, which +revision replaces.
+    if ({address[15:2], 2'b00} == ADDR_REVISION && data === REVISION_VALUE) data = expected_revision;
     apb_read(address[15:0], rdata, where);
     if ((rdata & mask) !== data)
       fail($sformatf("%s: read %h gave %h, expected %h under mask %h", where, address, rdata, data, mask));
@@ -964,6 +967,7 @@ module txpc_tb;
     stall_single = $test$plusargs("stall1");
     print_figures = $test$plusargs("figures");
     forward_test = $test$plusargs("forward");
+    void'($value$plusargs("revision=%h", expected_revision));
     if (stall_max < 1) stall_max = 1;
     if (reset_sweep != "" && reset_sweep != "core" && reset_sweep != "apb")
       abort({"unknown +reset_sweep=", reset_sweep});

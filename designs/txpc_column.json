@@ -28,6 +28,7 @@
     "rtl/txpc_sram_128x64.sv",
     "rtl/txpc_sram_256x64.sv",
     "rtl/txpc_sync_bit.sv",
+    "rtl/txpc_tie.sv",
     "rtl/txpc_timing_control.sv",
     "rtl/txpc_column.sv"
   ],
@@ -77,6 +78,7 @@
       "+test=wrap +stall_pct=2 +stall_max=600",
       "+test=stalls +stall1 +stall_pct=10",
       "+test=random +seed=7 +gap_pct=20 +stall_pct=15",
+      "+test=slots",
       "+test=workload"
     ]
   },

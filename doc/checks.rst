@@ -78,9 +78,10 @@ target                            spoiled input
                                   0.5 um of M3 left open and the M7 obstruction
                                   pushed past the south edge
                                   (``tests/cases/lef_spoiled.sed``)
-``check-gates-spoiled``           one of the three gate mutants in a copy of the RTL
+``check-gates-spoiled``           one of the five gate mutants in a copy of the RTL
                                   (``tests/cases/gate_*.sed``,
-                                  ``tests/cases/cordic_reset_inverted.sed``)
+                                  ``tests/cases/cordic_reset_inverted.sed``,
+                                  ``tests/cases/nco_busy_high.sed``)
 ``mutant-proof-spoiled``          bit 15 cleared instead of bit 13
                                   (``tests/cases/rotator_bit15.sed``)
 ``flat-timing-spoiled``           every cell of copy 2 at a late derate of 1.06

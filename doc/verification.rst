@@ -129,7 +129,9 @@ hierarchical names. At every ``clk`` edge after the power-on reset, with
 - each branch is clocked exactly at the edges that the table of
   ``spec.rst`` (Clock gating) opens, counted from the rising edges of the
   gated clocks;
-- ``interp_busy`` and ``nco_busy`` are high for the 15 edges after each fire;
+- ``interp_busy`` and ``nco_busy`` are high for the 15 edges after each fire
+  and low at every other edge, because a flag that stays high keeps the
+  stream branches open and shows only in the idle power;
 - ``nco_valid`` equals ``interp_valid``.
 
 ``make check-gates`` runs the eleven runs of ``designs/txpc.json`` in the
@@ -137,14 +139,15 @@ simulator, and all pass. They also pass in Verilator with a plain latch
 model of the gate cell, which no target runs. ``make check-gates-spoiled``
 copies the RTL, applies one mutant with a sed script from ``tests/cases/``
 and removes the RTL's alignment assertion, as the mutant check does, and
-fails for each of the three mutants. The gated edges that
+fails for each of its five mutants (the three above and two of the column's,
+below). The gated edges that
 ``make check-gates`` counted in the workload run and in ``idle_load``:
 
 ==================  ======  =====  ===============================  ====
 run                 edges   fir    interp, nco, skid                eval
 ==================  ======  =====  ===============================  ====
-``workload``        8,846   4,383  4,489                            186
-``idle_load``       6,456   1,337  1,456                            257
+``workload``        8,897   4,383  4,489                            186
+``idle_load``       6,501   1,337  1,456                            257
 ==================  ======  =====  ===============================  ====
 
 The rotator's mutant is equivalent, and ``make mutant-proof`` proves it. The
@@ -161,7 +164,7 @@ mutant                         change                      why no port shows it 
 =============================  ==========================  ======================================  ==============================
 ``txpc_activity.sv`` line 67   ``~rst_n`` stuck at 0 in    Only the first cycle of a core reset    ``check-gates``, run
                                ``interp_enable``           that starts while the stream is idle    ``core_reset``: "interp gate
-                                                           loses its ``interp`` edge. The enable   held clk edge 7864, where its
+                                                           loses its ``interp`` edge. The enable   held clk edge 7965, where its
                                                            register opens the gate for the next    branch must be open"
                                                            edge, and the synchronizer holds the
                                                            reset for at least two cycles, so the
@@ -174,7 +177,7 @@ mutant                         change                      why no port shows it 
 ``txpc_activity.sv`` line 59   ``switch_pending`` stuck    The ``eval`` gate then also opens for   ``check-gates``, all eleven
                                at 1 in ``eval_open``       stream work with no switch pending.     runs, first in ``workload``:
                                                            With no strobe, load or commit in       "eval gate passed clk edge
-                                                           progress every register behind it       2160, where its branch must
+                                                           progress every register behind it       2210, where its branch must
                                                            reloads its own value, so the extra     be closed"
                                                            edges change only clock power.
 ``txpc_cordic.sv`` line 38     reset inverted on           The CORDIC's busy flag is a subset of   ``check-gates``, all eleven
@@ -184,3 +187,93 @@ mutant                         change                      why no port shows it 
                                                            feeds only an assertion that the
                                                            mutant check leaves out.
 =============================  ==========================  ======================================  ==============================
+
+Column bench
+------------
+
+``tb/txpc_column_tb.sv`` drives ``txpc_column`` from the same case files.
+All four streams get the case's samples, each access of the case goes to
+every copy by hop in turn, and every copy's outputs are checked against the
+model. A case runs twice, with a core reset of the whole column between the
+passes and an APB reset in the first long burst. The runs are those of the
+block's bench except ``registers``, whose accesses carry hop counts of their
+own.
+
+Copy k registers the slot strobe k cycles after copy 0. A plain strobe
+therefore goes out 16 cycles ahead of the next sample, as the column needs,
+and every copy takes the same mark. A ``burst_strobe`` goes out with copy 0's
+next sample, and stream k holds that sample back k cycles, so that each copy
+registers the strobe at the edge that transfers it, as a copy alone does in
+``slots``. The streams then run k cycles apart. The bench fails if a copy is
+already past that sample when the strobe goes out.
+
+After every reset (power-on, each core reset and each APB reset) the bench
+reads REVISION of every copy by hop and expects ``0x0101`` with OKAY.
+
+At the end of every run the bench resets the core of the column and checks
+what only the column shows:
+
+- A strobe at ``0x5A5AA5A5``, where no enabled set starts, leaves SLOT_TIME
+  at that value, SLOT at 0 and STATUS at NO_MATCH alone in every copy.
+- NO_MATCH is cleared in one copy at a time by writing 1 by hop, and the
+  copies not yet cleared keep it.
+- Sets 14 and 15 are written into every copy by hop, both with zero delay.
+  Set 14 (start ``0x0F0FF0F0``) holds the phase, and set 15 (start
+  ``0xA5A55A5A``, PHASE_RESET) turns it by an eighth of a turn a sample.
+- 400 full-scale samples (``0x7FFF7FFF``) go to all four streams. The strobe
+  of set 14 goes out with the first sample and that of set 15 with sample
+  200, so the second strobe lands in mid-burst in every copy.
+- Every copy gives 400 outputs equal to those of copy 0. Every copy reads
+  SLOT_TIME ``0xA5A55A5A``, SLOT ``0x10F`` and STATUS ``0x4``, because a
+  full-scale sample turned by an odd multiple of an eighth of a turn clamps.
+  SATURATED is then cleared one copy at a time like NO_MATCH.
+
+The two strobe times are complements, so every bit of the time base is seen
+at both levels after each hop.
+
+Column mutants
+--------------
+
+The column's mutant check draws its mutants from all four copies. The
+release run r10 and a run on commit 73f61be gave the same draw and seven
+survivors. The column bench above now catches five of them and the gate
+bench the other two. The counts after are those of the RTL with REVISION:
+
+=============  ========  ========  ======
+draw           before    after     needed
+=============  ========  ========  ======
+all modules    26 of 30  28 of 30  26
+control logic  17 of 20  20 of 20  14
+=============  ========  ========  ======
+
+=======  ========================================  ==========================================  ==========================================
+mutant   change                                    why it survived                             caught by
+=======  ========================================  ==========================================  ==========================================
+12       ``txpc_nco.sv`` line 62, CORDIC ``busy``  ``nco_busy`` stays high, so the             ``check-gates``, all eleven runs:
+         stuck at 1 in ``step_q | cordic_busy``,   ``interp``, ``nco`` and ``skid`` branches   "nco_busy is high with no fire in the last
+         copy 2                                    never close. The extra edges reload         15 cycles" (``nco_busy_high.sed``)
+                                                   registers with no sample in flight, which
+                                                   changes only clock power.
+14       ``txpc_activity.sv`` line 68, ``~rst_n``  As for line 67 in the block's table, the    ``check-gates``, run ``core_reset``: "nco
+         stuck at 0 in ``nco_enable``, copy 0      same registers are reset one edge later     gate held clk edge 7965, where its branch
+                                                   with the same result.                       must be open" (``gate_nco_reset.sed``)
+20       ``txpc_chain.sv`` line 22,                No strobe time of the cases has bit 12      column checks, every run: copy 1 and the
+         ``time_base[12]`` stuck at 0, copy 1      set.                                        copies above miss set 15, and output 202
+                                                                                               of copy 1 differs from that of copy 0
+32       ``txpc_core_regs.sv`` line 57, bit 2 of   Only ``slots`` saturates, and the column    column checks, every run: STATUS of copy 1
+         ``~status_clear`` inverted, copy 1        did not run it.                             reads 0 after the full-scale burst; run
+                                                                                               ``slots``
+90       ``txpc_coef_store.sv`` line 174,          Only ``slots`` drops a strobe while one is  run ``slots``: output 2354 of copy 1
+         ``enqueue || replace_queued`` stuck at    queued.                                     differs from the model
+         1, copy 1
+104      ``txpc_coef_store.sv`` line 148, ``take   Only ``slots`` queues a strobe.             run ``slots``: copy 0 never gives output
+         && queued_valid`` stuck at 0, copy 0                                                  2354
+107      ``txpc_input_port.sv`` line 31,           The index is used only when the edge that   column checks, every run: copy 3 takes the
+         ``transfer`` inverted for                 registers the strobe transfers a sample     burst's first sample as the mark of set 15
+         ``port_index``, copy 3                    and the edge before it did too. No case     and turns from output 192
+                                                   had a strobe in mid-burst.
+=======  ========================================  ==========================================  ==========================================
+
+Mutants 12 and 14 change no port, so the column bench cannot catch them and
+sign-off still counts them as survivors. ``make check-gates-spoiled`` applies
+both to a copy of the RTL and fails for each.

@@ -4,9 +4,14 @@ module txpc_column_tb;
 
   // REGISTER MAP
   localparam logic [31:0] ID_VALUE = 32'h5458_5043;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_0101;  // major 1, minor 1
   localparam logic [13:0] ADDR_ID = 14'h000;
   localparam logic [13:0] ADDR_BRIDGE = 14'h004;
+  localparam logic [13:0] ADDR_REVISION = 14'h008;
+  localparam logic [13:0] ADDR_STATUS = 14'h010;
   localparam logic [13:0] ADDR_SLOT = 14'h014;
+  localparam logic [13:0] ADDR_SLOT_TIME = 14'h018;
+  localparam logic [13:0] ADDR_COEF = 14'h400;
 
   // COLUMN
   localparam int COPIES = 4;
@@ -111,43 +116,53 @@ module txpc_column_tb;
              case_samples, outputs, case_segments, COPIES);
   endtask
 
-  // SLOT STROBE
+  // SLOT STROBE AND INPUT STREAMS
+  // One process drives both, so that a strobe can go out with a sample. Copy k registers the strobe k cycles
+  // after copy 0, so stream k holds that sample back k cycles and every copy takes it as the mark.
   int strobes_requested = 0;
   int strobes_sent = 0;
   int strobe_cycle = -1000000;
+  bit strobe_with_sample = 0;
   logic [31:0] strobe_time;
   logic [31:0] free_time_base = 32'h7000_0000;
+  int samples_requested = 0;
+  int samples_sent [COPIES] = '{default: 0};
+  int hold_index = -1;  // sample that went out with the last strobe
+  int hold_cycle = 0;
 
   always @(posedge clk) begin
+    bit present [COPIES];
+
+    for (int k = 0; k < COPIES; k++) begin
+      if (in_valid[k] === 1'b1 && in_ready[k] === 1'b1) samples_sent[k]++;
+      gap_state[k] = scramble(gap_state[k]);
+      present[k] = samples_sent[k] < samples_requested && cycle + 1 >= strobe_cycle + STROBE_GAP
+                   && !(gap_pct > 0 && gap_state[k] % 100 < gap_pct)
+                   && !(samples_sent[k] == hold_index && cycle + 1 < hold_cycle + k);
+    end
+
+    // The time base counts between strobes, so that a latch outside the strobe cycle shows.
     free_time_base = free_time_base + 1;
-    if (strobes_sent < strobes_requested) begin
+    if (strobes_sent < strobes_requested && (!strobe_with_sample || present[0])) begin
       s_slot_strobe <= 1'b1;
       s_time_base <= strobe_time;
-      strobe_cycle = cycle + 1;
+      if (strobe_with_sample) begin
+        hold_index = samples_sent[0];
+        hold_cycle = cycle + 1;
+        for (int k = 1; k < COPIES; k++) begin
+          if (samples_sent[k] > hold_index)
+            fail($sformatf("copy %0d is ahead of copy 0 at a strobe with a sample", k));
+          if (samples_sent[k] == hold_index) present[k] = 1'b0;
+        end
+      end else strobe_cycle = cycle + 1;
       strobes_sent++;
     end else begin
       s_slot_strobe <= 1'b0;
       s_time_base <= free_time_base;
     end
-  end
 
-  task automatic send_strobe(logic [31:0] time_value);
-    strobe_time = time_value;
-    strobes_requested++;
-    wait (strobes_sent == strobes_requested);
-    @(posedge clk);
-  endtask
-
-  // INPUT STREAMS
-  int samples_requested = 0;
-  int samples_sent [COPIES] = '{default: 0};
-
-  always @(posedge clk) begin
     for (int k = 0; k < COPIES; k++) begin
-      if (in_valid[k] === 1'b1 && in_ready[k] === 1'b1) samples_sent[k]++;
-      gap_state[k] = scramble(gap_state[k]);
-      if (samples_sent[k] < samples_requested && cycle + 1 >= strobe_cycle + STROBE_GAP
-          && !(gap_pct > 0 && gap_state[k] % 100 < gap_pct)) begin
+      if (present[k]) begin
         in_valid[k] <= 1'b1;
         in_data[k] <= stimulus[samples_sent[k]];
       end else begin
@@ -156,6 +171,21 @@ module txpc_column_tb;
       end
     end
   end
+
+  task automatic send_strobe(logic [31:0] time_value);
+    strobe_time = time_value;
+    strobe_with_sample = 0;
+    strobes_requested++;
+    wait (strobes_sent == strobes_requested);
+    @(posedge clk);
+  endtask
+
+  // The strobe waits for copy 0's next sample and goes out with it.
+  task automatic request_strobe_with_sample(logic [31:0] time_value);
+    strobe_time = time_value;
+    strobe_with_sample = 1;
+    strobes_requested++;
+  endtask
 
   // OUTPUT STALLS
   always @(posedge clk) begin
@@ -169,6 +199,8 @@ module txpc_column_tb;
   int output_segment [COPIES] = '{default: 0};
   int expected_index [COPIES] = '{default: 0};
   int outputs_checked [COPIES] = '{default: 0};
+  bit column_checking = 0;
+  logic [31:0] column_outputs [COPIES][$];
 
   function automatic void check_output(int k, logic [31:0] data);
     int index;
@@ -194,7 +226,10 @@ module txpc_column_tb;
         if (output_segment[k] < segment_first.size() - 1) expected_index[k] = segment_first[output_segment[k]];
         else fail($sformatf("copy %0d: no expected segment %0d for the core reset", k, output_segment[k]));
       end
-      if (armed && out_valid[k] === 1'b1 && out_ready[k] === 1'b1) check_output(k, out_data[k]);
+      if (armed && out_valid[k] === 1'b1 && out_ready[k] === 1'b1) begin
+        if (column_checking) column_outputs[k].push_back(out_data[k]);
+        else check_output(k, out_data[k]);
+      end
     end
   end
 
@@ -209,6 +244,18 @@ module txpc_column_tb;
     apb_transfer(1'b0, {2'(hop), ADDR_ID}, '0, data, error, done);
     if (!done || error || data !== ID_VALUE)
       fail($sformatf("%s: ID of copy %0d read %h with %s", where, hop, data, outcome(done, error)));
+  endtask
+
+  task automatic read_revision(string where);
+    logic [31:0] data;
+    bit error;
+    bit done;
+
+    for (int hop = 0; hop < COPIES; hop++) begin
+      apb_transfer(1'b0, {2'(hop), ADDR_REVISION}, '0, data, error, done);
+      if (!done || error || data !== REVISION_VALUE)
+        fail($sformatf("%s: REVISION of copy %0d read %h with %s", where, hop, data, outcome(done, error)));
+    end
   endtask
 
   task automatic wait_core_ready();
@@ -244,11 +291,13 @@ module txpc_column_tb;
     apb_transfer(1'b0, {2'(COPIES - 1), ADDR_SLOT}, '0, data, error, done);
     if (!done) fail("SLOT read of the last copy right after a core reset did not complete");
     wait_core_ready();
+    read_revision("core reset");
   endtask
 
   task automatic apb_reset(int hold);
     pulse_apb_reset(hold);
     read_id(COPIES - 1, "first access after an APB reset");
+    read_revision("APB reset");
   endtask
 
   // PORT CHECKS
@@ -391,15 +440,153 @@ module txpc_column_tb;
     end
   endtask
 
-  // The strobe process runs apart from the streams, so a strobe with the first sample of a burst is refused.
   task automatic command_burst_strobe(logic [31:0] time_value, string where);
-    abort({where, ": unknown command burst_strobe"});
+    request_strobe_with_sample(time_value);
   endtask
 
   task automatic run_pass(int pass);
     run_stim($sformatf("pass %0d, ", pass));
     drain($sformatf("end of pass %0d", pass));
     repeat (FLUSH_CYCLES) @(posedge clk);
+  endtask
+
+  // COLUMN CHECKS
+  // Values that only the column shows: the time base after its hops, registers of one copy by hop, and a strobe
+  // in mid-burst, which reaches each copy at the same sample when stream k runs k cycles behind stream 0.
+  localparam logic [31:0] TIME_NO_MATCH = 32'h5A5A_A5A5;
+  localparam logic [31:0] TIME_STEADY = 32'h0F0F_F0F0;
+  localparam logic [31:0] TIME_TURNING = 32'hA5A5_5A5A;
+  localparam int SET_STEADY = 14;
+  localparam int SET_TURNING = 15;
+  localparam logic [31:0] EIGHTH_TURN = 32'h2000_0000;  // frequency order 0, 32 fraction bits
+  localparam logic [31:0] FULL_SCALE = 32'h7FFF_7FFF;
+  localparam int COLUMN_SAMPLES = 400;
+  localparam int TURN_AT_SAMPLE = 200;
+
+  localparam logic [31:0] STATUS_NO_MATCH = 32'h2;
+  localparam logic [31:0] STATUS_SATURATED = 32'h4;
+  localparam logic [31:0] SLOT_LOADED = 32'h100;
+
+  task automatic write_by_hop(int hop, logic [13:0] address, logic [31:0] data, string where);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+
+    apb_transfer(1'b1, {2'(hop), address}, data, rdata, error, done);
+    if (!done || error) fail($sformatf("%s: write of %h to copy %0d ended with %s", where, address, hop,
+                                       outcome(done, error)));
+  endtask
+
+  task automatic expect_by_hop(int hop, logic [13:0] address, logic [31:0] expected, string where);
+    logic [31:0] data;
+    bit error;
+    bit done;
+
+    apb_transfer(1'b0, {2'(hop), address}, '0, data, error, done);
+    if (!done || error || data !== expected)
+      fail($sformatf("%s: %h of copy %0d read %h with %s, expected %h", where, address, hop, data,
+                     outcome(done, error), expected));
+  endtask
+
+  task automatic expect_every_copy(logic [13:0] address, logic [31:0] expected, string where);
+    for (int hop = 0; hop < COPIES; hop++) expect_by_hop(hop, address, expected, where);
+  endtask
+
+  // Every term is zero but the common frequency of order 0, so the delay stays at 0 samples.
+  task automatic write_set(int set, logic [31:0] frequency, logic [31:0] start, logic [31:0] control);
+    logic [13:0] address;
+
+    for (int hop = 0; hop < COPIES; hop++) begin
+      for (int word = 0; word < 8; word++) begin
+        address = ADDR_COEF + 14'(set * 'h40 + word * 8);
+        write_by_hop(hop, address, word == 4 ? frequency : word == 7 ? start : 32'd0, "set write");
+        write_by_hop(hop, address + 14'd4, word == 7 ? control : 32'd0, "set write");
+      end
+    end
+  endtask
+
+  // A sticky bit is cleared in one copy at a time, and the copies above keep it.
+  task automatic clear_by_copy(logic [31:0] status_bit, string name);
+    for (int cleared = 0; cleared < COPIES; cleared++) begin
+      write_by_hop(cleared, ADDR_STATUS, status_bit, {name, " clear"});
+      for (int hop = 0; hop < COPIES; hop++)
+        expect_by_hop(hop, ADDR_STATUS, hop <= cleared ? 32'd0 : status_bit,
+                      $sformatf("STATUS after %s was cleared in copy %0d", name, cleared));
+    end
+  endtask
+
+  task automatic column_checks();
+    int base;
+    int waited;
+
+    column_checking = 1;
+    gap_pct = 0;
+
+    // core reset of the whole column
+    @(posedge clk);
+    #(period_ns * 0.37);
+    s_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.61);
+    s_rst_n = 1'b1;
+    wait_core_ready();
+    read_revision("core reset before the column checks");
+    expect_every_copy(ADDR_STATUS, 32'd0, "after the core reset");
+    expect_every_copy(ADDR_SLOT, 32'd0, "after the core reset");
+
+    // time base after its hops, with no set to match
+    send_strobe(TIME_NO_MATCH);
+    repeat (STROBE_GAP) @(posedge clk);
+    expect_every_copy(ADDR_SLOT_TIME, TIME_NO_MATCH, "strobe with no match");
+    expect_every_copy(ADDR_SLOT, 32'd0, "strobe with no match");
+    expect_every_copy(ADDR_STATUS, STATUS_NO_MATCH, "strobe with no match");
+    clear_by_copy(STATUS_NO_MATCH, "NO_MATCH");
+
+    // one set with the phase held, one turning by an eighth of a turn a sample from a phase reset
+    write_set(SET_STEADY, 32'd0, TIME_STEADY, 32'h1);
+    write_set(SET_TURNING, EIGHTH_TURN, TIME_TURNING, 32'h3);
+
+    // A full-scale burst saturates the rotator from the switch on. The first strobe goes out with the first
+    // sample, so the streams run k cycles apart, and the second lands in mid-burst.
+    base = samples_requested;
+    stimulus = stimulus[0:base - 1];
+    for (int i = 0; i < COLUMN_SAMPLES; i++) stimulus.push_back(FULL_SCALE);
+    request_strobe_with_sample(TIME_STEADY);
+    fork
+      stream_samples(COLUMN_SAMPLES, "column burst");
+      begin
+        wait (samples_sent[0] >= base + TURN_AT_SAMPLE);
+        request_strobe_with_sample(TIME_TURNING);
+        wait (strobes_sent == strobes_requested);
+      end
+    join
+    for (int k = 0; k < COPIES; k++) begin
+      for (waited = 0; column_outputs[k].size() < COLUMN_SAMPLES && waited < PROGRESS_TIMEOUT; waited++)
+        @(posedge clk);
+    end
+    repeat (FLUSH_CYCLES) @(posedge clk);
+
+    // Every copy saw the same samples and marks, so the outputs agree.
+    for (int k = 0; k < COPIES; k++) begin
+      if (column_outputs[k].size() != COLUMN_SAMPLES)
+        fail($sformatf("column burst: copy %0d gave %0d outputs for %0d samples", k, column_outputs[k].size(),
+                       COLUMN_SAMPLES));
+      else if (k > 0) begin
+        for (int i = 0; i < COLUMN_SAMPLES; i++) begin
+          if (column_outputs[k][i] !== column_outputs[0][i]) begin
+            fail($sformatf("column burst: output %0d of copy %0d is %h, copy 0 gave %h", i, k,
+                           column_outputs[k][i], column_outputs[0][i]));
+            break;
+          end
+        end
+      end
+    end
+
+    expect_every_copy(ADDR_SLOT_TIME, TIME_TURNING, "strobe in mid-burst");
+    expect_every_copy(ADDR_SLOT, SLOT_LOADED | 32'(SET_TURNING), "strobe in mid-burst");
+    expect_every_copy(ADDR_STATUS, STATUS_SATURATED, "full-scale burst");
+    clear_by_copy(STATUS_SATURATED, "SATURATED");
+    $display("column: %0d outputs of the full-scale burst compared in copies 0 to 3", column_outputs[0].size());
   endtask
 
   // MAIN
@@ -425,6 +612,7 @@ module txpc_column_tb;
     power_on_reset();
     read_id(0, "first access after power-on reset");
     for (int hop = 1; hop < COPIES; hop++) read_id(hop, "power-on");
+    read_revision("power-on");
     wait_core_ready();
 
     // first pass, with an APB reset in mid-traffic
@@ -452,6 +640,7 @@ module txpc_column_tb;
     apb_transfer(1'b0, {2'(COPIES - 1), ADDR_SLOT}, '0, data, error, done);
     if (!done) fail("SLOT read of the last copy right after the core reset did not complete");
     wait_core_ready();
+    read_revision("core reset between the passes");
 
     // second pass
     run_pass(2);
@@ -467,6 +656,7 @@ module txpc_column_tb;
     // A stimulus access that already carries a hop count cannot be repeated for every copy.
     if (skipped_accesses > 0) $display("column: %0d stimulus accesses with a hop count left out", skipped_accesses);
 
+    column_checks();
     finish_bench();
   end
 

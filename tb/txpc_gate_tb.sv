@@ -71,12 +71,17 @@ module txpc_gate_tb;
     expected[4] = expected[1];
 
     // busy flags and alignment of the NCO with the interpolator
+    // A flag that stays high would keep the stream branches open for good, which only the idle power shows.
     if (judged && !reset_now && !reset_before) begin
       while (fire_edges.size() > 0 && edges - fire_edges[0] > PIPELINE_DEPTH) void'(fire_edges.pop_front());
       if (fire_edges.size() > 0 && bench.dut.interp_busy !== 1'b1)
         bench.fail($sformatf("interp_busy is low %0d cycles after a fire", edges - fire_edges[$]));
       if (fire_edges.size() > 0 && bench.dut.nco_busy !== 1'b1)
         bench.fail($sformatf("nco_busy is low %0d cycles after a fire", edges - fire_edges[$]));
+      if (fire_edges.size() == 0 && bench.dut.interp_busy !== 1'b0)
+        bench.fail($sformatf("interp_busy is high with no fire in the last %0d cycles", PIPELINE_DEPTH));
+      if (fire_edges.size() == 0 && bench.dut.nco_busy !== 1'b0)
+        bench.fail($sformatf("nco_busy is high with no fire in the last %0d cycles", PIPELINE_DEPTH));
       if (bench.dut.interp_valid !== bench.dut.nco_valid)
         bench.fail("nco_valid differs from interp_valid");
     end

@@ -18,7 +18,8 @@ CHECK_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads 2 -no_init
 .PHONY: check-gates check-gates-spoiled mutant-proof mutant-proof-spoiled
 GATE_BENCH := tb/txpc_tb.sv tb/txpc_gate_tb.sv
 GATE_RUNS := python3 -c "import json; print('\\n'.join(json.load(open('designs/txpc.json'))['bench']['plusargs']))"
-GATE_MUTANTS := gate_interp_reset:txpc_activity gate_eval_pending:txpc_activity cordic_reset_inverted:txpc_cordic
+GATE_MUTANTS := gate_interp_reset:txpc_activity gate_nco_reset:txpc_activity gate_eval_pending:txpc_activity \
+  cordic_reset_inverted:txpc_cordic nco_busy_high:txpc_nco
 
 # gate_runs RTL_DIR, LOG_DIR: fails when any run fails
 gate_runs = mkdir -p $(2); status=0; runs=0; \

@@ -78,6 +78,7 @@
       "+test=wrap +stall_pct=2 +stall_max=600",
       "+test=stalls +stall1 +stall_pct=10",
       "+test=random +seed=7 +gap_pct=20 +stall_pct=15",
+      "+test=slots",
       "+test=workload"
     ]
   },

@@ -278,7 +278,7 @@ checks: check-reset check-scan check-slvt check-clock check-power check-views ch
   check-gates mutant-proof
 checks-spoiled: check-reset-spoiled check-scan-spoiled check-slvt-spoiled check-clock-spoiled check-power-spoiled \
   check-views-spoiled check-lef-spoiled check-handoff-sdc-spoiled \
-  check-gates-spoiled mutant-proof-spoiled
+  check-gates-spoiled mutant-proof-spoiled integration-figures-spoiled
 
 # A spoiled run must fail, and its FAIL lines are shown.
 define expect_failure
@@ -511,9 +511,17 @@ integration-figures:
 	for corner in $(INTEGRATION_CORNERS); do \
 	  FIGURES_CORNER=$$corner FIGURES_DB=$(INTEGRATION_DB) FIGURES_SPEF=$(INTEGRATION_SPEF) \
 	    $(CHECK_LAYOUT) scripts/integration_figures.tcl > $(INTEGRATION_DIR)/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(FIGURE|FAIL)' $(INTEGRATION_DIR)/$$corner.log || status=1; \
+	  grep -E '^(FIGURE|PASS|FAIL)' $(INTEGRATION_DIR)/$$corner.log || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "PASS integration figures"; else echo "FAIL integration figures"; exit 1; fi
+
+# The spoiled case puts one leaf of the scan enable tree on the weakest
+# buffer, whose transition must break the limit at SS.
+.PHONY: integration-figures-spoiled
+integration-figures-spoiled:
+	@mkdir -p $(INTEGRATION_DIR)
+	$(call expect_failure,FIGURES_CORNER=SS FIGURES_DB=$(INTEGRATION_DB) FIGURES_SPEF=$(INTEGRATION_SPEF) \
+	  FIGURES_SPOIL=tests/cases/scan_enable_spoiled.tcl $(CHECK_LAYOUT) scripts/integration_figures.tcl,$(INTEGRATION_DIR)/SS_spoiled.log,integration-figures)
 
 # COLUMN LAYOUT
 # The column places four routed copies of the block and builds its frame,

@@ -22,6 +22,10 @@ set_case_analysis 1 [get_ports s_scan_en]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 3.0 [all_outputs]
+# n_scan_en drives the s_scan_en pin of the next copy, which presents at
+# most 0.76 fF in the views (0.66 fF at SS), and the seam between the two
+# pins extracts at 0 fF. The 3 fF of every output therefore covers it.
+set_load 3.0 [get_ports n_scan_en]
 
 # CLOCK CROSSINGS
 # The chains never cross between clk and pclk, and the functional crossings

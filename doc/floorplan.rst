@@ -102,9 +102,10 @@ Synthesis infers about 890 clock gates (``ICGx1``) besides the five root
 gates and ties their test enables low, which would stop every gated branch
 in shift. The stitch therefore moves the test enable of every clock gate
 onto the scan enable tree and removes the tie cells that are left without a
-load. The scan enable is held from placement repair and then buffered as a
-two-level tree by location, with at most 32 flops or gates on a leaf buffer
-and 8 leaves on a branch buffer.
+load. The scan enable is held from placement repair and then buffered by
+location as a tree of leaf, branch and trunk buffers under one root, behind
+a single buffer at the pin. The tree is kept from every later repair. Its
+sizes and figures are in the integration notes (Scan enable).
 
 Checks
 ------

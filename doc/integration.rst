@@ -361,41 +361,79 @@ Scan enable
 ~~~~~~~~~~~
 
 ``s_scan_en`` drives the SE pin of every scan flop and the test enable of
-every clock gate (11,260 loads) through a buffer tree, and passes through
-each copy to ``n_scan_en``. It is held constant by case analysis in both
-modes, so sign-off does not time it. We timed it from the pin on the final
-database with the pin freed (integration-figures):
+every clock gate (11,260 loads, 894 of them on clock gates) through a
+buffer tree, and passes through each copy to ``n_scan_en``. The pin sees
+one ``BUFx5_ASAP7_75t_R`` placed beside it. That buffer drives the
+feedthrough buffer under the north pin and the root of the tree. The tree
+is built by location after the chains are stitched and is kept from every
+later repair:
 
-=======================================  =========  =========
-figure                                   SS         FF
-=======================================  =========  =========
-``s_scan_en`` to SE pins, earliest       47.8 ps    28.4 ps
-``s_scan_en`` to SE pins, latest         761.3 ps   367.5 ps
-largest transition at the SE pins        304.1 ps   154.4 ps
-``s_scan_en`` to ``n_scan_en``, minimum  162.9 ps   86.5 ps
-``s_scan_en`` to ``n_scan_en``, maximum  194.2 ps   103.8 ps
-=======================================  =========  =========
+======  ========================  =======  =======  ======================
+level   buffer                    count    fanout   load at SS, largest
+======  ========================  =======  =======  ======================
+root    ``BUFx16f_ASAP7_75t_R``   1        6        44.5 fF
+trunk   ``BUFx12f_ASAP7_75t_R``   6        8        27.9 fF
+branch  ``BUFx8_ASAP7_75t_R``     40       12       23.3 fF
+leaf    ``BUFx8_ASAP7_75t_R``     480      24       37.4 fF
+======  ========================  =======  =======  ======================
 
-The pin presents 15.45 fF at SS (views). Across a column, scan enable
-reaches the last SE pin of copy 3 after three feedthroughs and copy 3's own
-tree, 3 x 194.2 + 761.3 = 1,344 ps at SS, plus the frame's port buffer. The
-first SE pins of copy 0 see a change after 47.8 ps. The clock reaches the
-copies' registers between 238.9 and 295.9 ps after the column's ``clk``
-port (check-column-clock).
+The sizes come from the SS tables. An SE pin presents 1.02 fF, so a leaf of
+24 pins carries 24.5 fF of pins and up to 16.5 fF of wire. ``BUFx8`` gives
+94 ps of transition into 46 fF from an 80 ps input, so every stage is kept
+under about 45 fF. The worst transition, 89 ps, is at the SE pins of a
+leaf. The port buffer presents 0.59 fF on the pin and drives 24.1 fF, most
+of it the wire to the root at the centre of the block and up to the north
+pin, which gives 126.6 ps at the root's input.
+
+Scan enable is held constant by case analysis in both modes, so sign-off
+does not time it. We timed it from the pin on the final database with the
+pin freed (integration-figures). The limit on the transition at the SE and
+test-enable pins is 160 ps at SS, half the Liberty limit of 320 ps. The
+figures fail above it, and their spoiled run, with one leaf on
+``HB1xp67_ASAP7_75t_R``, must fail (integration-figures-spoiled):
+
+=======================================  =========  =========  =========  =========
+figure                                   1.0, SS    1.0, FF    1.1, SS    1.1, FF
+=======================================  =========  =========  =========  =========
+``s_scan_en`` pin capacitance (views)    15.45 fF   16.26 fF   0.66 fF    0.76 fF
+``s_scan_en`` to SE pins, earliest       47.8 ps    28.4 ps    274.3 ps   156.1 ps
+``s_scan_en`` to SE pins, latest         761.3 ps   367.5 ps   396.8 ps   232.8 ps
+largest transition at the SE pins        304.1 ps   154.4 ps   89.0 ps    53.5 ps
+``s_scan_en`` to ``n_scan_en``, minimum  162.9 ps   86.5 ps    106.2 ps   60.5 ps
+``s_scan_en`` to ``n_scan_en``, maximum  194.2 ps   103.8 ps   124.9 ps   73.5 ps
+=======================================  =========  =========  =========  =========
+
+Every SE pin now lies five buffers from the pin, so the earliest arrival
+rose while the spread between earliest and latest fell from 713.5 to
+122.5 ps at SS. The feedthrough is timed with 3 fF on ``n_scan_en``. The next copy's pin
+presents at most 0.76 fF, and the seam between the two pins extracts at
+0 fF, so the load covers the column.
+
+Across a column, scan enable reaches the last SE pin of copy 3 after three
+feedthroughs and copy 3's own tree, 3 x 124.9 + 396.8 = 771.5 ps at SS,
+plus the frame's port buffer. The first SE pins of copy 0 see a change
+after 274.3 ps. With the column built from the new views, the clock
+reaches the copies' registers between 241.5 and 305.8 ps after the column's
+``clk`` port (check-column-clock).
 
 A change of scan enable must reach no SE pin inside a register's setup and
-hold window. We take the SS figures, where both windows are widest, since at
-FF the clock arrivals and the scan enable delays are both smaller. A change
-must therefore enter the column no earlier than 0.25 ns (295.9 less 47.8 ps)
-and the SE hold time after a clock edge at the column's port. It must enter
-no later than 1.1 ns (1,344 less 238.9 ps), the frame buffer and the SE
-setup time before the next edge. With the 5 ns shift clock the tester changes scan enable in the middle
-of a cycle, which leaves at least 1 ns on either side. Scan enable then
-falls half a cycle before the capture edge and rises half a cycle after it,
-one shift cycle in all, and no dead cycle is needed. A capture at the
-functional period (888.9 ps) must come at least two core periods after the
-last shift edge, with scan enable falling in between, because it settles
-over more than one period.
+hold window. We take the SS figures, where both windows are widest, since
+at FF the clock arrivals and the scan enable delays are both smaller. A
+change may enter the column once the SE hold time has passed after 31.5 ps
+(305.8 less 274.3 ps) from a clock edge at the column's port. It must enter
+no later than 530.0 ps (771.5 less 241.5 ps), the frame buffer and the SE
+setup time before the next edge. The tester windows are then:
+
+- shift at 5 ns. Scan enable changes in the middle of a cycle, which leaves
+  at least 1.9 ns on either side. It falls half a cycle before the capture
+  edge and rises half a cycle after it, and no dead cycle is needed.
+- capture at the functional period (888.9 ps). Scan enable settles across
+  the column within 497.2 ps (771.5 less 274.3 ps), less than one period.
+  It may fall between 31.5 ps plus the SE hold time and 358.9 ps (888.9 plus
+  241.5 less 771.5 ps) less the SE setup time and the frame buffer after
+  the last shift edge, so the capture can come one core period after that
+  edge. A tester that cannot place the change in this window keeps the
+  capture two core periods after the last shift edge, as in release 1.0.
 
 Power
 -----
@@ -460,11 +498,8 @@ What was not checked
   The largest current in one segment is 0.62 mA (VDD) in the block (r06)
   and 6.9 mA (VDD) in the M9 under a bump in the column (r07).
 - Scan enable. Its settling across the column, its hold against the capture
-  edge and the rule above are derived from the figures and were not
-  simulated with delays. The feedthrough is timed with 3 fF, while the next
-  copy's pin presents 15.45 fF, so the column's real feedthrough is somewhat
-  longer. Its largest transition (304.1 ps at SS) is close to the 320 ps
-  limit of sign-off's slew check.
+  edge and the windows above are derived from the figures and were not
+  simulated with delays.
 - The spread of reset release between copies is argued from the
   feedthrough figures. The column's four-state reset check runs without
   delays.

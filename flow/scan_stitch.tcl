@@ -275,8 +275,9 @@ foreach chain $chains {
 close $report
 
 # SCAN ENABLE TREE
-# Flop and clock gate enables are grouped by place under leaf buffers, and
-# the leaves under branch buffers on the port.
+# Enables are grouped by place, level by level, each group under a buffer at
+# its centre. The port drives one small buffer beside its pin, and that
+# buffer drives the root and the feedthrough to the north pin.
 proc buffer_group {block master name sinks} {
   set net [odb::dbNet_create $block $name]
   set sum_x 0
@@ -313,7 +314,18 @@ proc group_by_place {block master prefix sinks size} {
   return $inputs
 }
 
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
+# The legalizer takes the cell into the nearest free row.
+proc place_by_pin {block inst bterm} {
+  set box [$bterm getBBox]
+  set master [$inst getMaster]
+  set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+  set y [expr {min([$box yMin], [[$block getDieArea] yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+set port_term [$block findBTerm $scan_enable_port]
+set enable_net [$port_term getNet]
 $enable_net setDoNotTouch 0
 set enables {}
 set gates 0
@@ -326,13 +338,58 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-set leaves [group_by_place $block $buffer_master scan_enable_leaf $enables $scan_leaf_fanout]
-set branches [group_by_place $block $buffer_master scan_enable_branch $leaves $scan_branch_fanout]
-foreach input $branches {
-  $input connect $enable_net
+
+# Synthesis drives the feedthrough through one buffer on the port net. It
+# moves under the north pin.
+set feedthrough_term [$block findBTerm $scan_feedthrough_port]
+set feedthrough ""
+foreach iterm [[$feedthrough_term getNet] getITerms] {
+  if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL" && [[[$iterm getInst] findITerm A] getNet] eq $enable_net} {
+    set feedthrough [$iterm getInst]
+  }
 }
-puts "scan enable tree: [llength $enables] enables of which $gates on clock gates,\
-  [llength $leaves] leaf and [llength $branches] branch buffers"
+if {$feedthrough eq ""} {
+  error "$scan_feedthrough_port is not driven by a buffer on $scan_enable_port"
+}
+place_by_pin $block $feedthrough $feedthrough_term
+
+set inputs $enables
+set counts {}
+foreach {level master fanout} $scan_enable_levels {
+  set inputs [group_by_place $block [[ord::get_db] findMaster $master] scan_enable_$level $inputs $fanout]
+  lappend counts "[llength $inputs] $level"
+}
+set root_input [buffer_group $block [[ord::get_db] findMaster $scan_root_buffer] scan_enable_root $inputs]
+
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_port_buffer] scan_enable_port_buffer]
+set port_net [odb::dbNet_create $block scan_enable_port]
+[$port_buffer findITerm Y] connect $port_net
+foreach iterm [concat [list $root_input] [$enable_net getITerms]] {
+  $iterm disconnect
+  $iterm connect $port_net
+}
+[$port_buffer findITerm A] connect $enable_net
+place_by_pin $block $port_buffer $port_term
+if {[llength [$enable_net getITerms]] != 1} {
+  error "$scan_enable_port has [llength [$enable_net getITerms]] loads after the tree, one expected"
+}
+
+# Repair would resize and rebuffer the tree against the timing of a net that
+# is constant in both modes, so every net and buffer of it is kept.
+foreach net [$block getNets] {
+  if {[string match scan_enable_* [$net getName]]} {
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
+  }
+}
+foreach object [list $enable_net [$feedthrough_term getNet] $feedthrough] {
+  $object setDoNotTouch 1
+}
+puts "scan enable tree: [llength $enables] enables of which $gates on clock gates, [join $counts {, }] buffers"
 
 # Synthesis tied the test enable of each inferred clock gate low, which
 # would stop its clock in shift. A tie cell left without a load goes.

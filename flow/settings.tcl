@@ -65,9 +65,17 @@ set scan_in_port s_scan_in
 set scan_out_port n_scan_out
 set sync_first_stage {*sync_first* *u_sync*stage1*}
 set reset_port_levels {s_rst_n 0 s_presetn 0}   ;# asserted levels, which fix the chain ends
-set scan_buffer BUFx4_ASAP7_75t_R
-set scan_leaf_fanout 32
-set scan_branch_fanout 8
+set scan_buffer BUFx4_ASAP7_75t_R            ;# behind each scan output
+set scan_feedthrough_port n_scan_en
+# Scan enable tree, leaves first: level, buffer and largest fanout. Each stage
+# stays under about 45 fF, which keeps its transition near 100 ps at SS.
+set scan_enable_levels {
+  leaf   BUFx8_ASAP7_75t_R   24
+  branch BUFx8_ASAP7_75t_R   12
+  trunk  BUFx12f_ASAP7_75t_R 8
+}
+set scan_root_buffer BUFx16f_ASAP7_75t_R
+set scan_port_buffer BUFx5_ASAP7_75t_R       ;# 0.59 fF at SS on the pin
 
 # PLACEMENT
 set place_density 0.60

@@ -417,17 +417,24 @@ check-lef:
 
 # The spoiled abstract moves in_valid off the west edge, leaves the south
 # 0.5 um of M3 unobstructed and pushes the M7 obstruction past the south edge.
+# The spoiled layout, read with the good abstract, has one M7 strap 9 nm past
+# the north edge and a label past the south edge.
 check-lef-spoiled:
 	@mkdir -p $(CK)/lef_spoiled
 	sed -f tests/cases/lef_spoiled.sed $(CHECK_LEF) > $(CK)/lef_spoiled/$(DESIGN).lef
 	$(call expect_failure,python3 scripts/check_lef.py $(CK)/lef_spoiled/$(DESIGN).lef $(CHECK_GDS),$(CK)/lef_spoiled.log,check-lef)
+	python3 tests/cases/gds_spoiled.py $(CHECK_GDS) $(CK)/lef_spoiled/final.gds
+	$(call expect_failure,python3 scripts/check_lef.py $(CHECK_LEF) $(CK)/lef_spoiled/final.gds,$(CK)/lef_spoiled_gds.log,check-lef)
+	grep -q 'GDS layer 70/0 (M7)' $(CK)/lef_spoiled_gds.log
+	grep -q 'GDS layer 19/251 (M1.PIN)' $(CK)/lef_spoiled_gds.log
 
 # COLUMN CHECKS
 # The column is checked flat, on its final netlist and parasitics with the
 # block's in each copy. These targets only read both levels' final files,
 # so that a check never starts a layout run, and a missing file fails.
 .PHONY: checks-column checks-column-spoiled check-column-reset check-column-reset-spoiled \
-        check-column-scan check-column-scan-spoiled check-column-clock check-column-clock-spoiled
+        check-column-scan check-column-scan-spoiled check-column-clock check-column-clock-spoiled \
+        column-abutment column-abutment-spoiled
 
 CKC := $(CK)/column
 COLUMN_RESET_FILES := $(B)/final.v $(COLUMN_DIR)/final.v
@@ -439,9 +446,26 @@ define need_files
 	@for file in $(1); do test -s $$file || { echo "FAIL $$file is missing"; exit 1; }; done
 endef
 
-checks-column: check-column-reset check-column-scan check-column-clock
+checks-column: check-column-reset check-column-scan check-column-clock column-abutment
 checks-column-spoiled: check-column-reset-spoiled check-column-scan-spoiled check-column-clock-spoiled \
-  flat-timing-spoiled
+  flat-timing-spoiled column-abutment-spoiled
+
+# ABUTMENT
+# Every shape of one copy that meets a shape of the next copy at their seam
+# must be on the same column net. The spoiled column has copy 2 one row south.
+ABUTMENT_FILES := $(B)/final.def $(COLUMN_DIR)/final.def
+ABUTMENT_CHECK = openroad -python -no_splash -exit scripts/check_abutment.py
+
+column-abutment:
+	$(call need_files,$(ABUTMENT_FILES))
+	$(ABUTMENT_CHECK) $(ABUTMENT_FILES) 2>&1 | grep -v '^\[INFO' | tee $(CKC)/abutment.log
+
+column-abutment-spoiled:
+	$(call need_files,$(ABUTMENT_FILES))
+	@mkdir -p $(CKC)/abutment_spoiled
+	python3 tests/cases/column_shifted.py $(COLUMN_DIR)/final.def $(CKC)/abutment_spoiled/final.def
+	$(call expect_failure,$(ABUTMENT_CHECK) $(B)/final.def $(CKC)/abutment_spoiled/final.def,$(CKC)/abutment_spoiled.log,column-abutment)
+	grep -q 'meets VSS\|meets VDD' $(CKC)/abutment_spoiled.log
 
 # COLUMN RESET, FOUR STATES
 column_reset = $(call simulate_netlist,reset_check_tb,$(1) $(B)/final.v $(RESET_SOURCES),$(CHECK_CELLS),COLUMN)

@@ -6,7 +6,7 @@ here cover the rest: a four-state reset simulation, a scan shift simulation
 through every chain, and the targets for SLVT share, clock insertion and
 skew, idle power, the Liberty views and the LEF abstract. The column has its own reset, scan
 and clock checks, run flat on its final netlist with the block's final
-netlist in each copy. Each check is a make target that prints its figures as
+netlist in each copy, and an abutment check on both levels' DEF. Each check is a make target that prints its figures as
 ``FIGURE name value`` and ends with a ``PASS`` or ``FAIL`` line. A check
 whose input is missing fails. Results live in ``build/checks/``, and the
 column's in ``build/checks/column/``.
@@ -29,9 +29,10 @@ check                   limit                       script                      
                         load                        ``scripts/check_idle_power.tcl``
 ``check-views``         10 ps on every port arc at  ``scripts/check_views.py``,       ``views_worst_difference_ps``  pass
                         SS, TT and FF               ``scripts/port_timing.tcl``
-``check-lef``           abstract inside the         ``scripts/check_lef.py``          ``lef_shapes_outside``,        pass
-                        outline, pins on the edge,                                    ``lef_pins_off_edge``,
-                        layout covered                                                ``lef_uncovered_layout_um2``
+``check-lef``           abstract and GDS inside     ``scripts/check_lef.py``          ``lef_shapes_outside``,        pass
+                        the outline, pins on the                                      ``lef_pins_off_edge``,
+                        edge, layout covered                                          ``lef_uncovered_layout_um2``,
+                                                                                      ``gds_shapes_outside``
 ``check-handoff-sdc``   every port constrained,     ``flow/handoff_sdc.tcl``,         ``PASS`` per file              pass
                         nothing unmatched, slack    ``scripts/check_handoff_sdc.tcl``
                         equal to the project's SDC
@@ -49,6 +50,9 @@ check                   limit                       script                      
                         all four copies             ``scripts/scan_shift_tb.sv``
 ``check-column-clock``  350 ps insertion and 80 ps  ``scripts/check_clock_tree.tcl``  ``clock_insertion_max_ps``,    pass
                         skew over the column                                          ``clock_skew_ps``
+``column-abutment``     copies abut in ``N``, and   ``scripts/check_abutment.py``     ``abutment_faults``,           pass
+                        shapes that meet at a seam                                    ``abutment_pairs_same_net``
+                        share a net
 ======================  ==========================  ================================  =============================  ==============
 
 The copy's clock limits are the plan's share of the specification's 350 ps
@@ -77,7 +81,10 @@ target                            spoiled input
 ``check-lef-spoiled``             ``in_valid`` moved off the west edge, the south
                                   0.5 um of M3 left open and the M7 obstruction
                                   pushed past the south edge
-                                  (``tests/cases/lef_spoiled.sed``)
+                                  (``tests/cases/lef_spoiled.sed``), and, with the
+                                  good abstract, a GDS with one M7 strap 9 nm past
+                                  the north edge and a label 46 nm past the south
+                                  edge (``tests/cases/gds_spoiled.py``)
 ``check-gates-spoiled``           one of the three gate mutants in a copy of the RTL
                                   (``tests/cases/gate_*.sed``,
                                   ``tests/cases/cordic_reset_inverted.sed``)
@@ -91,6 +98,8 @@ target                            spoiled input
                                   (``tests/cases/column_scan_spoiled.tcl``)
 ``check-column-clock-spoiled``    80 ps on the wire from the column's trunk to copy
                                   3's clock pin (``tests/cases/column_clock_spoiled.tcl``)
+``column-abutment-spoiled``       copy 2 moved one row (0.27 um) south, into copy 1
+                                  (``tests/cases/column_shifted.py``)
 ``check-handoff-sdc-spoiled``     the functional SS hand-off SDC sources the sign-off
                                   helper, names a missing port, moves ``in_data`` by
                                   1000 ps and drops a reason
@@ -157,8 +166,9 @@ Rules
   through the kit's layer map and clipped to the outline. On every routing
   layer, and on every obstructed cut layer, it must be covered by the
   obstructions and pins of that layer. Implant layers have no GDS layer in
-  the map and are only listed. Layout past the outline cannot be shown by
-  the abstract, so the check prints how far each layer reaches past it.
+  the map and are only listed. The abstract cannot show layout past the
+  outline, so every layer of the GDS, mapped or not, is also read for
+  shapes and labels past it, and any one fails the check.
 
 The simulations use the kit's cell models, renamed for LVT and SLVT,
 stripped of their timing and given 10 ps from clock to output
@@ -316,10 +326,31 @@ The abstract was written with every occupied layer blocked from the
 bounding box of the layout, which ran 23 nm past the south and north edges,
 and its M7 supply pins reached 9 nm past them. It is now clipped to the
 outline as it is written, and ``check-lef`` finds it inside the outline
-with the layout of M1 to M7 covered. The GDS itself still reaches past the
-south and north edges, by 9 nm on M1, M2 and M7, 12 nm on M4, 17 nm on M3
-and 23 nm on M5. All of it is supply metal: the boundary rails, the M7
-straps, and the grid's M5 straps with their via stacks down to the rails.
+with the layout of M1 to M7 covered.
+
+The GDS of release 1.0 itself reached past the south and north edges, on
+both edges alike. Half of each edge rail lay outside, with everything drawn
+on it:
+
+=========================  ==========  ==============================================
+layer (GDS)                reach       shapes
+=========================  ==========  ==============================================
+M1 (19/0), M2 (20/0)       9 nm        edge rails of the grid and the cells' own rails
+V1 (21/0)                  9 nm        8,790 cuts between the M1 and M2 rails
+V2 (25/0), M3 (30/0)       9, 17 nm    via stacks from the rails up to the M5 straps
+V3, M4, V4 (35, 40, 45/0)  12 nm       the same stacks
+M5 (50/0)                  23 nm       strap ends over those stacks
+M7 (70/0, 70/251)          9 nm        the 38 supply straps and pins
+GATE (7/0)                 5.5 nm      cells of the edge rows
+10/0, 16/0                 22, 8 nm    cells of the edge rows (not in the kit's map)
+V0 (18/0)                  9 nm        cells of the edge rows
+labels (3/251, 19/251)     46 nm       seven ``VSS`` labels of edge-row cells
+=========================  ==========  ==============================================
+
+The vias from an edge rail cannot be drawn inside the outline, since V1 is
+as wide as the rail, so we left the edge rows empty and cut the straps and
+pins back to the outline. ``check-lef`` now reads every layer of the GDS and
+finds no shape past the outline (``gds_shapes_outside`` 0).
 
 Not yet run: the column's views, and idle power on the final netlist with
 parasitics.

@@ -65,7 +65,13 @@ on it. The DRC deck was not run again, since the GDS content is unchanged.
 
 Abutted pins meet edge to edge and need no routing. Each of the 390 nets
 between two copies still gets one M5 stub inside its two pins, so that
-extraction sees a wire.
+extraction sees a wire. No layer of a copy's GDS reaches past its outline,
+and the copies share no rail. ``make column-abutment`` reads the block's and
+the column's DEF, places each copy's shapes within 0.54 um of its south and
+north edges, and fails when two shapes of neighbouring copies meet or
+overlap on different nets, or when a copy does not stand in ``N`` exactly
+one copy height above the one below it. Its spoiled case moves copy 2 one
+row south and must fail.
 
 Grid
 ----
@@ -91,10 +97,9 @@ The M8 pitch is a tenth of the copy height, so every copy sees the same
 straps. A VSS strap is centred 1.5 um below and a VDD strap 1.5 um above each
 copy's mid-height, which leaves 0.5 um of M7 between the mid-height and either
 strap. The same offset keeps every M8 strap 0.5 um clear of the seams. The
-copies' M7 pins end at the outline in the abstract, but their straps reach
-9 nm past it in the layout, so adjacent copies' straps overlap in slivers at
-each seam, which take no via. The first pair starts at
-14.97 um, because the pair at 4.98 um would overlap the end of the west
+copies' M7 straps end at the outline in the layout as in the abstract, so
+adjacent copies' straps meet edge to edge at each seam, VSS on VSS and VDD
+on VDD (``column-abutment``). The first pair starts at 14.97 um, because the pair at 4.98 um would overlap the end of the west
 frame's VSS strap by only 67 nm.
 
 Vias are made by the grid generator with these cut pitches, which keep the

@@ -4,7 +4,9 @@ Floorplan of txpc
 The block is a rectangle twice as wide as tall. Its size follows from the
 synthesized netlist, so that cells and macros fill 54% of the core before
 scan, taps and repair are added. The core is the whole die, because the
-copies abut with no gap and the rows and rails must run to the edge.
+copies abut with no gap. The rows on the south and north edges are then
+left empty, because the kit's cells and rails on the edge would reach up to
+22 nm past it.
 
 Size
 ----
@@ -74,8 +76,15 @@ Grid
 - M1 and M2 rails on every row.
 - M5 straps (0.12 um, pitch 5.4 um) and M6 straps (0.288 um, pitch 5.4 um).
 - M5 straps over each SRAM, connected down to its M4 supply pins and up to M6.
+  The core straps stop 1.5 um from each SRAM, inside the 2 um row halo, so
+  that they reach the first rail beside it. With 2 um that rail had no via
+  up along a whole bank, and the first layout with empty edge rows had its
+  worst VDD drop there (0.97%, above bank 2).
 - M7 straps (0.544 um, pitch 10.8 um), which are the only supply pins of the
   block. M8 and M9 are left to the chip.
+- The grid generator runs the straps and their pins 9 nm past the south and
+  north edges. They are cut back to the outline after it, and a via past the
+  outline stops the stage.
 
 Signals route on M2 to M7, and clocks on M4 to M7.
 

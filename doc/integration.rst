@@ -85,12 +85,31 @@ The origins must keep the grids that the pins and rows need:
 - y on a multiple of 2.16 um, the common step of a row pair (0.54 um) and
   the M4 track, so that rows and rails keep their order.
 
-The block holds 370 rows of 0.27 um. Row 0 is ``N`` with VSS on the south
-edge, and row 369 is ``FS`` with VSS on the north edge. Because the count is
-even, both edges carry VSS. At each seam the two copies share one VSS rail,
-and the alternation of ``N`` and ``FS`` rows goes on across it. The chip's
-rows must follow the same rule, with an ``FS`` row below copy 0 and an ``N``
-row above copy 3.
+Nothing of a copy lies past its outline, on any layer of the GDS
+(check-lef), so copies share no rail. The outline is 370 rows of 0.27 um,
+and the rows on the south and north edges are left empty. A row there would
+need its rail on the edge, half outside, with the vias up from it and the
+cells' own shapes (up to 22 nm of gate cut) past the edge as well. The cells
+stand in rows 1 (``FS``) to 368 (``N``), so the outermost rails are the
+following ones:
+
+=====  ============  ====  ========  ========  ============
+edge   rail at       net   layers    width     past outline
+=====  ============  ====  ========  ========  ============
+south  y = 0.27 um   VDD   M1, M2    0.018 um  none
+north  y = 99.63 um  VDD   M1, M2    0.018 um  none
+=====  ============  ====  ========  ========  ============
+
+At each seam the two copies leave 0.54 um without cells or rails. The only
+shapes that meet there are the M5 signal pins and the M7 supply pins, edge
+to edge and each on one net: ``n_`` pin on its ``s_`` twin, VSS pin on VSS
+pin and VDD pin on VDD pin. ``make column-abutment`` reads the block's and
+the column's DEF and finds 1,668 pairs of meeting shapes (pins and the
+wires on them) at the three seams of ``txpc_column``, none of them on two
+nets (column-abutment). A chip that puts its own rows next to a copy's
+south or north edge must keep their rails and cells off the copy, with one
+empty row as the column's frame does, because the kit's cells reach 22 nm
+past their row.
 
 Three details of the abstract need care:
 
@@ -101,8 +120,8 @@ Three details of the abstract need care:
   and the obstructions up to it, so copies abut without an edited view. The
   column is built from the delivered LEF, and ``check-lef`` finds every GDS
   shape of the obstructed layers inside the outline covered by it.
-- The M7 supply pins reach 9 nm past the outline, so the pins of adjacent
-  copies overlap in slivers at each seam. No via is placed there.
+- The M7 supply pins run from the south edge to the north edge and end
+  there, so the pins of adjacent copies meet edge to edge at each seam.
 
 Abutted pins need no routing. The column still puts a short M5 stub inside
 each of the 390 pin pairs between copies, because extraction sees no net
@@ -500,6 +519,7 @@ flat-timing             ``make flat-timing``                        ``build/txpc
                                                                     ``_FF``
 check-column-clock      ``make check-column-clock``                 ``build/checks/column/clock.log``
 check-column-scan       ``make check-column-scan``                  ``build/checks/column/scan.log``
+column-abutment         ``make column-abutment``                    ``build/checks/column/abutment.log``
 check-power             ``make check-power`` on the final netlist   ``build/checks/power/power.log``,
                         and SPEF                                    ``idle_power.rpt``, ``load_power.rpt``
 integration-figures     ``make integration-figures``                ``build/txpc/integration/SS.log``, ``TT.log``,

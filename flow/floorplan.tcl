@@ -128,6 +128,17 @@ set skid_y [expr {round(($height - $skid_height) / 2 / $row_height) * $row_heigh
 place_macro_at $skid $skid_x $skid_y
 
 # ROWS AND TAPS
+# The rows on the north and south edges stay empty. Their cells and rails
+# would reach up to 22 nm past the outline, and the vias from a rail there up
+# to the grid cannot be placed inside it. The outer rails then lie one row
+# inside the edge.
+set edge_top [expr {int(round($height * $dbu))}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || [$box yMax] == $edge_top} {
+    odb::dbRow_destroy $row
+  }
+}
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $row_halo -halo_width_y $row_halo
 

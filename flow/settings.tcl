@@ -55,6 +55,10 @@ set m5_strap {0.12 0.072 5.4 0.300}        ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap {0.544 0.128 10.8 2.0}
 set m6_m7_cut_pitch 0.078
+# The SRAM grid keeps the core straps 1.5 um off each macro, less than the
+# 2 um row halo, so that they reach the first rail beside it. With the row
+# halo that rail had no via up over a whole bank.
+set sram_grid_halo 1.5
 
 # SCAN
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

@@ -82,10 +82,10 @@ set on_south 0
 set on_east 0
 foreach item $banks {
   set box [[lindex $item 1] getBBox]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] == [$die yMin]} {
     incr on_south
   }
-  if {[$core xMax] - [$box xMax] < $site_step} {
+  if {[$die xMax] - [$box xMax] < $site_step} {
     incr on_east
   }
 }

@@ -29,6 +29,11 @@ def gds_layers():
     return found
 
 
+def layer_names():
+    text = open(LAYER_MAP).read()
+    return {(int(layer), int(datatype)): name for name, layer, datatype in re.findall(r"'(\S+) : (\d+)/(\d+)'", text)}
+
+
 def read_lef(path):
     lines = open(path).read().splitlines()
     size = None
@@ -128,7 +133,6 @@ def main():
 
     clip = db.Region(outline.to_itype(dbu))
     uncovered_area = 0.0
-    overhang = {}
     compared = []
     for layer, kind in sorted(types.items()):
         if kind not in ("ROUTING", "CUT"):
@@ -143,10 +147,6 @@ def main():
         if region.is_empty():
             continue
         region.merge()
-        beyond = region - clip
-        if not beyond.is_empty():
-            reach = beyond.bbox().to_dtype(dbu)
-            overhang[layer] = max(-reach.bottom, -reach.left, reach.top - height, reach.right - width, 0.0) * 1000
         if kind == "CUT" and layer not in obstructions:
             continue
         compared.append(layer)
@@ -165,17 +165,53 @@ def main():
     print(f"FIGURE lef_uncovered_layout_um2 {uncovered_area:.4f}")
 
     # LAYOUT PAST THE OUTLINE
-    # The abstract can't show it, so it is reported for the chip team.
-    for layer, reach in sorted(overhang.items()):
-        print(f"NOTE {layer} of the GDS reaches {reach:.1f} nm past the outline")
-    print(f"FIGURE gds_overhang_nm {max(overhang.values(), default=0.0):.1f}")
+    # Copies abut at the outline with nothing shared, so no layer of the GDS,
+    # labels included, may reach past it.
+    names = layer_names()
+    edge_box = outline.to_itype(dbu)
+    reach_all = top.bbox() + edge_box
+    bands = [db.Box(reach_all.left, reach_all.bottom, reach_all.right, edge_box.bottom),
+             db.Box(reach_all.left, edge_box.top, reach_all.right, reach_all.top),
+             db.Box(reach_all.left, reach_all.bottom, edge_box.left, reach_all.top),
+             db.Box(edge_box.right, reach_all.bottom, reach_all.right, reach_all.top)]
+    outside_count = 0
+    outside_reach = 0.0
+    for index in sorted(layout.layer_indexes(), key=lambda index: (layout.get_info(index).layer, layout.get_info(index).datatype)):
+        info = layout.get_info(index)
+        found = {}
+        for band in bands:
+            if band.empty() or band.width() == 0 or band.height() == 0:
+                continue
+            shapes = top.begin_shapes_rec_touching(index, band)
+            while not shapes.at_end():
+                box = shapes.shape().bbox().transformed(shapes.trans())
+                if not box.inside(edge_box):
+                    found[(box.left, box.bottom, box.right, box.top)] = box
+                shapes.next()
+        beyond = list(found.values())
+        if not beyond:
+            continue
+        reaches = {}
+        for box in beyond:
+            for edge, reach in (("south", -box.bottom), ("north", box.top - edge_box.top),
+                                ("west", -box.left), ("east", box.right - edge_box.right)):
+                if reach > 0:
+                    reaches[edge] = max(reaches.get(edge, 0), reach * dbu * 1000)
+        outside_count += len(beyond)
+        outside_reach = max(outside_reach, *reaches.values())
+        layer_name = names.get((info.layer, info.datatype), "unmapped")
+        edges = ", ".join(f"{reach:.1f} nm past the {edge} edge" for edge, reach in sorted(reaches.items()))
+        failures.append(f"GDS layer {info.layer}/{info.datatype} ({layer_name}): {len(beyond)} shapes reach past "
+                        f"the outline, {edges}, first at {beyond[0].to_dtype(dbu)}")
+    print(f"FIGURE gds_shapes_outside {outside_count}")
+    print(f"FIGURE gds_overhang_nm {outside_reach:.1f}")
 
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
-        fail(f"{len(failures)} faults in the abstract {lef_path}")
-    print(f"PASS every shape of the abstract lies inside the {width} x {height} um outline, every pin "
-          f"is on the edge and the layout of {len(compared)} layers is covered")
+        fail(f"{len(failures)} faults in the abstract {lef_path} or the layout {gds_path}")
+    print(f"PASS every shape of the abstract and of the GDS lies inside the {width} x {height} um outline, "
+          f"every pin is on the edge and the layout of {len(compared)} layers is covered")
 
 
 if __name__ == "__main__":

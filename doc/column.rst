@@ -224,9 +224,9 @@ routed column with both levels' netlists and parasitics:
 =======  ========================  =========================
 corner   ``clk_virtual`` latency   ``pclk_virtual`` latency
 =======  ========================  =========================
-SS       266.2 ps                  187.8 ps
-TT       206.1 ps                  148.5 ps
-FF       173.6 ps                  127.5 ps
+SS       264.1 ps                  175.7 ps
+TT       204.8 ps                  140.0 ps
+FF       172.9 ps                  120.9 ps
 =======  ========================  =========================
 
 The layout flow has one session for both corners and no corner role, so it

@@ -218,8 +218,8 @@ chip's own driver replaces. The pins load the driver with 10.22 fF
 In ``txpc_column`` the trunks take 76.0 ps (``clk``) and 74.9 ps (``pclk``)
 at SS from the column's ports to the copy pins, with 0.2 ps between copies
 (column-layout). From the column's ports, the mean arrival at the copies'
-registers is 266.2, 206.1 and 173.6 ps on ``clk`` and 187.8, 148.5 and
-127.5 ps on ``pclk`` at SS, TT and FF (flat-timing, r09). At SS the registers see
+registers is 264.1, 204.8 and 172.9 ps on ``clk`` and 175.7, 140.0 and
+120.9 ps on ``pclk`` at SS, TT and FF (flat-timing, r11). At SS the registers see
 the clock between 238.9 ps (early) and 295.9 ps (late) after the column's
 port (check-column-clock).
 

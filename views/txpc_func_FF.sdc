@@ -23,6 +23,10 @@ set_case_analysis 0 [get_ports s_scan_en]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 3.0 [all_outputs]
+# n_scan_en drives the s_scan_en pin of the next copy, which presents at
+# most 0.76 fF in the views (0.66 fF at SS), and the seam between the two
+# pins extracts at 0 fF. The 3 fF of every output therefore covers it.
+set_load 3.0 [get_ports n_scan_en]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous, and every path between them ends in a
@@ -53,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    133.48 ps late,  116.58 ps early (u_interpolator.g_rail[1].c0_q[4][13]$_DFF_P_/CLK)
-#   pclk    84.31 ps late,   73.48 ps early (u_apb_regs.held_wdata[47]$_DFFE_PP_/CLK)
+#   clk    133.92 ps late,  114.70 ps early (u_fir.g_rail[0].first_sum[13][29]$_DFFE_PP_/CLK)
+#   pclk    76.56 ps late,   66.96 ps early (u_apb_regs.held_kind[1]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 533.48 [get_ports {in_data[*] in_valid}]   ;# 400 + 133.48
-set_input_delay -clock clk -min 116.58 [get_ports {in_data[*] in_valid}]   ;# 0 + 116.58
-set_output_delay -clock clk -max 283.42 [get_ports in_ready]   ;# 400 - 116.58
-set_output_delay -clock clk -min -133.48 [get_ports in_ready]   ;# 0 - 133.48
+set_input_delay -clock clk -max 533.92 [get_ports {in_data[*] in_valid}]   ;# 400 + 133.92
+set_input_delay -clock clk -min 114.70 [get_ports {in_data[*] in_valid}]   ;# 0 + 114.70
+set_output_delay -clock clk -max 285.30 [get_ports in_ready]   ;# 400 - 114.70
+set_output_delay -clock clk -min -133.92 [get_ports in_ready]   ;# 0 - 133.92
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 238.42 [get_ports {out_data[*] out_valid}]   ;# 355 - 116.58
-set_output_delay -clock clk -min -133.48 [get_ports {out_data[*] out_valid}]   ;# 0 - 133.48
-set_input_delay -clock clk -max 488.48 [get_ports out_ready]   ;# 355 + 133.48
-set_input_delay -clock clk -min 116.58 [get_ports out_ready]   ;# 0 + 116.58
+set_output_delay -clock clk -max 240.30 [get_ports {out_data[*] out_valid}]   ;# 355 - 114.70
+set_output_delay -clock clk -min -133.92 [get_ports {out_data[*] out_valid}]   ;# 0 - 133.92
+set_input_delay -clock clk -max 488.92 [get_ports out_ready]   ;# 355 + 133.92
+set_input_delay -clock clk -min 114.70 [get_ports out_ready]   ;# 0 + 114.70
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 453.48 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 133.48
-set_input_delay -clock clk -min 116.58 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 116.58
-set_output_delay -clock clk -max 203.42 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 116.58
-set_output_delay -clock clk -min -133.48 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 133.48
+set_input_delay -clock clk -max 453.92 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 133.92
+set_input_delay -clock clk -min 114.70 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 114.70
+set_output_delay -clock clk -max 205.30 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 114.70
+set_output_delay -clock clk -min -133.92 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 133.92
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 453.48 $core_scan_in   ;# 320 + 133.48
-set_input_delay -clock clk -min 116.58 $core_scan_in   ;# 0 + 116.58
-set_output_delay -clock clk -max 203.42 $core_scan_out   ;# 320 - 116.58
-set_output_delay -clock clk -min -133.48 $core_scan_out   ;# 0 - 133.48
-set_input_delay -clock pclk -max 2584.31 [get_ports {s_scan_in[8]}]   ;# 2500 + 84.31
-set_input_delay -clock pclk -min 73.48 [get_ports {s_scan_in[8]}]   ;# 0 + 73.48
-set_output_delay -clock pclk -max 2426.52 [get_ports {n_scan_out[8]}]   ;# 2500 - 73.48
-set_output_delay -clock pclk -min -84.31 [get_ports {n_scan_out[8]}]   ;# 0 - 84.31
+set_input_delay -clock clk -max 453.92 $core_scan_in   ;# 320 + 133.92
+set_input_delay -clock clk -min 114.70 $core_scan_in   ;# 0 + 114.70
+set_output_delay -clock clk -max 205.30 $core_scan_out   ;# 320 - 114.70
+set_output_delay -clock clk -min -133.92 $core_scan_out   ;# 0 - 133.92
+set_input_delay -clock pclk -max 2576.56 [get_ports {s_scan_in[8]}]   ;# 2500 + 76.56
+set_input_delay -clock pclk -min 66.96 [get_ports {s_scan_in[8]}]   ;# 0 + 66.96
+set_output_delay -clock pclk -max 2433.04 [get_ports {n_scan_out[8]}]   ;# 2500 - 66.96
+set_output_delay -clock pclk -min -76.56 [get_ports {n_scan_out[8]}]   ;# 0 - 76.56
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2584.31 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 84.31
-set_input_delay -clock pclk -min 73.48 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 73.48
-set_output_delay -clock pclk -max 2426.52 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 73.48
-set_output_delay -clock pclk -min -84.31 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 84.31
+set_input_delay -clock pclk -max 2576.56 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 76.56
+set_input_delay -clock pclk -min 66.96 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 66.96
+set_output_delay -clock pclk -max 2433.04 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 66.96
+set_output_delay -clock pclk -min -76.56 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 76.56
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2426.52 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 73.48
-set_output_delay -clock pclk -min -84.31 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 84.31
-set_input_delay -clock pclk -max 2584.31 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 84.31
-set_input_delay -clock pclk -min 73.48 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 73.48
+set_output_delay -clock pclk -max 2433.04 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 66.96
+set_output_delay -clock pclk -min -76.56 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 76.56
+set_input_delay -clock pclk -max 2576.56 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 76.56
+set_input_delay -clock pclk -min 66.96 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 66.96

@@ -23,6 +23,10 @@ set_case_analysis 0 [get_ports s_scan_en]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 3.0 [all_outputs]
+# n_scan_en drives the s_scan_en pin of the next copy, which presents at
+# most 0.76 fF in the views (0.66 fF at SS), and the seam between the two
+# pins extracts at 0 fF. The 3 fF of every output therefore covers it.
+set_load 3.0 [get_ports n_scan_en]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous, and every path between them ends in a
@@ -53,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    218.60 ps late,  185.86 ps early (u_coef_store.shadow_start[15][5]$_DFFE_PP_/CLK)
-#   pclk   131.64 ps late,  113.50 ps early (u_apb_regs.held_wdata[32]$_DFFE_PP_/CLK)
+#   clk    214.70 ps late,  185.53 ps early (u_interpolator.g_rail[0].u_step2.partial_q[15]$_DFF_P_/CLK)
+#   pclk   118.37 ps late,  102.69 ps early (u_apb_bridge.n_apb_pwdata[6]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 618.60 [get_ports {in_data[*] in_valid}]   ;# 400 + 218.60
-set_input_delay -clock clk -min 185.86 [get_ports {in_data[*] in_valid}]   ;# 0 + 185.86
-set_output_delay -clock clk -max 214.14 [get_ports in_ready]   ;# 400 - 185.86
-set_output_delay -clock clk -min -218.60 [get_ports in_ready]   ;# 0 - 218.60
+set_input_delay -clock clk -max 614.70 [get_ports {in_data[*] in_valid}]   ;# 400 + 214.70
+set_input_delay -clock clk -min 185.53 [get_ports {in_data[*] in_valid}]   ;# 0 + 185.53
+set_output_delay -clock clk -max 214.47 [get_ports in_ready]   ;# 400 - 185.53
+set_output_delay -clock clk -min -214.70 [get_ports in_ready]   ;# 0 - 214.70
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 169.14 [get_ports {out_data[*] out_valid}]   ;# 355 - 185.86
-set_output_delay -clock clk -min -218.60 [get_ports {out_data[*] out_valid}]   ;# 0 - 218.60
-set_input_delay -clock clk -max 573.60 [get_ports out_ready]   ;# 355 + 218.60
-set_input_delay -clock clk -min 185.86 [get_ports out_ready]   ;# 0 + 185.86
+set_output_delay -clock clk -max 169.47 [get_ports {out_data[*] out_valid}]   ;# 355 - 185.53
+set_output_delay -clock clk -min -214.70 [get_ports {out_data[*] out_valid}]   ;# 0 - 214.70
+set_input_delay -clock clk -max 569.70 [get_ports out_ready]   ;# 355 + 214.70
+set_input_delay -clock clk -min 185.53 [get_ports out_ready]   ;# 0 + 185.53
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 538.60 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 218.60
-set_input_delay -clock clk -min 185.86 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 185.86
-set_output_delay -clock clk -max 134.14 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 185.86
-set_output_delay -clock clk -min -218.60 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 218.60
+set_input_delay -clock clk -max 534.70 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 214.70
+set_input_delay -clock clk -min 185.53 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 185.53
+set_output_delay -clock clk -max 134.47 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 185.53
+set_output_delay -clock clk -min -214.70 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 214.70
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 538.60 $core_scan_in   ;# 320 + 218.60
-set_input_delay -clock clk -min 185.86 $core_scan_in   ;# 0 + 185.86
-set_output_delay -clock clk -max 134.14 $core_scan_out   ;# 320 - 185.86
-set_output_delay -clock clk -min -218.60 $core_scan_out   ;# 0 - 218.60
-set_input_delay -clock pclk -max 2631.64 [get_ports {s_scan_in[8]}]   ;# 2500 + 131.64
-set_input_delay -clock pclk -min 113.50 [get_ports {s_scan_in[8]}]   ;# 0 + 113.50
-set_output_delay -clock pclk -max 2386.50 [get_ports {n_scan_out[8]}]   ;# 2500 - 113.50
-set_output_delay -clock pclk -min -131.64 [get_ports {n_scan_out[8]}]   ;# 0 - 131.64
+set_input_delay -clock clk -max 534.70 $core_scan_in   ;# 320 + 214.70
+set_input_delay -clock clk -min 185.53 $core_scan_in   ;# 0 + 185.53
+set_output_delay -clock clk -max 134.47 $core_scan_out   ;# 320 - 185.53
+set_output_delay -clock clk -min -214.70 $core_scan_out   ;# 0 - 214.70
+set_input_delay -clock pclk -max 2618.37 [get_ports {s_scan_in[8]}]   ;# 2500 + 118.37
+set_input_delay -clock pclk -min 102.69 [get_ports {s_scan_in[8]}]   ;# 0 + 102.69
+set_output_delay -clock pclk -max 2397.31 [get_ports {n_scan_out[8]}]   ;# 2500 - 102.69
+set_output_delay -clock pclk -min -118.37 [get_ports {n_scan_out[8]}]   ;# 0 - 118.37
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2631.64 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 131.64
-set_input_delay -clock pclk -min 113.50 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 113.50
-set_output_delay -clock pclk -max 2386.50 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 113.50
-set_output_delay -clock pclk -min -131.64 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 131.64
+set_input_delay -clock pclk -max 2618.37 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 118.37
+set_input_delay -clock pclk -min 102.69 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 102.69
+set_output_delay -clock pclk -max 2397.31 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 102.69
+set_output_delay -clock pclk -min -118.37 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 118.37
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2386.50 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 113.50
-set_output_delay -clock pclk -min -131.64 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 131.64
-set_input_delay -clock pclk -max 2631.64 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 131.64
-set_input_delay -clock pclk -min 113.50 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 113.50
+set_output_delay -clock pclk -max 2397.31 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 102.69
+set_output_delay -clock pclk -min -118.37 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 118.37
+set_input_delay -clock pclk -max 2618.37 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 118.37
+set_input_delay -clock pclk -min 102.69 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 102.69

@@ -23,6 +23,10 @@ set_case_analysis 0 [get_ports s_scan_en]
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 3.0 [all_outputs]
+# n_scan_en drives the s_scan_en pin of the next copy, which presents at
+# most 0.76 fF in the views (0.66 fF at SS), and the seam between the two
+# pins extracts at 0 fF. The 3 fF of every output therefore covers it.
+set_load 3.0 [get_ports n_scan_en]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous, and every path between them ends in a
@@ -53,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    164.50 ps late,  139.84 ps early (u_fir.g_rail[1].accumulator[19]$_DFFE_PP_/CLK)
-#   pclk   101.12 ps late,   87.33 ps early (u_apb_regs.s_apb_prdata[2]$_DFFE_PP_/CLK)
+#   clk    162.70 ps late,  139.13 ps early (u_fir.g_rail[0].first_sum[2][14]$_DFFE_PP_/CLK)
+#   pclk    91.15 ps late,   79.37 ps early (u_apb_bridge.n_apb_paddr[5]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 564.50 [get_ports {in_data[*] in_valid}]   ;# 400 + 164.50
-set_input_delay -clock clk -min 139.84 [get_ports {in_data[*] in_valid}]   ;# 0 + 139.84
-set_output_delay -clock clk -max 260.16 [get_ports in_ready]   ;# 400 - 139.84
-set_output_delay -clock clk -min -164.50 [get_ports in_ready]   ;# 0 - 164.50
+set_input_delay -clock clk -max 562.70 [get_ports {in_data[*] in_valid}]   ;# 400 + 162.70
+set_input_delay -clock clk -min 139.13 [get_ports {in_data[*] in_valid}]   ;# 0 + 139.13
+set_output_delay -clock clk -max 260.87 [get_ports in_ready]   ;# 400 - 139.13
+set_output_delay -clock clk -min -162.70 [get_ports in_ready]   ;# 0 - 162.70
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 215.16 [get_ports {out_data[*] out_valid}]   ;# 355 - 139.84
-set_output_delay -clock clk -min -164.50 [get_ports {out_data[*] out_valid}]   ;# 0 - 164.50
-set_input_delay -clock clk -max 519.50 [get_ports out_ready]   ;# 355 + 164.50
-set_input_delay -clock clk -min 139.84 [get_ports out_ready]   ;# 0 + 139.84
+set_output_delay -clock clk -max 215.87 [get_ports {out_data[*] out_valid}]   ;# 355 - 139.13
+set_output_delay -clock clk -min -162.70 [get_ports {out_data[*] out_valid}]   ;# 0 - 162.70
+set_input_delay -clock clk -max 517.70 [get_ports out_ready]   ;# 355 + 162.70
+set_input_delay -clock clk -min 139.13 [get_ports out_ready]   ;# 0 + 139.13
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 484.50 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 164.50
-set_input_delay -clock clk -min 139.84 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 139.84
-set_output_delay -clock clk -max 180.16 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 139.84
-set_output_delay -clock clk -min -164.50 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 164.50
+set_input_delay -clock clk -max 482.70 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 162.70
+set_input_delay -clock clk -min 139.13 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 139.13
+set_output_delay -clock clk -max 180.87 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 139.13
+set_output_delay -clock clk -min -162.70 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 162.70
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 484.50 $core_scan_in   ;# 320 + 164.50
-set_input_delay -clock clk -min 139.84 $core_scan_in   ;# 0 + 139.84
-set_output_delay -clock clk -max 180.16 $core_scan_out   ;# 320 - 139.84
-set_output_delay -clock clk -min -164.50 $core_scan_out   ;# 0 - 164.50
-set_input_delay -clock pclk -max 2601.12 [get_ports {s_scan_in[8]}]   ;# 2500 + 101.12
-set_input_delay -clock pclk -min 87.33 [get_ports {s_scan_in[8]}]   ;# 0 + 87.33
-set_output_delay -clock pclk -max 2412.67 [get_ports {n_scan_out[8]}]   ;# 2500 - 87.33
-set_output_delay -clock pclk -min -101.12 [get_ports {n_scan_out[8]}]   ;# 0 - 101.12
+set_input_delay -clock clk -max 482.70 $core_scan_in   ;# 320 + 162.70
+set_input_delay -clock clk -min 139.13 $core_scan_in   ;# 0 + 139.13
+set_output_delay -clock clk -max 180.87 $core_scan_out   ;# 320 - 139.13
+set_output_delay -clock clk -min -162.70 $core_scan_out   ;# 0 - 162.70
+set_input_delay -clock pclk -max 2591.15 [get_ports {s_scan_in[8]}]   ;# 2500 + 91.15
+set_input_delay -clock pclk -min 79.37 [get_ports {s_scan_in[8]}]   ;# 0 + 79.37
+set_output_delay -clock pclk -max 2420.63 [get_ports {n_scan_out[8]}]   ;# 2500 - 79.37
+set_output_delay -clock pclk -min -91.15 [get_ports {n_scan_out[8]}]   ;# 0 - 91.15
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2601.12 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 101.12
-set_input_delay -clock pclk -min 87.33 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 87.33
-set_output_delay -clock pclk -max 2412.67 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 87.33
-set_output_delay -clock pclk -min -101.12 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 101.12
+set_input_delay -clock pclk -max 2591.15 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 91.15
+set_input_delay -clock pclk -min 79.37 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 79.37
+set_output_delay -clock pclk -max 2420.63 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 79.37
+set_output_delay -clock pclk -min -91.15 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 91.15
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2412.67 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 87.33
-set_output_delay -clock pclk -min -101.12 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 101.12
-set_input_delay -clock pclk -max 2601.12 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 101.12
-set_input_delay -clock pclk -min 87.33 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 87.33
+set_output_delay -clock pclk -max 2420.63 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 79.37
+set_output_delay -clock pclk -min -91.15 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 91.15
+set_input_delay -clock pclk -max 2591.15 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 91.15
+set_input_delay -clock pclk -min 79.37 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 79.37

@@ -22,7 +22,7 @@ write_figures global_route_first
 
 # REPAIR ON ROUTES
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

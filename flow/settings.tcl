@@ -104,6 +104,9 @@ set spare_group {
   {NAND2x1 NAND2x1 NOR2x1 NOR2x1 OAI22x1 BUFx2 TIELOx1}
 }                                          ;# one list a row, south to north
 set spare_clock_net clk                    ;# spare registers join the core tree at its root
+set spare_pclk_net pclk                    ;# and the groups nearest the APB side have one on pclk
+set spare_pclk_groups 4
+set spare_pclk_near {u_apb_*}
 
 # CLOCK TREE TRIAL
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
@@ -114,6 +117,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_SL
 set cts_trunk_layers M5-M7
 set cts_max_skew 40                        ;# ps, leaves 20 ps of the 60 ps budget to routing
 set hold_margin 10                         ;# ps
+set setup_margin 15                        ;# ps, kept in hand by the repairs after the tree
 set slvt_limit 0.35
 
 # ROUTING

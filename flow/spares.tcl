@@ -117,9 +117,7 @@ foreach inst [$block getInsts] {
   }
 }
 set found [llength $revision_ties]
-if {$found == 0} {
-  puts "WARNING no revision ties match '$revision_tie_pattern' ($revision_tie_count expected), none gets a partner"
-} elseif {$found != $revision_tie_count} {
+if {$found != $revision_tie_count} {
   error "$found revision ties match '$revision_tie_pattern', $revision_tie_count expected"
 }
 
@@ -157,6 +155,37 @@ set grid_rows [expr {int(ceil(double([$die dy]) / ($spare_pitch * $dbu)))}]
 set pitch_x [expr {double([$die dx]) / $grid_columns}]
 set pitch_y [expr {double([$die dy]) / $grid_rows}]
 
+# The groups nearest the APB side clock their second register by pclk, so
+# that a metal-only change there finds a register on its own clock tree.
+set apb_x 0.0
+set apb_y 0.0
+set apb_count 0
+foreach inst [$block getInsts] {
+  if {[string match $spare_pclk_near [$inst getName]]} {
+    set box [$inst getBBox]
+    set apb_x [expr {$apb_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set apb_y [expr {$apb_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr apb_count
+  }
+}
+if {$apb_count == 0} {
+  error "no instance matches '$spare_pclk_near'"
+}
+set apb_x [expr {$apb_x / $apb_count}]
+set apb_y [expr {$apb_y / $apb_count}]
+set by_distance {}
+for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
+  for {set column 0} {$column < $grid_columns} {incr column} {
+    set x [expr {[$die xMin] + ($column + 0.5) * $pitch_x}]
+    set y [expr {[$die yMin] + ($grid_row + 0.5) * $pitch_y}]
+    lappend by_distance [list [expr {hypot($x - $apb_x, $y - $apb_y)}] [expr {$grid_row * $grid_columns + $column}]]
+  }
+}
+set pclk_groups [lmap item [lrange [lsort -real -index 0 $by_distance] 0 [expr {$spare_pclk_groups - 1}]] {lindex $item 1}]
+set pclk_net [[$block findBTerm $spare_pclk_net] getNet]
+puts [format "APB side centred at (%.1f, %.1f) um; pclk spare registers in groups %s" \
+  [expr {$apb_x / $dbu}] [expr {$apb_y / $dbu}] [lsort -integer $pclk_groups]]
+
 set group 0
 set worst_offset 0.0
 for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
@@ -174,7 +203,11 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
     foreach cell $cells {
       set base [regsub {_ASAP7.*$} [[lindex $cell 0] getName] {}]
       dict incr count $base
-      set inst [make_cell "${prefix}_${base}_[dict get $count $base]" $cell]
+      set suffix [dict get $count $base]
+      if {[string match DFF* $base] && $suffix == 2 && [lsearch -exact $pclk_groups $group] >= 0} {
+        set suffix pclk
+      }
+      set inst [make_cell "${prefix}_${base}_$suffix" $cell]
       lappend insts [list $inst [lindex $cell 4]]
       lappend listed [list $inst [[lindex $cell 0] getName] $group]
     }
@@ -206,7 +239,7 @@ for {set grid_row 0} {$grid_row < $grid_rows} {incr grid_row} {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         switch -- [[$iterm getMTerm] getName] {
-          CLK { $iterm connect $clock_net }
+          CLK { $iterm connect [expr {[string match *_pclk [$inst getName]] ? $pclk_net : $clock_net}] }
           SETN - RESETN { $iterm connect $high }
           default { $iterm connect $low }
         }

@@ -16,9 +16,10 @@ its pins and rows need:
 - in x, on a multiple of 0.432 um, the least common step of the site
   (0.054 um) and the M5 track (0.048 um), so the north and south pins of
   every copy stay on M5 tracks,
-- in y, on a multiple of 2.16 um, the least common step of a row pair
-  (0.54 um) and the M4 track (0.048 um), so the frame rows keep the rail
-  order of the copies.
+- in y, copy 0 on a multiple of 2.16 um, the least common step of a row
+  pair (0.54 um) and the M4 track (0.048 um), so the frame rows keep the
+  rail order of the copies, and copy k exactly 99.9k um above it, on the
+  row-pair grid but not on the 2.16 um one.
 
 ================  =====================  =================================
 item              size                   derivation
@@ -79,16 +80,16 @@ Grid
 The copies' supply pins are their M7 straps (0.544 um at a 10.8 um pitch, 19
 for each rail). The column adds:
 
-=====  ========  ========  ======================================================
-layer  width     pitch     purpose
-=====  ========  ========  ======================================================
-M1/M2  0.018 um  rows      rails of the frame rows
-M7     0.544 um  one pair  at the west and east frame edges, joining every frame
-       each side           rail to M8
-M8     2.0 um    9.99 um   across the whole column, one pair on every copy's
-                           mid-height
-M9     2.0 um    6.0 um    down the whole column; the column's supply pins with M8
-=====  ========  ========  ======================================================
+=====  =========  =========  ======================================================
+layer  width      pitch      purpose
+=====  =========  =========  ======================================================
+M1/M2  0.018 um   rows       rails of the frame rows
+M7     0.544 um   one pair   at the west and east frame edges, joining every frame
+                  each side  rail to M8
+M8     2.0 um     9.99 um    across the whole column, one pair on every copy's
+                             mid-height
+M9     2.0 um     6.0 um     down the whole column; the column's supply pins with M8
+=====  =========  =========  ======================================================
 
 M8 and M9 are at the deck's maximum width of 2 um, and straps this long need
 1 um of spacing, so M9 at 6.0 um is as dense as the deck allows.
@@ -224,9 +225,9 @@ routed column with both levels' netlists and parasitics:
 =======  ========================  =========================
 corner   ``clk_virtual`` latency   ``pclk_virtual`` latency
 =======  ========================  =========================
-SS       264.1 ps                  175.7 ps
-TT       204.8 ps                  140.0 ps
-FF       172.9 ps                  120.9 ps
+SS       263.7 ps                  170.6 ps
+TT       204.6 ps                  135.5 ps
+FF       172.6 ps                  116.7 ps
 =======  ========================  =========================
 
 The layout flow has one session for both corners and no corner role, so it

@@ -174,3 +174,98 @@ Second reading
      - A sample goes straight into the window FIFO whenever nothing is
        queued in the SRAM path, the odd one of a pair included.
      - bench run ``latency`` (gaps and odd bursts)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 changes the architecture: a REVISION register from tie cells, a
+spare-cell fabric, ungated port and APB registers, a new scan-enable
+network and empty edge rows. A reviewer who had no part in these changes
+read only the requirements and the plan, and worked cases through them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The integration notes still quote the release 1.0 layout (cell count,
+       clock arrivals, idle power, drop, column clock), so no figure is
+       shown to come from the 1.1 database.
+     - serious
+     - Every figure of the notes, the README and the release notes is taken
+       again from the 1.1 release run and names it.
+     - release run r12 (``runs/r12_release.rst``)
+   * - V2
+     - The notes list ID, BRIDGE and low coefficient halves as completing
+       while the core is in reset, and say every other register answers
+       ``PSLVERR``; REVISION, an APB-side register, completes as usual, so a
+       bench written from the notes fails a correct block.
+     - minor
+     - REVISION added to the list in the integration notes.
+     - bench run ``core_reset`` reads REVISION in the first ``pclk`` cycles
+       after each core reset, before the core is ready; column bench reads
+       it by hop after each reset
+   * - V3
+     - Every spare register is on ``clk``: a metal-only change on the APB
+       side that needs a register would add an unbalanced ``pclk`` sink and
+       need a ``clock_tree`` exception.
+     - minor
+     - The four groups nearest the APB side clock their second register by
+       ``pclk``, joined to its tree now (``spare_NN_DFFASRHQNx1_pclk``).
+     - spare list ``views/txpc_spares.csv``; sign-off clocks and structure
+       checks of the block
+   * - V4
+     - The spare registers are not scan flops, so a change that uses one adds
+       a register that scan neither controls nor observes.
+     - minor
+     - None: the registers need an asynchronous reset, and the kit has no
+       scan flop with one. Listed among the weaknesses.
+     - not covered
+   * - V5
+     - The tester's scan-enable window was derived at SS only; at FF the
+       earliest scan-enable arrival against the latest clock arrival gives a
+       different bound, and ``pclk`` capture was not stated.
+     - minor
+     - The window is the intersection over SS and FF and over both clocks,
+       from the integration figures of the release run.
+     - integration-figures at SS, TT and FF (r12)
+   * - V6
+     - Clock-gate counts disagree (894 scan-enable gate loads against 835
+       inferred gates), and the plan said a branch register sits behind
+       exactly one gate level.
+     - minor
+     - Counts taken again on the 1.1 netlist; the plan now says a branch
+       register sits behind its root gate and possibly one inferred gate,
+       and that the command handshake and core registers have inferred gates
+       only.
+     - integration-figures (gate counts, scan-enable loads)
+   * - V7
+     - Copy origins on a 2.16 um grid in y cannot abut: 99.9 um is not a
+       multiple of 2.16 um.
+     - minor
+     - The rule now puts copy 0 on the 2.16 um grid and copy k 99.9k um above
+       it, with M4 tracks per copy as the column already has.
+     - column layout and ``column-abutment``
+   * - V8
+     - The spare stage only warned when it found no REVISION tie, so a
+       renamed tie would leave the revision without its partner ties.
+     - minor
+     - The floorplan stops unless it finds exactly 16 REVISION ties, and the
+       spare stage stops unless it finds as many.
+     - ``check-revision-metal`` (16 ties, every load follows the move)
+   * - V9
+     - The copy's skew (latest late less earliest early) and the column's
+       flat skew figure are measured on different bases.
+     - note
+     - The notes give both levels on the same basis (latest late less
+       earliest early, ``check-clock`` and ``check-column-clock``).
+     - check-clock, check-column-clock (r12)
+
+The reviewer also asked whether the M5 straps cross the M5 signal pins in
+the north and south pin bands. Sign-off's LVS of the block finds no short,
+so no strap meets a pin.

@@ -82,8 +82,10 @@ The origins must keep the grids that the pins and rows need:
 - x on a multiple of 0.432 um, the common step of the site (0.054 um) and
   the M5 track (0.048 um), so that the north and south pins stay on M5
   tracks,
-- y on a multiple of 2.16 um, the common step of a row pair (0.54 um) and
-  the M4 track, so that rows and rails keep their order.
+- y: copy 0 on a multiple of 2.16 um, the common step of a row pair
+  (0.54 um) and the M4 track, and copy k exactly 99.9k um above it, so that
+  the copies abut. 99.9 um is a multiple of the row pair but not of 2.16 um,
+  so copies 1 to 3 need M4 tracks of their own (``column.rst``).
 
 Nothing of a copy lies past its outline, on any layer of the GDS
 (check-lef), so copies share no rail. The outline is 370 rows of 0.27 um,
@@ -218,8 +220,8 @@ chip's own driver replaces. The pins load the driver with 10.22 fF
 In ``txpc_column`` the trunks take 76.0 ps (``clk``) and 74.9 ps (``pclk``)
 at SS from the column's ports to the copy pins, with 0.2 ps between copies
 (column-layout). From the column's ports, the mean arrival at the copies'
-registers is 264.1, 204.8 and 172.9 ps on ``clk`` and 175.7, 140.0 and
-120.9 ps on ``pclk`` at SS, TT and FF (flat-timing, r11). At SS the registers see
+registers is 263.7, 204.6 and 172.6 ps on ``clk`` and 170.6, 135.5 and
+116.7 ps on ``pclk`` at SS, TT and FF (flat-timing, r11). At SS the registers see
 the clock between 238.9 ps (early) and 295.9 ps (late) after the column's
 port (check-column-clock).
 
@@ -313,8 +315,8 @@ On APB a copy answers as follows while a domain is in reset:
   reset waits in the copy below. Each completer starts a transfer on
   ``psel`` alone, so a copy released one cycle late still serves an access
   whose setup phase it missed.
-- Core domain in reset: ``ID``, ``BRIDGE`` and writes to the low halves of
-  the coefficient window complete as usual, and ``BRIDGE.CORE_RESET`` reads
+- Core domain in reset: ``ID``, ``BRIDGE``, ``REVISION`` and writes to the
+  low halves of the coefficient window complete as usual, and ``BRIDGE.CORE_RESET`` reads
   1. Every other register completes at once with ``PSLVERR``, and writes to
   it are not applied.
 

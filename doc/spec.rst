@@ -302,11 +302,15 @@ NCO, rotator           ``txpc_nco``, ``txpc_cordic``, ``txpc_rotator``   ``nco``
 output skid buffer     ``txpc_output_buffer``                            ``skid``
 APB side               ``txpc_apb_regs``, ``txpc_apb_bridge``,           ``pclk``
                        ``txpc_tie``
-crossings              ``txpc_cmd_handshake``, ``txpc_sync_bit``,        ungated
-                       ``txpc_reset_sync``
+crossings              ``txpc_cmd_handshake``, ``txpc_sync_bit``,        ``clk`` root, no
+                       ``txpc_reset_sync``                               root gate (1)
 chain, activity        ``txpc_chain``, ``txpc_activity``                 ungated
 clock gates            ``txpc_clock_gate``                               root of ``clk``
 =====================  ================================================  ==============
+
+(1) The synchronizers are ungated; synthesis gates the command and data
+registers of ``txpc_cmd_handshake`` (and the core registers) by their
+enables, with no root gate above them (section Clock gating).
 
 The delay and frequency evaluators sit in ``txpc_timing_control``, because
 they close the one-cycle loop with the slip decision (known risk 1); the phase
@@ -401,7 +405,9 @@ controller, on the ungated clock, opens each gate one cycle before its unit
 has work, from registered inputs: ``in_valid`` at the port, the units' busy
 flags, a pending commit, a registered strobe until its set is loaded, and the
 synchronized core reset, which opens every gate (design review R2, R4).
-Synthesis adds about 830 enable gates inside the five branches. The scan
+Synthesis adds 835 enable gates inside the five branches and in the core
+side of the command handshake and the core registers (138 registers there
+sit behind inferred gates only). The scan
 stitch puts the test enable of every gate, root and inferred, on the scan
 enable tree, because a gate whose test enable is tied low passes no clock in
 shift.
@@ -420,9 +426,9 @@ multiplexers, and synthesis is told to infer no gate for them. The reasons:
   fifth of the core clock's rate; its 202 registers are about 2% of the
   registers, so gates there save little of the idle power that the root gates
   already cut.
-- The chip team then sees exactly one gate level (the root gates) between
-  ``clk`` and any register of a branch, and none between either clock and the
-  port and APB registers.
+- The chip team then sees no gate between either clock and the port and
+  APB registers; a register of a branch sits behind its root gate, and
+  possibly one inferred gate inside the branch.
 
 The figures before and after this rule are in the integration notes (section
 Clocks).

@@ -10,6 +10,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # REPAIR AND LEGALIZE
 # Every switching port gets its own buffer next to the pin.
 buffer_ports -inputs -outputs
+# Later repairs may not take a port buffer away again (the reset
+# feedthrough lost its input buffer to setup repair), so the net between
+# each signal port and its buffer is held. The clock nets stay free for the
+# tree builder.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact {clk pclk} [$bterm getName]] < 0} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap

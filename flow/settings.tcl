@@ -116,7 +116,7 @@ set cts_root_buffer BUFx12_ASAP7_75t_SL
 # Trunks run on M5 to M7, where the wire estimate of the tree is priced.
 set cts_trunk_layers M5-M7
 set cts_max_skew 40                        ;# ps, leaves 20 ps of the 60 ps budget to routing
-set hold_margin 10                         ;# ps
+set hold_margin 15                         ;# ps
 set setup_margin 15                        ;# ps, kept in hand by the repairs after the tree
 set slvt_limit 0.35
 

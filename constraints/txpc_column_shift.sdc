@@ -9,8 +9,8 @@ create_clock -name pclk -period 5000.0 [get_ports pclk]
 # corner (clk through the column's trunk and a copy's tree, pclk likewise).
 # The layout flow has no corner role and takes the slow figures.
 set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-set core_register_arrival [dict get {slow 264.1 typical 204.8 fast 172.9} $corner_role]
-set apb_register_arrival [dict get {slow 175.7 typical 140.0 fast 120.9} $corner_role]
+set core_register_arrival [dict get {slow 266.3 typical 206.9 fast 174.8} $corner_role]
+set apb_register_arrival [dict get {slow 171.9 typical 136.6 fast 117.7} $corner_role]
 create_clock -name clk_virtual -period 5000.0
 create_clock -name pclk_virtual -period 5000.0
 set_clock_latency -source $core_register_arrival [get_clocks clk_virtual]

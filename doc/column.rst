@@ -225,9 +225,9 @@ routed column with both levels' netlists and parasitics:
 =======  ========================  =========================
 corner   ``clk_virtual`` latency   ``pclk_virtual`` latency
 =======  ========================  =========================
-SS       263.7 ps                  170.6 ps
-TT       204.6 ps                  135.5 ps
-FF       172.6 ps                  116.7 ps
+SS       266.3 ps                  171.9 ps
+TT       206.9 ps                  136.6 ps
+FF       174.8 ps                  117.7 ps
 =======  ========================  =========================
 
 The layout flow has one session for both corners and no corner role, so it

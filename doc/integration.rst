@@ -220,8 +220,8 @@ chip's own driver replaces. The pins load the driver with 10.22 fF
 In ``txpc_column`` the trunks take 76.0 ps (``clk``) and 74.9 ps (``pclk``)
 at SS from the column's ports to the copy pins, with 0.2 ps between copies
 (column-layout). From the column's ports, the mean arrival at the copies'
-registers is 263.7, 204.6 and 172.6 ps on ``clk`` and 170.6, 135.5 and
-116.7 ps on ``pclk`` at SS, TT and FF (flat-timing, r11). At SS the registers see
+registers is 266.3, 206.9 and 174.8 ps on ``clk`` and 171.9, 136.6 and
+117.7 ps on ``pclk`` at SS, TT and FF (flat-timing, r11). At SS the registers see
 the clock between 238.9 ps (early) and 295.9 ps (late) after the column's
 port (check-column-clock).
 

@@ -57,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    162.70 ps late,  139.13 ps early (u_fir.g_rail[0].first_sum[2][14]$_DFFE_PP_/CLK)
-#   pclk    91.15 ps late,   79.37 ps early (u_apb_bridge.n_apb_paddr[5]$_DFFE_PP_/CLK)
+#   clk    163.57 ps late,  141.37 ps early (u_rotator.i_partial_q[194]$_DFF_P_/CLK)
+#   pclk    88.13 ps late,   76.68 ps early (u_apb_regs.held_wdata[5]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 562.70 [get_ports {in_data[*] in_valid}]   ;# 400 + 162.70
-set_input_delay -clock clk -min 139.13 [get_ports {in_data[*] in_valid}]   ;# 0 + 139.13
-set_output_delay -clock clk -max 260.87 [get_ports in_ready]   ;# 400 - 139.13
-set_output_delay -clock clk -min -162.70 [get_ports in_ready]   ;# 0 - 162.70
+set_input_delay -clock clk -max 563.57 [get_ports {in_data[*] in_valid}]   ;# 400 + 163.57
+set_input_delay -clock clk -min 141.37 [get_ports {in_data[*] in_valid}]   ;# 0 + 141.37
+set_output_delay -clock clk -max 258.63 [get_ports in_ready]   ;# 400 - 141.37
+set_output_delay -clock clk -min -163.57 [get_ports in_ready]   ;# 0 - 163.57
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 215.87 [get_ports {out_data[*] out_valid}]   ;# 355 - 139.13
-set_output_delay -clock clk -min -162.70 [get_ports {out_data[*] out_valid}]   ;# 0 - 162.70
-set_input_delay -clock clk -max 517.70 [get_ports out_ready]   ;# 355 + 162.70
-set_input_delay -clock clk -min 139.13 [get_ports out_ready]   ;# 0 + 139.13
+set_output_delay -clock clk -max 213.63 [get_ports {out_data[*] out_valid}]   ;# 355 - 141.37
+set_output_delay -clock clk -min -163.57 [get_ports {out_data[*] out_valid}]   ;# 0 - 163.57
+set_input_delay -clock clk -max 518.57 [get_ports out_ready]   ;# 355 + 163.57
+set_input_delay -clock clk -min 141.37 [get_ports out_ready]   ;# 0 + 141.37
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 482.70 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 162.70
-set_input_delay -clock clk -min 139.13 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 139.13
-set_output_delay -clock clk -max 180.87 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 139.13
-set_output_delay -clock clk -min -162.70 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 162.70
+set_input_delay -clock clk -max 483.57 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 163.57
+set_input_delay -clock clk -min 141.37 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 141.37
+set_output_delay -clock clk -max 178.63 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 141.37
+set_output_delay -clock clk -min -163.57 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 163.57
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 482.70 $core_scan_in   ;# 320 + 162.70
-set_input_delay -clock clk -min 139.13 $core_scan_in   ;# 0 + 139.13
-set_output_delay -clock clk -max 180.87 $core_scan_out   ;# 320 - 139.13
-set_output_delay -clock clk -min -162.70 $core_scan_out   ;# 0 - 162.70
-set_input_delay -clock pclk -max 2591.15 [get_ports {s_scan_in[8]}]   ;# 2500 + 91.15
-set_input_delay -clock pclk -min 79.37 [get_ports {s_scan_in[8]}]   ;# 0 + 79.37
-set_output_delay -clock pclk -max 2420.63 [get_ports {n_scan_out[8]}]   ;# 2500 - 79.37
-set_output_delay -clock pclk -min -91.15 [get_ports {n_scan_out[8]}]   ;# 0 - 91.15
+set_input_delay -clock clk -max 483.57 $core_scan_in   ;# 320 + 163.57
+set_input_delay -clock clk -min 141.37 $core_scan_in   ;# 0 + 141.37
+set_output_delay -clock clk -max 178.63 $core_scan_out   ;# 320 - 141.37
+set_output_delay -clock clk -min -163.57 $core_scan_out   ;# 0 - 163.57
+set_input_delay -clock pclk -max 2588.13 [get_ports {s_scan_in[8]}]   ;# 2500 + 88.13
+set_input_delay -clock pclk -min 76.68 [get_ports {s_scan_in[8]}]   ;# 0 + 76.68
+set_output_delay -clock pclk -max 2423.32 [get_ports {n_scan_out[8]}]   ;# 2500 - 76.68
+set_output_delay -clock pclk -min -88.13 [get_ports {n_scan_out[8]}]   ;# 0 - 88.13
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2591.15 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 91.15
-set_input_delay -clock pclk -min 79.37 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 79.37
-set_output_delay -clock pclk -max 2420.63 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 79.37
-set_output_delay -clock pclk -min -91.15 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 91.15
+set_input_delay -clock pclk -max 2588.13 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 88.13
+set_input_delay -clock pclk -min 76.68 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 76.68
+set_output_delay -clock pclk -max 2423.32 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 76.68
+set_output_delay -clock pclk -min -88.13 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 88.13
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2420.63 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 79.37
-set_output_delay -clock pclk -min -91.15 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 91.15
-set_input_delay -clock pclk -max 2591.15 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 91.15
-set_input_delay -clock pclk -min 79.37 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 79.37
+set_output_delay -clock pclk -max 2423.32 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 76.68
+set_output_delay -clock pclk -min -88.13 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 88.13
+set_input_delay -clock pclk -max 2588.13 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 88.13
+set_input_delay -clock pclk -min 76.68 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 76.68

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    133.92 ps late,  114.70 ps early (u_fir.g_rail[0].first_sum[13][29]$_DFFE_PP_/CLK)
-#   pclk    76.56 ps late,   66.96 ps early (u_apb_regs.held_kind[1]$_DFFE_PP_/CLK)
+#   clk    134.89 ps late,  116.17 ps early (u_fir.g_rail[1].pre_sum[3][16]$_DFFE_PP_/CLK)
+#   pclk    73.85 ps late,   64.52 ps early (u_apb_regs.staging[3]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2633.92 $core_scan_in   ;# 2500 + 133.92
-set_input_delay -clock clk -min 114.70 $core_scan_in   ;# 0 + 114.70
-set_output_delay -clock clk -max 2385.30 $core_scan_out   ;# 2500 - 114.70
-set_output_delay -clock clk -min -133.92 $core_scan_out   ;# 0 - 133.92
-set_input_delay -clock pclk -max 2576.56 [get_ports {s_scan_in[8]}]   ;# 2500 + 76.56
-set_input_delay -clock pclk -min 66.96 [get_ports {s_scan_in[8]}]   ;# 0 + 66.96
-set_output_delay -clock pclk -max 2433.04 [get_ports {n_scan_out[8]}]   ;# 2500 - 66.96
-set_output_delay -clock pclk -min -76.56 [get_ports {n_scan_out[8]}]   ;# 0 - 76.56
+set_input_delay -clock clk -max 2634.89 $core_scan_in   ;# 2500 + 134.89
+set_input_delay -clock clk -min 116.17 $core_scan_in   ;# 0 + 116.17
+set_output_delay -clock clk -max 2383.83 $core_scan_out   ;# 2500 - 116.17
+set_output_delay -clock clk -min -134.89 $core_scan_out   ;# 0 - 134.89
+set_input_delay -clock pclk -max 2573.85 [get_ports {s_scan_in[8]}]   ;# 2500 + 73.85
+set_input_delay -clock pclk -min 64.52 [get_ports {s_scan_in[8]}]   ;# 0 + 64.52
+set_output_delay -clock pclk -max 2435.48 [get_ports {n_scan_out[8]}]   ;# 2500 - 64.52
+set_output_delay -clock pclk -min -73.85 [get_ports {n_scan_out[8]}]   ;# 0 - 73.85
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2633.92 $core_inputs   ;# 2500 + 133.92
-set_input_delay -clock clk -min 114.70 $core_inputs   ;# 0 + 114.70
-set_output_delay -clock clk -max 2385.30 $core_outputs   ;# 2500 - 114.70
-set_output_delay -clock clk -min -133.92 $core_outputs   ;# 0 - 133.92
+set_input_delay -clock clk -max 2634.89 $core_inputs   ;# 2500 + 134.89
+set_input_delay -clock clk -min 116.17 $core_inputs   ;# 0 + 116.17
+set_output_delay -clock clk -max 2383.83 $core_outputs   ;# 2500 - 116.17
+set_output_delay -clock clk -min -134.89 $core_outputs   ;# 0 - 134.89
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2576.56 $apb_inputs   ;# 2500 + 76.56
-set_input_delay -clock pclk -min 66.96 $apb_inputs   ;# 0 + 66.96
-set_output_delay -clock pclk -max 2433.04 $apb_outputs   ;# 2500 - 66.96
-set_output_delay -clock pclk -min -76.56 $apb_outputs   ;# 0 - 76.56
+set_input_delay -clock pclk -max 2573.85 $apb_inputs   ;# 2500 + 73.85
+set_input_delay -clock pclk -min 64.52 $apb_inputs   ;# 0 + 64.52
+set_output_delay -clock pclk -max 2435.48 $apb_outputs   ;# 2500 - 64.52
+set_output_delay -clock pclk -min -73.85 $apb_outputs   ;# 0 - 73.85

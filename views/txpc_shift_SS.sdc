@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    214.70 ps late,  185.53 ps early (u_interpolator.g_rail[0].u_step2.partial_q[15]$_DFF_P_/CLK)
-#   pclk   118.37 ps late,  102.69 ps early (u_apb_bridge.n_apb_pwdata[6]$_DFFE_PP_/CLK)
+#   clk    216.73 ps late,  187.58 ps early (u_interpolator.g_rail[0].c0_q[0][7]$_DFF_P_/CLK)
+#   pclk   114.43 ps late,   99.15 ps early (u_apb_regs.s_apb_prdata[20]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2714.70 $core_scan_in   ;# 2500 + 214.70
-set_input_delay -clock clk -min 185.53 $core_scan_in   ;# 0 + 185.53
-set_output_delay -clock clk -max 2314.47 $core_scan_out   ;# 2500 - 185.53
-set_output_delay -clock clk -min -214.70 $core_scan_out   ;# 0 - 214.70
-set_input_delay -clock pclk -max 2618.37 [get_ports {s_scan_in[8]}]   ;# 2500 + 118.37
-set_input_delay -clock pclk -min 102.69 [get_ports {s_scan_in[8]}]   ;# 0 + 102.69
-set_output_delay -clock pclk -max 2397.31 [get_ports {n_scan_out[8]}]   ;# 2500 - 102.69
-set_output_delay -clock pclk -min -118.37 [get_ports {n_scan_out[8]}]   ;# 0 - 118.37
+set_input_delay -clock clk -max 2716.73 $core_scan_in   ;# 2500 + 216.73
+set_input_delay -clock clk -min 187.58 $core_scan_in   ;# 0 + 187.58
+set_output_delay -clock clk -max 2312.42 $core_scan_out   ;# 2500 - 187.58
+set_output_delay -clock clk -min -216.73 $core_scan_out   ;# 0 - 216.73
+set_input_delay -clock pclk -max 2614.43 [get_ports {s_scan_in[8]}]   ;# 2500 + 114.43
+set_input_delay -clock pclk -min 99.15 [get_ports {s_scan_in[8]}]   ;# 0 + 99.15
+set_output_delay -clock pclk -max 2400.85 [get_ports {n_scan_out[8]}]   ;# 2500 - 99.15
+set_output_delay -clock pclk -min -114.43 [get_ports {n_scan_out[8]}]   ;# 0 - 114.43
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2714.70 $core_inputs   ;# 2500 + 214.70
-set_input_delay -clock clk -min 185.53 $core_inputs   ;# 0 + 185.53
-set_output_delay -clock clk -max 2314.47 $core_outputs   ;# 2500 - 185.53
-set_output_delay -clock clk -min -214.70 $core_outputs   ;# 0 - 214.70
+set_input_delay -clock clk -max 2716.73 $core_inputs   ;# 2500 + 216.73
+set_input_delay -clock clk -min 187.58 $core_inputs   ;# 0 + 187.58
+set_output_delay -clock clk -max 2312.42 $core_outputs   ;# 2500 - 187.58
+set_output_delay -clock clk -min -216.73 $core_outputs   ;# 0 - 216.73
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2618.37 $apb_inputs   ;# 2500 + 118.37
-set_input_delay -clock pclk -min 102.69 $apb_inputs   ;# 0 + 102.69
-set_output_delay -clock pclk -max 2397.31 $apb_outputs   ;# 2500 - 102.69
-set_output_delay -clock pclk -min -118.37 $apb_outputs   ;# 0 - 118.37
+set_input_delay -clock pclk -max 2614.43 $apb_inputs   ;# 2500 + 114.43
+set_input_delay -clock pclk -min 99.15 $apb_inputs   ;# 0 + 99.15
+set_output_delay -clock pclk -max 2400.85 $apb_outputs   ;# 2500 - 99.15
+set_output_delay -clock pclk -min -114.43 $apb_outputs   ;# 0 - 114.43

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    162.70 ps late,  139.13 ps early (u_fir.g_rail[0].first_sum[2][14]$_DFFE_PP_/CLK)
-#   pclk    91.15 ps late,   79.37 ps early (u_apb_bridge.n_apb_paddr[5]$_DFFE_PP_/CLK)
+#   clk    163.57 ps late,  141.37 ps early (u_rotator.i_partial_q[194]$_DFF_P_/CLK)
+#   pclk    88.13 ps late,   76.68 ps early (u_apb_regs.held_wdata[5]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2662.70 $core_scan_in   ;# 2500 + 162.70
-set_input_delay -clock clk -min 139.13 $core_scan_in   ;# 0 + 139.13
-set_output_delay -clock clk -max 2360.87 $core_scan_out   ;# 2500 - 139.13
-set_output_delay -clock clk -min -162.70 $core_scan_out   ;# 0 - 162.70
-set_input_delay -clock pclk -max 2591.15 [get_ports {s_scan_in[8]}]   ;# 2500 + 91.15
-set_input_delay -clock pclk -min 79.37 [get_ports {s_scan_in[8]}]   ;# 0 + 79.37
-set_output_delay -clock pclk -max 2420.63 [get_ports {n_scan_out[8]}]   ;# 2500 - 79.37
-set_output_delay -clock pclk -min -91.15 [get_ports {n_scan_out[8]}]   ;# 0 - 91.15
+set_input_delay -clock clk -max 2663.57 $core_scan_in   ;# 2500 + 163.57
+set_input_delay -clock clk -min 141.37 $core_scan_in   ;# 0 + 141.37
+set_output_delay -clock clk -max 2358.63 $core_scan_out   ;# 2500 - 141.37
+set_output_delay -clock clk -min -163.57 $core_scan_out   ;# 0 - 163.57
+set_input_delay -clock pclk -max 2588.13 [get_ports {s_scan_in[8]}]   ;# 2500 + 88.13
+set_input_delay -clock pclk -min 76.68 [get_ports {s_scan_in[8]}]   ;# 0 + 76.68
+set_output_delay -clock pclk -max 2423.32 [get_ports {n_scan_out[8]}]   ;# 2500 - 76.68
+set_output_delay -clock pclk -min -88.13 [get_ports {n_scan_out[8]}]   ;# 0 - 88.13
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2662.70 $core_inputs   ;# 2500 + 162.70
-set_input_delay -clock clk -min 139.13 $core_inputs   ;# 0 + 139.13
-set_output_delay -clock clk -max 2360.87 $core_outputs   ;# 2500 - 139.13
-set_output_delay -clock clk -min -162.70 $core_outputs   ;# 0 - 162.70
+set_input_delay -clock clk -max 2663.57 $core_inputs   ;# 2500 + 163.57
+set_input_delay -clock clk -min 141.37 $core_inputs   ;# 0 + 141.37
+set_output_delay -clock clk -max 2358.63 $core_outputs   ;# 2500 - 141.37
+set_output_delay -clock clk -min -163.57 $core_outputs   ;# 0 - 163.57
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2591.15 $apb_inputs   ;# 2500 + 91.15
-set_input_delay -clock pclk -min 79.37 $apb_inputs   ;# 0 + 79.37
-set_output_delay -clock pclk -max 2420.63 $apb_outputs   ;# 2500 - 79.37
-set_output_delay -clock pclk -min -91.15 $apb_outputs   ;# 0 - 91.15
+set_input_delay -clock pclk -max 2588.13 $apb_inputs   ;# 2500 + 88.13
+set_input_delay -clock pclk -min 76.68 $apb_inputs   ;# 0 + 76.68
+set_output_delay -clock pclk -max 2423.32 $apb_outputs   ;# 2500 - 76.68
+set_output_delay -clock pclk -min -88.13 $apb_outputs   ;# 0 - 88.13

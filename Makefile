@@ -723,7 +723,7 @@ flat-timing-spoiled:
 .PHONY: signoff
 SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-spares check-floorplan \
   flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof \
-  integration-figures check-revision-metal
+  integration-figures check-revision-metal column-abutment
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:

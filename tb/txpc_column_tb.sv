@@ -515,6 +515,12 @@ module txpc_column_tb;
     end
   endtask
 
+  // The mid-burst strobe goes out from a process of its own, started without a
+  // join: the simulator's coverage build fails to compile a fork that joins
+  // inside this task.
+  int turn_at_sample;
+  bit turn_requested;
+
   task automatic column_checks();
     int base;
     int waited;
@@ -552,14 +558,18 @@ module txpc_column_tb;
     stimulus = stimulus[0:base - 1];
     for (int i = 0; i < COLUMN_SAMPLES; i++) stimulus.push_back(FULL_SCALE);
     request_strobe_with_sample(TIME_STEADY);
+    turn_at_sample = base + TURN_AT_SAMPLE;
+    turn_requested = 0;
     fork
-      stream_samples(COLUMN_SAMPLES, "column burst");
       begin
-        wait (samples_sent[0] >= base + TURN_AT_SAMPLE);
+        wait (samples_sent[0] >= turn_at_sample);
         request_strobe_with_sample(TIME_TURNING);
-        wait (strobes_sent == strobes_requested);
+        turn_requested = 1;
       end
-    join
+    join_none
+    stream_samples(COLUMN_SAMPLES, "column burst");
+    wait (turn_requested);
+    wait (strobes_sent == strobes_requested);
     for (int k = 0; k < COPIES; k++) begin
       for (waited = 0; column_outputs[k].size() < COLUMN_SAMPLES && waited < PROGRESS_TIMEOUT; waited++)
         @(posedge clk);

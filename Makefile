@@ -797,11 +797,11 @@ check-handoff-sdc-spoiled: $(B)/views/$(DESIGN)_func_SS.sdc
 # steps so far stand in steps.txt, since closing.txt is written last.
 HANDOFF_STEPS ?= $(firstword $(wildcard $(SIGNOFF_LOG_DIR)/steps.txt) $(SIGNOFF_LOG_DIR)/closing.txt)
 
-handoff: views $(B)/views/$(DESIGN)_pins.csv $(HANDOFF_SDC_FILES)
+handoff: views $(B)/views/$(DESIGN)_pins.csv $(B)/views/$(DESIGN)_spares.csv $(HANDOFF_SDC_FILES)
 	rm -rf $(HANDOFF_DIR)
 	python3 scripts/handoff_report.py --reports $(SIGNOFF_REPORT_DIR) --levels $(DESIGN) $(COLUMN) \
 	  --steps $(HANDOFF_STEPS) --checks $(SIGNOFF_CHECKS) --out $(HANDOFF_DIR)/signoff
 	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN)_*.lib \
-	  $(B)/views/$(DESIGN)_pins.csv $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
+	  $(B)/views/$(DESIGN)_pins.csv $(B)/views/$(DESIGN)_spares.csv $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@ls -R $(HANDOFF_DIR)

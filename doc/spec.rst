@@ -405,7 +405,7 @@ controller, on the ungated clock, opens each gate one cycle before its unit
 has work, from registered inputs: ``in_valid`` at the port, the units' busy
 flags, a pending commit, a registered strobe until its set is loaded, and the
 synchronized core reset, which opens every gate (design review R2, R4).
-Synthesis adds 835 enable gates inside the five branches and in the core
+Synthesis adds 837 enable gates inside the five branches and in the core
 side of the command handshake and the core registers (138 registers there
 sit behind inferred gates only). The scan
 stitch puts the test enable of every gate, root and inferred, on the scan

@@ -126,8 +126,8 @@ an 8 by 4 grid over the die (24.98 um in both directions), 32 groups in all.
 A group fills three abutted rows of about 2.4 um. Each group is placed on
 legal sites clear of the taps and then fixed, so that detailed placement
 moves the logic around it and no later stage moves it. The 480 spare cells
-are 1.01% of the 47,453 placed cells of the routed block, which has 46,973
-cells without them (release 1.0 had 46,995).
+are 1.00% of the 48,016 placed cells of the routed block, which has 47,536
+cells without them (check-spares, r11; release 1.0 had 46,995).
 
 ================  =====  ===================================================
 master (RVT)      count  inputs
@@ -140,7 +140,8 @@ master (RVT)      count  inputs
 ``OAI22x1``       1      tied low
 ``XOR2x1``        1      tied low
 ``DFFASRHQNx1``   2      ``D`` low, ``SETN`` and ``RESETN`` high, ``CLK`` on
-                         the core clock
+                         the core clock (the second on ``pclk`` in four
+                         groups)
 ``TIEHIx1``       1      drives the register set and reset pins
 ``TIELOx1``       2      one for each of the two lower rows
 ================  =====  ===================================================
@@ -149,7 +150,12 @@ Outputs are left open. Gates, ties and tie nets are dont_touch, so that
 repair, the tree builder and fill leave them as placed. The registers are
 not, because the tree builder stops on a dont_touch register (ODB-0370). The
 registers are not scan flops and join no chain, because the stage runs after
-the stitch.
+the stitch; the kit has no scan flop with an asynchronous reset.
+
+The sign-off command takes the spares as they are: the block's runs of r11
+and the release run r12 pass every check (structure, equivalence with the
+RTL and with the synthesized netlist, crossings, placement, routing, DRC
+and LVS among them) with no waiver, ``[[allow]]`` or other entry for them.
 
 A point of the rows is at most ``24.98 / sqrt(2) = 17.7 um`` from the
 nearest grid point. The cells of a group lie up to 1.3 um from its centre,
@@ -158,17 +164,27 @@ nearest rows that can hold it (7.8 um at most, 10 um allowed). The reach is
 therefore measured, not derived. ``make check-spares`` samples the rows every
 0.5 um outside the macro halos and finds every point within 20 um of a spare
 of each kind. The farthest point lies at the north-east corner of the skid
-bank, 19.79 um from a ``NAND2x1``.
+bank, 19.79 um from a ``NAND2x1`` (r11). The margin is small, so a change of
+the floorplan needs the check again, and a smaller ``spare_pitch`` if it
+fails.
 
 Spare registers and the clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The spare registers join the core clock tree now. Their clock pins are
+The spare registers join the clock trees now. Their clock pins are
 connected to the ``clk`` port net, ahead of the root gates, and the tree
-builder balances them with the other ungated registers. The other choice is
-to tie the clock pins and hang them on a nearby leaf in the metal-only
-change. We built the block both ways, and the table gives the routed
-figures of the own checks.
+builder balances them with the other ungated registers. In the four groups
+nearest the APB side (the grid cells closest to the centre of the
+``u_apb_*`` cells; groups 21, 22, 29 and 30) the second register is on the
+``pclk`` port net instead (``spare_NN_DFFASRHQNx1_pclk``), so that a change
+on the APB side finds a register on its own tree. The spare reach check
+counts both kinds of register as one; the ``pclk`` ones are not spread over
+the die.
+
+The other choice is to tie the clock pins and hang them on a nearby leaf in
+the metal-only change. We built the block both ways on the release 1.0
+layout, before the other changes of 1.1, and the table gives the routed
+figures of the own checks there.
 
 =============================  ============  ===========  ============
 figure                         release 1.0   clock tied   clock joined
@@ -182,7 +198,9 @@ The joined registers are clocked on every core clock edge, also when the
 stream is idle. At TT in the idle window they take 0.09 mW, and the ungated
 branches that the tree builder added to reach the 32 groups take 0.19 mW,
 0.27 mW in all (0.620 against 0.892 mW). The share stays well within the
-specification's 15%. The skew figures move by a few picoseconds from one
+specification's 15%. On the 1.1 layout, with the port and APB registers
+ungated as well, idle cell power is 1.053 mW, 3.12% of full load
+(check-power, r11). The skew figures move by a few picoseconds from one
 placement to the next, so the 2.1 ps between the two choices is within the
 noise of the flow.
 
@@ -202,9 +220,11 @@ Each tie cell whose name matches ``revision_tie_pattern`` in
 ``flow/settings.tcl`` gets a tie of the other polarity
 (``revision_tie_partner_<bit>``), dont_touch with its output open. The pair
 is fixed on legal sites in one row next to where global placement put the
-tie, so that a new revision value is a change of metal only. The stage stops
-when the number of matches is neither zero nor ``revision_tie_count`` (16),
-and prints a warning when it is zero.
+tie, so that a new revision value is a change of metal only. The floorplan
+and the spare stage both stop unless the number of matches is
+``revision_tie_count`` (16). ``make check-revision-metal`` moves every
+REVISION net of the routed netlist onto its partner and reads 0xFEFE back
+in the register run.
 
 Spare list
 ~~~~~~~~~~

@@ -2,24 +2,29 @@ Integration of txpc
 ===================
 
 ``txpc`` is hardened once as a macro of 199.854 x 99.900 um with six SRAMs,
-46,995 placed cells and its supply pins on M7. The modem abuts four copies
-north to south, either as the signed-off ``txpc_column`` (211.950 x
-412.560 um, copies inside a thin frame) or as bare copies in the chip's own
-floorplan. The copies pass APB, the slot strobe and time base, both resets,
-scan enable and nine scan chains from copy to copy through pins that meet
-edge to edge. The chip therefore connects only the south edge of copy 0, the
-north edge of copy 3, each copy's stream pins on the west and east edges and
-the two clocks.
+48,016 placed cells and its supply pins on M7. Of those cells, 480 are spare
+cells and 16 are the spare ties of the REVISION register. The modem abuts
+four copies north to south, either as ``txpc_column`` (211.950 x 412.560 um,
+copies inside a thin frame) or as bare copies in the chip's own floorplan.
+The copies pass APB, the slot strobe and time base, both resets, scan enable
+and nine scan chains from copy to copy through pins that meet edge to edge.
+The chip therefore connects only the south edge of copy 0, the north edge of
+copy 3, each copy's stream pins on the west and east edges and the two
+clocks.
 
-Every figure below names the run that made it. The runs are listed in the
-last section.
+Every figure below names the check and the run that made it. The block and
+the column were laid out again for release 1.1 in run r11, and a figure that
+r11 did not measure names its release 1.0 run and says so. The runs are
+listed in the last section.
 
 Hand-off and views
 ------------------
 
 ``make handoff`` gathers these files in ``build/txpc/handoff``. The small
 views are also committed in ``views/``, and every sign-off run of the block
-checks them equal to the ones just built (``[[rebuilt]]``).
+checks them equal to the ones just built (``[[rebuilt]]``). The spare list
+``views/txpc_spares.csv`` is one of them (Spare cells), but the hand-off
+folder does not hold a copy.
 
 =====================================  ===================================================
 file                                   contents
@@ -41,17 +46,17 @@ five                                   ``shift``) and corner (SS, TT, FF)
 The Liberty views are written from the functional constraints without
 driving cells and without derates, one session for each corner, so the chip
 applies its own. At SS, TT and FF they agree with flat extracted timing
-within 0.57, 0.48 and 0.44 ps on every rising and falling port arc,
-against a limit of 10 ps (check-views, r09). There is no view of shift mode, and shift across a
-column is timed flat instead (flat-timing). The kit has one set of
-extraction rules, so the same SPEF serves every corner.
+within 0.85, 0.48 and 0.38 ps on every rising and falling port arc,
+against a limit of 10 ps (check-views, r11). There is no view of shift mode,
+and shift across a column is timed flat instead (flat-timing, r11). The kit
+has one set of extraction rules, so the same SPEF serves every corner.
 
 The block was signed off in both modes at SS, TT and FF with 5% OCV, setup
-at SS with +25.9 ps and hold at FF with +8.3 ps (r06).
+at SS with +49.0 ps and hold at FF with +7.4 ps (sign-off, r11).
 
 The kit has no layout of the SRAMs. The GDS holds them as empty cells by
-their LEF abstracts, and DRC and LVS took them as black boxes (r06). The
-chip must stream in the SRAMs' own layout where it has one.
+their LEF abstracts, and DRC and LVS took them as black boxes (sign-off,
+r11). The chip must stream in the SRAMs' own layout where it has one.
 
 SRAM timing
 ~~~~~~~~~~~
@@ -60,14 +65,14 @@ The SRAMs (five ``fakeram_256x64`` and one ``fakeram7_128x64``) have a
 typical timing view only. It stands in at every corner, with a 10% derate
 instead of 5%. These figures rest on it and are estimates:
 
-- paths into and out of the SRAMs, whose worst setup slack is 415.7 ps at SS
-  and whose worst hold slack is 13.8 ps at FF (integration-figures),
+- paths into and out of the SRAMs, whose worst setup slack is 378.5 ps at SS
+  and whose worst hold slack is 16.6 ps at FF (integration-figures, r11),
 - the minimum-period check of the SRAM clock pins,
 - the SRAMs' share of power and static drop.
 
 No timed path runs from a port through an SRAM pin, or from an SRAM to a
-port (integration-figures, ``sram_port_paths`` 0 at every corner). The port
-arcs of the views therefore do not rest on the SRAM model.
+port (integration-figures, r11, ``sram_port_paths`` 0 at every corner).
+The port arcs of the views therefore do not rest on the SRAM model.
 
 Placing the copies
 ------------------
@@ -87,13 +92,13 @@ The origins must keep the grids that the pins and rows need:
   the copies abut. 99.9 um is a multiple of the row pair but not of 2.16 um,
   so copies 1 to 3 need M4 tracks of their own (``column.rst``).
 
-Nothing of a copy lies past its outline, on any layer of the GDS
-(check-lef), so copies share no rail. The outline is 370 rows of 0.27 um,
-and the rows on the south and north edges are left empty. A row there would
-need its rail on the edge, half outside, with the vias up from it and the
-cells' own shapes (up to 22 nm of gate cut) past the edge as well. The cells
-stand in rows 1 (``FS``) to 368 (``N``), so the outermost rails are the
-following ones:
+Nothing of a copy lies past its outline, on any layer of the GDS (check-lef,
+r11), so copies share no rail. The outline is 370 rows of 0.27 um, and the
+rows on the south and north edges are left empty. A row there would need its
+rail on the edge, half outside, with the vias up from it and the cells' own
+shapes (up to 22 nm of gate cut) past the edge as well. The cells stand in
+rows 1 (``FS``) to 368 (``N``), so the outermost rails are the following
+ones:
 
 =====  ============  ====  ========  ========  ============
 edge   rail at       net   layers    width     past outline
@@ -108,7 +113,7 @@ to edge and each on one net: ``n_`` pin on its ``s_`` twin, VSS pin on VSS
 pin and VDD pin on VDD pin. ``make column-abutment`` reads the block's and
 the column's DEF and finds 1,668 pairs of meeting shapes (pins and the
 wires on them) at the three seams of ``txpc_column``, none of them on two
-nets (column-abutment). A chip that puts its own rows next to a copy's
+nets (column-abutment, r11). A chip that puts its own rows next to a copy's
 south or north edge must keep their rails and cells off the copy, with one
 empty row as the column's frame does, because the kit's cells reach 22 nm
 past their row.
@@ -152,7 +157,7 @@ position               distance along the edge in um, from the same end as the o
 On the signed-off DEF it lists 330 signal pins: 36 on the west and 34 on the
 east edge at a pitch of 0.48 um, and 130 on each of the south and north
 edges at 0.288 um (six M5 tracks), from x = 137.436 um to 174.588 um, all in
-pairs at equal positions (pin-order).
+pairs at equal positions (pin-order, r11).
 
 Ends of the column
 ------------------
@@ -181,10 +186,12 @@ so a scan input that the chip drives is timed against ``clk`` there too,
 with the strobe's 320 ps budget (``constraints.rst``).
 
 The frame is 6.048 um wide on the west and east sides and 6.48 um on the
-south and north. Besides the ties it holds a ``BUFx4_ASAP7_75t_R`` on every
-switching port (411 cells, scan enable included), the ``clk`` and ``pclk``
-trunks of three fixed ``BUFx16f_ASAP7_75t_SL`` each, taps and fill. It has
-no register. Its ports are named after the block's (``in0_data`` to
+south and north. Besides the ties it holds a buffer on every switching port
+(411 cells, scan enable included), the ``clk`` and ``pclk`` trunks of three
+fixed ``BUFx16f_ASAP7_75t_SL`` each, taps and fill. In the routed column of
+r11 the port buffers are 332 ``BUFx4_ASAP7_75t_R``, 78 ``BUFx2_ASAP7_75t_R``
+and one ``BUFx6f_ASAP7_75t_R`` (on ``n_scan_out[0]``). The frame has no
+register. Its ports are named after the block's (``in0_data`` to
 ``in3_ready``, ``out0_data`` to ``out3_ready``, the ``s_`` pins of copy 0
 and ``n_scan_out`` of copy 3), and its outputs are timed with 10 fF.
 
@@ -193,63 +200,81 @@ Clocks
 
 ``clk`` and ``pclk`` enter each copy on the west edge at mid-height, 0.48 um
 apart on M4. The chip balances the column against the front end with the
-mean arrival at the registers. The figures count the 10,168 edge-triggered
-registers on ``clk`` and the 202 on ``pclk``, without the SRAMs and the
-clock gates. They are timed with the ``BUFx8_ASAP7_75t_R`` driver that the
-constraints place on each clock pin, and with the 5% derate. The earliest
-arrival takes the early derate, the latest the late one, and the mean lies
-midway between the two at each register, which is the arrival without
-derate (integration-figures).
+mean arrival at the registers. The figures count the 10,228 edge-triggered
+registers on ``clk`` and the 206 on ``pclk``, the spare registers included
+and the SRAMs and clock gates left out. They are timed with the
+``BUFx8_ASAP7_75t_R`` driver that the constraints place on each clock pin,
+and with the 5% derate. The earliest arrival takes the early derate, the
+latest the late one, and the mean lies midway between the two at each
+register, which is the arrival without derate (integration-figures, r11).
 
 =======  ======  ===========  =======  =========  =================  =====================
 clock    corner  earliest ps  mean ps  latest ps  root buffer ps     register transition ps
 =======  ======  ===========  =======  =========  =================  =====================
-clk      SS      179.5        202.2    227.7      14.9               47.1
-clk      TT      134.9        152.2    170.4      10.9               34.5
-clk      FF      110.7        125.0    142.6      8.8                29.9
-pclk     SS      112.5        122.6    133.3      12.0               18.7
-pclk     TT      86.2         94.2     102.5      8.7                13.3
-pclk     FF      72.0         78.9     86.1       7.0                10.6
+clk      SS      177.8        202.2    226.3      17.0               47.5
+clk      TT      134.2        152.5    170.0      12.4               32.2
+clk      FF      110.2        125.5    142.1      10.2               26.1
+pclk     SS      98.4         106.8    115.2      11.8               34.8
+pclk     TT      75.8         82.4     88.9       8.6                26.7
+pclk     FF      63.5         69.2     74.6       6.9                23.1
 =======  ======  ===========  =======  =========  =================  =====================
 
 The root buffer figure is the arrival at the input of the first buffer
 behind the pin. It holds the driver model and the pin's wire, which the
-chip's own driver replaces. The pins load the driver with 10.22 fF
-(``clk``) and 8.39 fF (``pclk``) at SS (views).
+chip's own driver replaces. The pins load the driver with 11.32 fF
+(``clk``) and 8.21 fF (``pclk``) at SS (views, r11).
 
-In ``txpc_column`` the trunks take 76.0 ps (``clk``) and 74.9 ps (``pclk``)
-at SS from the column's ports to the copy pins, with 0.2 ps between copies
-(column-layout). From the column's ports, the mean arrival at the copies'
-registers is 266.3, 206.9 and 174.8 ps on ``clk`` and 171.9, 136.6 and
-117.7 ps on ``pclk`` at SS, TT and FF (flat-timing, r11). At SS the registers see
-the clock between 238.9 ps (early) and 295.9 ps (late) after the column's
-port (check-column-clock).
+In ``txpc_column`` the trunks take 77.0 ps (``clk``) and 74.6 ps (``pclk``)
+at SS from the column's ports to the copy pins, with 0.1 ps between copies
+(column-layout, r11). From the column's ports, the mean arrival at the
+copies' registers is 266.3, 206.9 and 174.8 ps on ``clk`` and 171.9, 136.6
+and 117.7 ps on ``pclk`` at SS, TT and FF (flat-timing, r11).
+
+Both levels state their ``clk`` skew on the same basis, the latest late
+arrival less the earliest early one, at SS with extracted parasitics. The
+copy is timed from its pin with the constraints' driver, the column from its
+port through the trunk:
+
+=======================  ===========  =========  =======  ======  ==========================
+level                    earliest ps  latest ps  skew ps  limit   check
+=======================  ===========  =========  =======  ======  ==========================
+``txpc``                 177.8        226.4      48.6     60 ps   check-clock, r11
+``txpc_column``          237.6        294.9      57.3     80 ps   check-column-clock, r11
+=======================  ===========  =========  =======  ======  ==========================
+
+The spread of the late arrivals alone is 21.9 ps in the copy and 22.0 ps in
+the column. Flat timing reports the column on that basis (22.0 ps,
+flat-timing, r11), so its figure is not the skew above.
 
 The transition at the ``clk`` and ``pclk`` pins must stay within 80 ps,
 which the Liberty views give as the pins' ``max_transition``. The column's
-trunk gives 42 ps at SS (column layout of r07, ``column.rst``), and the
-constraints' driver 31.9 ps on ``clk`` and 27.5 ps on ``pclk`` at SS
-(integration-figures). Every internal path of the block starts and ends
-behind the same root buffer, so its slack hardly depends on that
-transition. With the clock pins driven at 42, 54, 60, 80 and 100 ps the
-block's worst setup stayed at 20.31 ps at SS and within 0.24 ps at FF, and
-its worst hold at 27.71 ps at SS and 9.91 ps at FF, in both modes (run r09,
-the router's timer). The insertion does move: the latest register arrival
-at SS grows from 220.3 ps at 42 ps to 225.7 ps at 80 ps.
+trunk gave 42 ps at SS in release 1.0 (column layout of r07, ``column.rst``),
+and r11 did not measure it again. The constraints' driver gives 33.5 ps on
+``clk`` and 27.2 ps on ``pclk`` at SS (integration-figures, r11). Every
+internal path of the block starts and ends behind the same root buffer, so
+its slack hardly depends on that transition. On the release 1.0 layout, with
+the clock pins driven at 42, 54, 60, 80 and 100 ps, the block's worst setup
+stayed at 20.31 ps at SS and within 0.24 ps at FF, and its worst hold at
+27.71 ps at SS and 9.91 ps at FF, in both modes (run r09, the router's
+timer). The insertion does move: the latest register arrival at SS grew from
+220.3 ps at 42 ps to 225.7 ps at 80 ps. This sweep was not repeated on the
+1.1 layout.
 
 Gated and ungated registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Five root clock gates (``u_gate_fir``, ``_interp``, ``_eval``, ``_nco``,
 ``_skid``) sit at the first level of the ``clk`` tree and stop nearly the
-whole tree while the stream idles. Synthesis added 835 enable gates inside
-the branches and in the core side of the command handshake and the core
-registers. The port registers and the APB side stay ungated, as the
+whole tree while the stream idles. Synthesis of release 1.1 added 837 enable
+gates inside the branches and in the core side of the command handshake and
+the core registers. The port registers and the APB side stay ungated, as the
 specification's clock-gating section decides: synthesis is told to infer no
 gate for them. A register counts as free running when no gate lies between
 it and its clock pin, and as enable gated when only gates of synthesis lie
-there (integration-figures). Release 1.0 had inferred gates on the port and
-APB registers too; the last column gives its count.
+there (integration-figures, r11). Release 1.0 had inferred gates on the port
+and APB registers too, and the last column gives its count. The spare
+registers stand at the top level of the block and are counted on their own
+row.
 
 ==================================  ============  ============  =====================  ===========
 registers                           clock         free running  enable gated only      release 1.0
@@ -264,13 +289,15 @@ registers                           clock         free running  enable gated onl
 ``u_apb_regs``                      ``pclk``      147           0                      138 gated
 ``u_apb_bridge``                    ``pclk``      51            0                      49 gated
 ``u_apb_reset`` (synchronizer)      ``pclk``      4             0                      0
+spare registers                     ``clk``       60            0                      not present
+spare registers                     ``pclk``      4             0                      not present
 ==================================  ============  ============  =====================  ===========
 
 The other 9,874 ``clk`` registers sit behind a root gate: 2,115 behind
 ``fir``, 4,516 behind ``interp``, 1,032 behind ``eval``, 1,741 behind
 ``nco`` and 470 behind ``skid``. ``pclk`` has no gate at all. The test enable
-of every gate, root and inferred, is on the scan enable tree, so every gate
-is open in shift.
+of every gate, the 5 root gates and the 837 inferred ones, is on the scan
+enable tree, so all 842 gates are open in shift (scan stitch, r11).
 
 Resets
 ------
@@ -279,28 +306,29 @@ Resets
 passes through every copy as a buffered feedthrough to the copy above, and
 each copy releases it into its own domain through a two-flop synchronizer
 and two further flops. The feedthrough has no register
-(integration-figures, ``rst_n_hop_registers`` 0). Its delay from pin to pin,
-with a ``BUFx4_ASAP7_75t_R`` driver, 3 fF of load and the 5% derate, is
-(integration-figures):
+(integration-figures, r11, ``rst_n_hop_registers`` 0). Its delay from pin
+to pin, with a ``BUFx4_ASAP7_75t_R`` driver, 3 fF of load and the 5% derate,
+is as follows (integration-figures, r11):
 
 ==================================  ======  =======  =======
 feedthrough                         corner  minimum  maximum
 ==================================  ======  =======  =======
-``s_rst_n`` to ``n_rst_n``          SS      97.3 ps  112.1
-``s_rst_n`` to ``n_rst_n``          TT      70.7     81.4
-``s_rst_n`` to ``n_rst_n``          FF      55.5     63.7
-``s_presetn`` to ``n_presetn``      SS      95.8     110.6
-``s_presetn`` to ``n_presetn``      TT      69.7     80.2
-``s_presetn`` to ``n_presetn``      FF      54.8     62.8
+``s_rst_n`` to ``n_rst_n``          SS      61.2 ps  70.3
+``s_rst_n`` to ``n_rst_n``          TT      44.4     51.4
+``s_rst_n`` to ``n_rst_n``          FF      34.8     40.5
+``s_presetn`` to ``n_presetn``      SS      82.9     95.2
+``s_presetn`` to ``n_presetn``      TT      60.5     69.8
+``s_presetn`` to ``n_presetn``      FF      47.7     55.4
 ==================================  ======  =======  =======
 
 The block bounds each feedthrough to 150 ps and the column bounds the path
 from its ports to every copy's reset pins to 600 ps. At SS a reset edge
-reaches copy 3 within 3 x 112.1 = 336 ps of copy 0, less than one ``clk``
-period. Every copy therefore samples the release at the same edge as copy 0
-or at the next one. A release edge that falls inside a synchronizer's
-setup window can also leave a lower copy one cycle behind the one above it,
-so the copies leave reset within one cycle of each other, in either order.
+reaches copy 3 within 3 x 70.3 = 211 ps (``s_rst_n``) or 3 x 95.2 = 286 ps
+(``s_presetn``) of copy 0, less than one ``clk`` period. Every copy
+therefore samples the release at the same edge as copy 0 or at the next one.
+A release edge that falls inside a synchronizer's setup window can also
+leave a lower copy one cycle behind the one above it, so the copies leave
+reset within one cycle of each other, in either order.
 
 Seen from the ports, a copy holds ``in_ready`` and ``out_valid`` low from
 the fourth rising ``clk`` edge after ``s_rst_n`` falls up to the fifth after
@@ -327,7 +355,7 @@ APB and slot strobe
 ``paddr[13:0]`` is the byte address inside it (``interface.rst``). Each copy
 serves an access with hop count 0 and forwards any other north, with the
 count decremented, as a new APB3 transfer from registers. One register lies
-on the way north and one on the way back (integration-figures,
+on the way north and one on the way back (integration-figures, r11,
 ``apb_forward_registers`` and ``apb_return_registers`` 1), so every hop adds
 two ``pclk`` cycles. An access to copy 0's APB-domain registers takes the
 two cycles of APB3 without wait states, and the core-domain registers add
@@ -344,11 +372,11 @@ hop count  copy  APB-domain register (``ID``,           core-domain register
 =========  ====  =====================================  =========================
 
 The slot strobe and the time base are registered once in each copy
-(integration-figures, ``strobe_hop_registers`` and ``time_base_hop_registers``
-1), so copy k sees them k cycles after copy 0. The first sample of a slot
-must be transferred at least 16 ``clk`` cycles after the strobe is at the
-column's south pins (``spec.rst``). A shorter gap would give the copies
-different marks for the same slot.
+(integration-figures, r11, ``strobe_hop_registers`` and
+``time_base_hop_registers`` 1), so copy k sees them k cycles after copy 0.
+The first sample of a slot must be transferred at least 16 ``clk`` cycles
+after the strobe is at the column's south pins (``spec.rst``). A shorter gap
+would give the copies different marks for the same slot.
 
 Scan
 ----
@@ -357,19 +385,19 @@ Each copy has eight chains on ``clk`` and one on ``pclk``, from
 ``s_scan_in[k]`` to ``n_scan_out[k]``, with no lockup latch. The scan flops
 (``SDFHx*``) have only QN, so each flop inverts, and so does each inverter
 between flops. The chains were walked on the final database from pin to pin
-(integration-figures).
+(integration-figures, r11).
 
 =====  ======  ===============  ====================  ================  =====================
 chain  clock   flops per copy   inverters per copy    copy's output     flops in the column
 =====  ======  ===============  ====================  ================  =====================
-0      clk     1,270            14                    true              5,080
-1      clk     1,271            6                     inverted          5,084
-2      clk     1,271            8                     inverted          5,084
-3      clk     1,271            12                    inverted          5,084
-4      clk     1,270            42                    true              5,080
-5      clk     1,271            8                     inverted          5,084
+0      clk     1,270            2                     true              5,080
+1      clk     1,271            0                     inverted          5,084
+2      clk     1,271            12                    inverted          5,084
+3      clk     1,271            4                     inverted          5,084
+4      clk     1,270            18                    true              5,080
+5      clk     1,271            2                     inverted          5,084
 6      clk     1,271            6                     inverted          5,084
-7      clk     1,271            8                     inverted          5,084
+7      clk     1,271            2                     inverted          5,084
 8      pclk    200              0                     true              800
 =====  ======  ===============  ====================  ================  =====================
 
@@ -379,94 +407,185 @@ copy 0's ``s_scan_in[k]`` through every abutted pair to copy 3's
 ``n_scan_out[k]``, so each chain is four times the copy's. Four passes
 always make an even count, and every chain of the column therefore shifts
 out the bits it took in, uninverted. The column's shift simulation confirms
-the lengths (check-column-scan). In shift both clocks run at 200 MHz,
+the lengths (check-column-scan, r11). In shift both clocks run at 200 MHz,
 and chain 8 needs ``pclk``.
 
 Scan enable
 ~~~~~~~~~~~
 
 ``s_scan_en`` drives the SE pin of every scan flop and the test enable of
-every clock gate (11,260 loads, 894 of them on clock gates) through a
-buffer tree, and passes through each copy to ``n_scan_en``. The pin sees
-one ``BUFx5_ASAP7_75t_R`` placed beside it. That buffer drives the
-feedthrough buffer under the north pin and the root of the tree. The tree
-is built by location after the chains are stitched and is kept from every
-later repair:
+every clock gate through a buffer tree, and passes through each copy to
+``n_scan_en``. In release 1.1 the tree has 11,208 loads: the 10,366 scan
+flops and 842 clock gates, which are the 5 root gates and the 837 inferred
+ones (scan stitch and integration-figures, r11). Release 1.0 had 11,260
+loads, 894 of them clock gates, because its port and APB registers had
+inferred gates too. The pin sees one ``BUFx5_ASAP7_75t_R`` placed beside it.
+That buffer drives the feedthrough buffer under the north pin and the root
+of the tree. The tree is built by location after the chains are stitched and
+is kept from every later repair. The counts are those of the r11 stitch, and
+the largest loads were measured when the tree was first built on the
+release 1.0 layout. r11 did not measure them.
 
-======  ========================  =======  =======  ======================
-level   buffer                    count    fanout   load at SS, largest
-======  ========================  =======  =======  ======================
-root    ``BUFx16f_ASAP7_75t_R``   1        6        44.5 fF
-trunk   ``BUFx12f_ASAP7_75t_R``   6        8        27.9 fF
-branch  ``BUFx8_ASAP7_75t_R``     40       12       23.3 fF
-leaf    ``BUFx8_ASAP7_75t_R``     480      24       37.4 fF
-======  ========================  =======  =======  ======================
+======  ========================  =======  ==============  ==========================
+level   buffer                    count    largest fanout  largest load at SS
+                                                           (first build)
+======  ========================  =======  ==============  ==========================
+root    ``BUFx16f_ASAP7_75t_R``   1        6               44.5 fF
+trunk   ``BUFx12f_ASAP7_75t_R``   6        8               27.9 fF
+branch  ``BUFx8_ASAP7_75t_R``     40       12              23.3 fF
+leaf    ``BUFx8_ASAP7_75t_R``     479      24              37.4 fF
+======  ========================  =======  ==============  ==========================
 
 The sizes come from the SS tables. An SE pin presents 1.02 fF, so a leaf of
 24 pins carries 24.5 fF of pins and up to 16.5 fF of wire. ``BUFx8`` gives
 94 ps of transition into 46 fF from an 80 ps input, so every stage is kept
-under about 45 fF. The worst transition, 89 ps, is at the SE pins of a
-leaf. The port buffer presents 0.59 fF on the pin and drives 24.1 fF, most
-of it the wire to the root at the centre of the block and up to the north
-pin, which gives 126.6 ps at the root's input.
+under about 45 fF. The worst transition in r11 is 104.3 ps at SS, at the SE
+pin of ``u_input_buffer.bank_read[0][3]`` (integration-figures, r11). The
+port buffer presents 0.64 fF on the pin at SS (views, r11). On the first
+build it drove 24.1 fF, most of it the wire to the root at the centre of the
+block and up to the north pin, which gave 126.6 ps at the root's input.
 
 Scan enable is held constant by case analysis in both modes, so sign-off
 does not time it. We timed it from the pin on the final database with the
-pin freed (integration-figures). The limit on the transition at the SE and
-test-enable pins is 160 ps at SS, half the Liberty limit of 320 ps. The
+pin freed (integration-figures, r11). The limit on the transition at the SE
+and test-enable pins is 160 ps at SS, half the Liberty limit of 320 ps. The
 figures fail above it, and their spoiled run, with one leaf on
-``HB1xp67_ASAP7_75t_R``, must fail (integration-figures-spoiled):
+``HB1xp67_ASAP7_75t_R``, must fail (integration-figures-spoiled). The 1.0
+columns are those of the release 1.0 layout, and the 1.1 columns are from
+r11:
 
 =======================================  =========  =========  =========  =========
 figure                                   1.0, SS    1.0, FF    1.1, SS    1.1, FF
 =======================================  =========  =========  =========  =========
-``s_scan_en`` pin capacitance (views)    15.45 fF   16.26 fF   0.66 fF    0.76 fF
-``s_scan_en`` to SE pins, earliest       47.8 ps    28.4 ps    274.3 ps   156.1 ps
-``s_scan_en`` to SE pins, latest         761.3 ps   367.5 ps   396.8 ps   232.8 ps
-largest transition at the SE pins        304.1 ps   154.4 ps   89.0 ps    53.5 ps
-``s_scan_en`` to ``n_scan_en``, minimum  162.9 ps   86.5 ps    106.2 ps   60.5 ps
-``s_scan_en`` to ``n_scan_en``, maximum  194.2 ps   103.8 ps   124.9 ps   73.5 ps
+``s_scan_en`` pin capacitance (views)    15.45 fF   16.26 fF   0.64 fF    0.75 fF
+``s_scan_en`` to SE pins, earliest       47.8 ps    28.4 ps    265.2 ps   150.1 ps
+``s_scan_en`` to SE pins, latest         761.3 ps   367.5 ps   383.7 ps   224.3 ps
+largest transition at the SE pins        304.1 ps   154.4 ps   104.3 ps   69.0 ps
+``s_scan_en`` to ``n_scan_en``, minimum  162.9 ps   86.5 ps    102.2 ps   56.7 ps
+``s_scan_en`` to ``n_scan_en``, maximum  194.2 ps   103.8 ps   120.0 ps   68.3 ps
 =======================================  =========  =========  =========  =========
 
 Every SE pin now lies five buffers from the pin, so the earliest arrival
 rose while the spread between earliest and latest fell from 713.5 to
-122.5 ps at SS. The feedthrough is timed with 3 fF on ``n_scan_en``. The next copy's pin
-presents at most 0.76 fF, and the seam between the two pins extracts at
-0 fF, so the load covers the column.
+118.5 ps at SS. The feedthrough is timed with 3 fF on ``n_scan_en``. The
+next copy's pin presents at most 0.75 fF, and the seam between the two pins
+extracts at 0 fF, so the load covers the column.
+
+Scan enable across the column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Across a column, scan enable reaches the last SE pin of copy 3 after three
-feedthroughs and copy 3's own tree, 3 x 124.9 + 396.8 = 771.5 ps at SS,
-plus the frame's port buffer. The first SE pins of copy 0 see a change
-after 274.3 ps. With the column built from the new views, the clock
-reaches the copies' registers between 241.5 and 305.8 ps after the column's
-``clk`` port (check-column-clock).
+feedthroughs and copy 3's own tree, plus the frame's port buffer. The first
+SE pins of copy 0 see a change after copy 0's earliest arrival. The clock
+arrivals at the copies' registers are counted from the column's clock ports.
+All figures are in ps:
+
+======================================================  ============  ============  ===============================
+figure                                                  SS            FF            source, r11
+======================================================  ============  ============  ===============================
+scan enable, earliest at copy 0                         265.2         150.1         integration-figures
+scan enable, latest at copy 3 (3 feedthroughs + tree)   743.7         429.2         3 x 120.0 + 383.7,
+                                                                                    3 x 68.3 + 224.3
+``clk``, earliest (early) at the copies' registers      237.6         not measured  check-column-clock
+``clk``, latest (late) at the copies' registers         294.9         not measured  check-column-clock
+``clk``, mean at the copies' registers                  266.3         174.8         flat-timing
+``pclk``, mean at the copies' registers                 171.9         117.7         flat-timing
+======================================================  ============  ============  ===============================
+
+The column clock check runs at SS only. Where an FF figure is missing we take
+the bound that is safe. Every delay is shorter at FF than at SS, so the
+latest ``clk`` arrival at FF is at most the SS figure, 294.9 ps. The earliest
+``clk`` arrival at FF is taken as 0 ps, which is below any real arrival.
+The flat-timing means show that the true FF arrivals lie about 90 ps below
+the SS ones, so both bounds are pessimistic.
 
 A change of scan enable must reach no SE pin inside a register's setup and
-hold window. We take the SS figures, where both windows are widest, since
-at FF the clock arrivals and the scan enable delays are both smaller. A
-change may enter the column once the SE hold time has passed after 31.5 ps
-(305.8 less 274.3 ps) from a clock edge at the column's port. It must enter
-no later than 530.0 ps (771.5 less 241.5 ps), the frame buffer and the SE
-setup time before the next edge. The tester windows are then:
+hold window. For an edge at the column's ``clk`` port at 0 ps and the next
+one at the period T, a change that enters the column at time t must meet:
 
-- shift at 5 ns. Scan enable changes in the middle of a cycle, which leaves
-  at least 1.9 ns on either side. It falls half a cycle before the capture
-  edge and rises half a cycle after it, and no dead cycle is needed.
-- capture at the functional period (888.9 ps). Scan enable settles across
-  the column within 497.2 ps (771.5 less 274.3 ps), less than one period.
-  It may fall between 31.5 ps plus the SE hold time and 358.9 ps (888.9 plus
-  241.5 less 771.5 ps) less the SE setup time and the frame buffer after
-  the last shift edge, so the capture can come one core period after that
-  edge. A tester that cannot place the change in this window keeps the
-  capture two core periods after the last shift edge, as in release 1.0.
+- hold: t + earliest scan enable >= latest clock + SE hold time,
+- setup: t + latest scan enable + frame buffer + SE setup time <= T +
+  earliest clock.
+
+=======================================================  ==========================  ==========================
+bound on t after the edge, without SE times and buffer   SS                          FF
+=======================================================  ==========================  ==========================
+earliest t (hold)                                        294.9 - 265.2 = 29.7        294.9 - 150.1 = 144.8
+latest t for T = 888.9 ps (setup)                        888.9 + 237.6 - 743.7       888.9 + 0 - 429.2 = 459.7
+                                                         = 382.8
+=======================================================  ==========================  ==========================
+
+The window is the intersection of the two corners, from 144.8 ps (FF) to
+382.8 ps (SS) after the edge at the column's ``clk`` port. TT lies between
+the two (191.5 ps earliest at copy 0, 3 x 86.9 + 282.0 = 542.7 ps latest
+at copy 3).
+
+``pclk`` reaches the registers earlier than ``clk`` at every corner (171.9
+against 266.3 ps on average at SS, flat-timing, r11). Its latest arrival in
+the column is not measured. The copy's ``pclk`` spread of 16.8 ps (98.4 to
+115.2 ps at SS, integration-figures, r11) and the 5% derate on the 74.6 ps
+trunk put it near 192 ps at SS, far below the 294.9 ps of ``clk``, so
+the ``clk`` bound also covers the hold side of the ``pclk`` registers. Both
+clocks give their last shift edge at the same tester edge.
+
+The tester windows are then:
+
+- shift at 5 ns. Scan enable changes in the middle of a cycle, at 2,500 ps.
+  The change then comes 2,355.2 ps after the hold bound (2,500 less
+  144.8 ps) and 1,993.9 ps before the setup bound of the next edge (5,000
+  plus 237.6, less 743.7 and 2,500 ps), less the SE hold and setup times
+  and the frame buffer. It falls half a cycle before the capture edge and
+  rises half a cycle after it, and no dead cycle is needed.
+- ``clk`` capture at the functional period (888.9 ps). Scan enable settles
+  across the column within 478.5 ps at SS (743.7 less 265.2 ps) and
+  279.1 ps at FF (429.2 less 150.1 ps), less than one period. It may fall
+  between 144.8 ps plus the SE hold time and 382.8 ps less the SE setup time
+  and the frame buffer after the last shift edge, so the capture can come
+  one core period after that edge. A tester that cannot place the change in
+  this window keeps the capture two core periods after the last shift edge,
+  as in release 1.0.
+- ``pclk`` capture. We have not timed a ``pclk`` capture in the tester
+  cycle of the ``clk`` capture, so we ask the tester to give ``pclk`` its
+  capture edge at the next tester edge, 5 ns after the last shift edge and
+  with ``clk`` held, and to keep scan enable low until it has passed. The
+  ``pclk`` registers then see the shift window. This rule comes from the
+  figures above, not from a simulation.
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes after a release. The
+spare list ``views/txpc_spares.csv`` is generated from the routed block and
+gives one cell a row: the instance, its kind (the master, or
+``revision_tie``), the master, the centre in um and the group. A metal-only
+change picks its cells from this list.
+
+- 32 groups of 15 cells stand on an 8 by 4 grid over the die, 480 cells in
+  all, 1.00% of the 48,016 placed cells (check-spares, r11). Each group
+  holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx1``, one ``BUFx2``, one
+  ``AOI22x1``, one ``OAI22x1``, one ``XOR2x1``, two ``DFFASRHQNx1``, one
+  ``TIEHIx1`` and two ``TIELOx1``, all RVT.
+- 16 more rows of the list, group ``revision``, are the partner ties of the
+  REVISION register. Each sits next to its tie and has the other polarity,
+  so a new revision value is a change of metal only.
+- Gate inputs are tied low and outputs are open. Every point of the rows
+  lies within 20 um of a spare of each kind, and the farthest is 19.79 um
+  from a ``NAND2x1`` (check-spares, r11).
+- The 64 spare registers have ``D`` low, ``SETN`` and ``RESETN`` high and
+  their clock pins joined to the clock tree. Of these, 60 are on ``clk``,
+  ahead of the root gates. The second register of groups 21, 22, 29 and 30, nearest the
+  APB side, is on ``pclk`` (``spare_NN_DFFASRHQNx1_pclk``). They are clocked
+  on every edge, also while the stream idles.
+- The spare registers are not scan flops and lie in no scan chain. A change
+  that uses one adds a register that scan neither controls nor observes.
 
 Power
 -----
 
 The copy's supply pins are its M7 straps, 0.544 um wide and as tall as the
 block, 19 for each rail at a pitch of 10.8 um: VSS at x = 1.728 + 10.8 n um
-and VDD at x = 2.400 + 10.8 n um, for n = 0 to 18 (views). Nothing of the
-block lies above M7.
+and VDD at x = 2.400 + 10.8 n um, for n = 0 to 18 (views, r11). Nothing of
+the block lies above M7.
 
 The block's drop was solved with every M7 pin held at the supply, so the
 chip must join every pin of both rails. The column's drop was solved on
@@ -490,8 +609,8 @@ a copy and 2.0% in the grid above it.
 =========================  ==========  ========  ========  ================
 level                      share       VDD       VSS       run
 =========================  ==========  ========  ========  ================
-``txpc``, M1 to M7         1.0%        0.72%     0.68%     sign-off, r06
-``txpc_column``, M8, M9    2.0%        0.81%     0.91%     sign-off, r07
+``txpc``, M1 to M7         1.0%        0.68%     0.64%     sign-off, r11
+``txpc_column``, M8, M9    2.0%        0.81%     0.91%     sign-off, r11
 =========================  ==========  ========  ========  ================
 
 A chip grid other than this one must meet the 2.0% share by its own
@@ -499,32 +618,41 @@ analysis.
 
 The power and drop figures count each SRAM at 1.8 mW on top of its view's
 own figure, as the specification asks. On the workload run at TT a copy
-draws 59.3 mW, which is 84.8 mA on each rail at 0.7 V, and 26.7 mW of it
+draws 59.6 mW, which is 85.1 mA on each rail at 0.7 V, and 26.7 mW of it
 are the SRAMs (15.9 mW from their views and 6 x 1.8 mW). The column draws
-237.6 mW (sign-off, r06 and r07).
+238.6 mW (sign-off, r11).
 
-With the stream idle, a copy draws 1.40 mW at TT on the final netlist with
-its parasitics: 0.631 mW in the standard cells and 0.773 mW of SRAM
+With the stream idle, a copy draws 1.83 mW at TT on the final netlist with
+its parasitics: 1.053 mW in the standard cells and 0.773 mW of SRAM
 leakage from their views, without the 1.8 mW per SRAM. Over the full-load
-window of the same run it draws 49.3 mW, of which 33.4 mW are standard
-cells, so idle cell power is 1.89% of full load, against 15%
-(check-power on the final netlist).
+window of the same run it draws 49.6 mW, of which 33.7 mW are standard
+cells, so idle cell power is 3.12% of full load, against 15%
+(check-power on the final netlist, r11). Release 1.0 had 0.631 mW and
+1.89%. Part of the rise is the spare registers and the branches that reach
+them, which run on every edge (``floorplan.rst``).
 
 What was not checked
 --------------------
 
 - SRAM timing. The SRAMs' views are typical only, so the SRAM paths, the
   SRAMs' minimum period and their power at SS and FF are estimates. The
-  thinnest of these is 13.8 ps of hold at FF.
+  thinnest of these is 16.6 ps of hold at FF (integration-figures, r11).
 - The kit's DRC deck reads a sample of windows: 40 of 200 in the block
-  (r06) and 185 of 924 in the column (r07). Rule breaks in the other
+  and 185 of 924 in the column (sign-off, r11). Rule breaks in the other
   windows stay unseen, apart from what the router's own rules catch.
 - Current density. Sign-off does not judge it, and the kit gives no limit.
-  The largest current in one segment is 0.62 mA (VDD) in the block (r06)
-  and 6.9 mA (VDD) in the M9 under a bump in the column (r07).
+  The largest current in one segment is 0.61 mA (VDD) in the block and
+  6.9 mA (VDD) in the column's grid (sign-off, r11).
 - Scan enable. Its settling across the column, its hold against the capture
   edge and the windows above are derived from the figures and were not
-  simulated with delays.
+  simulated with delays. At FF the column's earliest and latest ``clk``
+  arrivals and, at every corner, those of ``pclk`` were not measured, and
+  the windows rest on the bounds given there.
+- The scan-enable tree's largest loads and the root's input transition were
+  measured on its first build, on the release 1.0 layout, and not in r11.
+- The sweep of the clock pin transition and the column trunk's transition
+  are release 1.0 figures (r09 and r07) and were not repeated on the 1.1
+  layout.
 - The spread of reset release between copies is argued from the
   feedthrough figures. The column's four-state reset check runs without
   delays.
@@ -537,25 +665,32 @@ What was not checked
 Runs behind the figures
 -----------------------
 
-The block's layout is the one signed off in r06, which the clean rebuilds
-of r08 and r10 reproduced unchanged. Its views and the column were written
-again in r09 (views with sign-off's delay model, the column from the
-delivered LEF), and the own checks named below ran in r09 and again in the
-release run r10, which ``make signoff SIGNOFF_FLAGS=--release`` made from a
-clean checkout. Figures from r06 and r07 that r10 repeats are cited by the
-earlier run.
+Release 1.1 was laid out again in r11, from the same outline, pins and pin
+order, and the own checks named below ran on that layout. The block's
+sign-off ended ``SIGNOFF PASS txpc: 29 passed``. The column's stopped in
+coverage alone, whose build of the column bench failed to compile in the
+simulator's generated code; the bench was changed (``runs/r11_integration.rst``).
+The release run r12 rebuilt both levels from the release commit with the
+same DEF, netlist and parasitics as r11, and its release runs ended ``SIGNOFF
+PASS`` on both levels (``runs/r12_release.rst``). The figures of release 1.0
+that the notes still quote come from r07 and r09. Release 1.0 itself is the
+layout signed off in r06 and rebuilt unchanged by the release run r10.
 
 ======================  ==========================================  ==================================================
 run                     target                                      log or report
 ======================  ==========================================  ==================================================
-r06                     ``signoff run signoff/txpc.toml``           ``build/signoff/txpc/report.json``,
-                                                                    ``runs/r06_block_signoff.rst``
-r07                     ``signoff run signoff/txpc_column.toml``    ``build/signoff/txpc_column/report.json``,
-                                                                    ``runs/r07_column.rst``
+r11                     ``signoff run signoff/txpc.toml`` and       ``build/signoff/txpc/report.json``,
+                        ``signoff run signoff/txpc_column.toml``    ``build/signoff/txpc_column/report.json``,
+                        on the 1.1 layout, then the own checks      ``runs/r11_integration.rst``
 views                   ``make views``                              ``build/txpc/logs/views_SS.log``, ``_TT``, ``_FF``,
                                                                     and the views in ``build/txpc/views/``
 check-views             ``make check-views``                        ``build/checks/views.log``
-column-layout           ``make column-layout``                      ``build/txpc_column/final.figures``
+check-clock             ``make check-clock``                        ``build/checks/clock.log``
+check-lef               ``make check-lef``                          ``build/checks/lef.log``
+check-spares            ``make check-spares``                       ``build/checks/spares.log``
+scan stitch             the layout's scan stitch stage              ``build/txpc/logs/scan_stitch.log``
+column-layout           ``make column-layout``                      ``build/txpc_column/final.figures``,
+                                                                    ``build/txpc_column/final.v``
 flat-timing             ``make flat-timing``                        ``build/txpc_column/flat/func_SS.log``, ``_TT``,
                                                                     ``_FF``
 check-column-clock      ``make check-column-clock``                 ``build/checks/column/clock.log``
@@ -567,8 +702,9 @@ integration-figures     ``make integration-figures``                ``build/txpc
                                                                     ``FF.log``
 pin-order               ``flow/pin_order.py`` on the final DEF, as  ``views/txpc_pins.csv``
                         ``make views`` runs it
-r09                     own checks and both levels' sign-off on     ``runs/r09_closure.rst``
-                        the new views and column
-r10                     ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r10_release.rst``,
-                        from a clean checkout                       ``build/signoff_steps/``
+r07 (release 1.0)       ``signoff run signoff/txpc_column.toml``    ``runs/r07_column.rst``
+r09 (release 1.0)       own checks and both levels' sign-off on     ``runs/r09_closure.rst``
+                        the views and column of release 1.0
+r10 (release 1.0)       ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r10_release.rst``
+                        from a clean checkout
 ======================  ==========================================  ==================================================

@@ -92,7 +92,13 @@ itself; ``--only coverage,bench`` then passed (5 of 5 and 14 of 14). The
 column's figures went into ``runs/signoff.csv``; the release run r12 runs the
 column again in full.
 
-Every own check of ``make signoff`` passed on this layout
-(``build/r11_checks``).
+Every own check of ``make signoff`` passed on this layout. Of the spoiled
+variants (``make -k checks-spoiled`` and ``checks-column-spoiled``), every
+one failed as it must but ``check-clock-spoiled``: its case moved the first
+leaf buffer it found, which on this layout already lay near the corner it
+was moved to, and the check passed it (skew 55.3 ps). The case now moves the
+leaf buffer farthest from that corner, and the check fails it (891.9 ps of
+insertion, 684.9 ps of skew); the other variants were run again with it and
+all failed.
 ``make ci`` in a fresh clone of a8b2c51 with an empty HOME ended
 ``7 passed, 0 failed``.

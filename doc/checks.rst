@@ -81,8 +81,9 @@ target                            spoiled input
                                   (``tests/cases/scan_chain_spoiled.tcl``)
 ``check-slvt-spoiled``            simple gates swapped to SLVT
                                   (``tests/cases/slvt_spoiled.tcl``)
-``check-clock-spoiled``           one leaf clock buffer shrunk and moved to the core
-                                  corner (``tests/cases/clock_tree_spoiled.tcl``)
+``check-clock-spoiled``           the leaf clock buffer farthest from the core's
+                                  south-west corner shrunk and moved there
+                                  (``tests/cases/clock_tree_spoiled.tcl``)
 ``check-power-spoiled``           the five root clock gates held open
                                   (``tests/cases/clock_gates_open.sed``)
 ``check-views-spoiled``           30 ps more setup on ``in_valid`` in the SS view

@@ -20,6 +20,7 @@ r08  clean clone (3d1bc02)     make signoff    +25.9    0.0        +8.3     0   
 r09  views, column (47907e4)   sign-off PASS   +25.9    0.0        +8.3     0         0      10,645.9     ``r09_closure``
 r10  release 1.0 (6775900)     make signoff    +25.9    0.0        +8.3     0         0      10,645.9     ``r10_release``
 r11  1.1 layout (ef7f2d3)      sign-off PASS   +49.0    0.0        +7.4     0         0      10,665.2     ``r11_integration``
+r12  release 1.1 (87291c6)    make signoff    +49.0    0.0        +7.4     0         0      10,665.2     ``r12_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both

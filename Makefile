@@ -805,3 +805,6 @@ handoff: views $(B)/views/$(DESIGN)_pins.csv $(B)/views/$(DESIGN)_spares.csv $(H
 	  $(B)/views/$(DESIGN)_pins.csv $(B)/views/$(DESIGN)_spares.csv $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@ls -R $(HANDOFF_DIR)
+
+# RELEASE 1.2
+include eco/eco.mk

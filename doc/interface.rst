@@ -127,9 +127,11 @@ address        name       dom   fields
 0x004          BRIDGE     apb   RO ``[0]`` CORE_RESET (synchronized core reset),
                                 ``[1]`` BUSY (a handshake is in progress)
 0x008          REVISION   apb   RO ``[15:8]`` MAJOR, ``[7:0]`` MINOR, ``[31:16]`` read 0.
-                                Release 1.1 reads ``0x00000101``.
+                                Release 1.1 reads ``0x00000101``, release 1.2 reads
+                                ``0x00000102``.
 0x010          STATUS     core  sticky, write 1 to clear: ``[0]`` DELAY_JUMP, ``[1]`` NO_MATCH,
-                                ``[2]`` SATURATED, ``[3]`` STROBE_LOST
+                                ``[2]`` SATURATED, ``[3]`` STROBE_LOST, ``[4]`` OUTPUT_STALL
+                                (release 1.2, reads 0 in release 1.1)
 0x014          SLOT       core  RO ``[3:0]`` SET in use, ``[8]`` LOADED (a set has been
                                 applied since reset), ``[16]`` PENDING (a switch is pending)
 0x018          SLOT_TIME  core  RO time base latched at the last strobe
@@ -140,6 +142,29 @@ address        name       dom   fields
 Core-domain registers reset with the core. The coefficient store has no
 reset. ID and REVISION are constants, so they read the same value in the
 first access after either reset and while the core is in reset.
+
+STATUS
+~~~~~~
+
+Each STATUS bit is set by its event at a rising ``clk`` edge and stays set
+until firmware writes 1 to it. Writing 0 leaves a bit as it is. An event at
+the edge where a clear acts wins, so the bit stays set and no event is lost.
+A core reset clears every bit. An APB reset alone leaves them as they are.
+
+OUTPUT_STALL (bit 4) is set at every rising ``clk`` edge at which
+``out_valid`` is high and ``out_ready`` is low, that is, at every edge where
+an output waits for the DFE. ``out_ready`` low while ``out_valid`` is low
+sets nothing, and neither does a stream taken at full rate.
+
+Bits 4:0 are read through the same command handshake. The core takes a
+command from the handshake at one ``clk`` edge (the capture edge) and answers
+from the state after that edge. A read therefore returns every event up to
+and including the capture edge, and an event at a later edge is returned by
+the next read. A write of 1 acts at the edge after the capture edge, so it
+clears the events up to the capture edge, and an event at the edge where it
+acts leaves the bit set. The block bench measures both boundaries for
+OUTPUT_STALL and finds them one edge apart (run ``test=output_stall`` of the
+release 1.2 bench, as sign-off's bench check runs it).
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~
@@ -187,6 +212,8 @@ strobes closer than a load                   A strobe with the same mark replace
                                              a third with yet another mark is dropped and
                                              sets STROBE_LOST.
 strobe with no matching enabled set          The current set goes on; NO_MATCH is set.
+STATUS event at the edge where a clear of    The event wins and the bit stays set.
+its bit acts
 a slip with the window empty                 The output waits for the samples it needs.
 input buffer full                            ``in_ready`` falls; nothing is lost.
 output stalled long                          The skid buffer fills, then the timing control

@@ -395,6 +395,34 @@ The layout must also hold these nets unchanged from the floorplan on. The
 placement repair otherwise gives a second load pin of a tie net a new tie
 cell of its own, and that pin would keep the old value after a metal change.
 
+Release 1.2 moves REVISION from ``0x0101`` to ``0x0102``, so bits 0 and 1
+move to the tie of the other polarity.
+
+Output stall flag
+~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds STATUS[4] OUTPUT_STALL (``interface.rst``) as a metal-only
+change on the routed block of release 1.1. The flag is built from spare cells
+alone, and the RTL of release 1.2 (``eco/rtl.patch``, which make applies to a
+copy of ``rtl/``) describes exactly that logic, so that the equivalence check
+proves the changed layout against it:
+
+- The flag is one spare register (``DFFASRHQNx1``) in ``txpc_core_regs``.
+  Like every spare register it has an asynchronous reset, taken from the
+  synchronized core reset that the other core registers use synchronously.
+- It loads ``(flag and not clear) or (out_valid and not out_ready)``, where
+  the clear is a register write of STATUS with ``PWDATA[4]`` high.
+- Its read is ORed into bit 4 of the core's read-data register, after the
+  read multiplexer, when a register command addresses STATUS. Bits 3:0
+  pass the multiplexer in the same cycle, so all five bits of one read
+  describe the same edge.
+- ``out_valid`` and ``out_ready`` are the port register and the port, so the
+  flag sees exactly what the DFE sees.
+
+The flag is not in a scan chain, because the spare registers have an
+asynchronous reset and are not scan flops. ``verification.rst`` says what
+scan loses with it.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -11,6 +11,10 @@ ECO_TREE_FILES := $(shell find $(ECO_TREE_DIRS) -type f ! -name '*.pyc' ! -path 
 ECO_RTL_SOURCES := $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(RTL_SOURCES))
 EB := build/$(DESIGN)_eco
 
+# The rules below are left out of the sub-make that synthesizes the patched
+# RTL into the same folder.
+ifneq ($(B),$(EB))
+
 # PATCHED TREE
 $(ECO_DIR)/tree.sum: FORCE
 	$(call stamp,$(ECO_PATCHES) $(ECO_TREE_FILES),)
@@ -56,9 +60,9 @@ eco-start: $(EB)/start.ok
 # the plan, and spares from the spare list by their distance to those nets.
 ECO_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
 
-$(EB)/eco_plan.tcl: $(EB)/start.ok flow/eco_plan.py $(B)/final.def $(B)/views/$(DESIGN)_spares.csv
+$(EB)/eco_plan.tcl: $(EB)/start.ok $(ECO_DIR)/tree.done flow/eco_plan.py $(B)/final.def $(B)/views/$(DESIGN)_spares.csv
 	python3 flow/eco_plan.py --netlist $(B)/final.v --def $(B)/final.def --spares $(B)/views/$(DESIGN)_spares.csv \
-	  --liberty $(ECO_LIBS) --plan $@ --record $(EB)/eco_plan.txt
+	  --liberty $(ECO_LIBS) --revision-rtl $(ECO_TREE)/rtl/txpc_apb_regs.sv --plan $@ --record $(EB)/eco_plan.txt
 
 eco-plan: $(EB)/eco_plan.tcl
 
@@ -66,20 +70,38 @@ eco-plan: $(EB)/eco_plan.tcl
 $(EB)/eco.sum: $(EB)/eco_plan.tcl $(B)/final.odb flow/eco.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(EB)/eco_plan.tcl $(B)/final.odb flow/eco.tcl $(FLOW_COMMON),$(THREADS))
 
-$(EB)/final.odb: $(EB)/eco.sum
+$(EB)/fill.odb: $(EB)/eco.sum
 	@mkdir -p $(EB)/logs
 	start=$$(date +%s); \
 	BUILD_DIR=$(EB) ECO_START=$(B)/final.odb ECO_PLAN=$(EB)/eco_plan.tcl $(LAYOUT) flow/eco.tcl \
 	  > $(EB)/logs/eco.log 2>&1 || { tail -30 $(EB)/logs/eco.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" >> $(EB)/stage_times.txt
 
+# The final stage of 1.1 writes the netlist, DEF, parasitics and reports.
+$(EB)/final.odb: $(EB)/fill.odb flow/final.tcl
+	start=$$(date +%s); \
+	BUILD_DIR=$(EB) $(LAYOUT) flow/final.tcl > $(EB)/logs/final.log 2>&1 || { tail -30 $(EB)/logs/final.log; exit 1; }; \
+	echo "final $$(( $$(date +%s) - start )) s" >> $(EB)/stage_times.txt
+
 $(EB)/final.def $(EB)/final.v $(EB)/final.spef: $(EB)/final.odb
 
-eco: $(EB)/final.odb
-	@cat $(EB)/eco.figures
+$(EB)/eco_timing.txt: $(EB)/final.odb flow/eco_timing.tcl
+	BUILD_DIR=$(EB) ECO_PLAN=$(EB)/eco_plan.tcl $(LAYOUT) flow/eco_timing.tcl \
+	  > $(EB)/logs/eco_timing.log 2>&1 || { tail -30 $(EB)/logs/eco_timing.log; exit 1; }
+
+# Every net whose pins or wires differ from 1.1, with its layers, and the
+# masks that the change touches.
+$(EB)/eco_layers.txt: $(EB)/final.odb flow/eco_report.py
+	python3 flow/eco_report.py $(B)/final.def $(EB)/final.def --out $@
+
+eco: $(EB)/final.odb $(EB)/eco_timing.txt $(EB)/eco_layers.txt
+	@cat $(EB)/eco_plan.txt $(EB)/final.figures $(EB)/eco_timing.txt
+	@sed -n '2,8p' $(EB)/eco_layers.txt
 
 $(EB)/final.gds: $(EB)/final.odb flow/gds.py
 	klayout -zz -rd def_file=$(EB)/final.def -rd gds_file=$@ -rd top=$(DESIGN) -r flow/gds.py \
 	  > $(EB)/logs/gds.log 2>&1 || { tail -30 $(EB)/logs/gds.log; exit 1; }
 
 eco-gds: $(EB)/final.gds
+
+endif

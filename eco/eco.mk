@@ -104,4 +104,6 @@ $(EB)/final.gds: $(EB)/final.odb flow/gds.py
 
 eco-gds: $(EB)/final.gds
 
+include tools/eco_checks.mk
+
 endif

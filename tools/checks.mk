@@ -14,10 +14,15 @@ activity = --activity $(1) --activity-scope $(2) --activity-from $(3)
 CHECK_LAYOUT = $(LAYOUT_TOOL) -exit -no_splash -threads 2 -no_init
 
 # CLOCK-GATE RULES
-# The gate bench wraps the testbench and repeats every run of designs/txpc.json on RTL.
+# The gate bench wraps the testbench and repeats every run of the design file
+# on RTL. Release 1.2 sets the bench folder, design file and defines for its
+# patched tree.
 .PHONY: check-gates check-gates-spoiled mutant-proof mutant-proof-spoiled
-GATE_BENCH := tb/txpc_tb.sv tb/txpc_gate_tb.sv
-GATE_RUNS := python3 -c "import json; print('\\n'.join(json.load(open('designs/txpc.json'))['bench']['plusargs']))"
+GATE_BENCH_DIR := tb
+GATE_DESIGN := designs/txpc.json
+GATE_DEFINES :=
+GATE_BENCH = $(GATE_BENCH_DIR)/txpc_tb.sv $(GATE_BENCH_DIR)/txpc_gate_tb.sv
+GATE_RUNS = python3 -c "import json; print('\\n'.join(json.load(open('$(GATE_DESIGN)'))['bench']['plusargs']))"
 GATE_MUTANTS := gate_interp_reset:txpc_activity gate_nco_reset:txpc_activity gate_eval_pending:txpc_activity \
   cordic_reset_inverted:txpc_cordic nco_busy_high:txpc_nco
 
@@ -26,14 +31,14 @@ gate_runs = mkdir -p $(2); status=0; runs=0; \
   while read -r args; do \
     runs=$$((runs + 1)); \
     log=$(2)/$$(echo $$args | tr -d + | tr ' ' ,).log; \
-    if $(call simulate,txpc_gate_tb,-Itb $(patsubst rtl/%,$(1)/%,$(RTL_SOURCES)) $(CHECK_MACROS) $(GATE_BENCH),$(CHECK_CELLS),,$$args) \
+    if $(call simulate,txpc_gate_tb,-I$(GATE_BENCH_DIR) $(patsubst rtl/%,$(1)/%,$(RTL_SOURCES)) $(CHECK_MACROS) $(GATE_BENCH),$(CHECK_CELLS),$(GATE_DEFINES),$$args) \
         > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
       echo "PASS $$args: $$(grep '^gated edges' $$log)"; \
     else \
       echo "FAIL $$args: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log)"; status=1; \
     fi; \
   done < <($(GATE_RUNS)); \
-  if [ $$runs -eq 0 ]; then echo "FAIL no runs read from designs/txpc.json"; status=1; fi; \
+  if [ $$runs -eq 0 ]; then echo "FAIL no runs read from $(GATE_DESIGN)"; status=1; fi; \
   test $$status -eq 0
 
 # The cell models are named in the Makefile after this file is read, so they

@@ -1,0 +1,95 @@
+# OWN CHECKS ON THE PATCHED TREE
+.PHONY: eco-check-reset-rtl eco-check-gates eco-mutants eco-mutants-spoiled
+ECO_CK := $(CK)/eco
+ECO_DESIGN_FILE := designs/$(DESIGN)_eco.json
+ECO_BENCH := $(ECO_TREE)/tb/txpc_tb.sv
+ECO_DEFINES := TXPC_CASES='"$(ECO_TREE)/tests/cases"'
+
+# RESET, FOUR STATES
+eco-check-reset-rtl: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	@mkdir -p $(ECO_CK)
+	$(call simulate,reset_check_tb,$(ECO_RTL_SOURCES) $(RESET_SOURCES),$(CHECK_CELLS)) 2>&1 | tee $(ECO_CK)/reset_rtl.log
+
+# CLOCK-GATE RULES
+eco-check-gates: GATE_BENCH_DIR := $(ECO_TREE)/tb
+eco-check-gates: GATE_DESIGN := $(ECO_DESIGN_FILE)
+eco-check-gates: GATE_DEFINES := $(ECO_DEFINES)
+eco-check-gates: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	@mkdir -p $(ECO_CK)
+	$(call gate_runs,$(ECO_TREE)/rtl,$(ECO_CK)/gates) 2>&1 | tee $(ECO_CK)/gates.log
+
+# MUTANTS OF THE NEW LOGIC
+# NAME:MODULE, with eco/mutants/NAME.sed applied to the patched module
+ECO_MUTANTS := stall_set_and:txpc_core_regs stall_ready_polarity:txpc_core_regs stall_hold_dropped:txpc_core_regs \
+  clear_bit:txpc_core_regs clear_on_read:txpc_core_regs read_without_access:txpc_core_regs read_bit:txpc_core_regs \
+  reset_value:txpc_core_regs valid_tied:txpc revision:txpc_apb_regs
+ECO_MUTANT_TESTS := output_stall registers core_reset apb_reset
+
+# eco_runs TESTS: the runs of the design file with these tests, in this order
+eco_runs = python3 -c "import json, sys; runs = json.load(open('$(ECO_DESIGN_FILE)'))['bench']['plusargs']; \
+  print('\\n'.join(run for test in sys.argv[1:] for run in runs if run.split()[0] == '+test=' + test))" $(1)
+
+# eco_bench RTL_DIR, BENCH, PLUSARGS, LOG: fails unless the run passes
+eco_bench = $(call simulate,txpc_tb,-I$(ECO_TREE)/tb $(patsubst rtl/%,$(1)/%,$(RTL_SOURCES)) $(CHECK_MACROS) $(2),$(CHECK_CELLS),$(ECO_DEFINES),$(3)) \
+  > $(4) 2>&1 && grep -q '^BENCH PASS' $(4) && ! grep -q 'BENCH FAIL' $(4)
+
+# A mutant that no run catches is proved against the patched module, as
+# mutant-proof does. A proof that fails or cannot run leaves it a survivor.
+eco_mutant_proof = others=$$(for file in $(ECO_RTL_SOURCES); do [ $$file = $(ECO_TREE)/rtl/$$module.sv ] || echo $$file; done); \
+  case $$module in txpc_apb_regs) clocks=pclk;; txpc) clocks="clk pclk";; *) clocks=clk;; esac; \
+  PROOF_DIR=$$copy/proof PROOF_TOP=$$module PROOF_SOURCE=$(ECO_TREE)/rtl/$$module.sv PROOF_SOURCES="$$others" \
+  PROOF_MUTATION=eco/mutants/$$name.sed PROOF_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" PROOF_CLOCKS="$$clocks" \
+  PROOF_THREADS=4 PROOF_WALL_S=600 tools/mutant_proof.sh > $$copy/proof.log 2>&1
+
+# eco_mutant_check WORK_DIR, BENCH, TESTS: one PASS or FAIL line a mutant
+eco_mutant_check = mkdir -p $(1); \
+  for file in eco/mutants/*.sed; do \
+    name=$$(basename $$file .sed); \
+    if ! echo " $(ECO_MUTANTS) " | grep -q " $$name:"; then echo "FAIL $$file is not in ECO_MUTANTS"; exit 1; fi; \
+  done; \
+  runs=$$($(call eco_runs,$(3))); \
+  if [ -z "$$runs" ]; then echo "FAIL no runs of $(3) in $(ECO_DESIGN_FILE)"; exit 1; fi; \
+  while read -r args; do \
+    log=$(1)/unmutated.$$(echo $$args | tr -d + | tr ' ' ,).log; \
+    if ! ( $(call eco_bench,$(ECO_TREE)/rtl,$(2),$$args,$$log) ); then \
+      echo "FAIL $$args fails with no mutant: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log)"; exit 1; fi; \
+  done <<< "$$runs"; \
+  caught=0; proved=0; survivors=""; \
+  for mutant in $(ECO_MUTANTS); do \
+    name=$${mutant%%:*}; module=$${mutant\#\#*:}; copy=$(1)/$$name; \
+    rm -rf $$copy; mkdir -p $$copy/rtl; cp $(ECO_RTL_SOURCES) $$copy/rtl/; \
+    sed -f eco/mutants/$$name.sed $(ECO_TREE)/rtl/$$module.sv > $$copy/rtl/$$module.sv; \
+    if cmp -s $(ECO_TREE)/rtl/$$module.sv $$copy/rtl/$$module.sv; then echo "FAIL $$name changes nothing"; exit 1; fi; \
+    by=""; \
+    while read -r args; do \
+      log=$$copy/$$(echo $$args | tr -d + | tr ' ' ,).log; \
+      if ! ( $(call eco_bench,$$copy/rtl,$(2),$$args,$$log) ); then \
+        by="$$args: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log)"; break; fi; \
+    done <<< "$$runs"; \
+    if [ -n "$$by" ]; then \
+      caught=$$((caught + 1)); echo "PASS $$name caught by $$by"; \
+    elif ( $(eco_mutant_proof) ); then \
+      proved=$$((proved + 1)); echo "PASS $$name survives every run and is proved equal to $$module"; \
+    else \
+      survivors="$$survivors $$name"; \
+      verdict=$$(grep -h 'Verdict' $$copy/proof.log | tail -1 | sed 's/.*Verdict: //' | cut -d: -f1); \
+      echo "FAIL $$name survives every run, and $$(tail -1 $$copy/proof.log | sed 's/^FAIL //') ($${verdict:-no verdict})"; \
+    fi; \
+  done; \
+  echo "mutants of the new logic: $$caught caught, $$proved proved equivalent, $$(echo $$survivors | wc -w) survived, of $(words $(ECO_MUTANTS))"; \
+  if [ -n "$$survivors" ]; then echo "FAIL survivors:$$survivors"; exit 1; fi
+
+eco-mutants: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	@mkdir -p $(ECO_CK)
+	( $(call eco_mutant_check,$(ECO_CK)/mutants,$(ECO_BENCH),$(ECO_MUTANT_TESTS)) ) 2>&1 | tee $(ECO_CK)/mutants.log
+
+# The spoiled bench judges no STATUS read in its monitor, and the run
+# output_stall is left out, so mutants of the new logic survive.
+ECO_SPOILED := $(ECO_CK)/mutants_spoiled
+
+eco-mutants-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	rm -rf $(ECO_SPOILED)
+	mkdir -p $(ECO_SPOILED)
+	sed 's/if (core_resets != resets_before) return;/return;/' $(ECO_BENCH) > $(ECO_SPOILED)/txpc_tb.sv
+	if cmp -s $(ECO_BENCH) $(ECO_SPOILED)/txpc_tb.sv; then echo "FAIL the spoiled bench is the bench"; exit 1; fi
+	$(call expect_failure,( $(call eco_mutant_check,$(ECO_SPOILED),$(ECO_SPOILED)/txpc_tb.sv,registers core_reset apb_reset) ),$(ECO_SPOILED).log,eco-mutants)

@@ -283,3 +283,166 @@ mutant   change                                    why it survived              
 Mutants 12 and 14 change no port, so the column bench cannot catch them and
 sign-off still counts them as survivors. ``make check-gates-spoiled`` applies
 both to a copy of the RTL and fails for each.
+
+Release 1.2
+-----------
+
+Release 1.2 adds STATUS[4] OUTPUT_STALL and reads REVISION ``0x0102``. The
+bench, model and case changes are patches in ``eco/``, which ``make
+eco-tree`` applies to a copy of the tree in ``build/eco/tree``.
+``designs/txpc_eco.json`` and ``designs/txpc_column_eco.json`` run the
+patched benches on the patched RTL.
+
+Tests of the new bit
+~~~~~~~~~~~~~~~~~~~~
+
+The model does not predict bit 4, and the cases read STATUS with mask
+``0xF``. A port monitor in each bench judges bit 4 of every STATUS read
+instead. It records every ``clk`` edge at which ``out_valid`` is high and
+``out_ready`` is low, and the start and end of every write of 1 to bit 4.
+A read must return 1 after a stall between the end of the last clear and
+the start of the read, and 0 when no stall came after the start of the last
+clear or core reset. A read that overlaps a stall or a clear may return
+either value. Stalls at the first three edges after ``s_rst_n`` falls are
+not counted, because the reset clears them.
+
+=====================  ==========================================================
+run                    what it shows for bit 4 and REVISION
+=====================  ==========================================================
+``output_stall``       A full-rate stream sets nothing, and neither does
+                       ``out_ready`` low while ``out_valid`` is low. One
+                       stalled edge sets the bit, a write of 0 keeps it and a
+                       write of 1 clears it. The stall sweep follows. An APB
+                       reset alone and a core reset alone, each in a long
+                       stall, are followed by a STATUS read.
+``core_reset``,        A STATUS read in the first access after each reset.
+``apb_reset``
+``registers``          REVISION reads ``0x00000102``, and a write of its
+                       complement changes nothing.
+every block run        The monitor judges every STATUS read of the case, and
+                       REVISION is read after every reset.
+every column run       Each copy in turn has ``out_ready`` held low alone. Only
+                       that copy reads bit 4 set, and a clear by hop clears it.
+                       REVISION reads ``0x0102`` from every copy after every
+                       reset.
+=====================  ==========================================================
+
+In ``output_stall`` the monitor judged 51 STATUS reads over 2,164 stalled
+edges, 24 of them with the bit set. The ``random``, ``stalls`` and ``wrap``
+runs stall 7,281, 331 and 34,631 edges. These counts are the same in the
+simulator (the unmutated runs of ``make eco-mutants``) and in sign-off's
+bench check on ``designs/txpc_eco.json``, where all twelve runs passed. The
+column's ten runs judged 76 to 116 STATUS reads each and passed in sign-off's
+bench check on ``designs/txpc_column_eco.json``.
+
+Read and clear boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stall sweep of ``output_stall`` starts each access at the same phase of
+``pclk`` against ``clk``, so the core takes every trial's command at the same
+edge after a reference edge. Twenty read trials start a stall at edges 32 to
+51 after the reference, and twenty clear trials end one there. The run
+printed:
+
+.. code-block:: text
+
+   stall sweep: a read returns stalls up to edge 41 after the reference, a clear keeps them from edge 42
+
+A read returns a stall whose first edge is 41 or earlier and misses one
+that starts at 42. A clear removes a stall that ends at 41 or earlier and
+keeps one that lasts to edge 42, the edge at which the clear acts. The two
+boundaries are one edge apart, as ``interface.rst`` specifies. The line is
+the same in the unmutated ``make eco-mutants`` run and in sign-off's bench
+check.
+
+Mutants of the new logic
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw has no mutant in the new lines, so ``make eco-mutants``
+applies ten mutants of its own, each a sed script in ``eco/mutants/``, to a
+copy of the patched RTL. Each mutant runs ``output_stall``, ``registers``,
+``core_reset`` and ``apb_reset`` in the simulator until one fails. A mutant
+that no run catches is proved against the patched module as ``make
+mutant-proof`` does, and survives if the proof does not end with exit 0.
+The check first runs the four runs with no mutant, and fails if any survives.
+
+=========================  ======================================================  ===============================
+mutant                     change                                                  outcome
+=========================  ======================================================  ===============================
+``stall_set_and``          hold and set terms of the next value ANDed              caught, ``output_stall``
+``stall_ready_polarity``   set while ``out_ready`` is high                         caught, ``output_stall``
+``stall_hold_dropped``     hold term dropped, so the bit is not sticky             caught, ``output_stall``
+``clear_bit``              clear decodes PWDATA bit 3                              caught, ``output_stall``
+``clear_on_read``          clear without the write term                            caught, ``output_stall``
+``read_without_access``    ``stall_read`` without ``register_access``              caught, ``output_stall``
+``read_bit``               the stall ORed into read data bit 3                     caught, ``output_stall``
+``reset_value``            the asynchronous reset sets the bit                     caught, ``output_stall``
+``valid_tied``             ``out_valid`` of the core registers tied high           caught, ``output_stall``
+``revision``               REVISION left at ``0x0101``                             caught, ``output_stall``
+=========================  ======================================================  ===============================
+
+``make eco-mutants`` ends with "10 caught, 0 proved equivalent, 0
+survived, of 10". In its first form the check failed with
+``read_without_access`` surviving. Without the access term, a coefficient
+read of ``0x410`` (set 0, word 2, low half, whose command address equals
+that of STATUS) returns bit 4 set while OUTPUT_STALL is set, and the proof
+against ``txpc_core_regs`` ended NOT-EQUIVALENT (exit 1). Only ``registers``
+read ``0x410``, with no stall and with bit 4 of the word set. The case
+generator of ``output_stall`` now reads ``0x410`` after the single stalled
+edge, where the word is 0, and the mutant fails there ("read 00000410 gave
+00000010, expected 00000000").
+
+``make eco-mutants-spoiled`` runs the same check with a bench whose monitor
+judges no read, and without ``output_stall``. Only ``revision`` is caught,
+nine mutants survive with their proofs failing, and the check fails as it
+must. The proof of ``valid_tied`` on ``txpc`` ends INCONCLUSIVE (exit 2),
+because the job file of the proof does not turn off the rule for designs
+with several clocks. A survivor in ``txpc.sv`` therefore always counts as a
+survivor.
+
+Sign-off's own mutant and coverage checks on ``designs/txpc_eco.json``
+(``--only mutants,coverage``, 4 cores) caught 28 of 30 mutants over all
+modules and 18 of 20 in control logic, with the same four survivors as
+release 1.1 (5, 16, 97 and 100). Coverage reached 100% of lines (794 of 794)
+and branches (342 of 342).
+
+Gate and reset checks on the patched tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-check-gates`` runs the gate bench of the patched tree over the
+twelve runs of ``designs/txpc_eco.json``, and all pass. The workload run
+counts 8,932 gated edges against 8,897 in release 1.1, because the patched
+bench adds STATUS reads. ``make
+eco-check-reset-rtl`` runs the four-state reset check on the patched RTL.
+None of the 17 controls is unknown after reset, over 236 ``clk`` edges.
+
+What scan does not test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The new register is a spare register with an asynchronous reset. It is not
+a scan flop, so scan patterns neither set nor observe its state.
+
+- The read path ends in ``cmd_rdata[4]``, a scan flop, and is observed
+  there. Its input from the new register and the clear decode are reached
+  only through the register.
+- The OAI22 next-state gate, the two buffers that delay ``out_ready`` and
+  the register's reset are not covered by scan patterns.
+
+Only the functional benches above test them.
+
+Weaknesses
+~~~~~~~~~~
+
+- The model leaves bit 4 to the bench monitor. A read that overlaps a
+  stall accepts either value, so the exact boundary rests on the sweep.
+- The column's compare clears bit 4 of the read value when the expected
+  value has it low, and leaves it to the monitor.
+- The samples of the column's one-copy stall are not compared with the
+  model.
+- The block's SLOT check after a core reset moved to the second access,
+  because the first access after the reset now reads STATUS.
+- The first STATUS read after every core reset of run ``core_reset`` ends with
+  PSLVERR, so its bit 4 is never judged there. The monitor judges the
+  later reads, which caught ``reset_value``. With the monitor switched off
+  in ``make eco-mutants-spoiled``, ``reset_value`` survived ``core_reset``.
+- Twelve runs is sign-off's maximum, so the new run took the last place.

@@ -2701,7 +2701,7 @@
 +ee87fcdb 199
 --- /dev/null
 +++ b/tests/cases/output_stall/stim.txt
-@@ -0,0 +1,99 @@
+@@ -0,0 +1,100 @@
 +write 0438 ffffff00
 +write 043c 00000000
 +write 0478 ffffff01
@@ -2780,6 +2780,7 @@
 +stall_pulse
 +drain
 +read 0010 00000000 0000000f
++read 0410 00000000 ffffffff
 +write 0010 ffffffef
 +read 0010 00000000 0000000f
 +write 0010 00000010

@@ -18,7 +18,7 @@
  
  # CASES
  def workload():
-@@ -626,8 +637,61 @@
+@@ -626,8 +637,63 @@
      return case
  
  
@@ -45,6 +45,8 @@
 +    case.stall_pulse()
 +    case.drain()
 +    case.read(txpc.STATUS_ADDRESS)
++    # a coefficient read whose word address is STATUS's must not show the flag
++    case.read(txpc.COEF_FIRST + 0x10)
 +    case.write(txpc.STATUS_ADDRESS, 0xFFFFFFEF)
 +    case.read(txpc.STATUS_ADDRESS)
 +    case.write(txpc.STATUS_ADDRESS, 0x00000010)
@@ -81,7 +83,7 @@
  
  
  # CHECKS
-@@ -686,8 +750,8 @@
+@@ -686,8 +752,8 @@
              lines.append(f"burst_strobe {command[1]:08x}")
          elif kind == "strobe":
              lines.append(f"strobe {command[1]:08x}")

@@ -104,6 +104,14 @@ $(EB)/final.gds: $(EB)/final.odb flow/gds.py
 
 eco-gds: $(EB)/final.gds
 
+# PICTURE
+# Spares used by the change in red on the grid of spare groups, and the
+# wires of every changed net in blue.
+.PHONY: eco-picture
+eco-picture: doc/$(DESIGN)_eco.png
+doc/$(DESIGN)_eco.png: $(EB)/eco_layers.txt flow/eco_picture.py
+	QT_QPA_PLATFORM=offscreen python3 flow/eco_picture.py $(EB)/final.def $(EB)/eco_layers.txt $(EB)/eco_plan.tcl $@
+
 include tools/eco_checks.mk
 
 endif

@@ -278,6 +278,13 @@ CHECK_POWER_SPEF ?= $(CHECK_FINAL_SPEF)
 CHECK_POWER_DIR ?= $(CK)/power
 CHECK_VIEW_DIR ?= $(B)/views
 
+# The netlist simulations of the own checks run this bench and design file.
+# Release 1.2 points them at the patched tree, whose cases lie elsewhere.
+CHECK_BENCH ?= tb/txpc_tb.sv
+CHECK_DESIGN ?= designs/txpc.json
+CHECK_BENCH_CASES ?=
+CHECK_BENCH_DEFINES = $(if $(CHECK_BENCH_CASES),TXPC_CASES='"$(CHECK_BENCH_CASES)"')
+
 # Per copy, from the plan's split of the specification's 350 ps and 80 ps
 CLOCK_INSERTION_PS := 295
 CLOCK_SKEW_PS := 60
@@ -364,12 +371,12 @@ check-clock-spoiled: $(CHECK_CLOCK_DEF)
 # IDLE AGAINST FULL-LOAD POWER
 # One workload run gives the windows, and one run for each window gives its
 # activity, from the window's start until the run is stopped at its end.
-POWER_SOURCES = $(CHECK_MACROS) $(CHECK_CELLS) tb/txpc_tb.sv scripts/power_window_tb.sv
+POWER_SOURCES = $(CHECK_MACROS) $(CHECK_CELLS) $(CHECK_BENCH) scripts/power_window_tb.sv
 POWER_SCOPE := power_window_tb.bench.dut
 
 define power_check
 	@mkdir -p $(2)
-	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,,+test=workload +figures) > $(2)/windows.log 2>&1 \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload +figures) > $(2)/windows.log 2>&1 \
 	  || { tail -20 $(2)/windows.log; exit 1; }
 	grep -q '^BENCH PASS' $(2)/windows.log || { echo "FAIL the workload run does not pass on $(1)"; exit 1; }
 	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)/windows.log; }; \
@@ -380,9 +387,9 @@ define power_check
 	echo "load window $$load_start to $$load_end ns, idle window $$idle_start to $$idle_end ns"; \
 	load_from=$$(awk "BEGIN {print int($$load_start * 1000)}"); \
 	idle_from=$$(awk "BEGIN {print int($$idle_start * 1000)}"); \
-	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,,+test=workload +stop_ns=$$load_end \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload +stop_ns=$$load_end \
 	  $(call activity,$(2)/load.saif,$(POWER_SCOPE),$$load_from)) > $(2)/load.log 2>&1; \
-	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,,+test=workload +stop_ns=$$idle_end \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload +stop_ns=$$idle_end \
 	  $(call activity,$(2)/idle.saif,$(POWER_SCOPE),$$idle_from)) > $(2)/idle.log 2>&1
 	CHECK_NETLIST=$(1) CHECK_SPEF=$(CHECK_POWER_SPEF) CHECK_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
 	  CHECK_LOAD_SAIF=$(2)/load.saif CHECK_IDLE_SAIF=$(2)/idle.saif \
@@ -460,7 +467,7 @@ REVISION_MOVED := FEFE
 REVISION_PARTNER := revision_tie_partner_
 REVISION_TIES := $(shell awk '$$2 == "revision_tie_pattern" {gsub(/[{}]/, "", $$3); print $$3}' flow/settings.tcl)
 REVISION_BITS := $(shell awk '$$2 == "revision_tie_count" {print $$3}' flow/settings.tcl)
-REVISION_RUN := python3 -c "import json; print(next(run for run in json.load(open('designs/txpc.json'))['bench']['plusargs'] \
+REVISION_RUN := python3 -c "import json; print(next(run for run in json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs'] \
   if run.split()[0] == '+test=registers'))"
 CHECK_REVISION_NETLIST ?= $(CHECK_FINAL_NETLIST)
 CHECK_REVISION_REFERENCE ?= $(CHECK_SYNTH_NETLIST)
@@ -469,7 +476,7 @@ CHECK_REVISION_DIR ?= $(CK)/revision
 # revision_read NAME, NETLIST, VALUE: the register run expecting VALUE
 define revision_read
 log=$(CHECK_REVISION_DIR)/$(1).log; \
-if $(call simulate_netlist,txpc_tb,$(2) $(CHECK_MACROS) tb/txpc_tb.sv,$(CHECK_CELLS),,$$run +revision=$(3)) > $$log 2>&1 \
+if $(call simulate_netlist,txpc_tb,$(2) $(CHECK_MACROS) $(CHECK_BENCH),$(CHECK_CELLS),$(CHECK_BENCH_DEFINES),$$run +revision=$(3)) > $$log 2>&1 \
     && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
   echo "FIGURE revision_read_$(1) 0x$(3)"; echo "PASS $(1) netlist reads 0x$(3)"; \
 else \
@@ -491,7 +498,7 @@ check-revision-metal: $(CHECK_CELLS)
 	  > $(CHECK_REVISION_DIR)/move.log 2>&1 || status=1; \
 	grep -E '^(FIGURE|NOTE|PASS|FAIL)' $(CHECK_REVISION_DIR)/move.log || { tail -5 $(CHECK_REVISION_DIR)/move.log; status=1; }; \
 	test -s $(CHECK_REVISION_DIR)/txpc_moved.v || { echo "FAIL no moved netlist was written"; exit 1; }; \
-	run=$$($(REVISION_RUN)) || { echo "FAIL no register run in designs/txpc.json"; exit 1; }; \
+	run=$$($(REVISION_RUN)) || { echo "FAIL no register run in $(CHECK_DESIGN)"; exit 1; }; \
 	$(call revision_read,release,$(CHECK_REVISION_NETLIST),$(REVISION_VALUE)); \
 	$(call revision_read,moved,$(CHECK_REVISION_DIR)/txpc_moved.v,$(REVISION_MOVED)); \
 	if [ $$status = 0 ]; then echo "PASS REVISION 0x$(REVISION_VALUE) to 0x$(REVISION_MOVED) moves every load and reads back"; \
@@ -718,8 +725,11 @@ flat-timing-spoiled:
 	$(call expect_failure,FLAT_MODE=func FLAT_CORNER=SS FLAT_SPOIL=tests/cases/flat_timing_spoiled.tcl $(FLAT_RUN),$(FLAT_DIR)/spoiled.log,flat-timing)
 
 # SIGN-OFF
-# Both levels are built to GDS, judged by the sign-off command and then by
-# the own checks, each step running even when an earlier one failed.
+# Release 1.1 is built to GDS at both levels, the change of release 1.2 is
+# made on it, and both levels of 1.2 are judged by the sign-off command and
+# then by the own checks, each step running even when an earlier one failed.
+# The lists of 1.2 stand in eco/signoff.mk. SIGNOFF_CHECKS are the own checks
+# of 1.1, which its hand-off gathers.
 .PHONY: signoff
 SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-spares check-floorplan \
   flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof \
@@ -727,7 +737,8 @@ SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power chec
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:
-	@SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS)" SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS)" SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS)" \
+	  SIGNOFF_HANDOFF=eco-handoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
 # HAND-OFF
 # The views, the routed netlist, parasitics, GDS, pin-order file and

@@ -104,6 +104,21 @@ $(EB)/final.gds: $(EB)/final.odb flow/gds.py
 
 eco-gds: $(EB)/final.gds
 
+# PIN CAPACITANCE
+# Every pin of the changed block's views stays within 0.1 fF of release
+# 1.1's committed views. The spoiled view gives out_ready 9.9 fF.
+.PHONY: eco-pin-caps eco-pin-caps-spoiled
+ECO_VIEW_CORNERS := SS TT FF
+
+eco-pin-caps: $(foreach corner,$(ECO_VIEW_CORNERS),$(EB)/views/$(DESIGN)_$(corner).lib)
+	python3 scripts/check_pin_caps.py --before $(foreach corner,$(ECO_VIEW_CORNERS),views/$(DESIGN)_$(corner).lib) \
+	  --after $^
+
+eco-pin-caps-spoiled: $(EB)/views/$(DESIGN)_SS.lib
+	@mkdir -p $(CK)/eco
+	sed '/pin("out_ready")/,/capacitance/ s/capacitance : .*;/capacitance : 9.9;/' $< > $(CK)/eco/spoiled_SS.lib
+	$(call expect_failure,python3 scripts/check_pin_caps.py --before views/$(DESIGN)_SS.lib --after $(CK)/eco/spoiled_SS.lib,$(CK)/eco/pin_caps_spoiled.log,eco-pin-caps)
+
 # PICTURE
 # Spares used by the change in red on the grid of spare groups, and the
 # wires of every changed net in blue.
@@ -113,5 +128,6 @@ doc/$(DESIGN)_eco.png: $(EB)/eco_layers.txt flow/eco_picture.py
 	QT_QPA_PLATFORM=offscreen python3 flow/eco_picture.py $(EB)/final.def $(EB)/eco_layers.txt $(EB)/eco_plan.tcl $@
 
 include tools/eco_checks.mk
+include eco/signoff.mk
 
 endif

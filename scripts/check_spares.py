@@ -12,6 +12,8 @@ parser.add_argument("--settings", default="flow/settings.tcl")
 parser.add_argument("--drop-group", type=int, action="append", default=[],
                     help="leave this group out, as a spoiled fabric")
 parser.add_argument("--step", type=float, default=0.5, help="sample pitch in um")
+parser.add_argument("--remaining", metavar="SPARE_LIST",
+                    help="after a metal change: only the spares in this list count, and their reach is reported, not held")
 arguments = parser.parse_args()
 
 SAMPLE_CHUNK = 4096
@@ -62,6 +64,7 @@ section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 pattern = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", re.S)
 macros = []
 spares = collections.defaultdict(list)
+names = collections.defaultdict(list)
 members = collections.defaultdict(collections.Counter)
 placed = 0
 for entry in section.split(";"):
@@ -86,9 +89,19 @@ for entry in section.split(";"):
     if number in arguments.drop_group:
         continue
     spares[master].append((left + width / 2, bottom + height / 2))
+    names[master].append(instance)
 
 if not members:
     fail("no spare groups in " + arguments.def_file)
+
+# FABRIC LEFT AFTER A CHANGE
+if arguments.remaining:
+    listed = {line.split(",")[0] for line in open(arguments.remaining) if line.startswith("spare_")}
+    for master in spares:
+        spares[master] = [centre for centre, name in zip(spares[master], names[master]) if name in listed]
+    used = sum(len(instances) for instances in names.values()) - sum(len(centres) for centres in spares.values())
+    print("FIGURE spare_cells_used %d" % used)
+
 for number in arguments.drop_group:
     if number not in members:
         fail("group %d to be dropped does not exist" % number)
@@ -138,11 +151,16 @@ for master in sorted(per_group):
         nearest[start:start + SAMPLE_CHUNK] = distance.min(axis=1)
     worst = int(nearest.argmax())
     print("FIGURE spare_reach_um.%s %.2f at (%.1f, %.1f)" % (master, nearest[worst], *points[worst]))
-    if nearest[worst] > reach:
+    if nearest[worst] > reach and arguments.remaining:
+        print("NOTE %s reaches %.2f um, over the %.1f um of the whole fabric" % (master, nearest[worst], reach))
+    elif nearest[worst] > reach:
         print("FAIL %s is %.2f um from (%.1f, %.1f), over %.1f um" % (master, nearest[worst], *points[worst], reach))
         status = 1
 
 if status:
     print("FAIL spare fabric")
     sys.exit(1)
-print("PASS spare fabric: every row point within %.1f um of a spare of each kind" % reach)
+if arguments.remaining:
+    print("PASS spare fabric after the change: every group complete, reach reported above")
+else:
+    print("PASS spare fabric: every row point within %.1f um of a spare of each kind" % reach)

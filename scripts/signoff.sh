@@ -4,7 +4,10 @@ set -uo pipefail
 
 log_dir=${SIGNOFF_LOG_DIR:-build/signoff_steps}
 make_command=make
+builds=${SIGNOFF_BUILDS:?no build targets given}
+levels=${SIGNOFF_LEVELS:?no sign-off configurations given}
 checks=${SIGNOFF_CHECKS:?no own checks given}
+handoff=${SIGNOFF_HANDOFF:?no hand-off target given}
 read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 mkdir -p "$log_dir"
 rm -f "$log_dir/closing.txt"
@@ -39,13 +42,15 @@ step() {
 }
 
 # LAYOUT
-step layout $make_command layout
-step column-layout $make_command column-layout
+for target in $builds; do
+  step "$target" $make_command "$target"
+done
 
 # SIGN-OFF COMMAND
-# The column's levels check reads the block's run from its default folder.
-step signoff_txpc signoff run signoff/txpc.toml -j 8 "${flags[@]}"
-step signoff_txpc_column signoff run signoff/txpc_column.toml -j 8 "${flags[@]}"
+# In the given order, since the column's levels check reads the block's run.
+for level in $levels; do
+  step "signoff_$level" signoff run "signoff/$level.toml" -j 8 "${flags[@]}"
+done
 
 # OWN CHECKS
 for target in $checks; do
@@ -58,7 +63,7 @@ done
   printf '%s\n' "${summary[@]}"
   echo "$passed passed, $failed failed"
 } > "$log_dir/steps.txt"
-step handoff $make_command handoff
+step handoff $make_command "$handoff"
 
 # SUMMARY
 echo

@@ -269,3 +269,192 @@ read only the requirements and the plan, and worked cases through them.
 The reviewer also asked whether the M5 straps cross the M5 signal pins in
 the north and south pin bands. Sign-off's LVS of the block finds no short,
 so no strap meets a pin.
+
+Review of release 1.2
+---------------------
+
+Release 1.2 adds STATUS[4] OUTPUT_STALL and moves REVISION to ``0x0102`` by a
+metal-only change on the routed block of release 1.1. The flag is a spare
+register with its next-state, clear and read gates taken from spare cells,
+and REVISION bits 0 and 1 move to their partner ties. A reviewer who had no
+part in the change read the specification, the interface, the RTL, bench
+and model patches, the mutants, the plan and edit scripts of the change and
+the records of its trial run, and worked cases through them.
+
+We ran the following on the trial database (``build/txpc_eco``), outside
+the repository:
+
+- ``signoff run`` on a copy of ``signoff/txpc.toml`` whose design, synthesis
+  netlist, DEF and GDS are those of the 1.2 build, with ``--only
+  equiv,rtl,slack,crossings`` and 4 cores. Every check passed. Equivalence
+  with the resynthesized netlist proved all 10,374 registers, and the RTL
+  check proved 10,534 of 11,016 registers with no difference in 64 random
+  runs of 20,000 cycles. Slack was +49.0 ps setup at SS and +7.5 ps hold at
+  FF. At the flag's ``RESETN`` recovery was +481.6 ps at SS and removal
+  +112.3 ps at FF.
+- The same configuration with ``--only
+  structure,electrical,routing,antenna,clocks``. Structure, electrical,
+  routing and clocks passed. Antenna was N/A because the kit has no antenna
+  rules.
+- A layout-timer script that reads ``final.odb`` and ``final.spef`` of
+  ``build/txpc`` and of ``build/txpc_eco`` with the functional constraints,
+  and reports the worst setup (SS) and hold (FF) slack through each existing
+  net that the change touches.
+
+These cases held. The gate plan gives exactly the patched RTL: a register
+command never meets a store read, because the handshake starts no command
+while one runs, and even if they met, both would OR the flag into the store
+word. The flag's reset value cannot reach the read data, because the flag
+reads 0 while its reset is asserted. A coefficient read of ``0x410`` (set
+0, word 2, low half), whose command address equals that of STATUS, is
+blocked by the access term at gate level too. The flag sits on the ungated
+``clk`` tree, and ``cmd_rdata[4]`` sits behind an inferred gate whose
+enable covers every register command. Hold from ``out_ready`` is +27.0 ps at FF.
+We did not check the column, the own scripts (scan shift, reset, clock,
+spares) on the changed layout, the benches on the changed netlist, power,
+drop, DRC, LVS or the rebuilt views, and we did not run sign-off with the
+change's own configuration (``signoff/txpc_eco.toml``) or its ``[frozen]``
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The flag's next-state gate (``spare_14_OAI22x1_1``) is placed 28 um
+       from the ``out_valid`` register and reads its output net directly.
+       That net grows from 20.7 to 49.6 um. Its load rises from 3.0 to
+       7.7 fF and its worst slew at SS from 61.5 to 130.6 ps. The ``out_valid``
+       port loses 46.5 ps of setup slack at SS (296.4 to 249.9 ps). The
+       port still meets its 355 ps budget, but the hand-off view
+       ``views/eco/txpc_SS.lib`` moves the clock-to-``out_valid`` arc at its
+       first table point from 347.5 to 388.1 ps (rise) and from 344.1 to
+       391.8 ps (fall). The ECO record lists only the new gate pins and gives
+       no 1.1 figures beside them.
+     - minor
+     - No change of the layout: the nearest spare group (07) is still
+       22.5 um from the register, so a buffered tap would save little. The
+       ECO record should give 1.1 and 1.2 slack and slew for every touched
+       net of 1.1, and the release and integration notes should give the
+       new ``out_valid`` arc to the chip team.
+     - reviewer's layout-timer comparison and sign-off electrical (passed);
+       open: a before-and-after table in the ECO record
+   * - W2
+     - The ``out_ready`` port buffer net grows from 3.5 to 23.7 um.
+       ``out_ready`` setup slack at SS falls from 101.2 to 92.0 ps. The new
+       path becomes the shortest one from the port, and hold at FF falls
+       from 28.6 to 27.0 ps. The pin capacitance does not change, because
+       the load sits behind the port buffer.
+     - note
+     - None needed. Record the two figures with the change.
+     - reviewer's layout-timer comparison; ``make eco-pin-caps`` for the
+       pin capacitance
+   * - W3
+     - The test notes state that scan observes the read path at
+       ``cmd_rdata[4]``. The flag's reset comes from
+       ``u_core_reset.stage_second``, which is a flop on a scan chain, so a
+       pattern can clear the flag but never set it. As a result, every
+       fault in ``register_access``, ``status_stalled`` and ``stall_read_n``
+       whose effect needs the flag at 1 is untested, and of the read path
+       only faults that force bit 4 high are caught. During shift the
+       flag's reset also toggles with the chain data, so after any scan test
+       the flag holds an unknown value until a core reset.
+     - minor
+     - Correct "What scan does not test" to list the untested gates and
+       fault classes, and state that the flag needs a core reset after
+       scan. A tester that uses two capture pulses could set the flag from
+       ``out_valid`` (a scan flop) and ``out_ready`` (a port) and then
+       observe it.
+     - open: test notes; the project has no fault-coverage run
+   * - W4
+     - The STATUS subsection defines the read and clear boundaries at the
+       capture edge, but nothing places that edge within the APB access
+       ("about six ``pclk`` cycles of wait states"). Firmware cannot tell
+       whether a stall in the cycle after ``PSEL`` rises is returned. The
+       sweep prints "edge 41 after the reference" but checks only that the
+       read and clear boundaries are one edge apart, so a block that
+       captured one edge later or earlier would still pass.
+     - minor
+     - State where the capture edge lies: within the access, after the
+       setup edge and before ``PREADY``, as a count of ``clk`` edges after
+       the ``pclk`` edge that starts the access phase, with the one-edge
+       spread of the request synchronizer. The sweep then checks its
+       measured edge against that count.
+     - open: stall sweep of run ``output_stall`` with an expected edge
+   * - W5
+     - Both benches drop stalls at the first three ``clk`` edges after
+       ``s_rst_n`` falls. The flag samples at edges 1 and 2, is cleared
+       asynchronously after edge 2 and is held in reset at edge 3. The
+       interface says that samples at these edges are lost, but not STATUS
+       events, so the monitor applies a rule that the specification does
+       not give.
+     - minor
+     - State once, with the reset timing in the interface, that STATUS
+       events at the first three edges after the fall are lost with the
+       reset.
+     - three-edge mask of both bench monitors (existing)
+   * - W6
+     - The flag's clear is asserted by a synchronous reset through an
+       asynchronous pin, in mid-cycle (``RESETN`` settles 617 ps after the
+       source clock edge at SS). The timer checks recovery and removal, but
+       the path from the reset through the clear arc (``RESETN`` to ``QN``)
+       to ``cmd_rdata[4]`` is not among its reported paths. If this path
+       were slow, a STATUS read taken in that cycle could load a 1 into
+       ``cmd_rdata[4]`` at the first edge of reset.
+     - note
+     - None needed. ``cmd_done`` is low in reset, so the value never
+       reaches ``acknowledge_rdata``, and the next edge clears the
+       register. The specification should give this, rather than timing,
+       as the reason that the reset value cannot leak.
+     - reviewer's sign-off slack (recovery and removal) and rtl proof
+   * - W7
+     - The flag keeps its spare name ``spare_14_DFFASRHQNx1_2`` in the
+       hand-off netlist, and no instance carries the RTL name
+       ``output_stall``. Equivalence pairs the two by behaviour, but a
+       lookup by RTL name (debug, activity annotation, the integration
+       notes) finds nothing.
+     - note
+     - Give the instance name beside the RTL name in the specification
+       and the release notes.
+     - reviewer's sign-off equiv and rtl (passed)
+   * - W8
+     - ``eco.figures`` gives WNS 34.9 ps, ``clk`` insertion 247.2 ps and skew
+       24.6 ps, estimated from global-route parasitics right after the edit.
+       The extracted ``final.figures`` of the same database give 45.0, 226.4
+       and 21.9 ps, against 45.0, 226.3 and 21.8 ps in 1.1. Any figure
+       quoted from the first file misstates the change.
+     - note
+     - Label ``eco.figures`` as estimates, or drop its timing lines. Quote
+       only extracted and sign-off figures.
+     - open: sign-off record check of the 1.2 configuration
+   * - W9
+     - The first STATUS read after each core reset ends with ``PSLVERR``,
+       so bit 4 is never judged in that access. After the core reset in
+       ``output_stall``, the next judged read comes only after a
+       200-sample stream.
+     - note
+     - After the release, poll ``BRIDGE.CORE_RESET`` until it is low, then
+       read STATUS at once with ``out_ready`` held low, and expect bit 4
+       clear.
+     - open: run ``output_stall``
+
+We acted on the findings as follows. W3, W5 and W6 are fixed in the
+specification, the interface and the test notes, and W7 gives the
+instance name in the specification. ``eco.figures`` now holds only the
+router's violations and the count of touched nets (W8), since timing is
+quoted from extraction and sign-off alone. The change's run record gives
+the figures of W1 and W2 beside those of 1.1, and the release and
+integration notes give the new ``out_valid`` arc. W4 and W9 stay open.
+
+After the review one part of the change moved. The partner ties that 1.1
+placed beside the REVISION ties have no connection at all, and sign-off's
+``[frozen]`` check counted the two that the change connected as added
+cells (``cells_added`` 2, ``cells_removed`` 2 with the REVISION ties left
+unconnected). The loads of bits 0 and 1 now move to the spare ties of group
+22, 14 um away, and the REVISION ties keep their nets. With that the check
+counts no cell added, removed, moved or resized.

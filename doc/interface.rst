@@ -154,7 +154,9 @@ A core reset clears every bit. An APB reset alone leaves them as they are.
 OUTPUT_STALL (bit 4) is set at every rising ``clk`` edge at which
 ``out_valid`` is high and ``out_ready`` is low, that is, at every edge where
 an output waits for the DFE. ``out_ready`` low while ``out_valid`` is low
-sets nothing, and neither does a stream taken at full rate.
+sets nothing, and neither does a stream taken at full rate. A stall at the
+first three ``clk`` edges after ``s_rst_n`` falls may set the bit, but the
+core reset that follows clears it, like every other STATUS event.
 
 Bits 4:0 are read through the same command handshake. The core takes a
 command from the handshake at one ``clk`` edge (the capture edge) and answers

@@ -419,9 +419,20 @@ proves the changed layout against it:
 - ``out_valid`` and ``out_ready`` are the port register and the port, so the
   flag sees exactly what the DFE sees.
 
+In the layout the flag is the spare register ``spare_14_DFFASRHQNx1_2``,
+and the RTL calls it ``output_stall``. Its reset is the synchronized core
+reset, so it falls just after a ``clk`` edge. A read that is under way
+while the reset falls may see the flag drop within the cycle, and that path
+through the reset arc is not timed. The read data of that cycle is never
+used, because the core answers nothing while in reset and the APB side ends
+the access with PSLVERR.
+
 The flag is not in a scan chain, because the spare registers have an
-asynchronous reset and are not scan flops. ``verification.rst`` says what
-scan loses with it.
+asynchronous reset and are not scan flops. Its reset comes from a register
+that is on a scan chain, so scan shift can clear the flag but never set
+it, and after scan the flag holds any value until a core reset. The
+integration notes ask for a core reset after scan test, and
+``verification.rst`` says what scan loses with the flag.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -420,13 +420,17 @@ What scan does not test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The new register is a spare register with an asynchronous reset. It is not
-a scan flop, so scan patterns neither set nor observe its state.
+a scan flop, so scan patterns neither load nor observe its state. Its reset
+comes from ``u_core_reset.stage_second``, which is a scan flop, so a
+pattern can clear the flag but never set it.
 
-- The read path ends in ``cmd_rdata[4]``, a scan flop, and is observed
-  there. Its input from the new register and the clear decode are reached
-  only through the register.
+- The read path ends in ``cmd_rdata[4]``, a scan flop. Its gates are
+  observed there only for the values they take with the flag at 0, so the
+  faults that need the flag at 1 (the flag's own input to the read gates)
+  are not tested by scan. The clear decode reaches only the flag.
 - The OAI22 next-state gate, the two buffers that delay ``out_ready`` and
   the register's reset are not covered by scan patterns.
+- After scan test the flag holds any value until a core reset.
 
 Only the functional benches above test them.
 

@@ -1,6 +1,5 @@
 source flow/settings.tcl
 source flow/corners.tcl
-source flow/figures.tcl
 set_thread_count $route_threads
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
@@ -67,20 +66,13 @@ foreach connection $eco_connections {
 }
 
 # REVISION
-# Each changed bit's net takes the partner tie as its driver.
+# The loads of each changed bit move to a spare tie of the other polarity.
 foreach swap $eco_revision_swaps {
-  lassign $swap bit tie pin partner partner_pin net_name
-  set inst [$block findInst $tie]
-  set dont_touch [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set net [$block findNet $net_name]
-  set net_dont_touch [$net isDoNotTouch]
-  $net setDoNotTouch 0
-  [$inst findITerm $pin] disconnect
-  $inst setDoNotTouch $dont_touch
-  $net setDoNotTouch $net_dont_touch
-  edit $partner $partner_pin $net_name
-  puts "REVISION bit $bit: $net_name now driven by $partner"
+  lassign $swap bit net_name tie tie_net bit_loads
+  foreach load $bit_loads {
+    edit {*}$load $tie_net
+  }
+  puts "REVISION bit $bit: [llength $bit_loads] loads of $net_name moved to $tie"
 }
 
 set touched [lsort [dict keys $touched]]
@@ -115,8 +107,9 @@ foreach name $touched {
 }
 close $handle
 
-# The final stage of 1.1 reads fill.odb and writes the netlist, parasitics
-# and reports of the changed block.
-estimate_parasitics -global_routing
-write_figures eco [list "drc $violations" "nets_touched [llength $touched]"]
+# Timing waits for extraction: the final stage of 1.1 reads fill.odb and
+# writes the netlist, parasitics and reports of the changed block.
+set handle [open $build_dir/eco.figures w]
+puts $handle "drc $violations\nnets_touched [llength $touched]"
+close $handle
 write_db $build_dir/fill.odb

@@ -523,29 +523,46 @@ def main():
         fail("the register's reset is not the core reset")
 
     # REVISION
+    # A changed bit's loads move to the nearest spare tie of the other
+    # polarity, and the REVISION tie keeps its own net. The partner ties of
+    # 1.1 have no connection at all, and sign-off counts a cell that gains
+    # its first connection as added, so they stay as they are.
     with open(arguments.revision_rtl) as handle:
         revision = re.search(r"RevisionValue\s*=\s*16'h([0-9A-Fa-f_]+)", handle.read())
     if not revision:
         fail(f"no RevisionValue in {arguments.revision_rtl}")
     revision = int(revision.group(1).replace("_", ""), 16)
-    partners = {int(re.search(r"_(\d+)$", row[0]).group(1)): row[0]
-                for row in rows[1:] if dict(zip(header, row))["group"] == "revision"}
     ties = {}
     for name, instance in instances.items():
         match = REVISION_PATTERN.match(name)
         if match and instance["master"].startswith("TIE"):
             ties[int(match.group(1))] = name
-    if sorted(ties) != list(range(16)) or sorted(partners) != list(range(16)):
-        fail(f"found {len(ties)} REVISION ties and {len(partners)} partners, 16 each expected")
+    if sorted(ties) != list(range(16)):
+        fail(f"found {len(ties)} REVISION ties, 16 expected")
     swaps = []
+    taken = set()
     for bit in range(16):
         tie = instances[ties[bit]]
         level = 1 if tie["master"].startswith("TIEHI") else 0
         wanted_level = (revision >> bit) & 1
-        if level != wanted_level:
-            pin = "H" if level else "L"
-            partner_pin = "L" if level else "H"
-            swaps.append((bit, ties[bit], pin, partners[bit], partner_pin, tie["pins"][pin]))
+        if level == wanted_level:
+            continue
+        net = tie["pins"]["H" if level else "L"]
+        bit_loads = [load for load in loads.get(net, []) if load[0] != ties[bit]]
+        if not bit_loads:
+            fail(f"REVISION bit {bit} has no load")
+        points = [places[name] for name, _pin in bit_loads]
+        centre = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+        kind = "TIEHIx1" if wanted_level else "TIELOx1"
+        free = [spare for spare in spares.get(kind, []) if spare[0] not in taken]
+        if not free:
+            fail(f"no free spare {kind}")
+        spare = min(free, key=lambda spare: (distance(spare[1:], centre), spare[1], spare[2]))
+        taken.add(spare[0])
+        spare_net = instances[spare[0]]["pins"].get("H" if wanted_level else "L")
+        if not spare_net:
+            fail(f"spare tie {spare[0]} drives no net")
+        swaps.append((bit, net, spare, spare_net, bit_loads, distance(spare[1:], centre)))
 
     # PLAN
     def braced(text):
@@ -560,8 +577,9 @@ def main():
             handle.write(f"  {{{braced(instance)} {pin} {braced(net)}}}\n")
         handle.write("}\n")
         handle.write("set eco_revision_swaps {\n")
-        for bit, tie, pin, partner, partner_pin, net in swaps:
-            handle.write(f"  {{{bit} {braced(tie)} {pin} {braced(partner)} {partner_pin} {braced(net)}}}\n")
+        for bit, net, spare, spare_net, bit_loads, _reach in swaps:
+            pins = " ".join("{" + braced(name) + " " + pin + "}" for name, pin in bit_loads)
+            handle.write(f"  {{{bit} {braced(net)} {braced(spare[0])} {braced(spare_net)} {{{pins}}}}}\n")
         handle.write("}\n")
 
     with open(arguments.record, "w") as handle:
@@ -578,8 +596,9 @@ def main():
             reach = f"{min(reaches):6.2f}" if reaches else "     -"
             handle.write(f"  {role:16s} {spare[0]:26s} {spare[1]:8.3f} {spare[2]:7.3f} {reach}\n")
         handle.write(f"estimated wire of the change {end_length:.1f} um (nearest spares first {start_length:.1f} um)\n")
-        handle.write(f"REVISION 0x{revision:04x}: bits moved to their partner ties "
-                     f"{', '.join(str(swap[0]) for swap in swaps) or 'none'}\n")
+        handle.write(f"REVISION 0x{revision:04x}, bits moved to a spare tie (bit, loads, tie, x um, y um, distance um)\n")
+        for bit, net, spare, spare_net, bit_loads, reach in swaps:
+            handle.write(f"  {bit:2d} {len(bit_loads)} {spare[0]:26s} {spare[1]:8.3f} {spare[2]:7.3f} {reach:6.2f}\n")
     with open(arguments.record) as handle:
         sys.stdout.write(handle.read())
     print("PASS plan: the new gates give the patched RTL's next values")

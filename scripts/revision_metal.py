@@ -145,6 +145,23 @@ def loads(netlist, net, outputs):
             if pin not in outputs.get(netlist.instances[name]["master"], ())}
 
 
+def pin_net(netlist, name, pin):
+    nets = netlist.instances.get(name, {}).get("pins", {}).get(pin, {}).get("nets", [])
+    return nets[0] if len(nets) == 1 else None
+
+
+def bit_source(netlist, tie, net, pins, outputs):
+    """Returns the tie that drives the bit's load pins, and its net."""
+    found = {pin_net(netlist, name, pin) for name, pin in pins} - {None}
+    if net in found or len(found) != 1:
+        return tie, net
+    other = found.pop()
+    driving = drivers(netlist, other, outputs)
+    if len(driving) != 1 or not tie_level(netlist.instances[driving[0][0]]["master"]):
+        return tie, net
+    return netlist.instances[driving[0][0]], other
+
+
 def write_edits(text, edits, path, origin):
     for start, end, replacement in sorted(edits, reverse=True):
         text = text[:start] + replacement + text[end:]
@@ -153,18 +170,29 @@ def write_edits(text, edits, path, origin):
         handle.write(text)
 
 
-def move_bits(netlist, ties, nets, partner_prefix, path):
+def move_bits(netlist, ties, nets, partner_prefix, path, returns=None):
     """Writes the copy with every bit on the other tie, and returns the way it was moved."""
-    partners = {bit: netlist.instances.get(f"{partner_prefix}{bit}") for bit in ties}
+    returns = returns or {}
+    swapped = {bit: tie for bit, tie in ties.items() if bit not in returns}
+    partners = {bit: netlist.instances.get(f"{partner_prefix}{bit}") for bit in swapped}
     usable = {bit: partner for bit, partner in partners.items()
               if partner and tie_level(partner["master"]) == OTHER_LEVEL[tie_level(ties[bit]["master"])]
               and not any(connection["nets"] for connection in partner["pins"].values())}
     edits = []
-    if usable and len(usable) != len(ties):
-        missing = sorted(set(ties) - set(usable))
+    if usable and len(usable) != len(swapped):
+        missing = sorted(set(swapped) - set(usable))
         raise ValueError(f"tie partners found for {len(usable)} bits, none usable for bits {missing}")
-    if usable:
-        for bit, tie in ties.items():
+
+    # LOADS BACK ON THE REVISION TIE
+    for bit, pins in returns.items():
+        for name, pin in sorted(pins):
+            start, end = netlist.instances[name]["pins"][pin]["span"]
+            edits.append((start, end, escaped(nets[bit])))
+
+    if not swapped:
+        way = "return"
+    elif usable:
+        for bit, tie in swapped.items():
             partner = usable[bit]
             start, end = tie["pins"][TIE_OUTPUT[tie_level(tie["master"])]]["span"]
             edits.append((start, end, ""))
@@ -177,7 +205,7 @@ def move_bits(netlist, ties, nets, partner_prefix, path):
                 edits.append((partner["close"], partner["close"], f"{separator}.{pin}({escaped(nets[bit])})"))
         way = "partner"
     else:
-        for bit, tie in ties.items():
+        for bit, tie in swapped.items():
             level = tie_level(tie["master"])
             start, end = tie["master_span"]
             edits.append((start, end, OTHER_LEVEL[level] + tie["master"][len(level):]))
@@ -221,7 +249,17 @@ def main():
         print(f"FAIL revision ties without a net of their own: {nets}")
         return 1
 
-    levels = {bit: tie_level(tie["master"]) for bit, tie in ties.items()}
+    # LOADS OF THE REFERENCE
+    reference_loads = {bit: loads(reference, tie_net(tie), outputs) for bit, tie in reference_ties.items()}
+
+    # DRIVING TIES
+    # A metal change can hand a bit's loads to a spare tie and leave the bit's
+    # own tie on a net without loads. Such a bit is moved back to its own tie.
+    sources = {bit: bit_source(netlist, tie, nets[bit], reference_loads[bit], outputs) for bit, tie in ties.items()}
+    returns = {bit: {(name, pin) for name, pin in reference_loads[bit] if pin_net(netlist, name, pin) == net}
+               for bit, (source, net) in sources.items() if source is not ties[bit]}
+
+    levels = {bit: tie_level(source["master"]) for bit, (source, _) in sources.items()}
     value = value_of(levels)
     expected = int(arguments.value, 16)
     moved_value = expected ^ ((1 << arguments.bits) - 1)
@@ -229,24 +267,46 @@ def main():
     if value != expected:
         failures.append(f"the ties give 0x{value:04X}, 0x{expected:04X} expected")
 
-    # LOADS OF THE REFERENCE
-    reference_loads = {}
-    for bit, tie in reference_ties.items():
-        reference_loads[bit] = loads(reference, tie_net(tie), outputs)
+    for bit in reference_ties:
         if not reference_loads[bit]:
             failures.append(f"bit {bit} has no load in {arguments.reference}")
     print(f"FIGURE revision_reference_loads {sum(len(pins) for pins in reference_loads.values())}")
+    load_names = {name for pins in reference_loads.values() for name, _ in pins}
+    if load_names and not load_names & set(netlist.instances):
+        print(f"NOTE none of the {len(load_names)} load instances of {arguments.reference} is in {arguments.netlist}, "
+              f"so the reference is not the synthesis of this layout")
+
+    # OWN TIE OF A MOVED-BACK BIT
+    unmovable = []
+    for bit in sorted(returns):
+        spare, tie = sources[bit][0], ties[bit]
+        if tie_level(tie["master"]) != OTHER_LEVEL[levels[bit]]:
+            unmovable.append(f"bit {bit}: loads on {spare['master']} {spare['name']}, "
+                             f"and its own tie {tie['master']} {tie['name']} is of the same level")
+        held = loads(netlist, nets[bit], outputs)
+        if held:
+            unmovable.append(f"bit {bit}: loads on {spare['master']} {spare['name']}, "
+                             f"and its own tie {tie['name']} still drives {sorted(held)}")
+    if unmovable:
+        for failure in unmovable:
+            print(f"FAIL {failure}")
+        return 1
 
     # MOVED COPY
     try:
-        way = move_bits(netlist, ties, nets, arguments.partner_prefix, arguments.out)
+        way = move_bits(netlist, ties, nets, arguments.partner_prefix, arguments.out, returns)
     except ValueError as error:
         print(f"FAIL {error}")
         return 1
+    each = "each other" if returns else "each"
     if way == "partner":
-        print(f"NOTE each bit's net moved to its spare tie {arguments.partner_prefix}N")
-    else:
-        print(f"NOTE no spare tie {arguments.partner_prefix}N in the netlist, so each tie's master is swapped")
+        print(f"NOTE {each} bit's net moved to its spare tie {arguments.partner_prefix}N")
+    elif way == "master":
+        print(f"NOTE no spare tie {arguments.partner_prefix}N in the netlist, so {each} tie's master is swapped")
+    for bit in sorted(returns):
+        spare, net = sources[bit]
+        print(f"NOTE bit {bit}: {len(returns[bit])} loads moved from {net} of {spare['master']} {spare['name']} "
+              f"back to {nets[bit]} of its own tie")
     copy = Netlist(arguments.out)
     moved_levels = {}
     kept = 0
@@ -289,7 +349,10 @@ def main():
         print(f"FAIL {failure}")
     if failures:
         return 1
-    print(f"PASS every load of the {len(ties)} revision nets follows the move to 0x{moved_value:04X} ({way} swap)")
+    how = [] if way == "return" else [f"{way} swap"]
+    if returns:
+        how.append(f"bits {' '.join(str(bit) for bit in sorted(returns))} back on their own ties")
+    print(f"PASS every load of the {len(ties)} revision nets follows the move to 0x{moved_value:04X} ({', '.join(how)})")
     return 0
 
 

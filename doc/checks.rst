@@ -120,11 +120,30 @@ target                            spoiled input
                                   tie cell of its own (``tests/cases/revision_split_tie.py``)
 ================================  =======================================================
 
-``make signoff`` runs every check in the first table after both layouts and
-both sign-off runs (``scripts/signoff.sh``), together with the floorplan
-check, flat timing and ``check-handoff-sdc``, which holds the hand-off SDC
-files to the project's own (``doc/constraints.rst``). The spoiled variants
-are not part of it.
+From release 1.2 on, ``make signoff`` builds release 1.1 at both levels,
+makes the change of 1.2 on it and signs off both levels of 1.2
+(``scripts/signoff.sh``, lists in ``eco/signoff.mk``). The checks in the
+first table then run on the changed layout and column in
+``build/checks_eco``, as targets ``eco-check-slvt`` and so on, and the
+checks of the patched RTL (``eco-check-reset-rtl``, ``eco-check-gates``,
+``eco-mutants``) on the patched tree. ``check-floorplan`` is left out,
+because the change does not touch the placed database and sign-off's
+``[frozen]`` check holds placement and base layers to 1.1. On the change,
+``check-spares`` reports the reach of the spares that remain and holds
+nothing to 20 um, ``check-revision-metal`` moves the two bits that the
+change put on spare ties back onto their own REVISION ties, and
+``eco-views-equal`` and ``eco-pin-caps`` hold the LEF, the pin order and
+every pin capacitance to 1.1. Release 1.1 alone was signed off by the same
+target at its own commit, with the checks run on ``build/txpc``. The
+spoiled variants are not part of it.
+
+==============================  ==================================================
+spoiled target of release 1.2   spoiled input
+==============================  ==================================================
+``eco-mutants-spoiled``         the bench's STATUS monitor and the
+                                ``output_stall`` run left out
+``eco-pin-caps-spoiled``        ``out_ready`` given 9.9 fF in the SS view
+==============================  ==================================================
 
 Rules
 -----

@@ -662,6 +662,36 @@ What was not checked
 - The drop counts each copy's current at the middle of its M7 pins, as
   sign-off does.
 
+Release 1.2
+-----------
+
+Release 1.2 is a metal-only change on the routed block of 1.1
+(``doc/release_1.2.rst``). The chip team sees these differences (run r13,
+``runs/r13_eco.rst``):
+
+- The outline, the pins, their order and the LEF abstract are those of 1.1,
+  byte for byte (``eco-views-equal``), and every pin's capacitance is within
+  0.0003 fF of 1.1 (``eco-pin-caps``). The hand-off files of 1.2 are the
+  committed views in ``views/eco/`` and the files of ``make eco-handoff``.
+- The Liberty views change. The clock-to-``out_valid`` arc at SS grows from
+  347.5 to 388.1 ps (rise, first table point), because the ``out_valid``
+  register now also drives the new flag's next-state gate 28 um away. The
+  block's ``out_valid`` output keeps +249.9 ps of setup at SS against its
+  355 ps budget (+296.4 ps in 1.1). The setup arc of ``out_ready`` grows by
+  about 10 ps, and ``out_ready`` keeps +92.0 ps of setup at SS (+101.2 ps in
+  1.1).
+- Built again by the flow of 1.1 from these views, the column keeps its
+  four ``out_k_ready`` input buffers at BUFx4 where 1.1's repair had sized
+  them down to BUFx2. Its ports, pins, clock tree and layers V4 to M9 stay
+  as in 1.1 (sign-off's ``[frozen]`` check of ``txpc_column_eco``).
+- STATUS bit 4 OUTPUT_STALL and REVISION ``0x0102`` are the only change of
+  function. The flag is a spare register outside the scan chains. Scan
+  shift can clear it but never set it, so the chip must apply a core reset
+  after scan test before firmware reads STATUS.
+- The spare list of 1.2 (``views/eco/txpc_spares.csv``) leaves out the 11
+  cells that the change used. The 16 REVISION partner ties are all still
+  free.
+
 Runs behind the figures
 -----------------------
 

@@ -21,6 +21,7 @@ r09  views, column (47907e4)   sign-off PASS   +25.9    0.0        +8.3     0   
 r10  release 1.0 (6775900)     make signoff    +25.9    0.0        +8.3     0         0      10,645.9     ``r10_release``
 r11  1.1 layout (ef7f2d3)      sign-off PASS   +49.0    0.0        +7.4     0         0      10,665.2     ``r11_integration``
 r12  release 1.1 (87291c6)    make signoff    +49.0    0.0        +7.4     0         0      10,665.2     ``r12_release``
+r13  1.2 change (c045a64)    sign-off PASS   +49.0    0.0        +7.3     n/a       0      10,665.2     ``r13_eco``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -29,3 +30,5 @@ r05's the flow's final report. r07 is the column: its slack covers the
 column's own paths (the copies are timed by their views), and its area is
 the frame's cells. Overflow is at global route, DRC the
 router's check and the kit deck's markers beyond those of stock blocks.
+r13 is the metal-only change of release 1.2 on r12's layout, routed
+incrementally, so it has no global route of its own.

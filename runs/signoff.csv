@@ -31,3 +31,35 @@ txpc_column,setup_slack_ns,0.069911
 txpc_column,synth_cells,2
 txpc_column,timed_endpoints,1586
 txpc_column,wire_length_um,3432.61
+txpc_column_eco,cell_area_um2,43.2443
+txpc_column_eco,core_area_um2,87442.1
+txpc_column_eco,die_area_um2,87442.1
+txpc_column_eco,excepted_endpoints,16
+txpc_column_eco,exceptions,6
+txpc_column_eco,hold_slack_ns,0.03953
+txpc_column_eco,max_delays_ns,0.6
+txpc_column_eco,period_ns,0.8889
+txpc_column_eco,power_mw,238.622
+txpc_column_eco,setup_slack_ns,0.069947
+txpc_column_eco,synth_cells,2
+txpc_column_eco,timed_endpoints,1586
+txpc_column_eco,wire_length_um,3433.03
+txpc_eco,bench_idle_end_ns,7681.4
+txpc_eco,bench_idle_start_ns,5958.52
+txpc_eco,bench_latency_cycles,31
+txpc_eco,bench_load_end_ns,5902.52
+txpc_eco,bench_load_start_ns,2287.84
+txpc_eco,bench_samples_per_cycle,1
+txpc_eco,cell_area_um2,8131.57
+txpc_eco,core_area_um2,19857.5
+txpc_eco,die_area_um2,19965.4
+txpc_eco,excepted_endpoints,464
+txpc_eco,exceptions,18
+txpc_eco,hold_slack_ns,0.007345
+txpc_eco,max_delays_ns,1.0389
+txpc_eco,period_ns,0.8889
+txpc_eco,power_mw,59.6021
+txpc_eco,setup_slack_ns,0.048996
+txpc_eco,synth_cells,42175
+txpc_eco,timed_endpoints,42584
+txpc_eco,wire_length_um,227790

@@ -161,6 +161,6 @@ if status:
     print("FAIL spare fabric")
     sys.exit(1)
 if arguments.remaining:
-    print("PASS spare fabric after the change: every group complete, reach reported above")
+    print("PASS spare fabric after the change: the reach of the spares that remain is reported above")
 else:
     print("PASS spare fabric: every row point within %.1f um of a spare of each kind" % reach)

@@ -62,8 +62,8 @@ What the trials found
   counts three times, because it slows 1.1's paths and the whole net is
   routed again. The flag went to group 14, 28 um from the register.
 - **Masks.** A trial that routed the touched nets on M2 and M3 alone still
-  changed M4 and V3, because six of the touched nets of 1.1 ran on M4 and
-  are routed again in full. The change routes on M2 to M4 and touches M1,
+  changed M4 and V3, because touched nets of 1.1 that ran on M4 are routed
+  again in full (eleven do in the final change). The change routes on M2 to M4 and touches M1,
   V1, M2, V2, M3, V3 and M4 (``build/txpc_eco/eco_layers.txt``). Cells,
   pins, supply nets, rows and outline are unchanged, and 30 of the 53,244
   nets differ, each one that the edit touched.
@@ -89,6 +89,44 @@ What the trials found
   beside them. The block's ``out_ready`` setup arc grew by about 10 ps,
   since the change loads the port buffer's net. The column's ``[frozen]``
   keeps ports, clock tree, pins, pin order, outline and V4 to M9.
+
+Every net whose pins or wires differ from 1.1, with its route length and
+layers (``build/txpc_eco/eco_layers.txt``, written by ``flow/eco_report.py``
+from both DEFs). Every one of them is a net that the edit touched:
+
+.. code-block:: text
+
+   net                           1.1 um  1.2 um  layers in 1.2          layers changed
+   _005519_                       20.74   49.55  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   _005577_                        1.66    7.02  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   _033416_                        5.69   27.81  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   _033417_                        0.81    6.46  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   _033418_                        4.51    7.83  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   _047570_                        4.61   17.12  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   _047571_                        8.33    0.00  -                      M1,V1,M2,V2,M3,V3,M4
+   eco_read_next                   0.00   18.99  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   eco_ready_delayed               0.00   27.23  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   eco_ready_delayed_1             0.00   25.27  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   eco_register_access             0.00    0.92  M1,V1,M2               M1,V1,M2
+   eco_stall_clear                 0.00   52.37  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   eco_stall_n                     0.00   26.50  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   eco_stall_next                  0.00    1.66  M1,V1,M2,V2,M3         M1,V1,M2,V2,M3
+   eco_stall_read_n                0.00    0.38  M1,V1,M2               M1,V1,M2
+   eco_status_stalled              0.00   25.90  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   net1004                        23.93   27.67  M1,V1,M2,V2,M3,V3,M4   M2,V2,M3,V3,M4
+   net1691                         3.46   23.69  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   net4600                         2.72   43.77  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   spare_06_TIELOx1_2_out          2.21    2.21  M1,V1,M2               M1,V1,M2
+   spare_07_TIELOx1_2_out          2.25    2.21  M1,V1,M2               M1,V1,M2,V2,M3
+   spare_14_TIEHIx1_1_out          1.00    0.88  M1,V1,M2,V2,M3         M2,V2,M3,V3,M4
+   spare_14_TIELOx1_1_out          2.92    2.94  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   spare_14_TIELOx1_2_out          2.25    2.48  M1,V1,M2,V2,M3         M1,V1,M2,V2,M3
+   spare_21_TIELOx1_2_out          2.41    0.90  M1,V1,M2,V2,M3         M1,V1,M2
+   spare_22_TIEHIx1_1_out          0.85   14.09  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   spare_22_TIELOx1_1_out          3.14   16.62  M1,V1,M2,V2,M3,V3,M4   M1,V1,M2,V2,M3,V3,M4
+   spare_22_TIELOx1_2_out          2.38    2.38  M1,V1,M2,V2,M3         M1,V1,M2
+   u_apb_regs.revision[0]          0.31    0.00  -                      M1,V1,M2,V2,M3
+   u_apb_regs.revision[1]          0.32    0.00  -                      M1,V1,M2
 
 Timing of the change
 --------------------

@@ -22,6 +22,7 @@ r10  release 1.0 (6775900)     make signoff    +25.9    0.0        +8.3     0   
 r11  1.1 layout (ef7f2d3)      sign-off PASS   +49.0    0.0        +7.4     0         0      10,665.2     ``r11_integration``
 r12  release 1.1 (87291c6)    make signoff    +49.0    0.0        +7.4     0         0      10,665.2     ``r12_release``
 r13  1.2 change (c045a64)    sign-off PASS   +49.0    0.0        +7.3     n/a       0      10,665.2     ``r13_eco``
+r14  release 1.2 (6ce1ef5)    make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r14_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both

@@ -182,8 +182,8 @@ own parasitics, where we read ``final.spef``.
 Note that the project's outputs are timed against a register inside the
 block, which shares the top of the tree with the launching register. Their
 slack therefore carries the reconvergence credit of that shared part, which
-no plain number can carry. The hand-off files give outputs up to 14.1 ps
-(SS), 13.8 ps (TT) and 8.7 ps (FF) less slack than the project's own files.
+no plain number can carry. The credit depends on where the reference
+register sits in the tree, so it changes with the layout (figures below).
 Inputs carry no such credit and agree exactly.
 
 ``make check-handoff-sdc`` reads each hand-off file alone on the final
@@ -222,12 +222,66 @@ shift  FF      2252.81 / 9.91   8.29            0.003       0.003       8.69
 
 All figures are in ps. Slack comes from the router's timer with the kit's
 Liberty and ``final.spef``, so it differs from sign-off's by a few ps.
+
 ``make check-handoff-sdc-spoiled`` spoils the functional SS file with
 ``tests/cases/handoff_sdc_spoiled.sed`` and failed as it must, on the
 sourced helper, the two bounds without a reason, the unknown port, the port
 without a delay, an unconstrained endpoint and the slack of ``clk`` and of
 ``in_data``. No hand-off file has been read by sign-off or by another
 timer.
+
+The layout of r06 is that of release 1.0, which r08 to r10 rebuilt
+unchanged. The release notes of 1.1 repeated its 14.1 ps for the 1.1
+layout. Neither the check nor ``flow/handoff_sdc.tcl`` has changed since,
+and the runs below give the credit on each released layout, in both modes
+alike. Every run passed, with groups and ports without the credit within
+0.005 ps of the project's files.
+
+=======  ===============================  ===============================  ===============================
+release  SS                               TT                               FF
+=======  ===============================  ===============================  ===============================
+1.0      14.14 (``s_apb_prdata[5:0]``)    13.79 (``s_apb_prdata[2]``)      8.69 (seven ``n_apb_*`` outputs)
+1.1      16.54 (``n_scan_out[3:1]``)      13.21 (``n_scan_out[7:6]``)      10.93 (``n_scan_out[0]``)
+1.2      29.12 (``n_scan_out[3]``)        10.97 (``s_apb_prdata[2:0]``)    9.88 (``n_scan_out[3:1]``)
+=======  ===============================  ===============================  ===============================
+
+The 1.0 row is ``make check-handoff-sdc`` in a clean checkout of commit
+6775900, whose ``final.v`` and ``final.spef`` came out equal to the sums in
+``doc/release_1.0.rst``. The 1.1 row is ``make check-handoff-sdc`` on 1.1
+rebuilt from its own files, with ``final.v`` and ``final.spef`` equal to
+those of r12, and the 1.2 row is ``make eco-check-handoff-sdc`` on the
+change, with the sums in ``doc/release_1.2.rst``. The 1.1 and 1.2 rows ran
+at commit 24a454e.
+
+The rise at ``n_scan_out[3]`` in 1.2 comes from the reference register,
+not from the port's path. That path is launched by
+``u_interpolator.g_rail[1].u_step1.partial_q[83]`` and its slack without
+the credit is 256.7 ps on 1.1 and 256.6 ps on 1.2. The change's new wires
+add coupling capacitance to a few clock nets (the gated net of
+``u_coef_store.shadow_start[15][22:18]`` extracts 1.47 fF against
+1.19 fF), so 1,992 of the 10,234 ``clk`` registers arrive up to 0.76 ps
+later and none earlier. The mean arrival that the helper takes at SS
+(midway between early and late) moves from 202.159 to 202.162 ps, and the
+register nearest it changes:
+
+- In 1.1 the reference is ``u_interpolator.g_rail[0].c0_q[0][7]``, whose
+  clock leaves the launching register's after
+  ``clkbuf_2_1__f__010757_``. The credit is 136.68 ps late less 120.14 ps
+  early, or 16.54 ps.
+- In 1.2 the reference is ``u_interpolator.g_rail[1].u_step1.partial_q[40]``,
+  on the same leaf buffer as the launching register
+  (``clkbuf_leaf_111__010757_``). The credit is 216.01 ps late less
+  186.90 ps early, or 29.12 ps.
+
+With the reference of 1.1 set on the 1.2 layout, the port's slack with the
+credit is 1.1's (273.2 ps setup, 199.6 ps hold), and with the reference of
+1.2 on the 1.1 layout it is 1.2's (285.7 and 212.0 ps). These figures come
+from the router's timer with the functional constraints at SS, in a script
+outside the repository. The hand-off numbers can carry no such credit, and
+at the chip the capturing register of ``n_scan_out`` is in the next copy,
+which shares only the column's trunk with the launching register. The
+larger figure is therefore extra credit in the project's own files, and
+the hand-off files are not changed for it.
 
 What was checked
 ----------------

@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. A second reading of the plan
+The plan was reviewed before design work, apart from its writing and with
+only the requirements and the plan as input. A second reading of the plan
 added four cases (S1 to S4). Each row gives the failing case, its severity,
 the fix that the plan or the specification took, and the test or run that
 covers it. The bench runs are those of ``verification.rst``.
@@ -180,8 +180,9 @@ Review of release 1.1
 
 Release 1.1 changes the architecture: a REVISION register from tie cells, a
 spare-cell fabric, ungated port and APB registers, a new scan-enable
-network and empty edge rows. A reviewer who had no part in these changes
-read only the requirements and the plan, and worked cases through them.
+network and empty edge rows. These changes were reviewed apart from the
+work on them, by reading only the requirements and the plan and working
+cases through them.
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +267,9 @@ read only the requirements and the plan, and worked cases through them.
        earliest early, ``check-clock`` and ``check-column-clock``).
      - check-clock, check-column-clock (r12)
 
-The reviewer also asked whether the M5 straps cross the M5 signal pins in
-the north and south pin bands. Sign-off's LVS of the block finds no short,
-so no strap meets a pin.
+One further question of the review was whether the M5 straps cross the M5
+signal pins in the north and south pin bands. Sign-off's LVS of the block
+finds no short, so no strap meets a pin.
 
 Review of release 1.2
 ---------------------
@@ -276,13 +277,14 @@ Review of release 1.2
 Release 1.2 adds STATUS[4] OUTPUT_STALL and moves REVISION to ``0x0102`` by a
 metal-only change on the routed block of release 1.1. The flag is a spare
 register with its next-state, clear and read gates taken from spare cells,
-and REVISION bits 0 and 1 move to their partner ties. A reviewer who had no
-part in the change read the specification, the interface, the RTL, bench
-and model patches, the mutants, the plan and edit scripts of the change and
-the records of its trial run, and worked cases through them.
+and REVISION bits 0 and 1 move to their partner ties. The change had a
+design review by reading, made apart from the change itself. The review
+covered the specification, the interface, the RTL, bench and model
+patches, the mutants, the plan and edit scripts of the change and the
+records of its trial run, and worked cases through them.
 
-We ran the following on the trial database (``build/txpc_eco``), outside
-the repository:
+The review was backed by scripted runs on the trial database
+(``build/txpc_eco``), made outside the repository:
 
 - ``signoff run`` on a copy of ``signoff/txpc.toml`` whose design, synthesis
   netlist, DEF and GDS are those of the 1.2 build, with ``--only
@@ -310,11 +312,11 @@ reads 0 while its reset is asserted. A coefficient read of ``0x410`` (set
 blocked by the access term at gate level too. The flag sits on the ungated
 ``clk`` tree, and ``cmd_rdata[4]`` sits behind an inferred gate whose
 enable covers every register command. Hold from ``out_ready`` is +27.0 ps at FF.
-We did not check the column, the own scripts (scan shift, reset, clock,
-spares) on the changed layout, the benches on the changed netlist, power,
-drop, DRC, LVS or the rebuilt views, and we did not run sign-off with the
-change's own configuration (``signoff/txpc_eco.toml``) or its ``[frozen]``
-table.
+The review did not cover the column, the own scripts (scan shift, reset,
+clock, spares) on the changed layout, the benches on the changed netlist,
+power, drop, DRC, LVS or the rebuilt views, and sign-off was not run with
+the change's own configuration (``signoff/txpc_eco.toml``) or its
+``[frozen]`` table.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +344,8 @@ table.
        ECO record should give 1.1 and 1.2 slack and slew for every touched
        net of 1.1, and the release and integration notes should give the
        new ``out_valid`` arc to the chip team.
-     - reviewer's layout-timer comparison and sign-off electrical (passed);
+     - layout-timer comparison of the review runs and sign-off electrical
+       (passed);
        open: a before-and-after table in the ECO record
    * - W2
      - The ``out_ready`` port buffer net grows from 3.5 to 23.7 um.
@@ -352,8 +355,8 @@ table.
        the load sits behind the port buffer.
      - note
      - None needed. Record the two figures with the change.
-     - reviewer's layout-timer comparison; ``make eco-pin-caps`` for the
-       pin capacitance
+     - layout-timer comparison of the review runs; ``make eco-pin-caps``
+       for the pin capacitance
    * - W3
      - The test notes state that scan observes the read path at
        ``cmd_rdata[4]``. The flag's reset comes from
@@ -411,7 +414,8 @@ table.
        reaches ``acknowledge_rdata``, and the next edge clears the
        register. The specification should give this, rather than timing,
        as the reason that the reset value cannot leak.
-     - reviewer's sign-off slack (recovery and removal) and rtl proof
+     - sign-off slack (recovery and removal) and rtl proof of the review
+       runs
    * - W7
      - The flag keeps its spare name ``spare_14_DFFASRHQNx1_2`` in the
        hand-off netlist, and no instance carries the RTL name
@@ -421,7 +425,7 @@ table.
      - note
      - Give the instance name beside the RTL name in the specification
        and the release notes.
-     - reviewer's sign-off equiv and rtl (passed)
+     - sign-off equiv and rtl of the review runs (passed)
    * - W8
      - ``eco.figures`` gives WNS 34.9 ps, ``clk`` insertion 247.2 ps and skew
        24.6 ps, estimated from global-route parasitics right after the edit.
@@ -443,7 +447,7 @@ table.
        clear.
      - open: run ``output_stall``
 
-We acted on the findings as follows. W3, W5 and W6 are fixed in the
+The findings led to these changes. W3, W5 and W6 are fixed in the
 specification, the interface and the test notes, and W7 gives the
 instance name in the specification. ``eco.figures`` now holds only the
 router's violations and the count of touched nets (W8), since timing is

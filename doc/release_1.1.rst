@@ -58,8 +58,8 @@ What changed since 1.0, and why
 - **Layout repairs.** The repairs after the clock tree keep 15 ps of setup
   and 15 ps of hold in hand, and port buffers are held, after the worst
   paths of the new placement came out thinner (r11).
-- **Design review.** The changes were reviewed again by a reviewer who had
-  no part in them (``doc/design_review.rst``, V1 to V9).
+- **Design review.** The changes had a design review of their own, made
+  apart from the work on them (``doc/design_review.rst``, V1 to V9).
 
 Figures against the targets
 ---------------------------
@@ -173,5 +173,10 @@ What was not checked
 - Four mutants survive the block's sign-off benches and two the column's;
   the clock-gate bench catches five and the rotator's is proved
   equivalent (``doc/verification.rst``).
-- The hand-off SDC gives output ports up to 14.1 ps less slack than the
-  project's constraints.
+- The hand-off SDC gives output ports up to 16.5 ps less slack than the
+  project's constraints at SS (``n_scan_out[1]`` to ``n_scan_out[3]``),
+  13.2 ps at TT and 10.9 ps at FF. These notes first gave 14.1 ps, which is
+  the figure of release 1.0's layout. The corrected figures come from
+  ``make check-handoff-sdc`` on 1.1 as rebuilt from its own files, with
+  ``final.v`` and ``final.spef`` equal to those of r12
+  (``doc/constraints.rst``).

@@ -37,9 +37,9 @@ What changed, and why
   spare register is already a sink. The RTL, bench, model and case changes
   are patches in ``eco/`` that ``make eco-tree`` applies to a copy of the
   tree, so the files of 1.1 still build 1.1.
-- **Design review.** A reviewer who had no part in the change reviewed it
-  (``doc/design_review.rst``, W1 to W9): four minor points and five notes,
-  of which W4 and W9 stay open.
+- **Design review.** The change had a design review by reading, made
+  apart from the change itself (``doc/design_review.rst``, W1 to W9). It
+  gave four minor points and five notes, of which W4 and W9 stay open.
 
 Spares used
 -----------
@@ -221,6 +221,10 @@ What was not checked
   the clock-gate bench catches five and the rotator's is proved
   equivalent (``doc/verification.rst``).
 - The hand-off SDC gives output ports up to 29.1 ps less slack than the
-  project's constraints (``n_scan_out[3]``, 16.5 ps on the rebuilt 1.1):
-  the project's constraints credit more of the common clock path there,
-  while the hand-off slack is that of 1.1.
+  project's constraints at SS (``n_scan_out[3]``, against 16.5 ps on the
+  rebuilt 1.1). The change moved the mean clock arrival by less than
+  0.01 ps, and the register nearest it, against which the project's
+  constraints time the outputs, is now on the same leaf buffer as the
+  register that launches ``n_scan_out[3]``. The project's own slack there
+  rises by 12.5 ps, while the hand-off slack is that of 1.1
+  (``doc/constraints.rst``, ``make eco-check-handoff-sdc``).

@@ -30,5 +30,6 @@ so the flow repeats exactly at a pinned thread count. The whole target took
 
 In that commit the idle-power check still read the synthesized netlist
 (0.80%); the next commit moved it to the final netlist with its SPEF
-(1.89%), which was run by hand on the same layout. The spoiled variants of
-the own checks are not part of ``make signoff`` and were run separately.
+(1.89%), which was run as a target of its own on the same layout. The
+spoiled variants of the own checks are not part of ``make signoff`` and
+were run separately.

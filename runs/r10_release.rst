@@ -65,4 +65,4 @@ The whole target took 73 minutes. ``check-power`` took 697 s against 241 s
 in r08, with nothing else running; its result is the same. The spoiled
 variants of the own checks are not part of ``make signoff``; ``make ci``
 runs those of the gate bench and the mutant proof, and the others were run
-by hand in r09.
+as separate targets in r09.

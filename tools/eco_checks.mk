@@ -1,5 +1,6 @@
 # OWN CHECKS ON THE PATCHED TREE
-.PHONY: eco-check-reset-rtl eco-check-gates eco-mutants eco-mutants-spoiled
+.PHONY: eco-check-reset-rtl eco-check-gates eco-mutants eco-mutants-spoiled eco-stall-sweep eco-stall-sweep-spoiled \
+  eco-stall-monitor-spoiled
 ECO_CK := $(CK)/eco
 ECO_DESIGN_FILE := designs/$(DESIGN)_eco.json
 ECO_BENCH := $(ECO_TREE)/tb/txpc_tb.sv
@@ -83,13 +84,51 @@ eco-mutants: $(ECO_DIR)/tree.done $(CHECK_CELLS)
 	@mkdir -p $(ECO_CK)
 	( $(call eco_mutant_check,$(ECO_CK)/mutants,$(ECO_BENCH),$(ECO_MUTANT_TESTS)) ) 2>&1 | tee $(ECO_CK)/mutants.log
 
-# The spoiled bench judges no STATUS read in its monitor, and the run
-# output_stall is left out, so mutants of the new logic survive.
+# The spoiled bench judges bit 4 of no STATUS read, neither in its monitor
+# nor in the read after a reset, and the run output_stall is left out, so
+# mutants of the new logic survive.
 ECO_SPOILED := $(ECO_CK)/mutants_spoiled
 
 eco-mutants-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
 	rm -rf $(ECO_SPOILED)
 	mkdir -p $(ECO_SPOILED)
-	sed 's/if (core_resets != resets_before) return;/return;/' $(ECO_BENCH) > $(ECO_SPOILED)/txpc_tb.sv
-	if cmp -s $(ECO_BENCH) $(ECO_SPOILED)/txpc_tb.sv; then echo "FAIL the spoiled bench is the bench"; exit 1; fi
+	sed -e 's/judge_output_stall(stall_events,/if (0) judge_output_stall(stall_events,/' \
+	  -e "s/else if (data\[4\] !== 1'b0) fail/else if (0) fail/" $(ECO_BENCH) > $(ECO_SPOILED)/txpc_tb.sv
+	if [ $$(diff $(ECO_BENCH) $(ECO_SPOILED)/txpc_tb.sv | grep -c '^>') -ne 2 ]; then \
+	  echo "FAIL the spoiled bench does not differ from the bench in two lines"; exit 1; fi
 	$(call expect_failure,( $(call eco_mutant_check,$(ECO_SPOILED),$(ECO_SPOILED)/txpc_tb.sv,registers core_reset apb_reset) ),$(ECO_SPOILED).log,eco-mutants)
+
+# CAPTURE EDGE OF A STATUS READ
+# The sweep of output_stall checks the capture edge against +capture_edge, 8
+# unless given.
+ECO_STALL_RUN = $(shell python3 -c "import json; print(next(run for run in json.load(open('$(ECO_DESIGN_FILE)'))['bench']['plusargs'] if run.split()[0] == '+test=output_stall'))")
+
+# eco_stall_run RTL_DIR, PLUSARGS, LOG: a FAIL line unless the run passes
+eco_stall_run = if ( $(call eco_bench,$(1),$(ECO_BENCH),$(ECO_STALL_RUN) $(2),$(3)) ); then \
+    echo "PASS $(ECO_STALL_RUN) $(2): $$(grep '^stall sweep: reads' $(3))"; \
+  else echo "FAIL $(ECO_STALL_RUN) $(2): $$(grep -m 1 'BENCH FAIL' $(3))"; exit 1; fi
+
+eco-stall-sweep: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	@mkdir -p $(ECO_CK)
+	$(call eco_stall_run,$(ECO_TREE)/rtl,,$(ECO_CK)/stall_sweep.log)
+
+# The expected edge moved one edge later must fail the sweep's own check.
+eco-stall-sweep-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	@mkdir -p $(ECO_CK)
+	$(call expect_failure,( $(call eco_stall_run,$(ECO_TREE)/rtl,+capture_edge=9,$(ECO_CK)/stall_sweep_spoiled.log) ),$(ECO_CK)/stall_sweep_spoiled.out,eco-stall-sweep)
+	grep 'reads are taken at edge 8, expected edge 9 or 10' $(ECO_CK)/stall_sweep_spoiled.log
+
+# A request that crosses one more register takes every command one clk edge
+# late. The monitor must fail on a read that returns a stall it may not.
+ECO_LATE := $(ECO_CK)/capture_late
+
+eco-stall-monitor-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	rm -rf $(ECO_LATE)
+	mkdir -p $(ECO_LATE)/rtl
+	cp $(ECO_RTL_SOURCES) $(ECO_LATE)/rtl/
+	sed -e 's/\.d  (request),/.d  (request_late),/' \
+	  -e 's/^\(    txpc_sync_bit u_request_sync (\)/    logic request_late;\n    always_ff @(posedge clk) request_late <= request;\n\n\1/' \
+	  $(ECO_TREE)/rtl/txpc_cmd_handshake.sv > $(ECO_LATE)/rtl/txpc_cmd_handshake.sv
+	grep -q 'request_late <= request' $(ECO_LATE)/rtl/txpc_cmd_handshake.sv
+	$(call expect_failure,( $(call eco_stall_run,$(ECO_LATE)/rtl,,$(ECO_LATE)/output_stall.log) ),$(ECO_LATE).out,eco-stall-sweep)
+	grep 'OUTPUT_STALL is set with no stall' $(ECO_LATE)/output_stall.log

@@ -164,9 +164,35 @@ from the state after that edge. A read therefore returns every event up to
 and including the capture edge, and an event at a later edge is returned by
 the next read. A write of 1 acts at the edge after the capture edge, so it
 clears the events up to the capture edge, and an event at the edge where it
-acts leaves the bit set. The block bench measures both boundaries for
-OUTPUT_STALL and finds them one edge apart (run ``test=output_stall`` of the
-release 1.2 bench, as sign-off's bench check runs it).
+acts leaves the bit set.
+
+The capture edge is the eighth or ninth rising ``clk`` edge after the
+``pclk`` edge that starts the access phase, so a write of 1 acts at the
+ninth or tenth. The access phase starts at the ``pclk`` edge at which
+``PENABLE`` rises, and edge 1 is the first ``clk`` edge after it. For a copy
+reached by hop, the count starts at that copy's own south pins, one ``pclk``
+cycle later for each hop.
+
+The count follows from the crossing. The APB side raises the request at the
+next ``pclk`` edge, 5.625 ``clk`` periods after the access edge. The first
+stage of the request synchronizer takes it at the first ``clk`` edge after
+that, the second stage one edge later, and the handshake starts the command
+at the next edge, the third after the request rises. Six ``clk`` edges fall
+within that ``pclk`` cycle when edge 1 comes at most 0.56 ns (5 ns less five
+``clk`` periods) after the access edge, which gives edge 9, and five
+otherwise, which gives edge 8. Where a ``clk`` edge falls close to the
+request's rise, the first stage may take it at that edge or at the next,
+which still gives one of the two counts. The handshake is always idle by
+then, because the acknowledge of the previous access has fallen before a new
+access phase can start. The clock trees only move the phase at which the
+count changes. In the block ``pclk`` reaches its registers about 95 ps before
+``clk`` at SS (mean arrivals 106.8 and 202.2 ps in the integration-figures
+of run r11, on trees that release 1.2 keeps).
+
+The block bench measures both boundaries for OUTPUT_STALL at one phase of
+each kind and finds reads taken at edges 8 and 9 (run
+``test=output_stall`` of the patched bench, as sign-off's bench check runs
+it, and ``make eco-stall-sweep``).
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~

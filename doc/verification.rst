@@ -299,12 +299,34 @@ Tests of the new bit
 The model does not predict bit 4, and the cases read STATUS with mask
 ``0xF``. A port monitor in each bench judges bit 4 of every STATUS read
 instead. It records every ``clk`` edge at which ``out_valid`` is high and
-``out_ready`` is low, and the start and end of every write of 1 to bit 4.
-A read must return 1 after a stall between the end of the last clear and
-the start of the read, and 0 when no stall came after the start of the last
-clear or core reset. A read that overlaps a stall or a clear may return
-either value. Stalls at the first three edges after ``s_rst_n`` falls are
-not counted, because the reset clears them.
+``out_ready`` is low, and for every STATUS access the first ``clk`` edge
+after the ``pclk`` edge that starts its access phase (at copy k of the
+column, k ``pclk`` cycles after copy 0). From these it applies the capture
+edge of ``interface.rst``, edge 8 or 9:
+
+- A read must return 1 after a stall at edge 8 of the read or earlier, if
+  the stall came after the edges that the last clear or core reset removed
+  for certain.
+- A read must return 0 when no stall came from the first edge that the last
+  clear may have left, up to edge 9 of the read.
+- Only a stall at edge 9 of the read, or at edge 9 of the last clear (which
+  acts at edge 9 or 10), leaves the bit open. A clear that an APB reset
+  abandoned may or may not have acted.
+
+Stalls at the first three edges after ``s_rst_n`` falls are not counted,
+because the reset clears them. A read during which a core reset falls is
+not judged, and none occurs in the runs below. The expected edge is a
+bench parameter (``+capture_edge``, 8 by default).
+
+After power-on in every block run, and after every core reset that a case
+makes (runs ``core_reset`` and ``output_stall``), the bench holds
+``out_ready`` low, waits until BRIDGE shows CORE_RESET low, and reads STATUS
+at once. That read must end with OKAY, be judged by the monitor, and return
+bit 4 clear. No output is due then, so an output that stalls before the
+read fails the run too. This read covers review finding W9. On the mutant
+``reset_value`` of ``make eco-mutants``, run ``core_reset`` fails there after
+power-on and again after its first core reset ("after a core reset: STATUS
+reads 00000010 with out_ready held low", run by hand in the simulator).
 
 =====================  ==========================================================
 run                    what it shows for bit 4 and REVISION
@@ -314,9 +336,12 @@ run                    what it shows for bit 4 and REVISION
                        stalled edge sets the bit, a write of 0 keeps it and a
                        write of 1 clears it. The stall sweep follows. An APB
                        reset alone and a core reset alone, each in a long
-                       stall, are followed by a STATUS read.
+                       stall, are followed by a STATUS read. After the core
+                       reset STATUS is also read as soon as BRIDGE shows the
+                       release, with ``out_ready`` low, and bit 4 reads 0.
 ``core_reset``,        A STATUS read in the first access after each reset.
-``apb_reset``
+``apb_reset``          In ``core_reset`` also the read once BRIDGE shows the
+                       release, judged as above.
 ``registers``          REVISION reads ``0x00000102``, and a write of its
                        complement changes nothing.
 every block run        The monitor judges every STATUS read of the case, and
@@ -327,33 +352,66 @@ every column run       Each copy in turn has ``out_ready`` held low alone. Only
                        reset.
 =====================  ==========================================================
 
-In ``output_stall`` the monitor judged 51 STATUS reads over 2,164 stalled
-edges, 24 of them with the bit set. The ``random``, ``stalls`` and ``wrap``
-runs stall 7,281, 331 and 34,631 edges. These counts are the same in the
-simulator (the unmutated runs of ``make eco-mutants``) and in sign-off's
-bench check on ``designs/txpc_eco.json``, where all twelve runs passed. The
-column's ten runs judged 76 to 116 STATUS reads each and passed in sign-off's
-bench check on ``designs/txpc_column_eco.json``.
+In ``output_stall`` the monitor judged 52 STATUS reads over 2,192 stalled
+edges, 24 of them with the bit set, and two of the reads were those after
+power-on and after the core reset. ``core_reset`` judged 6 reads, four of
+them after a release. The ``random``, ``stalls`` and ``wrap`` runs stall
+7,281, 328 and 34,631 edges (``stalls`` moved from 331, because its
+single-edge stalls wait for ``out_ready`` to be high, which is now held low
+through power-on). No read was left unjudged in any run. The counts are the same in the
+simulator and in sign-off's bench check on ``designs/txpc_eco.json``
+(``--only bench,mutants,coverage``), where all twelve runs passed. The
+column's ten runs judged 76 to 116 STATUS reads each, none left unjudged,
+and passed in sign-off's bench check on ``designs/txpc_column_eco.json``.
 
 Read and clear boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stall sweep of ``output_stall`` starts each access at the same phase of
-``pclk`` against ``clk``, so the core takes every trial's command at the same
-edge after a reference edge. Twenty read trials start a stall at edges 32 to
-51 after the reference, and twenty clear trials end one there. The run
-printed:
+The stall sweep of ``output_stall`` counts edges from the ``pclk`` edge
+that starts the access phase, as ``interface.rst`` does. It runs twice, at
+two phases of ``pclk`` against ``clk``. At the first, edge 1 comes 722 ps
+after the access edge, so five ``clk`` edges fall in the next ``pclk`` cycle.
+At the second it comes after 277 ps and six fall there. Each phase lies in
+the middle of its range, 555 ps being the point where the count changes. At
+each phase ten read trials start a stall at edges 3 to 12 and ten clear
+trials end one there. The sweep and the monitor together cover review
+finding W4. ``make eco-stall-sweep`` printed:
 
 .. code-block:: text
 
-   stall sweep: a read returns stalls up to edge 41 after the reference, a clear keeps them from edge 42
+   stall sweep: clk edge 1 at 722 ps, a read returns stalls up to edge 8, a clear keeps them from edge 9
+   stall sweep: clk edge 1 at 277 ps, a read returns stalls up to edge 9, a clear keeps them from edge 10
+   stall sweep: reads are taken at edges 8 and 9 after the pclk edge that starts the access phase
 
-A read returns a stall whose first edge is 41 or earlier and misses one
-that starts at 42. A clear removes a stall that ends at 41 or earlier and
-keeps one that lasts to edge 42, the edge at which the clear acts. The two
-boundaries are one edge apart, as ``interface.rst`` specifies. The line is
-the same in the unmutated ``make eco-mutants`` run and in sign-off's bench
-check.
+Sign-off's bench check printed the same lines. At each phase the run fails unless the reads' boundary and the clears'
+boundary are one edge apart and the capture edge is ``+capture_edge`` or one
+later, and it fails if both phases give the same edge. The spread of one
+edge is therefore seen at both of its ends.
+
+``make eco-stall-sweep-spoiled`` runs the sweep with ``+capture_edge=9`` and
+passes only if the bench fails with the sweep's own line. It did:
+
+.. code-block:: text
+
+   BENCH FAIL at 5450.015 ns: stim.txt line 84: with clk edge 1 at 722 ps, reads are taken at edge 8, expected edge 9 or 10
+
+With ``+capture_edge=7`` the run also fails, at the second phase ("reads
+are taken at edge 9, expected edge 7 or 8"). In both runs the monitor fails
+first, on the sweep's reads of a stall at edge 9 (or 8).
+
+``make eco-stall-monitor-spoiled`` adds a register in front of the request
+synchronizer, so that the core takes every command one edge late, at edge 9
+or 10. This is the block that review finding W4 describes. The monitor
+fails on it, and the target passes only if it does:
+
+.. code-block:: text
+
+   BENCH FAIL at 6743.870 ns: STATUS reads 00000010, OUTPUT_STALL is set with no stall from the last clear to edge 9 of the access
+
+The sweep fails on it as well ("reads are taken at edge 10, expected edge 8
+or 9"). The bench of release 1.2, with its looser monitor and a sweep that
+checked only that the two boundaries lie one edge apart, passed
+``output_stall`` on the same mutant (run by hand in the simulator).
 
 Mutants of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -392,8 +450,9 @@ generator of ``output_stall`` now reads ``0x410`` after the single stalled
 edge, where the word is 0, and the mutant fails there ("read 00000410 gave
 00000010, expected 00000000").
 
-``make eco-mutants-spoiled`` runs the same check with a bench whose monitor
-judges no read, and without ``output_stall``. Only ``revision`` is caught,
+``make eco-mutants-spoiled`` runs the same check with a bench that judges
+bit 4 of no read, neither in the monitor nor in the read after a release,
+and without ``output_stall``. Only ``revision`` is caught,
 nine mutants survive with their proofs failing, and the check fails as it
 must. The proof of ``valid_tied`` on ``txpc`` ends INCONCLUSIVE (exit 2),
 because the job file of the proof does not turn off the rule for designs
@@ -401,7 +460,8 @@ with several clocks. A survivor in ``txpc.sv`` therefore always counts as a
 survivor.
 
 Sign-off's own mutant and coverage checks on ``designs/txpc_eco.json``
-(``--only mutants,coverage``, 4 cores) caught 28 of 30 mutants over all
+(``--only bench,mutants,coverage``, 4 cores, with the bench of the two
+sections above) caught 28 of 30 mutants over all
 modules and 18 of 20 in control logic, with the same four survivors as
 release 1.1 (5, 16, 97 and 100). Coverage reached 100% of lines (794 of 794)
 and branches (342 of 342).
@@ -437,16 +497,24 @@ Only the functional benches above test them.
 Weaknesses
 ~~~~~~~~~~
 
-- The model leaves bit 4 to the bench monitor. A read that overlaps a
-  stall accepts either value, so the exact boundary rests on the sweep.
+- The model leaves bit 4 to the bench monitor, which accepts either value
+  only for a stall at edge 9 of the read or of the last clear. Outside the
+  sweep no read of the block or column runs has a stall near its capture
+  edge: with ``+capture_edge`` moved to 7 or 9, the block's ``random``,
+  ``wrap`` and ``stalls`` runs and the column's ``random``, ``latency`` and
+  ``stalls`` runs still passed. The column's count of one ``pclk`` cycle a
+  hop is therefore not tested at the edge by any run.
+- The capture edge is measured at two phases in RTL simulation only. The
+  layout's clock trees and the request register's delay move the phase at
+  which the count changes, and that was not simulated.
 - The column's compare clears bit 4 of the read value when the expected
   value has it low, and leaves it to the monitor.
 - The samples of the column's one-copy stall are not compared with the
   model.
 - The block's SLOT check after a core reset moved to the second access,
   because the first access after the reset now reads STATUS.
-- The first STATUS read after every core reset of run ``core_reset`` ends with
-  PSLVERR, so its bit 4 is never judged there. The monitor judges the
-  later reads, which caught ``reset_value``. With the monitor switched off
-  in ``make eco-mutants-spoiled``, ``reset_value`` survived ``core_reset``.
+- The first STATUS read after every core reset still ends with PSLVERR and
+  is not judged. The read after BRIDGE shows the release is judged instead.
+  With it and the monitor switched off in ``make eco-mutants-spoiled``,
+  ``reset_value`` survived ``core_reset``.
 - Twelve runs is sign-off's maximum, so the new run took the last place.

@@ -36,12 +36,13 @@ step signoff_column signoff run signoff/txpc_column.toml --only lock,design,benc
 step model python3 -m pytest -q model/
 step gates $make_command check-gates check-gates-spoiled mutant-proof mutant-proof-spoiled
 
-# RELEASE 1.2
+# RELEASE 1.2 AND 1.2.1
 # The patched tree's design and benches, and the checks of its new logic
 step eco_tree $make_command eco-tree
 step signoff_txpc_eco signoff run signoff/txpc_eco.toml --only lock,design,bench,coverage -j 8 --out "$ci_dir/so_txpc_eco"
-step signoff_column_eco signoff run signoff/txpc_column_eco.toml --only design,bench -j 8 --out "$ci_dir/so_txpc_column_eco"
-step eco_gates $make_command eco-mutants eco-mutants-spoiled eco-check-gates eco-check-reset-rtl
+step signoff_column_kept signoff run signoff/txpc_column_kept.toml --only design,bench -j 8 --out "$ci_dir/so_txpc_column_kept"
+step eco_gates $make_command eco-mutants eco-mutants-spoiled eco-check-gates eco-check-reset-rtl eco-stall-sweep \
+  eco-stall-sweep-spoiled eco-stall-monitor-spoiled
 
 # FLOW
 step flow $make_command ci-flow

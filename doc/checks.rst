@@ -137,13 +137,29 @@ every pin capacitance to 1.1. Release 1.1 alone was signed off by the same
 target at its own commit, with the checks run on ``build/txpc``. The
 spoiled variants are not part of it.
 
-==============================  ==================================================
-spoiled target of release 1.2   spoiled input
-==============================  ==================================================
-``eco-mutants-spoiled``         the bench's STATUS monitor and the
-                                ``output_stall`` run left out
-``eco-pin-caps-spoiled``        ``out_ready`` given 9.9 fF in the SS view
-==============================  ==================================================
+From release 1.2.1 on, the column that ``make signoff`` signs off is 1.1's
+column as its own flow rebuilds it, with no stage run again, in
+``build/txpc_column_kept`` (``make eco-column-kept``). ``eco-column-start``
+first holds its netlist and DEF to the SHA-256 sums of 1.1's column in
+``eco/column_start.sha256``, and the column checks (``eco-flat-timing``,
+``eco-check-column-reset``, ``eco-check-column-scan``,
+``eco-check-column-clock``, ``eco-column-abutment``) read that column with
+the copies of the change. ``eco-stall-sweep`` runs ``output_stall`` of the
+patched bench against the capture edge of a STATUS read.
+
+===============================  ==================================================
+spoiled target of release 1.2.x  spoiled input
+===============================  ==================================================
+``eco-mutants-spoiled``          bit 4 judged neither by the bench's STATUS
+                                 monitor nor in the read after a reset, and the
+                                 ``output_stall`` run left out
+``eco-pin-caps-spoiled``         ``out_ready`` given 9.9 fF in the SS view
+``eco-stall-sweep-spoiled``      the sweep's expected capture edge moved to 9
+``eco-stall-monitor-spoiled``    one more register in front of the request
+                                 synchronizer, so that commands are taken one
+                                 ``clk`` edge late
+``eco-column-start-spoiled``     1.1's column DEF with one comment line added
+===============================  ==================================================
 
 Rules
 -----

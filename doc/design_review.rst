@@ -388,7 +388,12 @@ the change's own configuration (``signoff/txpc_eco.toml``) or its
        the ``pclk`` edge that starts the access phase, with the one-edge
        spread of the request synchronizer. The sweep then checks its
        measured edge against that count.
-     - open: stall sweep of run ``output_stall`` with an expected edge
+     - stall sweep of run ``output_stall`` at two phases against the
+       capture edge of ``interface.rst`` (edge 8 or 9), and the bench
+       monitor, which judges every STATUS read exactly outside that spread;
+       ``make eco-stall-sweep-spoiled`` (expected edge 9) and ``make
+       eco-stall-monitor-spoiled`` (commands taken one edge late) fail
+       inside, as they must (release 1.2.1)
    * - W5
      - Both benches drop stalls at the first three ``clk`` edges after
        ``s_rst_n`` falls. The flag samples at edges 1 and 2, is cleared
@@ -445,7 +450,11 @@ the change's own configuration (``signoff/txpc_eco.toml``) or its
      - After the release, poll ``BRIDGE.CORE_RESET`` until it is low, then
        read STATUS at once with ``out_ready`` held low, and expect bit 4
        clear.
-     - open: run ``output_stall``
+     - runs ``output_stall`` and ``core_reset``, and power-on in every
+       block run: STATUS is read as soon as BRIDGE shows CORE_RESET low,
+       with ``out_ready`` held low, and must be judged, end with OKAY and
+       read bit 4 clear; mutant ``reset_value`` fails there in
+       ``core_reset`` (release 1.2.1)
 
 The findings led to these changes. W3, W5 and W6 are fixed in the
 specification, the interface and the test notes, and W7 gives the
@@ -453,7 +462,9 @@ instance name in the specification. ``eco.figures`` now holds only the
 router's violations and the count of touched nets (W8), since timing is
 quoted from extraction and sign-off alone. The change's run record gives
 the figures of W1 and W2 beside those of 1.1, and the release and
-integration notes give the new ``out_valid`` arc. W4 and W9 stay open.
+integration notes give the new ``out_valid`` arc. W4 and W9 are closed in
+release 1.2.1 by tests of the bench patch, each seen to fail on a wrong
+expectation (``verification.rst``).
 
 After the review one part of the change moved. The partner ties that 1.1
 placed beside the REVISION ties have no connection at all, and sign-off's

@@ -683,7 +683,8 @@ Release 1.2 is a metal-only change on the routed block of 1.1
 - Built again by the flow of 1.1 from these views, the column keeps its
   four ``out_k_ready`` input buffers at BUFx4 where 1.1's repair had sized
   them down to BUFx2. Its ports, pins, clock tree and layers V4 to M9 stay
-  as in 1.1 (sign-off's ``[frozen]`` check of ``txpc_column_eco``).
+  as in 1.1 (sign-off's ``[frozen]`` check of ``txpc_column_eco`` in
+  release 1.2). Release 1.2.1 replaces that column by 1.1's (below).
 - STATUS bit 4 OUTPUT_STALL and REVISION ``0x0102`` are the only change of
   function. The flag is a spare register outside the scan chains. Scan
   shift can clear it but never set it, so the chip must apply a core reset
@@ -691,6 +692,27 @@ Release 1.2 is a metal-only change on the routed block of 1.1
 - The spare list of 1.2 (``views/eco/txpc_spares.csv``) leaves out the 11
   cells that the change used. The 16 REVISION partner ties are all still
   free.
+
+Release 1.2.1
+-------------
+
+A chip keeps the layout of release 1.1's column and takes the views of the
+changed block. The column's netlist, cells, places, wires, grid and pins
+are 1.1's, equal by SHA-256 to the column that a rebuild of release 1.1
+gives (``eco/column_start.sha256``, ``make eco-column-start``), so no mask of
+the column's own changes. Only the four copies change, on the block's own
+M1 to M4 and V1 to V3, as in release 1.2 (``doc/release_1.2.1.rst``).
+
+- The chip takes the block's GDS, netlist, SPEF and Liberty at SS, TT and FF
+  of release 1.2 (``views/eco/``, ``make eco-handoff``). The LEF and the
+  pin-order file stay those of 1.1 (``views/txpc.lef``,
+  ``views/txpc_pins.csv``), which the views of 1.2 equal byte for byte.
+- 1.1's column drives each ``out_ready`` pin through a BUFx2 input buffer.
+  With the new block the ``out_k_ready`` paths keep at least +102.3 ps of
+  setup at SS and +48.6 ps of hold at FF, against +111.1 and +50.6 ps with
+  1.1's block (layout timer, ``make eco-column-ready``, run r15).
+- The column of 1.2, built again by the flow of 1.1 with BUFx4 input
+  buffers, is not delivered.
 
 Runs behind the figures
 -----------------------

@@ -44,6 +44,19 @@ txpc_column_eco,setup_slack_ns,0.069947
 txpc_column_eco,synth_cells,2
 txpc_column_eco,timed_endpoints,1586
 txpc_column_eco,wire_length_um,3433.03
+txpc_column_kept,cell_area_um2,43.1276
+txpc_column_kept,core_area_um2,87442.1
+txpc_column_kept,die_area_um2,87442.1
+txpc_column_kept,excepted_endpoints,16
+txpc_column_kept,exceptions,6
+txpc_column_kept,hold_slack_ns,0.03953
+txpc_column_kept,max_delays_ns,0.6
+txpc_column_kept,period_ns,0.8889
+txpc_column_kept,power_mw,238.622
+txpc_column_kept,setup_slack_ns,0.069947
+txpc_column_kept,synth_cells,2
+txpc_column_kept,timed_endpoints,1586
+txpc_column_kept,wire_length_um,3432.61
 txpc_eco,bench_idle_end_ns,7681.4
 txpc_eco,bench_idle_start_ns,5958.52
 txpc_eco,bench_latency_cycles,31

@@ -326,7 +326,8 @@ bit 4 clear. No output is due then, so an output that stalls before the
 read fails the run too. This read covers review finding W9. On the mutant
 ``reset_value`` of ``make eco-mutants``, run ``core_reset`` fails there after
 power-on and again after its first core reset ("after a core reset: STATUS
-reads 00000010 with out_ready held low", run by hand in the simulator).
+reads 00000010 with out_ready held low", a simulator run outside the make
+targets).
 
 =====================  ==========================================================
 run                    what it shows for bit 4 and REVISION
@@ -411,7 +412,8 @@ fails on it, and the target passes only if it does:
 The sweep fails on it as well ("reads are taken at edge 10, expected edge 8
 or 9"). The bench of release 1.2, with its looser monitor and a sweep that
 checked only that the two boundaries lie one edge apart, passed
-``output_stall`` on the same mutant (run by hand in the simulator).
+``output_stall`` on the same mutant (a simulator run outside the make
+targets).
 
 Mutants of the new logic
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,20 +1,30 @@
 Release 1.2.1
 =============
 
-Release 1.2.1 of ``txpc`` is the commit of its release run r16. Its block is that of release
+Release 1.2.1 of ``txpc`` is commit 2c14825. Its block is that of release
 1.2 (commit 6ce1ef5), byte for byte in netlist, parasitics, DEF and views,
 and its column is that of release 1.1 (commit 87291c6), with no stage of
 the column run again. It exists because a chip that carries 1.1's column
 keeps that layout: in the column of 1.2, built again by 1.1's column flow,
 the four ``out_k_ready`` input buffers were one size larger than in 1.1, so
 that column would have needed new base layers, and 1.1's column with 1.2's
-block had not been signed off. Release 1.2.1 signs off that combination,
+block had not been signed off. Release 1.2.1 judges that combination,
 closes the two open review points of 1.2 (W4, W9) by tests that can fail,
-and corrects two records. Its hand-off supersedes 1.2's.
+and corrects two records.
 
-The release run r16 made ``make signoff SIGNOFF_FLAGS=--release`` in a
-clean checkout of that commit (``runs/r16_release.rst``). The column and
-the tests were worked out in run r15 (``runs/r15_kept_column.rst``).
+**The column of 1.2.1 is not signed off.** The release run r16 made ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of 2c14825 and ended
+"35 passed, 2 failed" (``runs/r16_release.rst``). The changed block gave
+SIGNOFF PASS. The column passed 29 checks, and failed only on its
+``[frozen]`` check and the goals that read it, which sign-off stops because
+the column is 1.1's byte for byte (below). Those items stand in
+``signoff/pending`` with ``tool:`` reasons, and ``--release`` fails any open
+item. Without SIGNOFF PASS at both levels, ``make eco-handoff`` gathers no
+hand-off, so the hand-off of release 1.2 (``doc/release_1.2.rst``) remains
+the last signed-off one. The block's files that a chip takes are the same
+bytes in both. The column and the tests were worked out in run r15
+(``runs/r15_kept_column.rst``). Later commits add only records and
+documents.
 
 What differs from release 1.2
 -----------------------------
@@ -60,7 +70,8 @@ Start of the column
 ``eco/column_start.sha256`` holds the sums of 1.1's column as a rebuild of
 release 1.1 gives it. The release run of 1.1 (r12, commit 87291c6), the
 release run of 1.2 (r14, commit 6ce1ef5), the development run r15 and the
-release run r16 each rebuilt 1.1's column with these sums.
+release run r16 each rebuilt 1.1's column with these sums, and in r16
+``eco-column-start`` passed before the copy.
 
 =================================  ================================================================
 file of ``build/txpc_column``      SHA-256
@@ -83,18 +94,21 @@ rerouted at 0. Sign-off stops the check before it compares anything:
    ERROR frozen       0 of 1 items passed
            error run: frozen.start is the final layout itself
 
-The column of this release is 1.1's column byte for byte, so its DEF is the
-start's, and the check takes that as a start that was never changed from.
-It then gives no figure, and the five goals fail with it. The three
-sign-off items stand in ``signoff/pending`` with reasons that start with
-``tool:``, so the column's sign-off is SIGNOFF OPEN and not SIGNOFF PASS.
-``make eco-column-start`` stands in: it holds the column's netlist and DEF
-to 1.1's by SHA-256, which is exactly zero cells added, removed, resized or
-moved and zero nets rerouted, and ``make eco-column-start-spoiled`` shows
-it failing on 1.1's DEF with one comment line added. A run with that spoiled
-DEF as the final layout (r15) let the check run: it passed 25 of 25 items,
-with M1 to M9 listed, and all five goals at 0, so the check reads the
-column's own DEF and not the copies' insides.
+The column of this release is 1.1's column byte for byte, so its DEF is
+the start itself, and sign-off refuses to compare a layout with itself. It
+then gives no ``[frozen]`` figure, and the five goals fail with it. The
+three items stand in ``signoff/pending`` with reasons that start with
+``tool:``, so the column's sign-off is SIGNOFF OPEN, and FAIL with
+``--release``. ``make eco-column-start`` stands in. It holds the column's
+netlist and DEF to 1.1's by SHA-256, which leaves no cell added, removed,
+resized or moved and no net rerouted, and ``make eco-column-start-spoiled``
+shows it failing on 1.1's DEF with one comment line added.
+
+In r15 a scratch configuration outside the repository took such a DEF, 1.1's
+with one comment line added, as the final layout, to see what the check
+reads. It passed 25 of 25 items with M1 to M9 listed, and the five goals
+at 0, so the check reads the column's own DEF and not the copies' insides.
+That run signs nothing off, and its DEF is not the release's.
 
 The ``out_k_ready`` paths
 -------------------------
@@ -123,10 +137,11 @@ Figures against the targets
 
 The block's figures are release 1.2's (``doc/release_1.2.rst``): the block
 was not changed, and its sign-off gave the same figures on the new bench
-(``SIGNOFF PASS txpc_eco: 31 passed``, r15). The column's:
+(``SIGNOFF PASS txpc_eco: 31 passed`` in r15 and r16). The column's, equal
+in r15 and r16:
 
 =====================================  ==============  ======================  ======================
-target (specification)                 limit           column of 1.2 (r14)     column of 1.2.1 (r15)
+target (specification)                 limit           column of 1.2 (r14)     column of 1.2.1 (r16)
 =====================================  ==============  ======================  ======================
 setup at SS, column                    0 ps            +69.9 ps                +69.9 ps
 hold at FF, column                     0 ps            +39.5 ps                +39.5 ps
@@ -144,13 +159,18 @@ which are the own checks of those names.
 Hand-off
 --------
 
-The chip takes the block's files of release 1.2, which this release
-rebuilds byte for byte: the netlist, SPEF and views have the sums of
-``doc/release_1.2.rst``, and the GDS differs only in the date of its
-writing. The LEF and pin-order file are those of release 1.1.
-``make eco-handoff`` gathers them with both levels' sign-off reports only
-when both levels give SIGNOFF PASS, so for this release it gathers
-nothing (below).
+The chip takes the block's files of release 1.2, which r16 rebuilt byte
+for byte: ``final.v``, ``final.spef``, ``final.def``, the Liberty, SDC and
+spare list have the sums of ``doc/release_1.2.rst``, and the GDS differs
+only in the date of its writing. The LEF and pin-order file are those of
+release 1.1. ``make eco-handoff`` gathers them with both levels' sign-off
+reports only when both levels give SIGNOFF PASS, and in r16 it refused::
+
+   FAIL txpc_column_kept: the verdict is SIGNOFF FAIL, not SIGNOFF PASS
+
+The column's own files in ``build/txpc_column_kept`` have 1.1's sums:
+``final.v`` and ``final.def`` as above, and ``final.spef``
+51f5757c631ff713fa6dbe433f69e35a0bc0b23821145e1a4cf63c08c5c1d232.
 
 How to build releases 1.0, 1.1 and 1.2
 --------------------------------------

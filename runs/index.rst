@@ -20,9 +20,11 @@ r08  clean clone (3d1bc02)     make signoff    +25.9    0.0        +8.3     0   
 r09  views, column (47907e4)   sign-off PASS   +25.9    0.0        +8.3     0         0      10,645.9     ``r09_closure``
 r10  release 1.0 (6775900)     make signoff    +25.9    0.0        +8.3     0         0      10,645.9     ``r10_release``
 r11  1.1 layout (ef7f2d3)      sign-off PASS   +49.0    0.0        +7.4     0         0      10,665.2     ``r11_integration``
-r12  release 1.1 (87291c6)    make signoff    +49.0    0.0        +7.4     0         0      10,665.2     ``r12_release``
-r13  1.2 change (c045a64)    sign-off PASS   +49.0    0.0        +7.3     n/a       0      10,665.2     ``r13_eco``
-r14  release 1.2 (6ce1ef5)    make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r14_release``
+r12  release 1.1 (87291c6)     make signoff    +49.0    0.0        +7.4     0         0      10,665.2     ``r12_release``
+r13  1.2 change (c045a64)      sign-off PASS   +49.0    0.0        +7.3     n/a       0      10,665.2     ``r13_eco``
+r14  release 1.2 (6ce1ef5)     make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r14_release``
+r15  1.2.1 column (2c14825)    column OPEN     +69.9    0.0        +39.5    n/a       0      43.1         ``r15_kept_column``
+r16  release 1.2.1 (2c14825)   make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r16_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -32,4 +34,8 @@ column's own paths (the copies are timed by their views), and its area is
 the frame's cells. Overflow is at global route, DRC the
 router's check and the kit deck's markers beyond those of stock blocks.
 r13 is the metal-only change of release 1.2 on r12's layout, routed
-incrementally, so it has no global route of its own.
+incrementally, so it has no global route of its own. r15 is release 1.1's
+column kept unchanged with the block of 1.2, so its figures are the
+column's, with the frame's area; its sign-off is SIGNOFF OPEN on the
+``tool:`` rows of the frozen check. r16's column run failed on those rows
+under ``--release`` (35 passed, 2 failed).

@@ -82,16 +82,16 @@ Own checks of the column
 
 Each ran on ``build/txpc_column_kept`` with the copies of 1.2:
 
-=========================  ===============================================================
-target                     result
-=========================  ===============================================================
-``eco-flat-timing``        PASS at SS, TT and FF in both modes; setup +43.6 ps at SS, hold
-                           +10.6 ps at FF, every copy +45.0 / +10.6 ps as the block alone
-``eco-check-column-reset`` PASS, none of the 11 controls is unknown after reset
-``eco-check-column-scan``  PASS, every chain shifts 128 bits through
-``eco-check-column-clock`` PASS, insertion 294.9 ps, skew 57.3 ps
-``eco-column-abutment``    PASS, 4 copies abut, 1668 pairs of seam shapes share a net
-=========================  ===============================================================
+============================  ===============================================================
+target                        result
+============================  ===============================================================
+``eco-flat-timing``           PASS at SS, TT and FF in both modes; setup +43.6 ps at SS, hold
+                              +10.6 ps at FF, every copy +45.0 / +10.6 ps as the block alone
+``eco-check-column-reset``    PASS, none of the 11 controls is unknown after reset
+``eco-check-column-scan``     PASS, every chain shifts 128 bits through
+``eco-check-column-clock``    PASS, insertion 294.9 ps, skew 57.3 ps
+``eco-column-abutment``       PASS, 4 copies abut, 1668 pairs of seam shapes share a net
+============================  ===============================================================
 
 The column bench ran in sign-off's bench check (14 of 14 items), with the
 patched bench.

@@ -738,7 +738,7 @@ SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power chec
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:
 	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS)" SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS)" SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS)" \
-	  SIGNOFF_HANDOFF=eco-handoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+	  SIGNOFF_GATES="$(ECO_SIGNOFF_GATES)" SIGNOFF_HANDOFF=eco-handoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
 # HAND-OFF
 # The views, the routed netlist, parasitics, GDS, pin-order file and

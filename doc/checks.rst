@@ -140,8 +140,14 @@ spoiled variants are not part of it.
 From release 1.2.1 on, the column that ``make signoff`` signs off is 1.1's
 column as its own flow rebuilds it, with no stage run again, in
 ``build/txpc_column_kept`` (``make eco-column-kept``). ``eco-column-start``
-first holds its netlist and DEF to the SHA-256 sums of 1.1's column in
-``eco/column_start.sha256``, and the column checks (``eco-flat-timing``,
+holds its netlist, DEF and parasitics (the parasitics from release 1.2.2 on)
+to the SHA-256 sums of 1.1's column in ``eco/column_start.sha256``, both as
+rebuilt in ``build/txpc_column`` and as the copies that sign-off reads. From
+release 1.2.2 on it is also the gate of the column's sign-off:
+``scripts/signoff.sh`` runs it just before ``signoff run`` of
+``txpc_column_kept`` (``SIGNOFF_GATES``) and stops the whole run there when
+it fails, so that the column's sign-off never runs on other files. The
+column checks (``eco-flat-timing``,
 ``eco-check-column-reset``, ``eco-check-column-scan``,
 ``eco-check-column-clock``, ``eco-column-abutment``) read that column with
 the copies of the change. ``eco-stall-sweep`` runs ``output_stall`` of the
@@ -159,7 +165,13 @@ spoiled target of release 1.2.x  spoiled input
                                  synchronizer, so that commands are taken one
                                  ``clk`` edge late
 ``eco-column-start-spoiled``     1.1's column DEF with one comment line added
+``eco-signoff-gate-spoiled``     every sum of 1.1's column changed, given to the
+                                 gate of ``scripts/signoff.sh``: the run must stop
+                                 at the gate and run no sign-off of the column
 ===============================  ==================================================
+
+From release 1.2.2 on, ``make signoff`` runs these two spoiled targets of
+the column's start among its own checks.
 
 Rules
 -----

@@ -9,6 +9,12 @@ levels=${SIGNOFF_LEVELS:?no sign-off configurations given}
 checks=${SIGNOFF_CHECKS:?no own checks given}
 handoff=${SIGNOFF_HANDOFF:?no hand-off target given}
 read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
+# A level may have a gate, given as LEVEL=TARGET: a make target that must
+# pass before that level's sign-off runs. When it fails, the run stops there.
+declare -A gates=()
+for pair in ${SIGNOFF_GATES:-}; do
+  gates[${pair%%=*}]=${pair#*=}
+done
 mkdir -p "$log_dir"
 rm -f "$log_dir/closing.txt"
 passed=0
@@ -33,6 +39,7 @@ step() {
   elif [ -n "$outcome" ] && [ "$outcome" != "SIGNOFF PASS" ]; then
     verdict=FAIL
   fi
+  last_verdict=$verdict
   if [ "$verdict" = PASS ]; then
     passed=$((passed + 1))
   else
@@ -49,6 +56,20 @@ done
 # SIGN-OFF COMMAND
 # In the given order, since the column's levels check reads the block's run.
 for level in $levels; do
+  gate=${gates[$level]:-}
+  if [ -n "$gate" ]; then
+    step "gate_$level" $make_command "$gate"
+    if [ "$last_verdict" != PASS ]; then
+      echo "FAIL gate $gate of $level: the run stops, and the sign-off of $level is not run"
+      summary+=("$(printf '%-28s %-14s %6d s  %s' "signoff_$level" "NOT RUN" 0 "gate $gate failed")")
+      failed=$((failed + 1))
+      {
+        printf '%s\n' "${summary[@]}"
+        echo "$passed passed, $failed failed, stopped at the gate of $level"
+      } | tee "$log_dir/steps.txt" > "$log_dir/closing.txt"
+      exit 1
+    fi
+  fi
   step "signoff_$level" signoff run "signoff/$level.toml" -j 8 "${flags[@]}"
 done
 

@@ -714,6 +714,18 @@ M1 to M4 and V1 to V3, as in release 1.2 (``doc/release_1.2.1.rst``).
 - The column of 1.2, built again by the flow of 1.1 with BUFx4 input
   buffers, is not delivered.
 
+Release 1.2.2
+-------------
+
+Release 1.2.2 is the same combination as 1.2.1, with the column signed off
+as an unchanged level, and it gathers the hand-off that 1.2.1 could not
+(``doc/release_1.2.2.rst``). **A chip that keeps release 1.1's column takes
+the hand-off of release 1.2.2** (``make eco-handoff``): the block's GDS,
+netlist, SPEF, Liberty at SS, TT and FF, SDC and spare list of release 1.2,
+equal to 1.2's by SHA-256, with the LEF and the pin-order file of release
+1.1 and both levels' sign-off reports. The column itself, its cells,
+places, wires, grid and pins, is release 1.1's and has no new file.
+
 Runs behind the figures
 -----------------------
 

@@ -26,6 +26,24 @@ bytes in both. The column and the tests were worked out in run r15
 (``runs/r15_kept_column.rst``). Later commits add only records and
 documents.
 
+Reading corrected in release 1.2.2
+----------------------------------
+
+The record below is kept as it was written, but its reading of the
+column's refusal was wrong. Sign-off refused the column's ``[frozen]``
+check as it is meant to: a frozen frame judges a change against its start,
+and the column of this release has no change. It is release 1.1's column
+byte for byte, and the change lies in the block, whose configuration
+``signoff/txpc_eco.toml`` carries the frozen frame and the zero-change
+goals and passed them. Asking for a frozen frame at the column level was
+the error, and the three ``tool:`` rows in ``signoff/pending`` that
+followed from it did not describe a fault of the command. Release 1.2.2
+withdraws them, removes the ``[frozen]`` table and its goals from
+``signoff/txpc_column_kept.toml``, holds the column's netlist, DEF and
+parasitics to 1.1's sums before its sign-off, and signs the column off as
+the unchanged level that it is (``doc/release_1.2.2.rst``). Nothing else of
+1.2.1 is in question: its block, column files, tests and records stand.
+
 What differs from release 1.2
 -----------------------------
 
@@ -102,7 +120,10 @@ three items stand in ``signoff/pending`` with reasons that start with
 ``--release``. ``make eco-column-start`` stands in. It holds the column's
 netlist and DEF to 1.1's by SHA-256, which leaves no cell added, removed,
 resized or moved and no net rerouted, and ``make eco-column-start-spoiled``
-shows it failing on 1.1's DEF with one comment line added.
+shows it failing on 1.1's DEF with one comment line added. (Release 1.2.2
+reads this differently: the refusal is right for an unchanged level, so
+there is no frozen check to stand in for, and the rows are withdrawn; see
+above.)
 
 In r15 a scratch configuration outside the repository took such a DEF, 1.1's
 with one comment line added, as the final layout, to see what the check
@@ -192,7 +213,9 @@ What was not checked
 - The column is not signed off. Its sign-off is SIGNOFF OPEN on the three
   ``tool:`` rows of its ``[frozen]`` check, and with ``--release`` that run
   fails, so ``make eco-handoff``, which needs SIGNOFF PASS at both levels,
-  gathers no hand-off. Every other check of the column passes.
+  gathers no hand-off. Every other check of the column passes. Release
+  1.2.2 withdraws those rows, which asked a frozen frame of a level with no
+  change, and signs the column off (``doc/release_1.2.2.rst``).
 - The capture edge of a STATUS read was measured in RTL simulation only.
   The layout's clock trees move the phase at which the count changes and
   were not simulated, and the column's runs do not probe the per-hop offset

@@ -25,6 +25,7 @@ r13  1.2 change (c045a64)      sign-off PASS   +49.0    0.0        +7.3     n/a 
 r14  release 1.2 (6ce1ef5)     make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r14_release``
 r15  1.2.1 column (2c14825)    column OPEN     +69.9    0.0        +39.5    n/a       0      43.1         ``r15_kept_column``
 r16  release 1.2.1 (2c14825)   make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r16_release``
+r17  release 1.2.2 (3edc65f)   make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r17_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -38,4 +39,7 @@ incrementally, so it has no global route of its own. r15 is release 1.1's
 column kept unchanged with the block of 1.2, so its figures are the
 column's, with the frame's area; its sign-off is SIGNOFF OPEN on the
 ``tool:`` rows of the frozen check. r16's column run failed on those rows
-under ``--release`` (35 passed, 2 failed).
+under ``--release`` (35 passed, 2 failed). Those rows were a wrong reading:
+sign-off refused a frozen frame at a level with no change, as it is meant
+to, and release 1.2.2 withdrew them with the column's ``[frozen]`` table.
+r17 signed both levels off (40 passed, 0 failed).

@@ -57,6 +57,14 @@ release and its DEF is not used.
 
 ``signoff/pending`` now holds the frozen check and its two goal rows, with
 reasons that start with ``tool:``, and ``make eco-column-start`` stands in.
+
+That reading was corrected in release 1.2.2 (``doc/release_1.2.2.rst``,
+run r17). The refusal was sign-off working as intended: a frozen frame
+judges a change against its start, and this column has no change, since
+the change lies in the block, whose own frozen frame passed. The rows were
+withdrawn, and the column's configuration has no ``[frozen]`` table from
+1.2.2 on. The scratch run with a comment line added only showed what the
+check reads; it was no sign-off.
 The whole run of ``signoff/txpc_column_kept.toml`` after the block's
 (``SIGNOFF PASS txpc_eco: 31 passed``, on the new bench) ended::
 

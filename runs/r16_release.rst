@@ -71,7 +71,13 @@ run and ``record`` found the 15 figures of ``runs/signoff.csv``::
 the column of the release is 1.1's byte for byte, and gives no figure, so
 the five zero-change goals fail with it (``runs/r15_kept_column.rst``).
 ``eco-column-start`` stands in and passed: the column's netlist and DEF
-equal 1.1's sums. The hand-off then refused, as it must without SIGNOFF
+equal 1.1's sums.
+
+That reading was corrected in release 1.2.2 (``doc/release_1.2.2.rst``,
+run r17): the refusal was sign-off working as intended, since a frozen
+frame judges a change and the column has none, and the three ``tool:``
+rows were withdrawn with the column's ``[frozen]`` table. The run's
+outcome stands as recorded here. The hand-off then refused, as it must without SIGNOFF
 PASS at both levels::
 
     FAIL txpc_column_kept: the verdict is SIGNOFF FAIL, not SIGNOFF PASS

@@ -1,0 +1,57 @@
+kind = "block"
+kit = "asap7"
+cells = 1000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["clk", "pclk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.port]]
+name = ["in*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["out*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["s_apb_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["s_slot_strobe", "s_time_base"]
+modes = ["func"]
+input_ns = [0.0, 0.32]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

@@ -16,6 +16,8 @@ include tools/tools.mk
 RTL_SOURCES ?= $(filter rtl/txpc_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/txpc_pkg.sv rtl/txpc_column.sv,$(wildcard rtl/*.sv))
 SDC_FILE ?= constraints/txpc_func.sdc
 export SDC_FILE
+# Mode files are CONSTRAINTS_func.sdc and CONSTRAINTS_shift.sdc.
+CONSTRAINTS ?= constraints/$(DESIGN)
 
 # SYNTHESIS SETTINGS
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -162,9 +164,10 @@ equiv: $(B)/detail_place.v $(B)/synth.v
 # COLUMN
 # The column is a frame around four hardened copies, so txpc stays a black box.
 COLUMN := txpc_column
-COLUMN_DIR := build/$(COLUMN)
+COLUMN_DIR ?= build/$(COLUMN)
 COLUMN_SOURCES := rtl/txpc_pkg.sv rtl/txpc.sv rtl/txpc_column.sv
-COLUMN_SDC := constraints/txpc_column_func.sdc
+COLUMN_SDC ?= constraints/txpc_column_func.sdc
+COLUMN_CONSTRAINTS ?= constraints/$(COLUMN)
 
 $(COLUMN_DIR)/synth.v: $(COLUMN_SOURCES) $(COLUMN_SDC) tools/synth_column.tcl tools/tools.mk
 	@mkdir -p $(@D)/logs
@@ -179,10 +182,11 @@ column-synth: $(COLUMN_DIR)/synth.v
 CI_DIR := build/ci
 
 # Both levels are judged even when the first fails.
+EARLY_LEVELS ?= $(DESIGN) $(COLUMN)
 early: $(B)/placed.def $(COLUMN_DIR)/synth.v
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --early $(B)/placed.def --out $(CI_DIR)/early_$(DESIGN) || status=1; \
-	signoff run signoff/$(COLUMN).toml --early $(COLUMN_DIR)/synth.v --out $(CI_DIR)/early_$(COLUMN) || status=1; \
+	signoff run signoff/$(word 1,$(EARLY_LEVELS)).toml --early $(B)/placed.def --out $(CI_DIR)/early_$(word 1,$(EARLY_LEVELS)) || status=1; \
+	signoff run signoff/$(word 2,$(EARLY_LEVELS)).toml --early $(COLUMN_DIR)/synth.v --out $(CI_DIR)/early_$(word 2,$(EARLY_LEVELS)) || status=1; \
 	exit $$status
 
 ci:
@@ -284,6 +288,9 @@ CHECK_BENCH ?= tb/txpc_tb.sv
 CHECK_DESIGN ?= designs/txpc.json
 CHECK_BENCH_CASES ?=
 CHECK_BENCH_DEFINES = $(if $(CHECK_BENCH_CASES),TXPC_CASES='"$(CHECK_BENCH_CASES)"')
+
+# Core period of the checks that bound the crossings by it
+CHECK_PERIOD_PS ?= 888.9
 
 # Per copy, from the plan's split of the specification's 350 ps and 80 ps
 CLOCK_INSERTION_PS := 295
@@ -591,7 +598,7 @@ check-column-scan-spoiled: $(CHECK_CELLS)
 	$(call expect_failure,$(call column_scan_shift,$(CKC)/scan_spoiled),$(CKC)/scan_spoiled.log,check-column-scan)
 
 # COLUMN CLOCK INSERTION AND SKEW AT SS
-COLUMN_CLOCK_RUN = CHECK_COLUMN_DIR=$(COLUMN_DIR) CHECK_BLOCK_DIR=$(B) CHECK_INSERTION_PS=350 CHECK_SKEW_PS=80 \
+COLUMN_CLOCK_RUN = CHECK_COLUMN_DIR=$(COLUMN_DIR) CHECK_BLOCK_DIR=$(B) CHECK_INSERTION_PS=350 CHECK_SKEW_PS=80 CHECK_COLUMN_SDC=$(COLUMN_SDC) \
   $(CHECK_LAYOUT) scripts/check_clock_tree.tcl
 
 check-column-clock:
@@ -690,8 +697,9 @@ column-layout: $(CB)/final.gds
 
 # The sign-off feed points lie on the M9 straps under each bump, so they are
 # written again whenever the grid changes.
+COLUMN_SIGNOFF_CONFIG ?= signoff/$(COLUMN).toml
 column-bumps: $(CB)/pdn.odb flow/column_bumps.py
-	python3 flow/column_bumps.py $(CB)/pdn.def signoff/$(COLUMN).toml
+	python3 flow/column_bumps.py $(CB)/pdn.def $(COLUMN_SIGNOFF_CONFIG)
 
 # FLAT TIMING
 # One session for each mode and corner, each reading both levels' routed
@@ -705,6 +713,7 @@ FLAT_MODES := func shift
 FLAT_CORNERS := SS TT FF
 FLAT_FILES := $(addprefix $(COLUMN_BLOCK_DIR)/,final.v final.spef) $(addprefix $(CB)/,final.v final.spef)
 FLAT_RUN = FLAT_BLOCK_DIR=$(COLUMN_BLOCK_DIR) FLAT_COLUMN_DIR=$(CB) FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) \
+  FLAT_CONSTRAINTS=$(CONSTRAINTS) FLAT_COLUMN_CONSTRAINTS=$(COLUMN_CONSTRAINTS) FLAT_CORE_PERIOD_PS=$(CHECK_PERIOD_PS) \
   $(CHECK_LAYOUT) scripts/flat_timing.tcl
 
 flat-timing:
@@ -726,10 +735,11 @@ flat-timing-spoiled:
 
 # SIGN-OFF
 # Release 1.1 is built to GDS at both levels, the change of release 1.2 is
-# made on it, and both levels of 1.2 are judged by the sign-off command and
-# then by the own checks, each step running even when an earlier one failed.
-# The lists of 1.2 stand in eco/signoff.mk. SIGNOFF_CHECKS are the own checks
-# of 1.1, which its hand-off gathers.
+# made on it, and the speed grade of release 1.3 is laid out at both levels.
+# The levels of 1.2 and 1.3 are judged by the sign-off command and then by
+# the own checks, each step running even when an earlier one failed. The
+# lists of 1.2 stand in eco/signoff.mk and those of 1.3 in grade/grade.mk.
+# SIGNOFF_CHECKS are the own checks of 1.1, which its hand-off gathers.
 .PHONY: signoff
 SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-spares check-floorplan \
   flat-timing check-column-reset check-column-scan check-column-clock check-handoff-sdc check-gates mutant-proof \
@@ -737,8 +747,17 @@ SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power chec
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:
-	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS)" SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS)" SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS)" \
-	  SIGNOFF_GATES="$(ECO_SIGNOFF_GATES)" SIGNOFF_HANDOFF=eco-handoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS) $(GRADE_SIGNOFF_BUILDS)" SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS) $(GRADE_SIGNOFF_LEVELS)" \
+	  SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS) $(GRADE_SIGNOFF_CHECKS)" SIGNOFF_GATES="$(ECO_SIGNOFF_GATES)" \
+	  SIGNOFF_HANDOFF=release-handoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
+
+# Both hand-offs are gathered, each only with SIGNOFF PASS at its levels.
+.PHONY: release-handoff
+release-handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-handoff || status=1; \
+	$(MAKE) --no-print-directory grade-handoff || status=1; \
+	exit $$status
 
 # HAND-OFF
 # The views, the routed netlist, parasitics, GDS, pin-order file and
@@ -746,6 +765,7 @@ signoff:
 # reports of both levels and the results of the own checks.
 .PHONY: handoff check-handoff-sdc check-handoff-sdc-spoiled
 HANDOFF_DIR := $(B)/handoff
+HANDOFF_LEVELS ?= $(DESIGN) $(COLUMN)
 SIGNOFF_REPORT_DIR ?= build/signoff
 SIGNOFF_LOG_DIR ?= build/signoff_steps
 
@@ -763,9 +783,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_SDC_FILES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(B)/views/$(DESIGN)_$(mode)_$(corner).sdc))
 
 define handoff_sdc
-$(B)/views/$(DESIGN)_$(1)_$(2).sdc: $(B)/final.odb $(B)/final.spef flow/handoff_sdc.tcl flow/settings.tcl constraints/$(DESIGN)_$(1).sdc
+$(B)/views/$(DESIGN)_$(1)_$(2).sdc: $(B)/final.odb $(B)/final.spef flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS)_$(1).sdc
 	@mkdir -p $(B)/views $(B)/logs
-	SDC_FILE=constraints/$(DESIGN)_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@ $$(CHECK_LAYOUT) flow/handoff_sdc.tcl \
+	SDC_FILE=$(CONSTRAINTS)_$(1).sdc HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$$@ $$(CHECK_LAYOUT) flow/handoff_sdc.tcl \
 	  > $(B)/logs/handoff_sdc_$(1)_$(2).log 2>&1 || { tail -30 $(B)/logs/handoff_sdc_$(1)_$(2).log; exit 1; }
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
@@ -774,7 +794,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # compared with the project's own file, read in a session before it. The
 # resets have no clock and are bounded by set_max_delay alone.
 HANDOFF_UNDELAYED_PORTS := s_rst_n s_presetn n_rst_n n_presetn
-handoff_sdc_session = SDC_FILE=constraints/$(DESIGN)_$(1).sdc CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_TABLE=$(4) \
+handoff_sdc_session = SDC_FILE=$(CONSTRAINTS)_$(1).sdc CHECK_CORNER=$(2) CHECK_SDC=$(3) CHECK_TABLE=$(4) \
   CHECK_REFERENCE_TABLE=$(5) CHECK_NETLIST=$(CHECK_FINAL_NETLIST) CHECK_SPEF=$(CHECK_FINAL_SPEF) \
   CHECK_UNDELAYED_PORTS="$(HANDOFF_UNDELAYED_PORTS)" $(CHECK_LAYOUT) scripts/check_handoff_sdc.tcl
 
@@ -783,7 +803,7 @@ check-handoff-sdc: $(HANDOFF_SDC_FILES)
 	@status=0; \
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 	  run=$(CK)/handoff_sdc/$${mode}_$$corner; \
-	  $(call handoff_sdc_session,$$mode,$$corner,constraints/$(DESIGN)_$$mode.sdc,$$run.project.tsv,) \
+	  $(call handoff_sdc_session,$$mode,$$corner,$(CONSTRAINTS)_$$mode.sdc,$$run.project.tsv,) \
 	    > $$run.project.log 2>&1 || { tail -5 $$run.project.log; status=1; continue; }; \
 	  $(call handoff_sdc_session,$$mode,$$corner,$(B)/views/$(DESIGN)_$${mode}_$$corner.sdc,$$run.tsv,$$run.project.tsv) \
 	    > $$run.log 2>&1 || status=1; \
@@ -798,7 +818,7 @@ HANDOFF_SPOILED := $(CK)/handoff_sdc_spoiled
 check-handoff-sdc-spoiled: $(B)/views/$(DESIGN)_func_SS.sdc
 	@mkdir -p $(HANDOFF_SPOILED)
 	sed -f tests/cases/handoff_sdc_spoiled.sed $< > $(HANDOFF_SPOILED)/$(DESIGN)_func_SS.sdc
-	$(call handoff_sdc_session,func,SS,constraints/$(DESIGN)_func.sdc,$(HANDOFF_SPOILED)/project.tsv,) \
+	$(call handoff_sdc_session,func,SS,$(CONSTRAINTS)_func.sdc,$(HANDOFF_SPOILED)/project.tsv,) \
 	  > $(HANDOFF_SPOILED)/project.log 2>&1 || { tail -5 $(HANDOFF_SPOILED)/project.log; exit 1; }
 	$(call expect_failure,$(call handoff_sdc_session,func,SS,$(HANDOFF_SPOILED)/$(DESIGN)_func_SS.sdc,$(HANDOFF_SPOILED)/spoiled.tsv,$(HANDOFF_SPOILED)/project.tsv),$(HANDOFF_SPOILED).log,check-handoff-sdc)
 
@@ -810,7 +830,7 @@ HANDOFF_STEPS ?= $(firstword $(wildcard $(SIGNOFF_LOG_DIR)/steps.txt) $(SIGNOFF_
 
 handoff: views $(B)/views/$(DESIGN)_pins.csv $(B)/views/$(DESIGN)_spares.csv $(HANDOFF_SDC_FILES)
 	rm -rf $(HANDOFF_DIR)
-	python3 scripts/handoff_report.py --reports $(SIGNOFF_REPORT_DIR) --levels $(DESIGN) $(COLUMN) \
+	python3 scripts/handoff_report.py --reports $(SIGNOFF_REPORT_DIR) --levels $(HANDOFF_LEVELS) \
 	  --steps $(HANDOFF_STEPS) --checks $(SIGNOFF_CHECKS) --out $(HANDOFF_DIR)/signoff
 	cp $(B)/final.gds $(B)/final.v $(B)/final.spef $(B)/views/$(DESIGN).lef $(B)/views/$(DESIGN)_*.lib \
 	  $(B)/views/$(DESIGN)_pins.csv $(B)/views/$(DESIGN)_spares.csv $(HANDOFF_SDC_FILES) $(HANDOFF_DIR)/
@@ -819,3 +839,6 @@ handoff: views $(B)/views/$(DESIGN)_pins.csv $(B)/views/$(DESIGN)_spares.csv $(H
 
 # RELEASE 1.2
 include eco/eco.mk
+
+# RELEASE 1.3
+include grade/grade.mk

@@ -32,7 +32,7 @@ if {$column_dir eq ""} {
   read_sdc $sdc_file
 } else {
   set ::env(SIGNOFF_ROLE) slow
-  read_sdc constraints/txpc_column_func.sdc
+  read_sdc [expr {[info exists ::env(CHECK_COLUMN_SDC)] ? $::env(CHECK_COLUMN_SDC) : "constraints/txpc_column_func.sdc"}]
 }
 set_propagated_clock [all_clocks]
 

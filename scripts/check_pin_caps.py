@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Holds every pin capacitance of the changed block's Liberty views to release 1.1's."""
 
 import argparse
 import re
@@ -17,12 +16,45 @@ def pin_caps(path):
     return caps
 
 
+# An abutted copy's output is timed with the constraints' load, so each pin
+# that it drives must present no more. The pins timed flat in the column are
+# reported only.
+def check_driven(arguments):
+    failed = False
+    pattern = re.compile(arguments.driven)
+    for path in arguments.after:
+        caps = {pin: cap for pin, cap in pin_caps(path).items() if pattern.fullmatch(pin)}
+        if not caps:
+            print(f"FAIL {path}: no pin matches {arguments.driven}")
+            failed = True
+            continue
+        held = {pin: cap for pin, cap in caps.items() if pin not in arguments.timed_flat}
+        worst = max(held, key=lambda pin: (held[pin], pin))
+        print(f"FIGURE driven_pin_cap_ff {path} {held[worst]:.4f} at {worst} ({len(held)} pins held, limit {arguments.load})")
+        for pin in sorted(caps):
+            if pin in arguments.timed_flat:
+                print(f"NOTE {path}: {pin} {caps[pin]:.4f} fF, timed with its real load in the column")
+            elif caps[pin] > arguments.load:
+                print(f"FAIL {path}: {pin} {caps[pin]:.4f} fF, more than the {arguments.load} fF its driver is timed with")
+                failed = True
+    if failed:
+        print("FAIL pin capacitances: a pin loads its abutted driver beyond its timing")
+        return 1
+    print(f"PASS pin capacitances: every pin that an abutted copy drives is within {arguments.load} fF")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare pin capacitances of two Liberty views")
     parser.add_argument("--before", nargs="+", required=True)
     parser.add_argument("--after", nargs="+", required=True)
     parser.add_argument("--limit", type=float, default=0.1, help="fF")
+    parser.add_argument("--driven", help="pattern of the pins that an abutted copy drives")
+    parser.add_argument("--load", type=float, help="fF that the abutted copy's output is timed with")
+    parser.add_argument("--timed-flat", nargs="*", default=[], help="driven pins timed with their real load in the column")
     arguments = parser.parse_args()
+    if arguments.driven:
+        return check_driven(arguments)
     if len(arguments.before) != len(arguments.after):
         print("FAIL the two lists of views differ in length")
         return 1

@@ -44,10 +44,19 @@ step signoff_column_kept signoff run signoff/txpc_column_kept.toml --only design
 step eco_gates $make_command eco-mutants eco-mutants-spoiled eco-check-gates eco-check-reset-rtl eco-stall-sweep \
   eco-stall-sweep-spoiled eco-stall-monitor-spoiled
 
+# RELEASE 1.3
+# The speed grade's tree, design and benches at 0.8 ns, and its flow
+step grade_tree $make_command grade-tree
+step signoff_txpc_1250 signoff run signoff/txpc_1250.toml --only lock,design,bench,coverage -j 8 --out "$ci_dir/so_txpc_1250"
+step signoff_column_1250 signoff run signoff/txpc_column_1250.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column_1250"
+
 # FLOW
 step flow $make_command ci-flow
 step equiv $make_command equiv
 step early $make_command early
+step grade_flow $make_command grade-ci-flow
+step grade_equiv $make_command grade-equiv
+step grade_early $make_command grade-column-synth grade-early
 
 # SUMMARY
 echo

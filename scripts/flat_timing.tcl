@@ -5,6 +5,9 @@ set column_dir $::env(FLAT_COLUMN_DIR)
 set copies 4
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set tag "${mode}_$process"
+set block_constraints [expr {[info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "constraints/txpc"}]
+set column_constraints [expr {[info exists ::env(FLAT_COLUMN_CONSTRAINTS)] ? $::env(FLAT_COLUMN_CONSTRAINTS) : "constraints/txpc_column"}]
+set core_period [expr {[info exists ::env(FLAT_CORE_PERIOD_PS)] ? $::env(FLAT_CORE_PERIOD_PS) : 888.9}]
 set failures 0
 
 # DELAY MODEL
@@ -72,7 +75,7 @@ proc internal_slack {delay} {
 # column afterwards deletes these constraints.
 read_verilog $block_dir/final.v
 link_design txpc
-read_sdc constraints/txpc_$mode.sdc
+read_sdc ${block_constraints}_$mode.sdc
 set_propagated_clock [get_clocks {clk pclk}]
 read_spef $block_dir/final.spef
 set block_setup [internal_slack max]
@@ -86,11 +89,11 @@ link_design txpc_column
 # The column's own file gives the clocks, ports and resets. The copies'
 # crossings, reset bounds and SRAM derates are added as each copy's own file
 # sets them, because that file names the copy's ports.
-read_sdc constraints/txpc_column_$mode.sdc
+read_sdc ${column_constraints}_$mode.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay -ignore_clock_latency 888.9 -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports {s_rst_n s_presetn}]

@@ -287,6 +287,8 @@ CHECK_VIEW_DIR ?= $(B)/views
 CHECK_BENCH ?= tb/txpc_tb.sv
 CHECK_DESIGN ?= designs/txpc.json
 CHECK_BENCH_CASES ?=
+# Plusargs that every netlist run of the bench takes, such as a clock period
+CHECK_BENCH_ARGS ?=
 CHECK_BENCH_DEFINES = $(if $(CHECK_BENCH_CASES),TXPC_CASES='"$(CHECK_BENCH_CASES)"')
 
 # Core period of the checks that bound the crossings by it
@@ -383,7 +385,7 @@ POWER_SCOPE := power_window_tb.bench.dut
 
 define power_check
 	@mkdir -p $(2)
-	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload +figures) > $(2)/windows.log 2>&1 \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload +figures $(CHECK_BENCH_ARGS)) > $(2)/windows.log 2>&1 \
 	  || { tail -20 $(2)/windows.log; exit 1; }
 	grep -q '^BENCH PASS' $(2)/windows.log || { echo "FAIL the workload run does not pass on $(1)"; exit 1; }
 	figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {print $$3}' $(2)/windows.log; }; \
@@ -394,9 +396,9 @@ define power_check
 	echo "load window $$load_start to $$load_end ns, idle window $$idle_start to $$idle_end ns"; \
 	load_from=$$(awk "BEGIN {print int($$load_start * 1000)}"); \
 	idle_from=$$(awk "BEGIN {print int($$idle_start * 1000)}"); \
-	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload +stop_ns=$$load_end \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload $(CHECK_BENCH_ARGS) +stop_ns=$$load_end \
 	  $(call activity,$(2)/load.saif,$(POWER_SCOPE),$$load_from)) > $(2)/load.log 2>&1; \
-	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload +stop_ns=$$idle_end \
+	$(call simulate_netlist,power_window_tb,$(1) $(POWER_SOURCES),,$(CHECK_BENCH_DEFINES),+test=workload $(CHECK_BENCH_ARGS) +stop_ns=$$idle_end \
 	  $(call activity,$(2)/idle.saif,$(POWER_SCOPE),$$idle_from)) > $(2)/idle.log 2>&1
 	CHECK_NETLIST=$(1) CHECK_SPEF=$(CHECK_POWER_SPEF) CHECK_SCOPE=$(subst .,/,$(POWER_SCOPE)) \
 	  CHECK_LOAD_SAIF=$(2)/load.saif CHECK_IDLE_SAIF=$(2)/idle.saif \

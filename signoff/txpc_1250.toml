@@ -111,7 +111,7 @@ reason = "Scan flops are swapped in after the floorplan and stitched by location
 
 # POWER
 [power]
-workload = "test=workload,figures"
+workload = "test=workload,figures,period_ns=0.8,capture_edge=9"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 

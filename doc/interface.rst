@@ -166,9 +166,17 @@ the next read. A write of 1 acts at the edge after the capture edge, so it
 clears the events up to the capture edge, and an event at the edge where it
 acts leaves the bit set.
 
-The capture edge is the eighth or ninth rising ``clk`` edge after the
-``pclk`` edge that starts the access phase, so a write of 1 acts at the
-ninth or tenth. The access phase starts at the ``pclk`` edge at which
+The capture edge is counted in rising ``clk`` edges after the ``pclk`` edge
+that starts the access phase, and it follows from the ratio of the clocks:
+
+==============================  ============  ====================
+core clock                      capture edge  a write of 1 acts at
+==============================  ============  ====================
+888.9 ps (releases 1.0 to 1.2)  8 or 9        9 or 10
+800 ps (release 1.3)            9 or 10       10 or 11
+==============================  ============  ====================
+
+The access phase starts at the ``pclk`` edge at which
 ``PENABLE`` rises, and edge 1 is the first ``clk`` edge after it. For a copy
 reached by hop, the count starts at that copy's own south pins, one ``pclk``
 cycle later for each hop.
@@ -180,7 +188,10 @@ that, the second stage one edge later, and the handshake starts the command
 at the next edge, the third after the request rises. Six ``clk`` edges fall
 within that ``pclk`` cycle when edge 1 comes at most 0.56 ns (5 ns less five
 ``clk`` periods) after the access edge, which gives edge 9, and five
-otherwise, which gives edge 8. Where a ``clk`` edge falls close to the
+otherwise, which gives edge 8. At 800 ps the ``pclk`` cycle holds 6.25
+``clk`` periods, so seven edges fall within it when edge 1 comes at most
+0.2 ns (5 ns less six periods) after the access edge, which gives edge 10,
+and six otherwise, which gives edge 9. Where a ``clk`` edge falls close to the
 request's rise, the first stage may take it at that edge or at the next,
 which still gives one of the two counts. The handshake is always idle by
 then, because the acknowledge of the previous access has fallen before a new
@@ -192,7 +203,9 @@ of run r11, on trees that release 1.2 keeps).
 The block bench measures both boundaries for OUTPUT_STALL at one phase of
 each kind and finds reads taken at edges 8 and 9 (run
 ``test=output_stall`` of the patched bench, as sign-off's bench check runs
-it, and ``make eco-stall-sweep``).
+it, and ``make eco-stall-sweep``). At 800 ps the same run takes
+``+period_ns=0.8 +capture_edge=9`` and must find edges 9 and 10 (``make
+grade-eco-stall-sweep``).
 
 Coefficient window
 ~~~~~~~~~~~~~~~~~~

@@ -434,6 +434,13 @@ it, and after scan the flag holds any value until a core reset. The
 integration notes ask for a core reset after scan test, and
 ``verification.rst`` says what scan loses with the flag.
 
+Release 1.3, the speed grade, is laid out anew, so its flag no longer needs
+a spare register. ``grade/rtl.patch`` resets it synchronously like the
+status bits, scan maps it to an ``SDFHx1`` and the stitch puts it on a
+``clk`` chain (chain 5, flop 874 of 1,271 in the first layout, 10,368 scan
+flops against 10,367 in 1.1). Scan can then set and clear it, its reset arc
+is gone, and the core reset after scan test is no longer needed for it.
+
 Clock gating
 ~~~~~~~~~~~~
 
@@ -524,3 +531,194 @@ load or commit is in progress.
 Clock tree targets at SS: insertion at most 295 ps and skew at most 60 ps in a
 copy, 55 ps of insertion and 20 ps of copy-to-copy skew in the column's own
 tree, which gives the specification's 350 ps and 80 ps for the column.
+
+Speed grade at 1.25 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is release 1.2's block laid out anew for a core clock of 0.8 ns
+at SS, 0.63 V and 100 C. Function, register map, cycle behaviour, pins and
+outline (199.854 x 99.9 um) are those of 1.2, and only the period changes.
+Every other figure is the specification's own and absolute: the uncertainty
+of 27 and 8 ps, 5% OCV, the port delays, 200 MHz for ``pclk`` and for scan
+shift, the clock tree limits, 35% SLVT, 15% idle power, 10 ps between views
+and flat timing, and signals on M1 to M7. The latency stays at 29 cycles
+through an empty block, held by the locked bench, so no ``clk`` cycle count
+may change and no pipeline stage can be added.
+
+Timed at 0.8 ns in sign-off's timer, release 1.2's layout misses by 43.8 ps
+on the CORDIC stage adders (``g_stage[5]`` to ``g_stage[6]``), and also in
+the FIR, the divide by 6, the three accumulators, the Horner steps and
+``in_valid``. The speed grade is therefore synthesized and laid out again
+against ``constraints/txpc_1250_*.sdc``. The first layout of the speed grade
+(build/txpc_1250) closes at +30.8 ps in the layout timer's final report, on
+the ``s_presetn`` feedthrough, and at +31.0 ps on ``clk``.
+
+Timing budgets
+^^^^^^^^^^^^^^
+
+A one-cycle path has 800 - 27 = 773 ps with the late derate, or 773 / 1.05 =
+736 ps before it (862 and 821 ps at 888.9 ps). A scan flop takes about 70 ps
+from clock to output and 35 ps of setup at SS, which leaves about 631 ps of
+nominal logic against 716 ps in 1.2. A path between two root gates also pays
+the 5% derate on the clock paths that the two ends do not share, about 15 ps
+on the 200 ps below the gates, so it keeps about 615 ps. A port path keeps the
+period less its external delay and the setup uncertainty, from the mean
+clock arrival, and loses another 0.05 x 196.5 = 9.8 ps to the derate of the
+register's own clock path, so ``in_*`` keeps about 363 ps, ``out_*`` 408 ps
+and each hop 443 ps.
+
+The table gives setup slack at SS and hold slack at FF in ps, from sign-off's
+timer on each layout's final netlist and SPEF, except the two figures marked
+as sign-off's. On the paths that the layout timer also reports for the
+first layout, the two timers agree within 2 ps.
+
+=================================  ===================================  ===============  ============
+path                               budget at 0.8 ns                     1.2, 888.9 ps    first layout
+=================================  ===================================  ===============  ============
+any ``clk`` path, worst            773 ps derated, 736 ps nominal       +49.0, sign-off  +29.0
+delay accumulators                 one cycle                            +60.8            +37.2
+slip decision from ``applied``     one cycle                            +107.4           +80.4
+frequency accumulators             one cycle                            +64.9            +50.2
+phase accumulator                  one cycle                            +84.5            +93.2
+SRAM read into its register        773 - 1.10 x 218 = 533 ps            +568.3           +483.1
+Horner steps (``mu`` fan-out)      one cycle                            +81.4            +56.9
+divide by 6                        one cycle                            +54.5            +34.3
+CORDIC stage adders, worst stage   one cycle                            +45.1            +35.4
+FIR adder tree                     one cycle                            not taken        +40.3
+``in_data``, ``in_valid``          800 - 400 - 27 = 373 ps              +72.2            +46.3
+``in_ready``                       373 ps                               +266.3           +193.8
+``out_data``, ``out_valid``        800 - 355 - 27 = 418 ps              +269.6           +234.4
+``out_ready``                      418 ps                               +92.6            +29.0
+``s_`` strobe, time base, scan     800 - 320 - 27 = 453 ps              +306.0           +194.5
+``n_`` strobe, time base, scan     453 ps                               +185.3           +190.4
+APB and the ``pclk`` chain         5000 - 2500 - 27 = 2473 ps           +1698.5          +1714.4
+reset feedthrough, delay           150 ps, 4 x 150 = 600 of 800 ps      96.8 ps          119.2 ps
+hold at FF                         0 ps after 8 ps of uncertainty       +7.3, sign-off   +12.7
+=================================  ===================================  ===============  ============
+
+A hop between copies adds the two copies' sides. Each side meets its own
+453 ps, but together they must fit one period less the uncertainty and the
+copy-to-copy skew of 20 ps, 753 ps. The first layout uses 262.6 + 258.5 =
+521 ps on the worst hop, and flat timing of the column judges every hop.
+
+The SRAM row leaves 533 ps for wire and setup after 218 ps from clock to
+``rd_out`` with the 10% derate, on typical-only views, so it is an estimate.
+The read data is registered at the macro, and each Horner step keeps its
+three cycles with ``mu`` registered again. Shift mode was not timed.
+
+Clock, power and the other targets
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+=====================================  ==========  ================  =====================
+target                                 limit       1.2, 888.9 ps     first layout, 0.8 ns
+=====================================  ==========  ================  =====================
+``clk`` insertion, copy / column       275 / 350   226.5 / 294.9 ps  222.7 ps, copy only
+``clk`` skew, copy / column            60 / 80     48.6 / 57.3 ps    49.2 ps, copy only
+mean arrival, gated / ungated leaves   equal       202.3 / 201.6 ps  196.5 / 195.9 ps
+SLVT share of cells                    35%         5.75%             6.0%
+workload power, copy                   none        59.6 mW           about 66.2 mW
+idle against full-load cell power      15%         3.12%             about 3.1%
+static drop, copy, VDD / VSS           1.0%        0.68% / 0.64%     about 0.76% / 0.71%
+static drop, column, VDD / VSS         2.0%        0.81% / 0.91%     about 0.90% / 1.01%
+views against flat timing              10 ps       0.85 ps           not compared
+latency, empty block                   36 cycles   29                29 required
+=====================================  ==========  ================  =====================
+
+The copy's insertion target is 275 ps in the speed grade, 295 ps in 1.2.
+The column's trunk took 68.4 ps in 1.2 and 73.2 ps on the speed grade's
+first column, so the copy keeps the 350 ps less about 75 ps.
+
+Power was not measured on the first layout, so the figures marked "about"
+scale 1.2's by frequency. Of 1.2's 59.6 mW, 26.7 mW are the SRAMs (15.9 mW
+from their views and 6 x 1.8 mW). At 1.25 GHz the cells take 32.9 x 1.111 =
+36.6 mW, the SRAM views 17.7 mW and the six SRAMs 6 x 2.0 = 12.0 mW, so a copy
+draws about 66.2 mW (94.6 mA a rail at 0.7 V) and the column about 265 mW.
+The static drop grows by the same factor of 1.111, which leaves the column's
+VSS at about 1.01% of its 2.0%. Idle and full-load power both scale with the
+clock, so the idle share stays near 3.1% unless SLVT leakage raises it.
+
+Means of closure
+^^^^^^^^^^^^^^^^
+
+With the cycle counts fixed, a path can only be closed inside its own stage.
+The worst groups of the first layout leave less than 5% of the period:
+``out_ready`` at +29.0 ps, the divide by 6 at +34.3 ps, the CORDIC at
++35.4 ps in its last stage, the delay accumulators at +37.2 ps and the FIR at
++40.3 ps. These means are open:
+
+- Adder structure within a stage. The CORDIC adders and the final adders of
+  the Horner steps, the divide and the accumulators can take a prefix form in
+  place of the MAJ carry chains that set the worst path of 1.0 and 1.1.
+- Balance between stages of equal count. Logic can move across a register
+  inside a unit when the unit's depth stays the same, and the locked bench's
+  29 cycles confirm that no count moved.
+- Clock skew. The copy's 60 ps leave about 11 ps over the first layout's
+  49.2 ps, which the tree builder may spend on the worst endpoints.
+- Cell choice. SLVT stands at 6.0% against 35%, but every SLVT cell adds
+  leakage to the idle window and shortens hold paths.
+- Placement. The skid buffer's head count belongs near the east pins, and
+  the CORDIC and the rotator close together.
+
+Hold does not depend on the period. It stands at +12.7 ps at FF on a FIR scan
+path. Sign-off, which extracts its own parasitics, read 1.2 at +7.3 ps where
+its timer on the flow's SPEF gave +10.5 ps, so we expect about 3 ps less at
+sign-off. A target missed after three attempts leaves the speed grade's
+levels SIGNOFF OPEN on their own rows, without ``--release``, and its
+hand-off is marked as not signed off.
+
+Output stall flag and capture edge
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+OUTPUT_STALL is reset synchronously like the status bits (``grade/rtl.patch``)
+and is a scan flop. In the first layout it is an ``SDFHx1`` with its scan
+input and enable on a ``clk`` chain. It clears at the first ``clk`` edge with
+the synchronized core reset asserted, which no read can see, because the core
+answers nothing while in reset. Scan can now set the flag as well as clear
+it, and the untimed reset arc of 1.2 is gone.
+
+At 0.8 ns the ``pclk`` cycle after the access edge holds 6.25 ``clk``
+periods. A core-domain command is therefore taken at edge 9 or 10, and at
+edge 10 when edge 1 comes at most 0.2 ns (5 ns less six periods) after the
+access edge. A write of 1 acts one edge later. At 888.9 ps the capture edge
+is 8 or 9, and ``interface.rst`` gives both. The pclk and clk edges step by
+0.2 ns against each other from one access to the next, so one access in
+four takes edge 10 at any phase. ``+capture_edge`` names the earlier of the
+two edges, and the bench accepts that edge or the next. Every bench run of
+the speed grade takes ``+period_ns=0.8`` and ``+capture_edge=9``, so that
+the workload's activity for power is also taken at 0.8 ns.
+
+Nothing else in the clock crossings depends on the count of ``clk`` cycles
+in time. The core-reset indication is high for at least two cycles of the
+synchronized reset and seven after it, 7.2 ns at 0.8 ns, which still spans
+a ``pclk`` cycle with margin. The synchronizers lose 88.9 ps of resolution
+time, which lowers their MTBF by a factor of the order of
+exp(88.9 ps / tau); the kit gives no resolution constant, so we state no
+MTBF.
+
+REVISION reads ``0x0102`` in the speed grade too, because its function is
+1.2's and the locked bench reads that value. Software cannot tell the two
+products apart by it.
+
+Column
+^^^^^^
+
+The column's port budgets are the block's absolute ones, counted from the
+virtual clocks, so each ``clk`` port keeps 373, 418 or 453 ps inside the
+column. Release 1.2's column had +69.9 ps at 888.9 ps, which would be
+-19.0 ps on the same paths at 0.8 ns, so the column is laid out again on the
+speed grade's views:
+
+- The trunk keeps its three ``BUFx16f`` a clock. With 1.2's 68.4 ps between
+  copy and column, the first layout's tree gives about 291 ps of the 350 ps.
+- The column's flow sizes its port buffers again against the new period.
+  The ``out_k_ready`` paths need watching, because the copy's side of that
+  path is its worst.
+- The grid and the bumps stay, and the drop estimate above is the column's.
+- Four reset feedthroughs of at most 150 ps take 600 ps, within one 800 ps
+  core period. On the first layout ``s_presetn`` takes 119.2 ps a copy, or
+  477 ps through four.
+- The virtual-clock arrivals in ``constraints/txpc_column_1250_*.sdc`` start
+  as 1.1's (266.3 ps for ``clk`` and 171.9 ps for ``pclk`` at SS). The first
+  layout's mean register arrival is 5.8 ps earlier than 1.2's at SS, so flat
+  timing measures them again on the speed grade's column at every corner,
+  and the column is laid out and signed off with the measured values.

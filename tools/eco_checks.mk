@@ -1,6 +1,6 @@
 # OWN CHECKS ON THE PATCHED TREE
-.PHONY: eco-check-reset-rtl eco-check-gates eco-mutants eco-mutants-spoiled eco-stall-sweep eco-stall-sweep-spoiled \
-  eco-stall-monitor-spoiled
+.PHONY: eco-check-reset-rtl eco-check-gates eco-check-gates-spoiled eco-mutants eco-mutants-spoiled eco-stall-sweep \
+  eco-stall-sweep-spoiled eco-stall-monitor-spoiled
 ECO_CK := $(CK)/eco
 ECO_DESIGN_FILE := designs/$(DESIGN)_eco.json
 ECO_BENCH := $(ECO_TREE)/tb/txpc_tb.sv
@@ -18,6 +18,24 @@ eco-check-gates: GATE_DEFINES := $(ECO_DEFINES)
 eco-check-gates: $(ECO_DIR)/tree.done $(CHECK_CELLS)
 	@mkdir -p $(ECO_CK)
 	$(call gate_runs,$(ECO_TREE)/rtl,$(ECO_CK)/gates) 2>&1 | tee $(ECO_CK)/gates.log
+
+# The spoiled copies of check-gates-spoiled, made from the patched tree and
+# run with its bench and design file
+eco-check-gates-spoiled: GATE_BENCH_DIR := $(ECO_TREE)/tb
+eco-check-gates-spoiled: GATE_DESIGN := $(ECO_DESIGN_FILE)
+eco-check-gates-spoiled: GATE_DEFINES := $(ECO_DEFINES)
+eco-check-gates-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	for mutant in $(GATE_MUTANTS); do \
+	  name=$${mutant%%:*}; module=$${mutant##*:}; copy=$(ECO_CK)/gates_spoiled/$$name; \
+	  rm -rf $$copy; mkdir -p $$copy/rtl; cp $(ECO_RTL_SOURCES) $$copy/rtl/; \
+	  sed -f tests/cases/$$name.sed $(ECO_TREE)/rtl/$$module.sv > $$copy/rtl/$$module.sv; \
+	  sed -i '/assert (/,/\$$error/d' $$copy/rtl/txpc.sv; \
+	  if cmp -s $(ECO_TREE)/rtl/$$module.sv $$copy/rtl/$$module.sv; then echo "FAIL $$name changes nothing"; exit 1; fi; \
+	  echo "mutant $$name in $$module"; \
+	  if ( $(call gate_runs,$$copy/rtl,$$copy) ) > $$copy.log 2>&1; then \
+	    echo "eco-check-gates passed the spoiled RTL $$name"; exit 1; fi; \
+	  grep '^FAIL' $$copy.log; \
+	done
 
 # MUTANTS OF THE NEW LOGIC
 # NAME:MODULE, with eco/mutants/NAME.sed applied to the patched module
@@ -101,7 +119,8 @@ eco-mutants-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
 # CAPTURE EDGE OF A STATUS READ
 # The sweep of output_stall checks the capture edge against +capture_edge, 8
 # unless given.
-ECO_STALL_RUN = $(shell python3 -c "import json; print(next(run for run in json.load(open('$(ECO_DESIGN_FILE)'))['bench']['plusargs'] if run.split()[0] == '+test=output_stall'))")
+ECO_DESIGN_STALL_RUN = $(shell python3 -c "import json; print(next(run for run in json.load(open('$(ECO_DESIGN_FILE)'))['bench']['plusargs'] if run.split()[0] == '+test=output_stall'))")
+ECO_STALL_RUN = $(ECO_DESIGN_STALL_RUN)
 
 # eco_stall_run RTL_DIR, PLUSARGS, LOG: a FAIL line unless the run passes
 eco_stall_run = if ( $(call eco_bench,$(1),$(ECO_BENCH),$(ECO_STALL_RUN) $(2),$(3)) ); then \
@@ -113,10 +132,16 @@ eco-stall-sweep: $(ECO_DIR)/tree.done $(CHECK_CELLS)
 	$(call eco_stall_run,$(ECO_TREE)/rtl,,$(ECO_CK)/stall_sweep.log)
 
 # The expected edge moved one edge later must fail the sweep's own check.
+# The simulator keeps the first of two equal plusargs, so the spoiled run
+# leaves out the design file's own +capture_edge.
+ECO_SPOILED_EDGE ?= 9
+ECO_SPOILED_MESSAGE ?= reads are taken at edge 8, expected edge 9 or 10
+
+eco-stall-sweep-spoiled: ECO_STALL_RUN = $(filter-out +capture_edge=%,$(ECO_DESIGN_STALL_RUN))
 eco-stall-sweep-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
 	@mkdir -p $(ECO_CK)
-	$(call expect_failure,( $(call eco_stall_run,$(ECO_TREE)/rtl,+capture_edge=9,$(ECO_CK)/stall_sweep_spoiled.log) ),$(ECO_CK)/stall_sweep_spoiled.out,eco-stall-sweep)
-	grep 'reads are taken at edge 8, expected edge 9 or 10' $(ECO_CK)/stall_sweep_spoiled.log
+	$(call expect_failure,( $(call eco_stall_run,$(ECO_TREE)/rtl,+capture_edge=$(ECO_SPOILED_EDGE),$(ECO_CK)/stall_sweep_spoiled.log) ),$(ECO_CK)/stall_sweep_spoiled.out,eco-stall-sweep)
+	grep '$(ECO_SPOILED_MESSAGE)' $(ECO_CK)/stall_sweep_spoiled.log
 
 # A request that crosses one more register takes every command one clk edge
 # late. The monitor must fail on a read that returns a stall it may not.

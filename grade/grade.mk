@@ -57,6 +57,12 @@ grade-update-views: grade-views
 	@mkdir -p views/$(GRADE)
 	cp $(GRADE_VIEW_FILES) views/$(GRADE)/
 
+# PICTURE
+.PHONY: grade-picture
+grade-picture: doc/$(DESIGN)_$(GRADE)_layout.png
+doc/$(DESIGN)_$(GRADE)_layout.png: $(GB)/final.def flow/picture.py
+	BUILD_DIR=$(GB) QT_QPA_PLATFORM=offscreen python3 flow/picture.py $(GB)/final.def $@
+
 # OUTLINE AND PINS OF 1.1
 # The speed grade keeps 1.1's outline, pins and pin order, so its abstract
 # and pin-order file must equal the committed ones of 1.1 byte for byte.
@@ -97,7 +103,8 @@ GRADE_BLOCK_CHECKS := check-reset-synth check-reset-final check-scan check-slvt 
 GRADE_RTL_CHECKS := eco-check-reset-rtl eco-check-gates eco-stall-sweep eco-mutants
 GRADE_COLUMN_CHECKS := flat-timing check-column-reset check-column-scan check-column-clock column-abutment
 GRADE_SIGNOFF_CHECKS := $(addprefix grade-,$(GRADE_RTL_CHECKS) $(GRADE_BLOCK_CHECKS) $(GRADE_COLUMN_CHECKS)) \
-  grade-views-equal grade-pin-caps
+  grade-views-equal grade-pin-caps grade-pin-caps-spoiled grade-equiv-release grade-equiv-release-spoiled \
+  grade-eco-stall-sweep-spoiled grade-eco-stall-monitor-spoiled
 
 # HAND-OFF OF 1.3
 # As for 1.1, and only with SIGNOFF PASS at both levels of the speed grade.
@@ -122,6 +129,36 @@ $(addprefix grade-,$(GRADE_CHECKS)): grade-%: grade-tree
 # the same mutants on its own tree.
 grade-check-gates-spoiled: grade-tree
 	@$(GRADE_CHECK_MAKE) eco-check-gates-spoiled
+
+# EQUIVALENCE WITH RELEASE 1.2
+# The grade's RTL is proved equal to 1.2's with the reset of output_stall
+# taken out of both trees, and the grade's synthesized netlist equal to the
+# grade's RTL. The reset itself is left to the bench. The spoiled copy sets
+# the flag while out_ready is high and must fail.
+.PHONY: grade-equiv-release grade-equiv-release-spoiled
+GRADE_EQUIVALENCE := tools/grade_equiv.sh
+GRADE_EQUIV_RUN = GRADE_EQUIV_TOP=$(DESIGN) GRADE_EQUIV_RELEASE_RTL=$(ECO_TREE)/rtl \
+  GRADE_EQUIV_FILES="$(notdir $(RTL_SOURCES))" GRADE_EQUIV_MODULE=txpc_core_regs \
+  GRADE_EQUIV_EXEMPTION=grade/output_stall_unreset.sed GRADE_EQUIV_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" \
+  GRADE_EQUIV_BOXES="$(EQUIV_MACROS)" GRADE_EQUIV_CLOCKS="clk pclk" GRADE_EQUIV_THREADS=$(EQUIV_THREADS) \
+  GRADE_EQUIV_WALL_S=$(EQUIV_WALL_S) $(GRADE_EQUIVALENCE)
+
+grade-equiv-release: grade-tree $(ECO_DIR)/tree.done
+	@mkdir -p $(GRADE_CK)
+	GRADE_EQUIV_DIR=$(GRADE_CK)/equiv_release GRADE_EQUIV_RTL=$(GRADE_TREE)/rtl \
+	GRADE_EQUIV_NETLIST=$(GB)/synth.v GRADE_EQUIV_STAGES=$(GB)/synth_stages \
+	GRADE_EQUIV_REMOVE_PORTS=n_scan_out GRADE_EQUIV_CONSTANTS=s_scan_en=0 \
+	$(GRADE_EQUIV_RUN) 2>&1 | tee $(GRADE_CK)/equiv_release.log
+
+GRADE_EQUIV_SPOILED := $(GRADE_CK)/equiv_release_spoiled
+
+grade-equiv-release-spoiled: grade-tree $(ECO_DIR)/tree.done
+	rm -rf $(GRADE_EQUIV_SPOILED)
+	mkdir -p $(GRADE_EQUIV_SPOILED)/rtl
+	cp $(GRADE_RTL_SOURCES) $(GRADE_EQUIV_SPOILED)/rtl/
+	sed -f eco/mutants/stall_ready_polarity.sed $(GRADE_TREE)/rtl/txpc_core_regs.sv > $(GRADE_EQUIV_SPOILED)/rtl/txpc_core_regs.sv
+	! cmp -s $(GRADE_TREE)/rtl/txpc_core_regs.sv $(GRADE_EQUIV_SPOILED)/rtl/txpc_core_regs.sv
+	$(call expect_failure,GRADE_EQUIV_DIR=$(GRADE_EQUIV_SPOILED)/proof GRADE_EQUIV_RTL=$(GRADE_EQUIV_SPOILED)/rtl $(GRADE_EQUIV_RUN),$(GRADE_EQUIV_SPOILED).log,grade-equiv-release)
 
 grade-%: grade-tree
 	@$(GRADE_MAKE) $*

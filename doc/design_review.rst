@@ -473,3 +473,184 @@ cells (``cells_added`` 2, ``cells_removed`` 2 with the REVISION ties left
 unconnected). The loads of bits 0 and 1 now move to the spare ties of group
 22, 14 um away, and the REVISION ties keep their nets. With that the check
 counts no cell added, removed, moved or resized.
+
+Review of release 1.3
+---------------------
+
+Release 1.3 is a speed grade: release 1.2's block laid out anew at 0.8 ns in
+1.1's outline and pins, with the OUTPUT_STALL flag reset synchronously so
+that it is a scan flop. The plan of the change is the subsection "Speed
+grade at 1.25 GHz" of the specification's implementation plan. A review of
+that plan, given the requirements, the plan and the speed grade's limits,
+found four cases before the work started. They stand below as G1 to G4
+(the review's own S1 to S4), because S1 to S4 above are the cases of the
+second reading of 1.0. We then held our own review as before: one reviewer
+with no part in the plan, given only the requirements, the specification
+with its plan and the two limit files, worked cases through it and reported
+R-G1 to R-G7. The plan was fixed where the table says. Work on the benches
+and on the equivalence proof of the change added B1 and B2.
+
+Figures in the last column come from run r18 (``runs/r18_speed_grade.rst``),
+the first layout of the speed grade, unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The capture edge of a core-domain command follows the clock ratio.
+       At 0.8 ns the ``pclk`` cycle after the access edge holds 6.25 ``clk``
+       periods, so the command is taken at edge 9 or 10. A bench run at the
+       default edge fails the stall sweep at the 100 ps lead, and a run at
+       the default 0.8889 ns judges the wrong ratio and gives power activity
+       at the wrong clock.
+     - serious
+     - Cycle counts are held inside the ``clk`` domain only. Every bench
+       run of the speed grade takes ``+period_ns=0.8 +capture_edge=9``
+       (``designs/txpc_1250.json``, ``designs/txpc_column_1250.json``), and
+       so do the own netlist runs (``CHECK_BENCH_ARGS``) and sign-off's
+       power window. The interface notes give the edge at both clocks.
+     - ``make grade-eco-stall-sweep`` (reads at edges 9 and 10) and its
+       spoiled run at edge 10; sign-off's bench, 16 of 16 block and 14 of 14
+       column items at 0.8 ns; ``grade-check-power`` with the workload at
+       0.8 ns (3.07%)
+   * - G2
+     - A target missed after three attempts cannot be released with
+       ``--release``, which fails on any open row, so "SIGNOFF PASS with the
+       item pending" and "both hand-offs gathered" contradict each other.
+     - serious
+     - In that case the speed grade's levels end SIGNOFF OPEN on their own
+       rows only, without ``--release``; release 1.2.2's levels still pass
+       with ``--release``; the speed grade's hand-off is marked not signed
+       off.
+     - no target missed in r18, so the case did not arise; the release
+       run's record (``runs/r19_release.rst``)
+   * - G3
+     - The OUTPUT_STALL flag of 1.2 has an asynchronous reset and stays
+       outside every scan chain; a new layout that keeps it breaks the
+       specification's full scan.
+     - serious
+     - ``grade/rtl.patch`` resets the flag synchronously like the status
+       bits. Scan maps it to ``SDFHx1`` and the stitch puts it on chain 5.
+     - ``make grade-check-scan`` (9 chains, 10,368 flops, every chain shifts
+       128 bits through); sign-off's structure check; the locked bench's
+       ``core_reset`` and ``apb_reset`` runs at 0.8 ns
+   * - G4
+     - The binding gap was understated. Flat timing of the column, +43.6 ps
+       at 888.9 ps, is -45.3 ps at 0.8 ns, on CORDIC stage adders whose
+       carry runs through MAJ chains, and pipelining is barred by the locked
+       latency.
+     - medium
+     - The block is synthesized and laid out again against the 0.8 ns
+       constraints, with 1.1's flow and settings unchanged.
+     - block sign-off +31.5 ps setup at SS and +12.5 ps hold at FF; flat
+       timing +14.2 ps setup at SS and +12.7 ps hold at FF, every copy equal
+       to the block alone
+   * - R-G1
+     - Successive accesses step the ``pclk`` edge by 0.2 ns against the
+       ``clk`` edges, so one access in four takes edge 10 whatever the
+       phase. A single ``+capture_edge=9`` is wrong unless it names the
+       earlier of two edges, and an interface table written for 888.9 ps
+       rejects edge 10.
+     - medium
+     - The plan defines ``+capture_edge`` as the earlier of the two edges,
+       which is how the locked bench reads it (it accepts that edge or the
+       next). ``interface.rst`` gives 8 or 9 at 888.9 ps and 9 or 10 at
+       0.8 ns, with the phase at which each applies.
+     - ``make grade-eco-stall-sweep``: reads at edges 9 and 10; the spoiled
+       sweep at edge 10 fails with "reads are taken at edge 9, expected
+       edge 10 or 11"
+   * - R-G2
+     - The plan split 350 ps as 295 ps in a copy and 55 ps in the column,
+       but the column's trunk took 68.4 ps in 1.2. A copy at 285 ps meets
+       its target and the column reaches 353.4 ps.
+     - minor
+     - The copy's insertion target is 275 ps in the speed grade.
+     - ``make grade-check-clock`` (222.7 ps within 275 ps, skew 49.2 ps
+       within 60 ps); ``make grade-check-column-clock`` (291.2 ps within
+       350 ps, skew 57.8 ps within 80 ps)
+   * - R-G3
+     - The one-cycle budget recomputes to about 631 ps, not 640 ps, and a
+       path between two root gates pays the derate on the unshared clock
+       paths, about 15 ps more. Port paths lose 9.8 ps to the derate of the
+       register's clock path.
+     - minor
+     - The plan gives the budget by class of path: about 615 ps between
+       gates, 363 ps for ``in_*``, 408 ps for ``out_*``, 443 ps a hop.
+     - sign-off's slack check at every corner and mode (the timer includes
+       both derates)
+   * - R-G4
+     - Each copy closes its ``n_`` outputs and ``s_`` inputs against
+       453 ps, so two copies can use 906 ps on one hop against 753 ps.
+     - minor
+     - The plan adds the hop sum (753 ps for both sides together).
+     - ``make grade-flat-timing``: every hop +270.7 ps or more setup at SS
+       and +92.5 ps or more hold at FF
+   * - R-G5
+     - The CORDIC row of the plan's table disagreed with its text, and the
+       FIR group had no row.
+     - minor
+     - The row gives the worst stage, +35.4 ps, and a FIR row is added.
+     - the plan's table
+   * - R-G6
+     - The plan's standing text on the flag still called it an unscanned
+       spare register with an asynchronous reset. A chain check built from
+       it expects the chain one flop shorter.
+     - minor
+     - The flag's subsection keeps 1.2's text as 1.2's and gives 1.3's
+       chain, position and length.
+     - ``make grade-check-scan``, whose chain lengths come from the stitch
+       record of the speed grade
+   * - R-G7
+     - The plan gave no REVISION value for 1.3, so 1.3 reads ``0x0102`` and
+       cannot be told from 1.2 by software.
+     - minor
+     - No change. The function is 1.2's and the locked bench reads
+       ``0x0102``. The plan and the integration notes say that software
+       cannot tell the speed grade by REVISION.
+     - ``make grade-check-revision-metal`` (reads ``0x0102``, and a further
+       change moves every load)
+   * - B1
+     - The first runs of the speed grade's mutant and spoiled checks gave
+       the sub-make the grade's sources as ``RTL_SOURCES``, so every
+       mutated copy mapped back to the unmutated tree. The mutant check
+       failed (10 survivors) and the spoiled gate check passed for a wrong
+       reason.
+     - serious
+     - Those checks run with ``RTL_SOURCES`` at ``rtl/`` and find the
+       grade's tree through ``ECO_DIR``. The gate mutants run on the
+       patched tree with its bench (``eco-check-gates-spoiled``).
+     - ``make grade-eco-mutants`` (10 of 10 caught),
+       ``grade-eco-mutants-spoiled``, ``grade-check-gates-spoiled`` (all
+       five gate mutants fail the gate bench at 0.8 ns)
+   * - B2
+     - With the synchronous reset the flag keeps its value at the first
+       ``clk`` edge of a core reset. A STATUS read taken at that edge sets
+       ``cmd_rdata[4]`` after the reset, which 1.2's asynchronous clear
+       never does.
+     - note
+     - No change. ``cmd_done`` is reset at the same edge, so the data is
+       never returned, and the APB side ends an access to a core in reset
+       with PSLVERR.
+     - the locked bench's ``core_reset`` run at 0.8 ns (reset at every
+       cycle offset 0 to 40 around a command, then read back)
+
+The equivalence proof of the change (``make grade-equiv-release``) takes
+the flag's reset out of both trees with one sed script and proves the
+speed grade's RTL equal to 1.2's at the ports and SRAM pins, and the
+synthesized netlist equal to the grade's RTL. It does not compare the
+flag's reset or reset value, which only the bench judges, it pairs no
+registers one to one, and it holds ``s_scan_en`` at 0. Its spoiled copy,
+whose flag sets while ``out_ready`` is high, fails.
+
+The reviewer also raised two risks that could not be shown to fail. The
+synchronizers lose 88.9 ps of resolution time, which lowers their MTBF by
+a factor of the order of exp(88.9 ps / tau), and no MTBF is stated because
+the kit gives no resolution constant. A fixed-length pulse from ``clk`` to
+``pclk`` needs seven ``clk`` cycles at 0.8 ns. The only one, the core-reset
+indication, lasts at least nine.

@@ -18,6 +18,25 @@ txpc,setup_slack_ns,0.048996
 txpc,synth_cells,42868
 txpc,timed_endpoints,42580
 txpc,wire_length_um,227452
+txpc_1250,bench_idle_end_ns,7107.6
+txpc_1250,bench_idle_start_ns,5557.2
+txpc_1250,bench_latency_cycles,31
+txpc_1250,bench_load_end_ns,5506.8
+txpc_1250,bench_load_start_ns,2254
+txpc_1250,bench_samples_per_cycle,1
+txpc_1250,cell_area_um2,8175.87
+txpc_1250,core_area_um2,19857.5
+txpc_1250,die_area_um2,19965.4
+txpc_1250,excepted_endpoints,464
+txpc_1250,exceptions,18
+txpc_1250,hold_slack_ns,0.012454
+txpc_1250,max_delays_ns,0.95
+txpc_1250,period_ns,0.8
+txpc_1250,power_mw,66.7403
+txpc_1250,setup_slack_ns,0.031466
+txpc_1250,synth_cells,42891
+txpc_1250,timed_endpoints,42584
+txpc_1250,wire_length_um,226597
 txpc_column,cell_area_um2,43.1276
 txpc_column,core_area_um2,87442.1
 txpc_column,die_area_um2,87442.1
@@ -31,6 +50,19 @@ txpc_column,setup_slack_ns,0.069911
 txpc_column,synth_cells,2
 txpc_column,timed_endpoints,1586
 txpc_column,wire_length_um,3432.61
+txpc_column_1250,cell_area_um2,39.7013
+txpc_column_1250,core_area_um2,87442.1
+txpc_column_1250,die_area_um2,87442.1
+txpc_column_1250,excepted_endpoints,16
+txpc_column_1250,exceptions,6
+txpc_column_1250,hold_slack_ns,0.040506
+txpc_column_1250,max_delays_ns,0.6
+txpc_column_1250,period_ns,0.8
+txpc_column_1250,power_mw,267.161
+txpc_column_1250,setup_slack_ns,0.040143
+txpc_column_1250,synth_cells,2
+txpc_column_1250,timed_endpoints,1586
+txpc_column_1250,wire_length_um,3441.87
 txpc_column_eco,cell_area_um2,43.2443
 txpc_column_eco,core_area_um2,87442.1
 txpc_column_eco,die_area_um2,87442.1

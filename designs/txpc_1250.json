@@ -79,7 +79,7 @@
       "+test=stalls +stall1 +stall_pct=10 +period_ns=0.8 +capture_edge=9",
       "+test=registers +forward +period_ns=0.8 +capture_edge=9",
       "+test=slots +period_ns=0.8 +capture_edge=9",
-      "+test=random +seed=7 +gap_pct=20 +stall_pct=15 +period_ns=0.8 +capture_edge=9",
+      "+test=random +seed=5 +gap_pct=20 +stall_pct=15 +period_ns=0.8 +capture_edge=9",
       "+test=output_stall +period_ns=0.8 +capture_edge=9"
     ],
     "defines": [

@@ -173,6 +173,84 @@ spoiled target of release 1.2.x  spoiled input
 From release 1.2.2 on, ``make signoff`` runs these two spoiled targets of
 the column's start among its own checks.
 
+Checks of the speed grade
+-------------------------
+
+``make grade-CHECK`` runs the check ``CHECK`` on the speed grade of release
+1.3 in a sub-make (``grade/grade.mk``) that points the build, check and
+column folders at ``build/txpc_1250``, ``build/checks_1250`` and
+``build/txpc_column_1250``, and the RTL, constraints, design file and bench
+at the grade's. ``make grade-check-slvt`` is thus ``check-slvt`` on the
+grade's layout, and ``make grade-eco-stall-sweep`` is the sweep of the
+patched tree on the grade's tree. The sub-make also hands the checks the
+figures of the grade: ``+period_ns=0.8 +capture_edge=9`` for every bench
+run on a netlist, 800 ps for the checks that bound the crossings by the
+core period, 275 ps of copy insertion for ``check-clock``, and REVISION
+``0x0102`` moved to ``0xFEFD`` for ``check-revision-metal``.
+``check-floorplan`` runs again, since the grade is placed anew.
+
+The checks of the patched RTL and their spoiled variants place a mutated or
+spoiled copy of a module by its path under ``rtl/``, so their sub-make maps
+the sources back to ``rtl/`` and finds the grade's tree through
+``ECO_DIR``. ``grade-check-gates-spoiled`` runs the five gate mutants on
+the grade's tree with its bench. The spoiled sweep expects edge 10, one
+after the grade's edge 9, and must fail with "reads are taken at edge 9,
+expected edge 10 or 11".
+
+Three checks belong to the speed grade alone. The grade's layout is new,
+so its pins are held to the load that the abutted copy's driver is timed
+with, where ``eco-pin-caps`` holds 1.2's pins to 1.1's within 0.1 fF.
+
+=========================  ===============================================  =====================================
+target                     limit                                            result (r18)
+=========================  ===============================================  =====================================
+``grade-views-equal``      the grade's LEF and pin-order file equal         equal, pass
+                           ``views/txpc.lef`` and ``views/txpc_pins.csv``
+                           byte for byte
+``grade-pin-caps``         every input that an abutted copy drives within   2.94 fF at ``s_scan_in[3]`` at FF,
+                           3.0 fF at SS, TT and FF, ``s_rst_n`` and         128 pins held, pass (run again
+                           ``s_presetn`` reported only                      on the views of r18)
+``grade-equiv-release``    the grade's RTL equal to 1.2's with the flag's   both proofs exit 0, pass
+                           reset taken out of both trees
+                           (``grade/output_stall_unreset.sed``), and the
+                           synthesized netlist equal to the grade's RTL
+=========================  ===============================================  =====================================
+
+The two reset pins are reported only, because flat timing bounds their
+feedthroughs end to end with the real loads of the column. The proof pairs
+no registers one to one and holds ``s_scan_en`` at 0, and the flag's reset
+is left to the bench (``tools/grade_equiv.sh``).
+
+==================================  ========================================================
+spoiled target of release 1.3       spoiled input
+==================================  ========================================================
+``grade-pin-caps-spoiled``          ``s_scan_in[3]`` given 9.9 fF in the SS view
+``grade-equiv-release-spoiled``     the grade's flag set while ``out_ready`` is high
+                                    (``eco/mutants/stall_ready_polarity.sed``)
+``grade-eco-stall-sweep-spoiled``   the sweep's expected capture edge moved to 10
+``grade-check-gates-spoiled``       the five gate mutants, each in a copy of the grade's
+                                    tree
+==================================  ========================================================
+
+In r18 the check failed on each of these inputs, as it must.
+
+``GRADE_SIGNOFF_CHECKS`` in ``grade/grade.mk`` lists what ``make signoff``
+runs on the speed grade after its sign-off, and what its hand-off gathers.
+The checks of the first three groups run with the prefix ``grade-``:
+
+- the checks of the patched RTL: ``eco-check-reset-rtl``,
+  ``eco-check-gates``, ``eco-stall-sweep`` and ``eco-mutants``,
+- the block checks: ``check-reset-synth``, ``check-reset-final``,
+  ``check-scan``, ``check-slvt``, ``check-clock``, ``check-power``,
+  ``check-views``, ``check-lef``, ``check-spares``, ``check-floorplan``,
+  ``check-handoff-sdc``, ``integration-figures`` and
+  ``check-revision-metal``,
+- the column checks: ``flat-timing``, ``check-column-reset``,
+  ``check-column-scan``, ``check-column-clock`` and ``column-abutment``,
+- ``grade-views-equal``, ``grade-pin-caps``, ``grade-pin-caps-spoiled``,
+  ``grade-equiv-release``, ``grade-equiv-release-spoiled``,
+  ``grade-eco-stall-sweep-spoiled`` and ``grade-eco-stall-monitor-spoiled``.
+
 Rules
 -----
 

@@ -537,7 +537,7 @@ the first layout of the speed grade, unless the row names another run.
      - serious
      - ``grade/rtl.patch`` resets the flag synchronously like the status
        bits. Scan maps it to ``SDFHx1`` and the stitch puts it on chain 5.
-     - ``make grade-check-scan`` (9 chains, 10,368 flops, every chain shifts
+     - ``make grade-check-scan`` (9 chains, 10,367 flops, every chain shifts
        128 bits through); sign-off's structure check; the locked bench's
        ``core_reset`` and ``apb_reset`` runs at 0.8 ns
    * - G4
@@ -567,7 +567,8 @@ the first layout of the speed grade, unless the row names another run.
        edge 10 or 11"
    * - R-G2
      - The plan split 350 ps as 295 ps in a copy and 55 ps in the column,
-       but the column's trunk took 68.4 ps in 1.2. A copy at 285 ps meets
+       but the column added 68.4 ps to the copy's insertion in 1.2 (294.9
+       against 226.5 ps). A copy at 285 ps meets
        its target and the column reaches 353.4 ps.
      - minor
      - The copy's insertion target is 275 ps in the speed grade.

@@ -726,6 +726,137 @@ equal to 1.2's by SHA-256, with the LEF and the pin-order file of release
 1.1 and both levels' sign-off reports. The column itself, its cells,
 places, wires, grid and pins, is release 1.1's and has no new file.
 
+Release 1.3, speed grade at 1.25 GHz
+------------------------------------
+
+Release 1.3 is release 1.2's block laid out anew for a core clock of
+0.8 ns, as ``txpc_1250`` and the column ``txpc_column_1250``
+(``doc/release_1.3.rst``). Its outline, pins, pin order and LEF abstract are
+those of release 1.1 byte for byte (``grade-views-equal``, r18), so the
+placing rules, the pin-order file and the ends of the column above apply
+unchanged, and the column's seams again give 1,668 pairs of meeting shapes
+on one net each (``column-abutment``, r18). The figures in this section
+come from run r18. A chip that takes the speed grade must change the
+following.
+
+- **Clock.** ``clk`` runs at 800 ps. ``pclk`` and scan shift stay at 5 ns.
+  The port budgets of the chip's side keep their absolute values (400 ps
+  on ``in_*``, 355 ps on ``out_*``, 320 ps a hop, 2.5 ns on APB), counted
+  from the mean register arrival, while the block's side of each port
+  shrinks with the period.
+- **Views.** Port timing comes from the speed grade's Liberty at SS, TT
+  and FF (``views/1250/``, and the hand-off of ``make grade-handoff`` in
+  ``build/txpc_1250/handoff``), not from 1.2's. The views agree with flat
+  timing within 0.78 ps (``check-views``). Every pin that an abutted copy
+  drives presents at most 3 fF, the load its driver is timed with, and the
+  largest is ``s_scan_in[3]`` with 2.94 fF at FF (``grade-pin-caps``). The
+  exception is ``s_rst_n`` with 7.25 fF at SS, whose feedthroughs are timed
+  with their real loads across the column. The clock pins present 7.29 fF
+  (``clk``) and 9.21 fF (``pclk``) at SS, against 11.32 and 8.21 fF in 1.1.
+- **Power.** A copy draws 66.74 mW on the workload at TT, which is 95.3 mA
+  on each rail at 0.7 V, and the column 267.2 mW (sign-off). The SRAMs
+  take 29.6 mW of a copy's figure, counted at 2.0 mW each on top of
+  their views, the specification's 1.8 mW scaled with the clock. With the
+  stream idle a copy draws 1.94 mW at TT, 1.166 mW of it in the standard
+  cells, which is 3.07% of the cells' full load (``check-power``). The drop
+  is 0.84% (VDD) and 0.70% (VSS) inside a copy against its 1.0% share,
+  and 0.91% (VDD) and 1.02% (VSS) in the column's grid against 2.0%
+  (sign-off). The grid carries about 12% more current than with release
+  1.2.
+- **Scan.** OUTPUT_STALL is a scan flop on chain 5, so scan test needs no
+  core reset after it on the flag's account. The stitch is new, and the
+  chain lengths and inverters differ from 1.1's (table below).
+- **Capture edge.** A command to a core-domain register is taken at
+  ``clk`` edge 9 or 10 after the ``pclk`` edge that starts the access
+  phase, and a write of 1 acts at edge 10 or 11 (``doc/interface.rst``).
+  At 888.9 ps these are edges 8 or 9 and 9 or 10.
+- **REVISION.** It reads ``0x0102`` in both products, because the function
+  is 1.2's. Software cannot tell the speed grade by it, so a chip that
+  needs firmware to know the grade must provide that elsewhere.
+
+In the column the ``clk`` trunk takes 73.2 ps and the ``pclk`` trunk
+75.7 ps at SS (column layout). The column's flow sized the frame's 411
+port buffers again for 0.8 ns, to 217 ``BUFx4_ASAP7_75t_R``, 193 ``BUFx2_ASAP7_75t_R``
+and one ``BUFx2_ASAP7_75t_SL``, and each ``out_k_ready`` enters through a
+``BUFx2``. The copy's clock arrivals, with the constraints' driver and the
+5% derate (``integration-figures``):
+
+=======  ======  ===========  =======  =========  =================  =====================
+clock    corner  earliest ps  mean ps  latest ps  root buffer ps     register transition ps
+=======  ======  ===========  =======  =========  =================  =====================
+clk      SS      173.5        196.5    222.6      10.1               38.5
+clk      TT      129.4        148.8    169.2      7.4                26.9
+clk      FF      105.2        122.8    141.2      5.9                22.9
+pclk     SS      97.6         106.6    115.5      13.5               35.2
+pclk     TT      75.1         82.0     88.8       9.9                26.6
+pclk     FF      63.0         68.7     74.4       8.0                22.7
+=======  ======  ===========  =======  =========  =================  =====================
+
+From the column's ports the mean arrival at the copies' registers is
+260.7, 201.6 and 169.9 ps on ``clk`` and 171.8, 136.6 and 117.8 ps on
+``pclk`` at SS, TT and FF (``flat-timing``), the values that the column's
+constraints now use. The column's ``clk`` arrivals span 233.4 ps (early) to
+291.2 ps (late) at SS, 57.8 ps of skew (``check-column-clock``).
+
+The reset feedthroughs take at most 66.0 ps (``s_rst_n``) and 116.7 ps
+(``s_presetn``) at SS, so a reset edge reaches copy 3 within 198 ps or
+350 ps of copy 0, less than one 800 ps period, and the copies still leave
+reset within one cycle of each other (``integration-figures``).
+
+The chains, walked on the final database:
+
+=====  ======  ===============  ====================  ================  =====================
+chain  clock   flops per copy   inverters per copy    copy's output     flops in the column
+=====  ======  ===============  ====================  ================  =====================
+0      clk     1,270            12                    true              5,080
+1      clk     1,271            2                     inverted          5,084
+2      clk     1,271            28                    inverted          5,084
+3      clk     1,271            28                    inverted          5,084
+4      clk     1,271            108                   inverted          5,084
+5      clk     1,271            18                    inverted          5,084
+6      clk     1,271            30                    inverted          5,084
+7      clk     1,271            14                    inverted          5,084
+8      pclk    200              0                     true              800
+=====  ======  ===============  ====================  ================  =====================
+
+A copy holds 10,367 scan flops, and chain 4, which was true in 1.1, now
+inverts. Every chain of the column still shifts out uninverted, and the
+column's shift simulation confirms the lengths (``check-column-scan``).
+
+Scan enable at 0.8 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+The window of an at-speed capture follows from the figures as in Scan
+enable across the column, with the speed grade's figures. Scan enable
+reaches the first SE pins of copy 0 after 268.6 ps at SS and 152.2 ps at FF,
+and the last of copy 3 after three feedthroughs and copy 3's tree,
+3 x 121.6 + 392.4 = 757.2 ps at SS and 3 x 69.9 + 227.3 = 437.0 ps at FF
+(``integration-figures``). The ``clk`` arrivals at FF were not measured,
+so the latest is bounded by the SS figure of 291.2 ps and the earliest is
+taken as 0 ps. All figures are in ps:
+
+=======================================================  ==========================  ==========================
+bound on t after the edge, without SE times and buffer   SS                          FF
+=======================================================  ==========================  ==========================
+earliest t (hold)                                        291.2 - 268.6 = 22.6        291.2 - 152.2 = 139.0
+latest t for T = 800 ps (setup)                          800 + 233.4 - 757.2         800 + 0 - 437.0 = 363.0
+                                                         = 276.2
+=======================================================  ==========================  ==========================
+
+Scan enable may therefore change between 139.0 ps (FF) plus the SE hold
+time and 276.2 ps (SS) less the SE setup time and the frame buffer after
+the last shift edge at the column's ``clk`` port, a window of 137.2 ps
+before those times, where 888.9 ps left 238.0 ps. It settles across the
+column within 488.6 ps at SS and 284.8 ps at FF, less than one period. A
+tester that cannot place the change in this window keeps the capture two
+core periods after the last shift edge. In shift at 5 ns a change at
+2,500 ps still comes 2,361.0 ps after the hold bound and 1,976.2 ps before
+the setup bound of the next edge. The ``pclk`` registers see the latest
+``pclk`` arrival near 195 ps at SS (115.5 ps in the copy and the 75.7 ps
+trunk with its 5% derate), below the 291.2 ps of ``clk``, so the ``clk``
+bound covers them, and the rule for a ``pclk`` capture above stays. These
+windows are derived from the figures and were not simulated with delays.
+
 Runs behind the figures
 -----------------------
 

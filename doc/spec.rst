@@ -437,8 +437,8 @@ integration notes ask for a core reset after scan test, and
 Release 1.3, the speed grade, is laid out anew, so its flag no longer needs
 a spare register. ``grade/rtl.patch`` resets it synchronously like the
 status bits, scan maps it to an ``SDFHx1`` and the stitch puts it on a
-``clk`` chain (chain 5, flop 874 of 1,271 in the first layout, 10,368 scan
-flops against 10,367 in 1.1). Scan can then set and clear it, its reset arc
+``clk`` chain (chain 5, flop 874 of 1,271 in the first layout, 10,367 scan
+flops against 10,366 in 1.1). Scan can then set and clear it, its reset arc
 is gone, and the core reset after scan test is no longer needed for it.
 
 Clock gating
@@ -625,7 +625,8 @@ latency, empty block                   36 cycles   29                29 required
 =====================================  ==========  ================  =====================
 
 The copy's insertion target is 275 ps in the speed grade, 295 ps in 1.2.
-The column's trunk took 68.4 ps in 1.2 and 73.2 ps on the speed grade's
+The column added 68.4 ps to the copy's insertion in 1.2 (294.9 against
+226.5 ps), and its trunk took 73.2 ps on the speed grade's
 first column, so the copy keeps the 350 ps less about 75 ps.
 
 Power was not measured on the first layout, so the figures marked "about"

@@ -520,3 +520,70 @@ Weaknesses
   With it and the monitor switched off in ``make eco-mutants-spoiled``,
   ``reset_value`` survived ``core_reset``.
 - Twelve runs is sign-off's maximum, so the new run took the last place.
+
+Release 1.3
+-----------
+
+The speed grade runs release 1.2's bench, model and cases on the tree of
+``build/grade/tree``, which holds 1.2's patches and ``grade/rtl.patch``.
+``designs/txpc_1250.json`` and ``designs/txpc_column_1250.json`` give every
+run ``+period_ns=0.8 +capture_edge=9``. The bench then clocks ``clk`` at
+0.8 ns, and its monitor expects the capture edge that ``interface.rst``
+gives at that clock, edge 9 or 10. The workload run also gives sign-off's
+power check and ``check-power`` their activity at 0.8 ns. A run without
+``+period_ns=0.8`` judges the grade at 1.2's ratio of the clocks, and a
+run at 0.8 ns without ``+capture_edge=9`` expects edge 8 or 9, which the
+sweep's phase at 100 ps contradicts (not run). Sign-off's bench check
+confirmed that every run applied 0.8 ns, and all twelve block runs and the
+column's ten runs passed (r18).
+
+The stall sweep must find reads taken at edges 9 and 10. At 0.8 ns the
+count changes where edge 1 comes 0.2 ns after the access edge, so the
+sweep's two phases put edge 1 at 500 ps and at 100 ps. ``make
+grade-eco-stall-sweep`` printed (r18):
+
+.. code-block:: text
+
+   stall sweep: clk edge 1 at 500 ps, a read returns stalls up to edge 9, a clear keeps them from edge 10
+   stall sweep: clk edge 1 at 100 ps, a read returns stalls up to edge 10, a clear keeps them from edge 11
+   stall sweep: reads are taken at edges 9 and 10 after the pclk edge that starts the access phase
+
+``make grade-eco-stall-sweep-spoiled`` expects edge 10, and the bench
+failed on it as it must:
+
+.. code-block:: text
+
+   BENCH FAIL at 5125.200 ns: stim.txt line 84: with clk edge 1 at 500 ps, reads are taken at edge 9, expected edge 10 or 11
+
+With one register more in front of the request synchronizer
+(``grade-eco-stall-monitor-spoiled``) the monitor failed with "OUTPUT_STALL
+is set with no stall from the last clear to edge 10 of the access".
+``grade-eco-mutants`` caught 10 of its 10 mutants, and its spoiled run
+caught one and failed. ``grade-check-gates-spoiled`` runs the five gate
+mutants on the grade's tree, and each failed the gate bench at 0.8 ns.
+
+``grade-equiv-release`` proves the grade's RTL equal to 1.2's outside the
+flag's reset (``checks.rst``). The new reset and its value are therefore
+judged by the bench alone, in ``core_reset`` (a reset at every cycle
+offset around a command, then a read) and ``output_stall``.
+
+The flag is reset synchronously and is a scan flop, flop 874 of chain 5 in
+r18, and ``grade-check-scan`` shifts it with the chain. Scan patterns can
+load and observe it, so What scan does not test above applies to release
+1.2 only, and the speed grade needs no core reset after scan test on the
+flag's account.
+
+At 0.8 ns with 1.2's runs, sign-off's coverage of ``txpc_1250`` reached 790
+of 794 lines and 341 of 342 branches, against all of them in 1.2 (r18). No
+run reached the ``drain_both`` branch of the skid buffer's head registers
+(``txpc_output_buffer.sv``, lines 191 to 194 of the patched tree), where the
+packing register and the incoming sample enter the head at the same edge.
+The APB side's timing against ``clk`` moves with the period, so the random
+run's stream and stalls met differently. In the simulator, seed 7 at
+888.9 ps reaches the branch once, and at 0.8 ns seeds 5, 6 and 12 reach it
+once each while nine other seeds do not. The speed grade's random run
+therefore takes ``+seed=5``, and sign-off then covers 794 of 794 lines and
+342 of 342 branches (``--only bench,coverage,mutants`` after r18). The
+branch is still reached by one run only. The column's coverage equals
+1.2's (788 of 794 lines and 341 of 342 branches, the same APB branch
+left).

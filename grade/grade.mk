@@ -99,7 +99,7 @@ grade-pin-caps-spoiled: grade-views
 GRADE_SIGNOFF_LEVELS := $(DESIGN)_$(GRADE) $(COLUMN)_$(GRADE)
 GRADE_SIGNOFF_BUILDS := grade-layout grade-column-layout
 GRADE_BLOCK_CHECKS := check-reset-synth check-reset-final check-scan check-slvt check-clock check-power check-views check-lef \
-  check-spares check-floorplan check-handoff-sdc integration-figures check-revision-metal
+  check-spares check-floorplan check-handoff-sdc integration-figures check-revision-metal mutant-proof
 GRADE_RTL_CHECKS := eco-check-reset-rtl eco-check-gates eco-stall-sweep eco-mutants
 GRADE_COLUMN_CHECKS := flat-timing check-column-reset check-column-scan check-column-clock column-abutment
 GRADE_SIGNOFF_CHECKS := $(addprefix grade-,$(GRADE_RTL_CHECKS) $(GRADE_BLOCK_CHECKS) $(GRADE_COLUMN_CHECKS)) \

@@ -113,3 +113,12 @@ are timed end to end with their real loads in the column.
 
 Not run in r18: the release run's rebuild from a clean checkout, and the
 hand-off.
+
+After r18, sign-off's coverage of the block was read again: 790 of 794
+lines and 341 of 342 branches. With 1.2's runs at 0.8 ns no run reached
+the ``drain_both`` branch of the skid buffer's head registers, which the
+random run with seed 7 reaches at 888.9 ps. Of thirteen seeds tried at
+0.8 ns in the simulator, seeds 5, 6 and 12 reach it. The speed grade's
+random run now takes seed 5, and ``signoff run signoff/txpc_1250.toml
+--only bench,coverage,mutants`` gave 16 of 16 bench items, 794 of 794
+lines, 342 of 342 branches and 28 of 30 mutants (18 of 20 control).

@@ -10,14 +10,15 @@ copies are abutted in the column ``txpc_column_1250``. Release 1.2.2
 (commit 3edc65f) stays the product at 1.125 GHz, and the same checkout
 builds both.
 
-Run r18 (``runs/r18_speed_grade.rst``) is the first and so far the only
-layout of the speed grade, in ``build/txpc_1250`` and
-``build/txpc_column_1250``. The figures of 1.3 below come from r18, and
+Run r18 (``runs/r18_speed_grade.rst``) is the first layout of the speed
+grade, in ``build/txpc_1250`` and ``build/txpc_column_1250``, and the
+release run r19 rebuilt it byte for byte from a clean checkout. The figures of 1.3 below come from r18, and
 those of 1.2 from r13 (``doc/release_1.2.rst``) unless another run is
 named. The plan had a design review of its own (``doc/design_review.rst``,
-G1 to G4, R-G1 to R-G7, B1 and B2). The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` in a clean checkout of the release commit, builds
-both products again and gathers both hand-offs.
+G1 to G4, R-G1 to R-G7, B1 and B2). Release 1.3 is commit b238062: ``make
+signoff SIGNOFF_FLAGS=--release`` in a clean checkout of it signed off
+release 1.2.2 and the speed grade at all four levels and gathered both
+hand-offs (r19).
 
 .. image:: txpc_1250_layout.png
    :width: 600
@@ -83,8 +84,9 @@ What changed
 Sign-off
 --------
 
-Both levels were signed off with ``--record`` in r18, not yet as release
-runs::
+Both levels were signed off with ``--record`` in r18, and again as release
+runs in r19 on commit b238062, with the lock compared, nothing pending and
+every own check passed (74 steps, 0 failed). r18's runs gave::
 
     SIGNOFF PASS txpc_1250: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS txpc_column_1250: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
@@ -159,21 +161,42 @@ Hand-off
 ``make grade-handoff`` gathers the speed grade's hand-off in
 ``build/txpc_1250/handoff``, with the files listed in
 ``doc/integration.rst`` and their sums in ``SHA256SUMS``, and only with
-SIGNOFF PASS at both levels. The release run writes these files, and the
-sums of that run are entered here. The LEF and the pin-order file equal
-release 1.1's (``views/txpc.lef``, ``views/txpc_pins.csv``) byte for byte,
-and the Liberty, SDC and spare list are committed in ``views/1250/``.
+SIGNOFF PASS at both levels. The release run r19 (``runs/r19_release.rst``)
+gathered it on commit b238062 with these sums, every file but the GDS equal
+to r18's development build and the GDS equal to it by ``strmcmp``:
+
+==============================  ================================================================
+file                            SHA-256
+==============================  ================================================================
+``final.gds``                   822b247859a2a9b5761d15a49c84e094583b88f6c50dfc6516d6bcd2b362986d
+``final.spef``                  fc930525bc7ab30be557f661e29901b566e04b4903a5526063e034808e66ead2
+``final.v``                     9142ee72b2a9f727eb4596badcdab36df29866ea81c352b74fabf7fce9a8464b
+``txpc.lef``                    8b391baa8017940aefabcaab5e08f3f42c210a67e372175d24b3fce876c8c889
+``txpc_FF.lib``                 0e408c726a16c0f2bba0774e9f629354ac11645da5931366f4f3226e7d7ace0d
+``txpc_SS.lib``                 3ada8d042e4a3ebfbfcd72281bdcfa943787f933c3a47fd65e683365c1e0d453
+``txpc_TT.lib``                 0b6b308f4a3c14d8640628038c01acbd222ff8d37be58f84857f5800fd2d9fd8
+``txpc_func_FF.sdc``            afbdb3d8cf83f2b7360866ceea7bda38f0a0cd7ddeeb7afcbd4b5cfe6ba9bad6
+``txpc_func_SS.sdc``            5e2a854b6a8ceb94272eff64633678d1d270afa4a646ceb94a9aac49f73c8357
+``txpc_func_TT.sdc``            daa8646b90b3514940a00d6bc52478e5ac4850855da0620789154f48facb4e1b
+``txpc_pins.csv``               7881dba7f705b5dbf663445fa4f6bfc8cbbc4b70c2f906bcbe47c4ec5d1b3209
+``txpc_shift_FF.sdc``           f3967ad921e30b76d2195d350900555a7c831ae51af3fded8f1b92fc4a9a5723
+``txpc_shift_SS.sdc``           14e9c3f9b9156cd1df6b6046d0c2725a32471f9e857f0991e986181ab3428846
+``txpc_shift_TT.sdc``           2b795cb6453440ad28771756c706674ba9e3bd4bb23e64590f369dd442e88d40
+``txpc_spares.csv``             fbc7b891d5478e112e42cddd6f2aff0e8c0176356c610716c5d384b840f19d8f
+==============================  ================================================================
+
+The LEF and the pin-order file equal release 1.1's (``views/txpc.lef``,
+``views/txpc_pins.csv``) byte for byte, and the Liberty, SDC and spare list
+are committed in ``views/1250/``. ``signoff/`` in the hand-off holds both
+levels' reports and summaries and the own checks' results.
 
 What was not checked
 --------------------
 
-- ``grade-pin-caps`` has no log of r18 in its final form, which holds the
-  driven pins to 3 fF. In r18 it still compared every pin with 1.1 within
+- ``grade-pin-caps`` in its first form compared every pin with 1.1 within
   0.1 fF and failed, as a new layout must (``clk`` moved from 11.32 to
-  7.29 fF at SS). The final form passed on r18's views when run again
-  afterwards, with 2.94 fF at ``s_scan_in[3]`` at FF.
-- The gate bench's twelve runs on the grade's tree each ended BENCH PASS,
-  but the log of ``grade-eco-check-gates`` itself is empty.
+  7.29 fF at SS). Its final form holds the driven pins to 3 fF and passed
+  in r19, with 2.94 fF at ``s_scan_in[3]`` at FF, 0.06 fF below the limit.
 - The synchronizers lose 88.9 ps of resolution time at 0.8 ns. The kit
   gives no resolution constant, so their MTBF is not judged.
 - The SRAMs have typical-only timing views, used at every corner with a 10%

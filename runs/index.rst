@@ -27,6 +27,7 @@ r15  1.2.1 column (2c14825)    column OPEN     +69.9    0.0        +39.5    n/a 
 r16  release 1.2.1 (2c14825)   make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r16_release``
 r17  release 1.2.2 (3edc65f)   make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r17_release``
 r18  1.3, 0.8 ns (1c66d4e)     sign-off PASS   +31.5    0.0        +12.5    0         0      10,685.8     ``r18_speed_grade``
+r19  release 1.3 (b238062)     make signoff    +31.5    0.0        +12.5    0         0      10,685.8     ``r19_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -46,3 +47,5 @@ to, and release 1.2.2 withdrew them with the column's ``[frozen]`` table.
 r17 signed both levels off (40 passed, 0 failed).
 r18 is the first layout of release 1.3, the speed grade at 0.8 ns, built
 and signed off in the development build.
+r19 is the release run of 1.3: it signed off both products' four levels
+(74 passed, 0 failed), and its row gives the speed grade's block.

@@ -902,4 +902,9 @@ r09 (release 1.0)       own checks and both levels' sign-off on     ``runs/r09_c
                         the views and column of release 1.0
 r10 (release 1.0)       ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r10_release.rst``
                         from a clean checkout
+r18 (release 1.3)       both levels of the speed grade laid out     ``runs/r18_speed_grade.rst``,
+                        and signed off, and every ``make grade-``   ``build/checks_1250/``,
+                        check on them                               ``build/txpc_1250/integration/``
+r19 (release 1.3)       ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r19_release.rst``
+                        from a clean checkout of b238062
 ======================  ==========================================  ==================================================

@@ -50,7 +50,16 @@ endef
 
 # The Makefile itself is left out of the sums: the settings that a stage
 # reads are in flow/, and the thread count is summed with each stage.
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(SDC_FILE)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(SDC_FILE) $(FLOW_OVERLAY)
+
+# DERIVATIVES
+# A derivative can replace a stage's script (STAGE_SCRIPT_stage) and add its
+# own settings after 1.1's (FLOW_OVERLAY), which its wrapper script reads
+# whenever a script sources flow/settings.tcl. run_tcl SESSION, SCRIPT.
+FLOW_OVERLAY ?=
+FLOW_WRAPPER ?=
+stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
+run_tcl = $(if $(FLOW_WRAPPER),FLOW_SCRIPT=$(2) $(1) $(FLOW_WRAPPER),$(1) $(2))
 
 # SYNTHESIS
 $(B)/synth.sum: $(RTL_SOURCES) tools/synth.tcl $(SDC_FILE) Makefile FORCE
@@ -77,13 +86,13 @@ detail_place_INPUTS := $(B)/spares.odb
 LAYOUT_STAGES := floorplan pdn scan_swap place scan_stitch spares detail_place
 
 define layout_stage
-$(B)/$(1).sum: $$($(1)_INPUTS) flow/$(1).tcl $(FLOW_COMMON) FORCE
-	$$(call stamp,$$($(1)_INPUTS) flow/$(1).tcl $(FLOW_COMMON),$(THREADS))
+$(B)/$(1).sum: $$($(1)_INPUTS) $(call stage_script,$(1)) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_INPUTS) $(call stage_script,$(1)) $(FLOW_COMMON),$(THREADS))
 
 $(B)/$(1).odb: $(B)/$(1).sum
 	@mkdir -p $(B)/logs
 	start=$$$$(date +%s); \
-	$$(LAYOUT) flow/$(1).tcl > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }; \
+	$$(call run_tcl,$$(LAYOUT),$(call stage_script,$(1))) > $(B)/logs/$(1).log 2>&1 || { tail -30 $(B)/logs/$(1).log; exit 1; }; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(B)/stage_times.txt
 endef
 $(foreach stage,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(stage))))
@@ -102,7 +111,7 @@ $(B)/report.sum: $(B)/detail_place.odb flow/report.tcl $(FLOW_COMMON) FORCE
 	$(call stamp,$(B)/detail_place.odb flow/report.tcl $(FLOW_COMMON),)
 
 $(B)/placed_timing.rpt: $(B)/report.sum
-	$(LAYOUT) flow/report.tcl > $(B)/logs/report.log 2>&1 || { tail -30 $(B)/logs/report.log; exit 1; }
+	$(call run_tcl,$(LAYOUT),flow/report.tcl) > $(B)/logs/report.log 2>&1 || { tail -30 $(B)/logs/report.log; exit 1; }
 	@if grep -E '$(UNMATCHED_PATTERN)' $(B)/logs/report.log; then \
 	  echo "constraints name objects that do not exist"; rm -f $@; exit 1; fi
 
@@ -114,11 +123,11 @@ cts-trial: $(B)/detail_place.odb
 
 # CHECKS
 check-floorplan: $(B)/placed.def
-	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(B)/logs/check_floorplan.log
+	$(call run_tcl,openroad -no_init -no_splash -exit,scripts/check_floorplan.tcl) 2>&1 | tee $(B)/logs/check_floorplan.log
 
 # The spoiled case turns one bank and moves one north pin, and must fail.
 check-floorplan-spoiled: $(B)/placed.def
-	if CHECK_SPOIL=tests/cases/floorplan_spoiled.tcl openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	if CHECK_SPOIL=tests/cases/floorplan_spoiled.tcl $(call run_tcl,openroad -no_init -no_splash -exit,scripts/check_floorplan.tcl) \
 	    > $(B)/logs/check_floorplan_spoiled.log 2>&1; then \
 	  echo "check_floorplan passed a spoiled floorplan"; exit 1; \
 	else grep FAIL $(B)/logs/check_floorplan_spoiled.log; fi
@@ -149,7 +158,7 @@ EQUIV_THREADS := 4
 EQUIV_WALL_S := 1200
 
 $(B)/detail_place.v: $(B)/detail_place.odb scripts/write_netlist.tcl
-	$(LAYOUT) scripts/write_netlist.tcl > $(B)/logs/write_netlist.log 2>&1 || { tail -30 $(B)/logs/write_netlist.log; exit 1; }
+	$(call run_tcl,$(LAYOUT),scripts/write_netlist.tcl) > $(B)/logs/write_netlist.log 2>&1 || { tail -30 $(B)/logs/write_netlist.log; exit 1; }
 	test -s $@
 
 netlist: $(B)/detail_place.v
@@ -230,7 +239,7 @@ VIEW_TIMER_SETUP := tools/views_timer.tcl
 define view_corner
 $(B)/views/$(DESIGN)_$(1).lib: $(B)/final.odb flow/views.tcl $(VIEW_TIMER_SETUP) $(FLOW_COMMON)
 	@mkdir -p $(B)/views $(B)/logs
-	VIEW_CORNER=$(1) VIEW_TIMER_SETUP=$(VIEW_TIMER_SETUP) $$(LAYOUT) flow/views.tcl \
+	VIEW_CORNER=$(1) VIEW_TIMER_SETUP=$(VIEW_TIMER_SETUP) $$(call run_tcl,$$(LAYOUT),flow/views.tcl) \
 	  > $(B)/logs/views_$(1).log 2>&1 || { tail -30 $(B)/logs/views_$(1).log; exit 1; }
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
@@ -659,7 +668,7 @@ $(CB)/block.sum: FORCE
 	$(call stamp,$(COLUMN_BLOCK_FILES),)
 
 COLUMN_FLOW_COMMON := flow/column_settings.tcl flow/column_libraries.tcl tools/tools.mk \
-  $(COLUMN_SDC) $(CB)/block.sum
+  $(COLUMN_SDC) $(CB)/block.sum $(COLUMN_FLOW_OVERLAY)
 
 column_floorplan_INPUTS := $(CB)/synth.v
 column_pdn_INPUTS := $(CB)/floorplan.odb
@@ -671,13 +680,13 @@ column_final_INPUTS := $(CB)/fill.odb
 COLUMN_STAGES := floorplan pdn place cts route fill final
 
 define column_stage
-$(CB)/$(1).sum: $$(column_$(1)_INPUTS) flow/column_$(1).tcl $(COLUMN_FLOW_COMMON) FORCE
-	$$(call stamp,$$(column_$(1)_INPUTS) flow/column_$(1).tcl $(COLUMN_FLOW_COMMON),$(THREADS))
+$(CB)/$(1).sum: $$(column_$(1)_INPUTS) $(call stage_script,column_$(1)) $(COLUMN_FLOW_COMMON) FORCE
+	$$(call stamp,$$(column_$(1)_INPUTS) $(call stage_script,column_$(1)) $(COLUMN_FLOW_COMMON),$(THREADS))
 
 $(CB)/$(1).odb: $(CB)/$(1).sum
 	@mkdir -p $(CB)/logs
 	start=$$$$(date +%s); \
-	$$(LAYOUT) flow/column_$(1).tcl > $(CB)/logs/$(1).log 2>&1 || { tail -30 $(CB)/logs/$(1).log; exit 1; }; \
+	$$(call run_tcl,$$(LAYOUT),$(call stage_script,column_$(1))) > $(CB)/logs/$(1).log 2>&1 || { tail -30 $(CB)/logs/$(1).log; exit 1; }; \
 	echo "column_$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(CB)/stage_times.txt
 
 column-$(1): $(CB)/$(1).odb
@@ -844,3 +853,6 @@ include eco/eco.mk
 
 # RELEASE 1.3
 include grade/grade.mk
+
+# RELEASE 1.4
+include compact/compact.mk

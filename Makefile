@@ -50,16 +50,17 @@ endef
 
 # The Makefile itself is left out of the sums: the settings that a stage
 # reads are in flow/, and the thread count is summed with each stage.
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(SDC_FILE) $(FLOW_OVERLAY)
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl tools/tools.mk $(SDC_FILE) $(FLOW_OVERLAY) $(FLOW_WRAPPER)
 
 # DERIVATIVES
 # A derivative can replace a stage's script (STAGE_SCRIPT_stage) and add its
 # own settings after 1.1's (FLOW_OVERLAY), which its wrapper script reads
 # whenever a script sources flow/settings.tcl. run_tcl SESSION, SCRIPT.
 FLOW_OVERLAY ?=
+COLUMN_FLOW_OVERLAY ?=
 FLOW_WRAPPER ?=
 stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
-run_tcl = $(if $(FLOW_WRAPPER),FLOW_SCRIPT=$(2) $(1) $(FLOW_WRAPPER),$(1) $(2))
+run_tcl = $(if $(FLOW_WRAPPER),FLOW_SCRIPT=$(2) FLOW_OVERLAY=$(FLOW_OVERLAY) COLUMN_FLOW_OVERLAY=$(COLUMN_FLOW_OVERLAY) $(1) $(FLOW_WRAPPER),$(1) $(2))
 
 # SYNTHESIS
 $(B)/synth.sum: $(RTL_SOURCES) tools/synth.tcl $(SDC_FILE) Makefile FORCE
@@ -668,7 +669,7 @@ $(CB)/block.sum: FORCE
 	$(call stamp,$(COLUMN_BLOCK_FILES),)
 
 COLUMN_FLOW_COMMON := flow/column_settings.tcl flow/column_libraries.tcl tools/tools.mk \
-  $(COLUMN_SDC) $(CB)/block.sum $(COLUMN_FLOW_OVERLAY)
+  $(COLUMN_SDC) $(CB)/block.sum $(COLUMN_FLOW_OVERLAY) $(FLOW_WRAPPER)
 
 column_floorplan_INPUTS := $(CB)/synth.v
 column_pdn_INPUTS := $(CB)/floorplan.odb
@@ -746,10 +747,12 @@ flat-timing-spoiled:
 
 # SIGN-OFF
 # Release 1.1 is built to GDS at both levels, the change of release 1.2 is
-# made on it, and the speed grade of release 1.3 is laid out at both levels.
-# The levels of 1.2 and 1.3 are judged by the sign-off command and then by
-# the own checks, each step running even when an earlier one failed. The
-# lists of 1.2 stand in eco/signoff.mk and those of 1.3 in grade/grade.mk.
+# made on it, and the speed grade of release 1.3 and the compact derivative
+# of release 1.4 are laid out at both levels. The levels of 1.2, 1.3 and 1.4
+# are judged by the sign-off command and then by the own checks, each step
+# running even when an earlier one failed. The lists of 1.2 stand in
+# eco/signoff.mk, those of 1.3 in grade/grade.mk and those of 1.4 in
+# compact/checks.mk.
 # SIGNOFF_CHECKS are the own checks of 1.1, which its hand-off gathers.
 .PHONY: signoff
 SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-spares check-floorplan \
@@ -758,16 +761,18 @@ SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power chec
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:
-	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS) $(GRADE_SIGNOFF_BUILDS)" SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS) $(GRADE_SIGNOFF_LEVELS)" \
-	  SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS) $(GRADE_SIGNOFF_CHECKS)" SIGNOFF_GATES="$(ECO_SIGNOFF_GATES)" \
+	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS) $(GRADE_SIGNOFF_BUILDS) $(COMPACT_SIGNOFF_BUILDS)" \
+	  SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS) $(GRADE_SIGNOFF_LEVELS) $(COMPACT_SIGNOFF_LEVELS)" \
+	  SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS) $(GRADE_SIGNOFF_CHECKS) $(COMPACT_SIGNOFF_CHECKS)" SIGNOFF_GATES="$(ECO_SIGNOFF_GATES)" \
 	  SIGNOFF_HANDOFF=release-handoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
-# Both hand-offs are gathered, each only with SIGNOFF PASS at its levels.
+# Every hand-off is gathered, each only with SIGNOFF PASS at its levels.
 .PHONY: release-handoff
 release-handoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	$(MAKE) --no-print-directory grade-handoff || status=1; \
+	$(MAKE) --no-print-directory compact-handoff || status=1; \
 	exit $$status
 
 # HAND-OFF

@@ -23,8 +23,10 @@ COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CPB) RTL_SOURCES="$(GRAD
   CHECK_BENCH_CASES=$(GRADE_TREE)/tests/cases \
   ECO_DIR=$(GRADE_DIR) ECO_PATCHES="$(GRADE_PATCHES)" ECO_DESIGN_FILE=$(COMPACT_DESIGN_FILE) \
   REVISION_VALUE=0102 REVISION_MOVED=FEFD EARLY_LEVELS="$(COMPACT_SIGNOFF_LEVELS)" \
-  FLOW_WRAPPER=compact/run.tcl FLOW_OVERLAY=compact/settings.tcl STAGE_SCRIPT_floorplan=$(COMPACT_FLOORPLAN) \
+  FLOW_WRAPPER=compact/run.tcl FLOW_OVERLAY=$(COMPACT_SETTINGS) STAGE_SCRIPT_floorplan=$(COMPACT_FLOORPLAN) \
   COLUMN_FLOW_OVERLAY=compact/column_settings.tcl
+
+COMPACT_SETTINGS ?= compact/settings.tcl
 
 COMPACT_FLOORPLAN ?= compact/floorplan.tcl
 
@@ -46,6 +48,9 @@ compact-global-route: grade-tree
 	@$(COMPACT_MAKE) $(CPB)/global_route.odb
 
 COMPACT_SIGNOFF_LEVELS := $(DESIGN)_$(COMPACT) $(COLUMN)_$(COMPACT)
+
+# OWN CHECKS OF THE DERIVATIVE
+include compact/checks.mk
 
 compact-%: grade-tree
 	@$(COMPACT_MAKE) $*

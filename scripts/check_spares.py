@@ -8,13 +8,17 @@ import numpy
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
-parser.add_argument("--settings", default="flow/settings.tcl")
+parser.add_argument("--settings", action="append",
+                    help="settings file, flow/settings.tcl unless given; a later one overrides an earlier one")
 parser.add_argument("--drop-group", type=int, action="append", default=[],
                     help="leave this group out, as a spoiled fabric")
 parser.add_argument("--step", type=float, default=0.5, help="sample pitch in um")
 parser.add_argument("--remaining", metavar="SPARE_LIST",
                     help="after a metal change: only the spares in this list count, and their reach is reported, not held")
+parser.add_argument("--kind-reach", action="append", default=[], metavar="KIND=UM",
+                    help="hold this kind to its own reach in place of spare_reach")
 arguments = parser.parse_args()
+arguments.settings = arguments.settings or ["flow/settings.tcl"]
 
 SAMPLE_CHUNK = 4096
 
@@ -25,16 +29,23 @@ def fail(message):
 
 
 # SETTINGS
-settings = open(arguments.settings).read()
-values = dict(re.findall(r"^set (\w+) ([^\s{]+)", settings, re.M))
-group_text = re.search(r"^set spare_group \{(.*?)\n\}", settings, re.M | re.S)
+values = {}
+group_text = None
+for path in arguments.settings:
+    settings = open(path).read()
+    values.update(re.findall(r"^set (\w+) ([^\s{]+)", settings, re.M))
+    group_text = re.search(r"^set spare_group \{(.*?)\n\}", settings, re.M | re.S) or group_text
 if not group_text or "spare_reach" not in values or "macro_halo" not in values:
-    fail("spare_group, spare_reach or macro_halo is missing from " + arguments.settings)
+    fail("spare_group, spare_reach or macro_halo is missing from " + " and ".join(arguments.settings))
 suffix = values.get("spare_suffix", "")
 group_masters = [name + suffix for name in re.findall(r"[A-Za-z0-9]+", group_text.group(1))]
 per_group = collections.Counter(group_masters)
 reach = float(values["spare_reach"])
 halo = float(values["macro_halo"])
+limits = {master: (reach, "%.1f" % reach) for master in per_group}
+for item in arguments.kind_reach:
+    kind, _, value = item.partition("=")
+    limits[kind + suffix] = (float(value), value)
 
 # LIBRARY SIZES
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
@@ -138,7 +149,7 @@ for number, counter in sorted(members.items()):
         print("FAIL group %d holds %s" % (number, dict(counter)))
         status = 1
 
-for master in sorted(per_group):
+for master in sorted(limits):
     centres = numpy.array(spares.get(master, []))
     if len(centres) == 0:
         print("FAIL no spare %s" % master)
@@ -151,10 +162,11 @@ for master in sorted(per_group):
         nearest[start:start + SAMPLE_CHUNK] = distance.min(axis=1)
     worst = int(nearest.argmax())
     print("FIGURE spare_reach_um.%s %.2f at (%.1f, %.1f)" % (master, nearest[worst], *points[worst]))
-    if nearest[worst] > reach and arguments.remaining:
-        print("NOTE %s reaches %.2f um, over the %.1f um of the whole fabric" % (master, nearest[worst], reach))
-    elif nearest[worst] > reach:
-        print("FAIL %s is %.2f um from (%.1f, %.1f), over %.1f um" % (master, nearest[worst], *points[worst], reach))
+    limit, limit_text = limits[master]
+    if nearest[worst] > limit and arguments.remaining:
+        print("NOTE %s reaches %.2f um, over the %s um of the whole fabric" % (master, nearest[worst], limit_text))
+    elif nearest[worst] > limit:
+        print("FAIL %s is %.2f um from (%.1f, %.1f), over %s um" % (master, nearest[worst], *points[worst], limit_text))
         status = 1
 
 if status:
@@ -162,5 +174,7 @@ if status:
     sys.exit(1)
 if arguments.remaining:
     print("PASS spare fabric after the change: the reach of the spares that remain is reported above")
+elif arguments.kind_reach:
+    print("PASS spare fabric: every row point within the reach given for each kind")
 else:
     print("PASS spare fabric: every row point within %.1f um of a spare of each kind" % reach)

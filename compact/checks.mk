@@ -1,5 +1,6 @@
 .PHONY: compact-update-views compact-pin-order compact-pin-order-spoiled compact-pin-caps compact-pin-caps-spoiled \
-        compact-check-floorplan compact-check-floorplan-spoiled compact-check-spares compact-check-spares-spoiled compact-handoff
+        compact-check-floorplan compact-check-floorplan-spoiled compact-check-spares compact-check-spares-spoiled compact-handoff \
+        compact-check-density compact-check-density-spoiled
 
 COMPACT_VIEWS := $(CPB)/views
 COMPACT_COMMITTED_VIEWS ?= views/$(COMPACT)
@@ -20,7 +21,7 @@ COMPACT_COLUMN_CHECKS := flat-timing check-column-reset check-column-scan check-
 COMPACT_RTL_CHECKS := eco-check-reset-rtl eco-check-gates eco-stall-sweep eco-mutants
 COMPACT_RTL_SPOILED := eco-stall-sweep-spoiled eco-stall-monitor-spoiled
 
-$(addprefix compact-,$(COMPACT_BLOCK_CHECKS) $(COMPACT_COLUMN_CHECKS)): compact-%: grade-tree
+$(addprefix compact-,$(COMPACT_BLOCK_CHECKS) $(COMPACT_COLUMN_CHECKS) check-clock-spoiled): compact-%: grade-tree
 	@$(COMPACT_CHECK_MAKE) $*
 
 # As for the speed grade, the RTL checks map rtl/NAME.sv into their copies,
@@ -108,6 +109,25 @@ compact-check-floorplan-spoiled: grade-tree
 	grep -q '^FAIL outline ' $(COMPACT_CK)/floorplan_rules_spoiled.log
 	grep -q '^FAIL store ' $(COMPACT_CK)/floorplan_rules_spoiled.log
 
+# DENSITY AFTER REPAIR
+# The plan's bars on the design after repair at global route: all cells
+# over the free rows, each large region, each macro channel and the highest
+# bin of 12 x 6. The spoiled case lowers every bar by ten points.
+COMPACT_DENSITY_BARS := cells_over_free_rows=74 region_west_of_banks=76 region_above_banks=76 region_east_of_banks=76 \
+  region_bank_channel_0=80 region_bank_channel_1=80 region_bank_channel_2=80 region_bank_channel_3=80 \
+  region_skid_west_channel=80 peak_bin=85
+compact_density = python3 compact/check_density.py $(CPB)/global_route.def $(addprefix --bar ,$(COMPACT_DENSITY_BARS))
+
+compact-check-density:
+	@$(call compact_need,$(CPB)/global_route.def)
+	@mkdir -p $(COMPACT_CK)
+	$(compact_density) 2>&1 | tee $(COMPACT_CK)/density.log
+
+compact-check-density-spoiled:
+	@$(call compact_need,$(CPB)/global_route.def)
+	@mkdir -p $(COMPACT_CK)
+	$(call expect_failure,$(compact_density) --lower 10,$(COMPACT_CK)/density_spoiled.log,compact-check-density)
+
 # SPARE CELLS WITHIN REACH
 # Each kind is held to the reach that 1.1's fabric has on its release layout,
 # and the settings are 1.1's with the derivative's read after them.
@@ -135,8 +155,8 @@ compact-check-spares-spoiled:
 # pins, floorplan and spares.
 COMPACT_SIGNOFF_BUILDS := compact-layout compact-column-layout
 COMPACT_SIGNOFF_CHECKS := $(addprefix compact-,$(COMPACT_RTL_CHECKS) $(COMPACT_BLOCK_CHECKS) check-spares check-floorplan \
-  $(COMPACT_COLUMN_CHECKS)) compact-pin-order compact-pin-caps compact-pin-order-spoiled compact-pin-caps-spoiled \
-  compact-check-floorplan-spoiled compact-check-spares-spoiled $(addprefix compact-,$(COMPACT_RTL_SPOILED))
+  $(COMPACT_COLUMN_CHECKS)) compact-pin-order compact-pin-caps compact-check-density compact-pin-order-spoiled \
+  compact-pin-caps-spoiled compact-check-density-spoiled compact-check-clock-spoiled compact-check-floorplan-spoiled compact-check-spares-spoiled $(addprefix compact-,$(COMPACT_RTL_SPOILED))
 
 # HAND-OFF OF 1.4
 # As for 1.1, and only with SIGNOFF PASS at both levels of the derivative.

@@ -15,14 +15,17 @@ ifneq ($(B),$(CPB))
 
 # SUB-MAKE
 # The RTL is the speed grade's tree. Bench runs take the bench's defaults
-# at 888.9 ps, as in release 1.2.2.
+# at 888.9 ps, as in release 1.2.2. A copy's clock insertion is held to
+# 270 ps, so that the column's trunk with its late derate (1.05 x 76 ps)
+# stays within 350 ps, and flat timing holds the column's virtual-clock
+# latencies to the measured mean arrival within 1 ps.
 COMPACT_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(CPB) RTL_SOURCES="$(GRADE_RTL_SOURCES)" \
   COLUMN_DIR=$(CPC) COLUMN_BUILD_DIR=$(CPC) COLUMN_BLOCK_DIR=$(CPB) COLUMN_SOURCES="$(GRADE_COLUMN_SOURCES)" \
   COLUMN_SDC=constraints/$(COLUMN)_$(COMPACT)_func.sdc COLUMN_CONSTRAINTS=constraints/$(COLUMN)_$(COMPACT) \
   CK=$(COMPACT_CK) CHECK_DESIGN=$(COMPACT_DESIGN_FILE) CHECK_BENCH=$(GRADE_TREE)/tb/txpc_tb.sv \
   CHECK_BENCH_CASES=$(GRADE_TREE)/tests/cases \
   ECO_DIR=$(GRADE_DIR) ECO_PATCHES="$(GRADE_PATCHES)" ECO_DESIGN_FILE=$(COMPACT_DESIGN_FILE) \
-  REVISION_VALUE=0102 REVISION_MOVED=FEFD EARLY_LEVELS="$(COMPACT_SIGNOFF_LEVELS)" \
+  CLOCK_INSERTION_PS=270 FLAT_ARRIVAL_TOLERANCE_PS=1.0 REVISION_VALUE=0102 REVISION_MOVED=FEFD EARLY_LEVELS="$(COMPACT_SIGNOFF_LEVELS)" \
   FLOW_WRAPPER=compact/run.tcl FLOW_OVERLAY=$(COMPACT_SETTINGS) STAGE_SCRIPT_floorplan=$(COMPACT_FLOORPLAN) \
   COLUMN_FLOW_OVERLAY=compact/column_settings.tcl
 
@@ -48,6 +51,19 @@ compact-global-route: grade-tree
 	@$(COMPACT_MAKE) $(CPB)/global_route.odb
 
 COMPACT_SIGNOFF_LEVELS := $(DESIGN)_$(COMPACT) $(COLUMN)_$(COMPACT)
+
+# PICTURE
+.PHONY: compact-picture
+compact-picture: doc/$(DESIGN)_$(COMPACT)_layout.png
+doc/$(DESIGN)_$(COMPACT)_layout.png: $(CPB)/final.def flow/picture.py
+	BUILD_DIR=$(CPB) QT_QPA_PLATFORM=offscreen python3 flow/picture.py $(CPB)/final.def $@
+
+# BUMPS OF THE COLUMN
+# The sign-off feed points under the chip's bumps, with the bump arrays
+# centred on the shorter column
+.PHONY: compact-column-bumps
+compact-column-bumps: $(CPC)/pdn.def compact/column_bumps.py flow/column_bumps.py
+	python3 compact/column_bumps.py $(CPC)/pdn.def signoff/$(COLUMN)_$(COMPACT).toml
 
 # OWN CHECKS OF THE DERIVATIVE
 include compact/checks.mk

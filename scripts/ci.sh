@@ -50,6 +50,11 @@ step grade_tree $make_command grade-tree
 step signoff_txpc_1250 signoff run signoff/txpc_1250.toml --only lock,design,bench,coverage -j 8 --out "$ci_dir/so_txpc_1250"
 step signoff_column_1250 signoff run signoff/txpc_column_1250.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column_1250"
 
+# RELEASE 1.4
+# The compact derivative's design and benches at 888.9 ps
+step signoff_txpc_compact signoff run signoff/txpc_compact.toml --only lock,design,bench,coverage -j 8 --out "$ci_dir/so_txpc_compact"
+step signoff_column_compact signoff run signoff/txpc_column_compact.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column_compact"
+
 # FLOW
 step flow $make_command ci-flow
 step equiv $make_command equiv
@@ -57,6 +62,9 @@ step early $make_command early
 step grade_flow $make_command grade-ci-flow
 step grade_equiv $make_command grade-equiv
 step grade_early $make_command grade-column-synth grade-early
+step compact_flow $make_command compact-ci-flow compact-check-floorplan compact-check-floorplan-spoiled
+step compact_equiv $make_command compact-equiv
+step compact_early $make_command compact-column-synth compact-early
 
 # SUMMARY
 echo

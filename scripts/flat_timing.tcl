@@ -135,10 +135,18 @@ proc arrival_spread {clock} {
   return [list [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
+# The port budgets count from the SDC's latency, so a derivative can hold it
+# to the measured mean (FLAT_ARRIVAL_TOLERANCE_PS).
+set tolerance [expr {[info exists ::env(FLAT_ARRIVAL_TOLERANCE_PS)] ? $::env(FLAT_ARRIVAL_TOLERANCE_PS) : ""}]
 foreach clock {clk pclk} {
-  puts [format "FIGURE %s_mean_arrival_%s_ps %.1f" $clock $process [mean_arrival $clock]]
+  set mean [mean_arrival $clock]
+  puts [format "FIGURE %s_mean_arrival_%s_ps %.1f" $clock $process $mean]
   set latency [expr {$clock eq "clk" ? $core_register_arrival : $apb_register_arrival}]
   puts [format "FIGURE %s_sdc_latency_%s_ps %.1f" $clock $process $latency]
+  if {$tolerance ne "" && abs($mean - $latency) > $tolerance} {
+    puts [format "FAIL %s latency %.1f ps in the SDC, mean register arrival %.1f ps at %s" $clock $latency $mean $process]
+    incr failures
+  }
 }
 if {$process eq "SS"} {
   lassign [arrival_spread clk] insertion skew

@@ -655,3 +655,191 @@ a factor of the order of exp(88.9 ps / tau), and no MTBF is stated because
 the kit gives no resolution constant. A fixed-length pulse from ``clk`` to
 ``pclk`` needs seven ``clk`` cycles at 0.8 ns. The only one, the core-reset
 indication, lasts at least nine.
+
+Review of release 1.4
+---------------------
+
+Release 1.4 is a compact derivative: release 1.3's RTL laid out at
+888.9 ps in an outline of 181.44 x 90.72 um, with four copies in a shorter
+column. Its plan is the subsection "Compact derivative" of the
+specification's implementation plan and the section of the same name in
+``floorplan.rst``. A review of the job, given the requirements, the plan,
+the derivative's limits and the job, found C1 to C6 before the work
+started, and the job and the limits were fixed then. We held our own
+review of the written plan as before: one reviewer with no part in it,
+given the requirements, the plan, the two limit files and the scripts and
+figures behind the plan, worked cases through it and reported R-C1 to
+R-C6. The work itself added D1 to D4.
+
+Figures come from run r21 (``runs/r21_compact_floorplan.rst``, the final
+layout) and run r22 (``runs/r22_compact_signoff.rst``, the sign-off of
+both levels) unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - 65% is a measure of the synthesized netlist, which neither the
+       placer nor the floorplan check reads. With 1.1's macros and channels
+       about 11,340 um2 of rows remain, which the cells after scan, taps,
+       tree, spares and repair fill to about 71%, 78% with the placer's
+       padding. A trial on 1.1's settings was expected to stop in global
+       placement and to fail the check's 53 to 66% window.
+     - serious
+     - The budget stands on the placed measure beside 1.1's figures at the
+       same stages (``scripts/placement_density.py``). The derivative has
+       its own placement density (0.80), a gate on synthesized cells over
+       free rows (61.2%), its own check window and density bars after
+       repair. The trial came first. It did not stop, because the placer
+       raised its target from 0.60 to 0.79 by itself, and it routed with no
+       overflow at 72.1% (84.3% padded).
+     - run r20 (trial: rows 11,318 um2, 72.1% after repair, overflow 0);
+       run r21 (71.5%, 83.7% padded, overflow 0);
+       ``compact-check-floorplan`` (70.0% placed, window 60 to 80%),
+       ``compact-check-density`` and their spoiled cases
+   * - C2
+     - Cell power per free-row area rises by about 31%, and the copy's drop
+       was estimated at 0.83 to 0.98% against a share of 1.0%.
+     - serious
+     - The locked limits share the 3% per rail as 1.2% in a copy and 1.8%
+       in the shorter column.
+     - sign-off IR drop: copy 0.476% / 0.536% against 1.2%, column
+       1.047% / 1.093% against 1.8% (VDD / VSS, r22)
+   * - C3
+     - 1.3's design files and power window pass ``+period_ns=0.8
+       +capture_edge=9``. A derivative set up from them fails the stall
+       sweep at 888.9 ps and takes its power at the wrong clock.
+     - medium
+     - The derivative's design files and own netlist runs take the bench's
+       defaults, as release 1.2.2 does.
+     - ``compact-eco-stall-sweep`` (reads at edges 8 and 9) and its spoiled
+       sweep; ``compact-check-power`` (idle 3.02%);
+       sign-off's bench at both levels
+   * - C4
+     - Three products share one flow, and an edit of 1.1's settings or
+       stage scripts for the derivative reruns 1.2.2 and 1.3 and can break
+       their rebuild.
+     - medium
+     - The derivative's settings, floorplan script, check rules and cases
+       stand in ``compact/``. ``compact/run.tcl`` reads them after 1.1's,
+       and the Makefile's stage sums of 1.1's levels are unchanged.
+     - the release run's rebuild of 1.2.2 and 1.3 (r23)
+   * - C5
+     - 1.3's view check holds the LEF and pin file to 1.1's byte for byte,
+       which a new outline must fail.
+     - minor
+     - ``compact-pin-order`` holds names, order, edges, layers and
+       directions to 1.1's pin file, every south pin at its north twin's x
+       and every shape inside the outline, and the LEF and pin file to
+       ``views/compact/``.
+     - ``compact-pin-order`` (330 pins) and its four spoiled cases;
+       sign-off's ``rebuilt``
+   * - C6
+     - A goal on area alone does not fix 181.44 x 90.72 um, and a column
+       cap on area left no room for the frame to grow by one step.
+     - minor
+     - Width and height goals in the block's limits, and the column's width
+       and height capped at 194.4 x 380.16 um.
+     - sign-off goals at both levels (block 181.44 x 90.72 um, column
+       193.536 x 375.84 um)
+   * - R-C1
+     - The copy's check held insertion to 1.1's 295 ps. The compact
+       column's trunk adds about 65 ps late, 76 ps in the plan, so a copy
+       at 290 ps passes and the column reaches 355 ps.
+     - medium
+     - The derivative's sub-make holds a copy to 270 ps
+       (350 - 1.05 x 76). The plan keeps 10 ps of copy-to-copy skew.
+     - ``compact-check-clock`` and its spoiled case;
+       ``compact-check-column-clock`` (295.3 ps within 350 ps, skew
+       58.8 ps within 80 ps)
+   * - R-C2
+     - The plan's hop budget, 888.9 - 27 - 20 = 841.9 ps, left out the
+       5% derate on the two copies' unshared clock paths, about 21 ps.
+     - minor
+     - The plan gives about 821 ps.
+     - ``compact-flat-timing`` (hops +351.3 ps setup at SS and +77.7 ps
+       hold at FF or more)
+   * - R-C3
+     - The floorplan gate admitted 63% synthesized cells over free rows,
+       where the placer already needs 0.8235 against its setting of 0.80
+       and raises it by itself, as in r20.
+     - minor
+     - The gate is 61.2%, where the padded cells reach 0.80.
+     - the floorplan log of ``compact-layout`` (60.7%); the placement log
+       (minimum 0.794 against 0.80)
+   * - R-C4
+     - The column's virtual-clock latencies were measured on the trial's
+       column and were 9.5 ps early for r21's copies, so the column's input
+       setup and output hold were optimistic. Flat timing printed both
+       figures but did not compare them.
+     - minor
+     - Measured again on the final column and written into
+       ``constraints/txpc_column_compact_*.sdc``. Flat timing fails for the
+       derivative when the two differ by more than 1 ps at any corner.
+     - ``compact-flat-timing``, which failed on the trial's latencies
+       (255.8 against 265.3 ps at SS) and passes on the new ones
+   * - R-C5
+     - No check held the plan's density budgets after repair (74% of the
+       free rows, 76% a region, 80% a macro channel, 85% the highest bin),
+       and the floorplan check's window admits a placement that reaches
+       about 87% in a bank channel after repair.
+     - minor
+     - ``compact-check-density`` holds the design after repair at global
+       route to those bars.
+     - ``compact-check-density`` (71.5%, regions 70.2 to 71.9%, channels at
+       most 77.1%, highest bin 81.8%) and its spoiled case, ten points
+       lower, which fails
+   * - R-C6
+     - The plan quoted 1.1's floorplan check on the wrong measure (72.1%
+       where the check, dividing by the core, reads 72.6%).
+     - minor
+     - The plan gives the check's own measure.
+     - the log of ``compact-check-floorplan``
+   * - D1
+     - 1.1's floorplan check holds the aspect ratio but not the outline, so
+       a layout one site wider passes it.
+     - minor
+     - ``compact/check_floorplan.tcl`` adds the derivative's rules
+       (``compact/floorplan_rules.tcl``): the outline, the store's top on the
+       north edge and the placed cells over the free rows.
+     - ``compact-check-floorplan-spoiled`` (die one site wider and store one
+       step lower, both caught)
+   * - D2
+     - The sign-off feed points of the column come from bump arrays placed
+       for 1.1's wider column. On the compact column the VSS array lost its
+       east column of bumps past the edge (864 feed points against VDD's
+       1,065), which overstated the VSS drop.
+     - minor
+     - ``compact/column_bumps.py`` keeps the arrays' place against the
+       column's centre (648 feed points on each rail).
+     - sign-off IR drop of ``txpc_column_compact`` (1.047% / 1.093% with
+       648 feed points a rail, r22)
+   * - D3
+     - The derivative's spoiled cases first went into ``tests/cases``,
+       which is part of the patched trees of 1.2 and 1.3, so their sums
+       changed and both trees were rebuilt.
+     - minor
+     - They stand in ``compact/cases``.
+     - the release run's rebuild of 1.2.2 and 1.3 (r23)
+   * - D4
+     - 1.1's global route stage writes its ``overflow`` figure as a fixed
+       zero. The router stops on overflow that it cannot clear, so the
+       figure holds, but the route after repair prints no overflow of its
+       own and no congestion map is written when none is left.
+     - note
+     - No change to 1.1's stage. The derivative's figures come from the
+       router's own lines (``tools/route_congestion.py``), and detailed
+       routing with no violation stands for the route after repair.
+     - run r21 (first routes 1,814 tracks, 0 after the router's passes,
+       router violations 0)
+
+The derivative's RTL is release 1.3's tree unchanged, so no proof between
+trees was needed. Its synthesized and placed netlists are proved equal to
+that tree (``make compact-equiv`` and sign-off's ``rtl`` check), with scan
+held off, the scan outputs left out and registers not paired one to one.

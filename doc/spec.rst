@@ -723,3 +723,317 @@ speed grade's views:
   layout's mean register arrival is 5.8 ps earlier than 1.2's at SS, so flat
   timing measures them again on the speed grade's column at every corner,
   and the column is laid out and signed off with the measured values.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is a smaller copy of the block for a modem whose column beside
+the transmit front end is shorter. It is release 1.3's RTL, which is 1.2's
+function with OUTPUT_STALL on a scan chain and REVISION ``0x0102``, laid out
+for 888.9 ps at SS, 0.63 V and 100 C in an outline of 181.44 x 90.72 um.
+That is 336 rows of 0.27 um by 3,360 sites of 0.054 um, or 16,460.2 um2,
+17.6% less than the 19,965.4 um2 of 1.1's 199.854 x 99.9 um. The outline
+is still twice as wide as tall, and its height is 42 x 2.16 um, so that
+every copy of a column starts on the macro grid. Function, register map,
+``clk`` cycle counts, the latency of 29 cycles and the names, order, edges
+and layers of the pins are those of 1.3.
+
+The derivative's limits (``signoff/txpc_compact.limits.toml`` and
+``signoff/txpc_column_compact.limits.toml``) are 1.1's at 888.9 ps, with
+each SRAM at 1.8 mW, and three changes:
+
+- the outline, as goals on the die's width, height and area,
+- the 3% of static drop per rail, split 1.2% in a copy and 1.8% in the
+  column, because the copy draws more current per area and its column is
+  shorter,
+- the column, at most 194.4 x 380.16 um, which is 1.1's frame around the
+  smaller copies plus one grid step on each side.
+
+Every other figure is the specification's, as in release 1.2.2. The bench
+runs take their defaults at 888.9 ps, where a core-domain command is taken
+at edge 8 or 9, and not the speed grade's ``+period_ns=0.8`` and
+``+capture_edge=9``.
+
+``compact/compact.mk`` builds the derivative in a sub-make with 1.1's flow.
+``compact/run.tcl`` reads ``compact/settings.tcl`` right after
+``flow/settings.tcl`` and ``compact/column_settings.tcl`` right after
+``flow/column_settings.tcl``, and ``compact/floorplan.tcl`` runs 1.1's
+floorplan script before the derivative's own gates. 1.1's flow files stay
+byte-identical, and releases 1.2.2 and 1.3 keep rebuilding from the same
+tree. The floorplan, pins, grid, scan enable tree and spare cells
+are in ``floorplan.rst`` (section Compact derivative).
+
+The figures come from three layouts: the trial of run r20, which is 1.1's
+floorplan scaled to the outline, the final layout of run r21, and 1.1's
+layout as measured for r20. A figure that no run has made yet is given as a
+budget, with the check that will measure it.
+
+Rows and density
+^^^^^^^^^^^^^^^^
+
+The six SRAMs keep their 3,872.4 um2 and their halos while the die shrinks,
+so the rows left for cells shrink by about a quarter and the cells do not.
+The rows are the die less each macro with its 2 um row halo, and less the
+empty rows on the south and north edges:
+
+=============================================  ===========  ===========
+um2                                            1.1          derivative
+=============================================  ===========  ===========
+die                                            19,965.4     16,460.2
+four input banks, 20.72 x 44.0 each            3,646.7      3,646.7
+skid bank on the east edge, 18.72 x 46.0       861.1        861.1
+store, 20.72 x 25.6 in 1.1, 20.72 x 23.6 on    530.4        489.0
+the north edge
+edge rows outside the halos                    85.5         70.0
+rows, derived                                  14,841.7     11,393.4
+rows of the placed DEF (1.1, r21)              14,813.6     11,368.9
+free rows at global placement, less taps       14,720.0     11,285.2
+=============================================  ===========  ===========
+
+The DEF holds about 25 um2 less than the derivation, because each cut
+snaps to the 0.27 um row. From detailed placement on, the free rows also
+lose the 480 spare cells and the 32 REVISION ties (11,224.1 um2 in r21).
+
+On the specification's measure, the synthesized cells and macros over the
+die, the derivative stands at 64.6% (10,637.1 um2 in the synthesis report,
+r21), where 1.1 stands at 53.4% (10,665.2 um2). The layout counts the same
+netlist from the LEF sizes as 6,853.2 um2 of cells and 3,872.4 um2 of
+macros, 65.2% of the die. For this product 65% replaces the specification's 54%.
+Because neither the placer nor the floorplan check reads that measure, we
+keep the budget on the placed one: the movable standard cells over the free
+rows, with fill and decap left out, as ``scripts/placement_density.py``
+reports it. "Padded" adds the site on each side of each cell that the
+placer keeps free.
+
+=========================================  ========  ========  ========  ==============
+figure                                     1.1       r20       r21       budget
+=========================================  ========  ========  ========  ==============
+synthesized cells over free rows           46.7%     61.0%     60.7%     61.2%, gate
+cells over free rows, global placement     52.5%     68.4%     68.2%
+padded, global placement                   61.2%     79.7%     79.4%     80%, setting
+cells over free rows, detailed placement   53.8%     70.4%     70.0%
+cells over free rows, after repair         55.1%     72.1%     71.5%     74%
+all cells over all rows, after repair      55.5%     72.4%     71.9%
+peak bin of 12 x 6, after repair           60.8%     84.7%     81.8%     85%
+=========================================  ========  ========  ========  ==============
+
+"After repair" is the global route DEF, which the final DEF matches apart
+from fill. The cells grow in three steps, alike in 1.1 and r21:
+
+- From the floorplan to global placement by 12.3%, with the scan flops,
+  the port buffers and the placer's timing repair. Padding adds another
+  16.4% for this cell mix.
+- Detailed placement adds the spare cells, the ties and the legalizer's
+  repair, 1.8 points in r21.
+- The clock tree and the repairs after it add 1.5 points.
+
+The placement density is set to 0.80, just above the placer's minimum of
+0.794 for r21, so that the placer keeps our target. In r20 it was 0.60,
+below the minimum, and the placer raised it by itself to 0.79. The padded
+cells reach 0.80 at 0.80 / 1.164 / 1.123 = 61.2% on the synthesized
+measure, so the floorplan stops on a netlist whose synthesized cells fill
+more than that (design review R-C3). r21's netlist keeps 0.5 points, about
+56 um2 of cells, and a larger netlist needs a higher placement density
+with it. At the gate the design reaches 61.2 x 1.123 + 1.8 + 1.5 = 72.0%
+after repair, within the budget of 74%.
+
+The peak bin is held to 85%, just above the 84.7% at which the trial
+routed with no DRC marker. ``compact-check-density`` holds every bar of
+the table and of ``floorplan.rst`` after repair (design review R-C5). ``floorplan.rst`` gives the regions and their
+budgets. The pin channels of the macros run 4 to 5 points above the block,
+because the read registers and hold buffers sit there.
+
+Timing and port budgets
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Clock, uncertainty, derates and port delays are 1.2's. A one-cycle path
+has 888.9 - 27 = 861.9 ps with the late derate, 821 ps before it. No stage
+of the RTL moves, and the derivative can lose timing only to wire and
+placement: cells that the denser rows keep apart, and paths that cross a
+region that the outline shrank.
+
+=================================  ==================  ==================  ==================
+figure                             1.1                 trial, r20          final, r21
+=================================  ==================  ==================  ==================
+WNS at global placement, ideal     -54.2 ps            -125.6 ps           -105.4 ps
+clocks
+WNS / hold, first routes           +13.5 / +1.8 ps     +17.0 / +9.0 ps     +21.6 / +7.9 ps
+WNS / hold, after repair           +42.2 / +15.0 ps    +42.1 / +15.0 ps    +32.9 / +15.0 ps
+WNS / hold, final                  +45.0 / +10.6 ps    +41.4 / +11.2 ps    +36.9 / +13.6 ps
+cells, SLVT share, final           48,016, 5.8%        47,426, 6.7%        47,412, 4.2%
+=================================  ==================  ==================  ==================
+
+WNS is at SS and hold the worse of SS and FF, from the layout timer in each
+run's figures, and the placed WNS from its placement log. r21's worst path
+at the end is a CORDIC stage adder (``g_stage[5]`` to ``g_stage[6]``) as in
+1.1, and at global route the worst paths of every floorplan we tried were
+local FIR adder or CORDIC stage paths. The final floorplan, with the store
+on the north edge (``floorplan.rst``) and the placement density of 0.80,
+ends 9.2 ps below the trial at global route and 4.5 ps below it at the
+end, and its first routes overflow 13% less.
+
+Each port keeps the period less its outside delay and the setup
+uncertainty, counted from the mean clock arrival. The derate of the
+register's own clock path takes about 10 ps more (5% of 1.1's mean arrival
+of 205.4 ps at SS).
+
+=================================  =======  ===========  =============
+ports                              outside  inside       1.2, sign-off
+=================================  =======  ===========  =============
+``in_data``, ``in_valid``          400 ps   461.9 ps     +72.2 ps
+``in_ready``                       400 ps   461.9 ps     +266.3 ps
+``out_data``, ``out_valid``        355 ps   506.9 ps     +269.6 ps
+``out_ready``                      355 ps   506.9 ps     +92.6 ps
+``s_`` strobe, time base, scan     320 ps   541.9 ps     +306.0 ps
+``n_`` strobe, time base, scan     320 ps   541.9 ps     +185.3 ps
+APB and the ``pclk`` chain         2.5 ns   2473 ps      +1698.5 ps
+reset feedthroughs                 none     150 ps each  96.8 ps
+=================================  =======  ===========  =============
+
+The last column is 1.2's slack at 888.9 ps from sign-off's timer, as in the
+speed grade's table above, and for the feedthroughs its delay. The ports'
+registers sit in r21 as follows:
+
+- ``in_data`` is registered at the west edge (x at most 3.4 um), and
+  ``in_ready`` leaves from a register beside its pin. The ``in_valid``
+  register sits at (95.8, 47.2) um, by the input buffer, about 102 um
+  from its pin where 1.1 had 81 um. It is the ``in_*`` path to watch.
+- ``out_data`` is registered at the east edge below the skid bank. The
+  ``out_valid`` register and the skid buffer's head count sit at about
+  (158, 23) um, 25 and 27 um from their pins (at the edge and 31 um in
+  1.1).
+- The chain registers centre 26 um north of the south pins and 64 um south
+  of the north pins, and the APB side lies under the north pins.
+
+The tightest port of r21 is ``out_ready``. Its path to the head count was
+the worst of the block after the clock tree (+11.1 ps, the tree stage's
+timing report) and at the first routes (+21.6 ps), where 1.1's worst paths
+were in the FIR. The repairs after global routing took the whole block
+to +32.9 ps, and at the end every ``clk`` path, the port paths among them, has
+at least +36.9 ps. The feedthroughs take 96.8 ps (``s_rst_n``) and 72.4 ps
+(``s_presetn``) in r21, against 80.1 and 96.8 ps in 1.1. Four copies then
+pass a reset edge in at most 387 ps, within the 600 ps bound. At sign-off
+(run r22) the block keeps +41.4 ps setup at SS and +13.3 ps hold at FF.
+
+Clock trees
+^^^^^^^^^^^
+
+A copy's tree is built with 1.1's settings: SLVT buffers, trunks on M5 to
+M7, the five root gates at its first level and a skew target of 40 ps for
+the builder. The clock pins stay at mid-height on the west edge (``clk``
+at 45.13 um), and the farthest register lies at most 181.44 + 45.59 =
+227.0 um from the pin, against 250.1 um in 1.1, with 1.3's registers
+(10,367 scan flops against 10,366).
+
+==================================  ================  ================
+figure at SS, layout timer          1.1               r21
+==================================  ================  ================
+``clk`` insertion / skew, tree      242.2 / 18.6 ps   245.1 / 18.5 ps
+``clk`` insertion / skew, final     226.3 / 21.8 ps   229.9 / 26.0 ps
+``pclk`` insertion / skew, final    115.2 / 2.1 ps    118.0 / 2.6 ps
+==================================  ================  ================
+
+The column adds its trunk and must stay within the specification's 350 ps
+and 80 ps at the copies' registers. 1.1's trunk took 76.0 ps
+(``column.rst``), and the late derate makes it 1.05 x 76 = 79.8 ps, so
+the derivative holds a copy to 270 ps of insertion and 60 ps of skew
+(``compact-check-clock``, design review R-C1), where 1.1 held 295 ps. The
+copy-to-copy skew at the copies' clock pins is kept within 10 ps, which
+leaves 80 - 60 - 10 = 10 ps for the trunk's own spread. r21 measures
+230.0 ps and 50.5 ps at its registers.
+
+Power and static drop
+^^^^^^^^^^^^^^^^^^^^^
+
+On the workload at TT the trial draws 59.58 mW, 26.70 mW of it in the
+SRAMs with each at 1.8 mW (sign-off of the trial of r20), where 1.1 draws
+59.6 mW with 26.7 mW in the SRAMs (r11). That is 85.1 mA on each rail at
+0.7 V. The cells take 32.9 mW in both, now over 11,173 um2 of free rows
+instead of 14,659. A copy therefore draws 31% more cell current per area.
+
+A copy's drop is solved with every M7 pin held at the supply, and it follows
+the local current. Scaled by 1.31, 1.1's 0.68% (VDD) and 0.64% (VSS, r11)
+give 0.89% and 0.84% against the copy's 1.2%, a margin of about 0.3 points,
+and these are the figures we plan with. Sign-off of the trial found less,
+0.498% and 0.536%, with the worst points on clock leaf buffers in the FIR
+region, at (4.05, 7.83) and (13.77, 30.24) um. These lie below 1.1's own
+figures. The peak follows where a strong leaf buffer sits between two straps
+more than it follows the mean density, and we do not count on it. r21's drop
+at sign-off is 0.536% on the worse rail (run r22).
+
+The column's solver hangs each copy's current on the middle of its M7 pins,
+and 1.1's drop splits into about 1.5 mV along a pin to the nearest M8
+strap and 4.4 mV from there through M8 and M9 to the bumps
+(``column.rst``). A compact copy has 17 pins a rail instead of 19, which
+puts 5.0 mA on a pin against 4.5 mA and raises the first part to 1.7 mV. The
+second part follows the current per area of the column, which rises by
+19,965.4 / 16,460.2 = 1.21, to 5.3 mV. The sum, 7.0 mV, is 1.0% of 0.7 V.
+Scaled alike, 1.1's 0.81% and 0.91% (r11) give 0.96% and 1.08%, against the
+column's 1.8%. The sign-off of ``txpc_column_compact`` checks it.
+
+Column
+^^^^^^
+
+Four compact copies are abutted in R0 as in 1.1's column, in a frame of
+1.1's widths. ``compact/column_settings.tcl`` keeps them and sets the grid.
+
+=================  =====================  ===========================================
+item               size                   derivation
+=================  =====================  ===========================================
+copy               181.440 x 90.720 um    the derivative's abstract
+west, east frame   6.048 um               14 x 0.432 um, as in 1.1
+south, north       6.480 um               3 x 2.16 um, as in 1.1
+column             193.536 x 375.840 um   6.048 + 181.44 + 6.048, and
+                                          6.48 + 4 x 90.72 + 6.48
+limit              194.400 x 380.160 um   one step of 0.432 and of 2.16 um more on
+                                          each side
+=================  =====================  ===========================================
+
+The column keeps 0.864 um of width and 4.32 um of height in hand. The copy
+is 420 x 0.432 um wide and 42 x 2.16 um tall, and 90.72 um is 1,890 M4
+pitches, so every copy's origin lies on the 0.432 um and 2.16 um steps and
+on one M4 track pattern. In 1.1 only copy 0 sat on the 2.16 um step and M4
+needed a track pattern for each copy.
+
+- Grid. The M8 pitch is a tenth of the copy height, 9.072 um. With the
+  first pair at 14.052 um, one M8 pair straddles each copy's
+  mid-height with 0.5 um of M7 to each side and every seam lies in the
+  middle of a pair's gap. M9 stays at 2.0 um on a 6.0 um pitch, and the
+  east frame straps keep 1.1's distance from the east edge. The bumps and
+  the sign-off's feed points are generated again from the compact grid,
+  since the array must cover the shorter column.
+- Port buffers. A ``BUFx4_ASAP7_75t_R`` sits on every switching port,
+  halfway between the port and the copy pin, as in 1.1 (411 cells there),
+  and the ties that end the APB chain sit in the north frame.
+- Trunk. Each clock keeps its three ``BUFx16f_ASAP7_75t_SL`` in the west
+  frame, ``clk`` at x = 4.0 um and ``pclk`` at 2.0 um. The copies' ``clk``
+  pins lie at 51.61, 142.33, 233.05 and 323.77 um, the root at their
+  midpoint, 187.69 um, each branch 90.72 um from it (99.9 um in 1.1) and
+  each copy pin 45.36 um from its branch (49.95 um). 1.1's trunk took
+  76.0 ps, about 50 ps in the buffers and 20 ps in the wire, and 9% less wire
+  should bring it near 74 ps. The budget is 76 ps for the trunk, 10 ps of
+  copy-to-copy skew at the copy pins (0.3 ps in 1.1), and 350 ps and 80 ps
+  at the copies' registers, checked by ``compact-check-column-clock`` and
+  the flat timing run. On r21's column the copies' registers see 295.3 ps
+  of insertion and 58.8 ps of skew (``compact-check-column-clock``).
+- Port clocks. The column's ports are timed against virtual clocks whose
+  latency at each corner is the copies' mean register arrival (design
+  review R7). Each ``clk`` port then keeps 461.9, 506.9 or 541.9 ps
+  inside the column. Flat timing measures the arrivals on the compact column,
+  ``constraints/txpc_column_compact_*.sdc`` takes them, and the column is
+  laid out and signed off with the measured values: 265.3, 205.7 and
+  173.6 ps for ``clk`` and 171.4, 135.9 and 117.1 ps for ``pclk`` at SS,
+  TT and FF on r21's column. Flat timing fails when the SDC and the
+  measured mean differ by more than 1 ps (design review R-C4).
+- Hops. Each side of a hop is timed in the copy against 320 ps outside,
+  541.9 ps inside, but the two sides together must fit one period less the
+  uncertainty, 10 ps of copy-to-copy skew and the 5% derate on the two
+  copies' unshared clock paths (2 x 0.05 x 209 ps), about
+  888.9 - 27 - 10 - 21 = 831 ps (design review R-C2).
+  The vertical wire of a hop is one copy height, 90.72 um against 99.9 um
+  in 1.1, and in r21 the chain registers split it 64 um before the seam
+  and 26 um after it. 1.1's worst hop kept 334.8 ps at SS (flat timing,
+  column of r09). Flat timing of the compact column judges every hop in
+  both modes at SS, TT and FF.
+- Resets. Four feedthroughs take at most 4 x 150 = 600 ps, within one
+  period. r21's slower one, 96.8 ps, gives 387 ps through the column.

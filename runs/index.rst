@@ -28,6 +28,9 @@ r16  release 1.2.1 (2c14825)   make signoff    +49.0    0.0        +7.3     n/a 
 r17  release 1.2.2 (3edc65f)   make signoff    +49.0    0.0        +7.3     n/a       0      10,665.2     ``r17_release``
 r18  1.3, 0.8 ns (1c66d4e)     sign-off PASS   +31.5    0.0        +12.5    0         0      10,685.8     ``r18_speed_grade``
 r19  release 1.3 (b238062)     make signoff    +31.5    0.0        +12.5    0         0      10,685.8     ``r19_release``
+r20  1.4 trial (75bb357)       final           +41.4    0.0        +11.2    0         0      10,637.1     ``r20_compact_trial``
+r21  1.4 floorplan (e4f8e9f)   final           +36.9    0.0        +13.6    0         0      10,637.1     ``r21_compact_floorplan``
+r22  1.4 sign-off (64c8fb1)    sign-off PASS   +41.4    0.0        +13.3    0         0      10,637.1     ``r22_compact_signoff``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -49,3 +52,8 @@ r18 is the first layout of release 1.3, the speed grade at 0.8 ns, built
 and signed off in the development build.
 r19 is the release run of 1.3: it signed off both products' four levels
 (74 passed, 0 failed), and its row gives the speed grade's block.
+r20 to r22 are the compact derivative of release 1.4 at 888.9 ps. r20 and
+r21 give the layout timer's final figures, since r20 was only signed off
+without committed views and r21's layout is the one that r22 signed off.
+The experiments between them (``build/exp_e1`` to ``e4``) stopped at
+global route and are in r21's record.

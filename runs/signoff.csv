@@ -63,6 +63,19 @@ txpc_column_1250,setup_slack_ns,0.040143
 txpc_column_1250,synth_cells,2
 txpc_column_1250,timed_endpoints,1586
 txpc_column_1250,wire_length_um,3441.87
+txpc_column_compact,cell_area_um2,39.2494
+txpc_column_compact,core_area_um2,72738.6
+txpc_column_compact,die_area_um2,72738.6
+txpc_column_compact,excepted_endpoints,16
+txpc_column_compact,exceptions,6
+txpc_column_compact,hold_slack_ns,0.044892
+txpc_column_compact,max_delays_ns,0.6
+txpc_column_compact,period_ns,0.8889
+txpc_column_compact,power_mw,237.744
+txpc_column_compact,setup_slack_ns,0.065774
+txpc_column_compact,synth_cells,2
+txpc_column_compact,timed_endpoints,1586
+txpc_column_compact,wire_length_um,3372.82
 txpc_column_eco,cell_area_um2,43.2443
 txpc_column_eco,core_area_um2,87442.1
 txpc_column_eco,die_area_um2,87442.1
@@ -89,6 +102,25 @@ txpc_column_kept,setup_slack_ns,0.069947
 txpc_column_kept,synth_cells,2
 txpc_column_kept,timed_endpoints,1586
 txpc_column_kept,wire_length_um,3432.61
+txpc_compact,bench_idle_end_ns,7681.4
+txpc_compact,bench_idle_start_ns,5958.52
+txpc_compact,bench_latency_cycles,31
+txpc_compact,bench_load_end_ns,5902.52
+txpc_compact,bench_load_start_ns,2287.84
+txpc_compact,bench_samples_per_cycle,1
+txpc_compact,cell_area_um2,8087.21
+txpc_compact,core_area_um2,16362.3
+txpc_compact,die_area_um2,16460.2
+txpc_compact,excepted_endpoints,464
+txpc_compact,exceptions,18
+txpc_compact,hold_slack_ns,0.013251
+txpc_compact,max_delays_ns,1.0389
+txpc_compact,period_ns,0.8889
+txpc_compact,power_mw,59.3895
+txpc_compact,setup_slack_ns,0.04143
+txpc_compact,synth_cells,42414
+txpc_compact,timed_endpoints,42584
+txpc_compact,wire_length_um,208791
 txpc_eco,bench_idle_end_ns,7681.4
 txpc_eco,bench_idle_start_ns,5958.52
 txpc_eco,bench_latency_cycles,31

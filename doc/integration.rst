@@ -857,6 +857,293 @@ trunk with its 5% derate), below the 291.2 ps of ``clk``, so the ``clk``
 bound covers them, and the rule for a ``pclk`` capture above stays. These
 windows are derived from the figures and were not simulated with delays.
 
+Release 1.4, compact derivative
+-------------------------------
+
+Release 1.4 is release 1.3's RTL laid out anew at 888.9 ps in an outline
+of 181.44 x 90.72 um, as ``txpc_compact`` and the column
+``txpc_column_compact`` (``doc/release_1.4.rst``). The figures in this
+section come from the final layout of run r21 and from the sign-off and
+own checks of run r22 on it. A chip
+that takes the derivative must change the following. Whatever is not named
+here is as in the sections above: the ends of the column, the behaviour of
+the resets, the registers of APB, slot strobe and time base at each hop
+(one on each way, ``compact-integration-figures``) and the use of the
+spare cells.
+
+Outline and column
+~~~~~~~~~~~~~~~~~~
+
+A copy is 181.44 x 90.72 um, 336 rows of 0.27 um by 3,360 sites, against
+199.854 x 99.9 um. Every copy stands in R0, and copy k sits 90.72 k um
+above copy 0. The x of each origin must be a multiple of 0.432 um and the
+y of copy 0 a multiple of 2.16 um, as before. 90.72 um is 42 x 2.16 um and
+1,890 M4 pitches, so every copy now lies on the 2.16 um step and on one M4
+track pattern, and the west and east pins of copies 1 to 3 need no track
+pattern of their own.
+
+The rows on the south and north edges stay empty, so the outermost rails
+lie at y = 0.27 um and 90.45 um and each seam leaves 0.54 um without cells
+or rails. Nothing of a copy lies past its outline in the LEF or the GDS
+(``compact-check-lef``). Besides the M5 signal pins and the M7 supply
+pins, the M5 straps over the store now reach the north edge, at the x of
+bank 3's straps on the south edge: VSS at x = 109.704 + 5.4 n um and VDD
+at x = 109.896 + 5.4 n um, for n = 0 to 3. In a column they meet VSS on
+VSS and VDD on VDD, and ``compact-column-abutment`` finds 939 pairs of
+meeting shapes at the three seams of ``txpc_column_compact``, each on one
+net. A chip that puts its own rows or wires next to a copy's north or
+south edge must keep them off these shapes.
+
+``txpc_column_compact`` is 193.536 x 375.84 um, against 211.950 x
+412.560 um for ``txpc_column``, so the column is 36.72 um shorter and
+18.414 um narrower. Four bare copies stand 362.88 um tall (399.6 um in
+1.1). The column's frame keeps 1.1's strips, 6.048 um on
+the west and east sides and 6.48 um on the south and north. Its ports and
+ties are those of 1.1's column, its outputs are timed with 10 fF, and each
+clock keeps a trunk of three ``BUFx16f_ASAP7_75t_SL`` in the west frame.
+The port buffers are 199 ``BUFx4_ASAP7_75t_R``, 207 ``BUFx2_ASAP7_75t_R``
+and 5 ``BUFx3_ASAP7_75t_R``, the last on each ``out_k_ready`` and on
+``s_presetn`` (column layout, r21).
+
+Pins
+~~~~
+
+The pins keep the names, order, edges, layers and directions of 1.1's
+pin-order file (``compact-pin-order``, 330 pins), but every position
+changes. The chip must take them from ``views/compact/txpc_pins.csv``,
+which has the format of 1.1's file:
+
+=====  ====  =====  ========  ========  =========================  =========================
+edge   pins  layer  pitch,    pitch,    positions, 1.1 (um)        positions, 1.4 (um)
+                    1.1       1.4
+=====  ====  =====  ========  ========  =========================  =========================
+west   36    M4     0.48 um   0.48 um   y = 41.532 to 58.332       y = 36.972 to 53.772
+east   34    M4     0.48 um   0.48 um   y = 6.540 to 22.380        y = 4.236 to 20.076
+south  130   M5     0.288 um  0.240 um  x = 137.436 to 174.588     x = 129.948 to 160.908
+north  130   M5     0.288 um  0.240 um  x = 137.436 to 174.588     x = 129.948 to 160.908
+=====  ====  =====  ========  ========  =========================  =========================
+
+The north and south pins stand at five M5 tracks (0.240 um) where 1.1 had
+six (0.288 um), in the band between the halos of bank 3 and the skid bank.
+Every ``s_`` pin lies at the x of its ``n_`` twin (0.000 um apart,
+``compact-pin-order``), so copies still abut pin on pin. ``clk`` is at
+y = 45.132 um and ``pclk`` at 45.612 um.
+
+Views and port timing
+~~~~~~~~~~~~~~~~~~~~~
+
+Port timing comes from the derivative's Liberty at SS, TT and FF
+(``views/compact/``, and the hand-off of ``make compact-handoff`` in
+``build/txpc_compact/handoff``), not from the views of 1.1, 1.2 or 1.3.
+The views agree with flat timing within 0.51 ps at SS, 0.45 ps at TT and
+0.38 ps at FF (``compact-check-views``). No timed path runs from a port
+through an SRAM pin (``compact-integration-figures``), so the port arcs do
+not rest on the SRAM model. The port budgets of the chip's side are those
+of 1.2.2 (400 ps on ``in_*``, 355 ps on ``out_*``, 320 ps a hop, 2.5 ns on
+APB), counted from the mean register arrival.
+
+=====================================  ============  ============  ============
+pin capacitance (views)                SS            TT            FF
+=====================================  ============  ============  ============
+``clk``                                11.29 fF      11.39 fF      11.54 fF
+``pclk``                               10.27 fF      10.37 fF      10.52 fF
+``s_scan_en``                          0.69 fF       0.73 fF       0.79 fF
+largest pin that an abutted copy       1.09 fF       1.15 fF       1.23 fF
+drives (``s_apb_paddr[3]``)
+``s_rst_n``                            0.63 fF       0.66 fF       0.71 fF
+``s_presetn``                          3.18 fF       3.23 fF       3.30 fF
+=====================================  ============  ============  ============
+
+Every pin that an abutted copy drives stays within the 3 fF that its
+driver is timed with (``compact-pin-caps``). ``s_presetn`` presents more,
+and is reported only, because its feedthrough is timed with its real
+loads across the column. In 1.1 the clock pins presented 11.32 fF
+(``clk``) and 8.21 fF (``pclk``) at SS.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The supply pins are 17 M7 straps for each rail, 0.544 um wide and as tall
+as the copy: VSS at x = 1.728 + 10.8 n um and VDD at x = 2.400 + 10.8 n um,
+for n = 0 to 16 (``views/compact/txpc.lef``). The copy's drop was solved
+with every M7 pin held at the supply, so the chip must join every pin of
+both rails.
+
+On the workload at TT a copy draws 59.39 mW, 84.8 mA on each rail at
+0.7 V, or about 5.0 mA a pin where 1.1 had 4.5 mA (sign-off, r22). The
+SRAMs take 26.70 mW of it, counted at 1.8 mW each on top of their views.
+With the stream idle a copy draws 1.78 mW, 1.011 mW of it in the standard
+cells, which is 3.02% of the cells' full load (``compact-check-power``).
+The column draws 237.7 mW on the workload (sign-off, r22).
+
+The 3% of static drop per rail is shared differently from 1.1's 1.0% and
+2.0%:
+
+===============================  =====  ============  ============  ==========================
+level                            share  VDD           VSS           run
+===============================  =====  ============  ============  ==========================
+``txpc_compact``, M1 to M7       1.2%   0.48%         0.54%         sign-off, r22
+``txpc_column_compact``, M8, M9  1.8%   1.05%         1.09%         sign-off, r22
+===============================  =====  ============  ============  ==========================
+
+The copy spends more of the 3% because it draws about 31% more cell
+current per area of free rows, so the grid above it keeps only 1.8%. A
+chip that places bare copies on a grid of its own must meet 1.8%, not
+2.0%, by its own analysis. The plan estimated the column's drop at 0.96%
+(VDD) and 1.08% (VSS) by scaling 1.1's figures (``doc/spec.rst``).
+
+The column's grid, fed from bumps:
+
+=====  ========  ========  ===========================================================
+layer  width     pitch     placement
+=====  ========  ========  ===========================================================
+M8     2.0 um    9.072 um  across the column, VSS from y = 14.052 um and VDD 3.0 um
+                           above it, so that a VSS strap lies 1.5 um below and a VDD
+                           strap 1.5 um above every copy's mid-height, with V7 cuts at
+                           each crossing with an M7 pin
+M9     2.0 um    6.0 um    along the column, VSS from x = 2.5 um and VDD from 5.5 um
+bumps  16 um     42 um     for each rail, VDD from (2.293, 30.42) um, VSS offset by
+                           21 um in x and y, the arrays kept in place against the
+                           column's centre (``compact/column_bumps.py``), 648 feed
+                           points on each rail
+=====  ========  ========  ===========================================================
+
+Clocks
+~~~~~~
+
+``clk`` and ``pclk`` still enter each copy on the west edge near
+mid-height, 0.48 um apart on M4. The copy's arrivals, counted as in
+Clocks above with the constraints' driver and the 5% derate
+(``compact-integration-figures``):
+
+=======  ======  ===========  =======  =========  =================  =====================
+clock    corner  earliest ps  mean ps  latest ps  root buffer ps     register transition ps
+=======  ======  ===========  =======  =========  =================  =====================
+clk      SS      179.4        204.1    229.9      17.0               49.2
+clk      TT      135.5        153.9    172.5      12.4               34.9
+clk      FF      111.2        126.8    142.1      10.2               30.2
+pclk     SS      100.7        109.3    118.0      15.3               31.9
+pclk     TT      76.9         83.7     90.3       11.2               23.4
+pclk     FF      64.3         70.0     75.6       9.1                19.8
+=======  ======  ===========  =======  =========  =================  =====================
+
+The constraints' driver gives 33.4 ps of transition at ``clk`` and
+32.1 ps at ``pclk`` at SS, within the pins' ``max_transition`` of 80 ps.
+
+A copy's ``clk`` arrivals span 179.5 ps (early) to 230.0 ps (late) at SS,
+50.5 ps of skew (``compact-check-clock``). The derivative holds a copy to
+270 ps and 60 ps, where 1.1 held 295 ps, because the column's trunk with
+its late derate must still fit in 350 ps. The check's run in r22 still
+held 295 ps (release notes). In the column the trunks take
+74.3 ps (``clk``) and 73.9 ps (``pclk``) at SS, with 0.1 ps between copies
+(column layout, r21). The column's ``clk`` arrivals span 236.5 ps (early)
+to 295.3 ps (late) at SS, 58.8 ps of skew, against 350 and 80 ps
+(``compact-check-column-clock``).
+
+From the column's ports the mean arrival at the copies' registers is
+265.3, 205.7 and 173.6 ps on ``clk`` and 171.4, 135.9 and 117.1 ps on
+``pclk`` at SS, TT and FF (``compact-flat-timing``). These are the
+latencies of the virtual clocks in ``constraints/txpc_column_compact_*.sdc``,
+and flat timing fails when the two differ by more than 1 ps. A chip that
+balances the column against the front end uses these means.
+
+Resets
+~~~~~~
+
+The feedthroughs, timed from pin to pin as in Resets above
+(``compact-integration-figures``):
+
+==================================  ======  =======  =======
+feedthrough                         corner  minimum  maximum
+==================================  ======  =======  =======
+``s_rst_n`` to ``n_rst_n``          SS      83.7 ps  95.5
+``s_rst_n`` to ``n_rst_n``          TT      60.4     69.4
+``s_rst_n`` to ``n_rst_n``          FF      47.2     54.4
+``s_presetn`` to ``n_presetn``      SS      57.6     66.2
+``s_presetn`` to ``n_presetn``      TT      41.9     48.7
+``s_presetn`` to ``n_presetn``      FF      33.3     38.9
+==================================  ======  =======  =======
+
+At SS a reset edge reaches copy 3 within 3 x 95.5 = 287 ps (``s_rst_n``)
+or 3 x 66.2 = 199 ps (``s_presetn``) of copy 0, less than one 888.9 ps
+period, so the copies still leave reset within one cycle of each other.
+The ``s_rst_n`` feedthrough has no register (``rst_n_hop_registers`` 0).
+
+Scan
+~~~~
+
+OUTPUT_STALL is a scan flop, flop 1,006 of 1,271 on chain 5, as in 1.3, so
+scan test needs no core reset after it on the flag's account. The stitch is
+the derivative's own, walked on the final database
+(``compact-integration-figures``, scan stitch record
+``build/txpc_compact/scan_chains.txt``):
+
+=====  ======  ===============  ====================  ================  =====================
+chain  clock   flops per copy   inverters per copy    copy's output     flops in the column
+=====  ======  ===============  ====================  ================  =====================
+0      clk     1,270            12                    true              5,080
+1      clk     1,271            2                     inverted          5,084
+2      clk     1,271            6                     inverted          5,084
+3      clk     1,271            10                    inverted          5,084
+4      clk     1,271            48                    inverted          5,084
+5      clk     1,271            0                     inverted          5,084
+6      clk     1,271            12                    inverted          5,084
+7      clk     1,271            2                     inverted          5,084
+8      pclk    200              0                     true              800
+=====  ======  ===============  ====================  ================  =====================
+
+Every chain of the column shifts out uninverted, and the column's shift
+simulation passed 128 bits through each (``compact-check-column-scan``).
+The scan enable tree has 11,209 loads, the 10,367 scan flops and 842
+clock gates, under 479 leaf, 40 branch and 6 trunk buffers and the root
+(scan stitch). Its worst transition at an SE or test enable pin is 86.8 ps
+at SS, at ``u_gate_skid``, against 160 ps.
+
+The tester's window for scan enable follows as in Scan enable across the
+column, with the figures of r22. Scan enable reaches the first SE pins of
+copy 0 after 261.2 ps at SS and 145.3 ps at FF, and the last of copy 3
+after three feedthroughs and copy 3's tree, 3 x 118.1 + 373.6 = 727.9 ps
+at SS and 3 x 65.8 + 218.5 = 415.9 ps at FF (``compact-integration-figures``).
+The column's ``clk`` arrivals at FF were not measured, so the latest is
+bounded by the SS figure of 295.3 ps and the earliest is taken as 0 ps.
+All figures are in ps:
+
+=======================================================  ==========================  ==========================
+bound on t after the edge, without SE times and buffer   SS                          FF
+=======================================================  ==========================  ==========================
+earliest t (hold)                                        295.3 - 261.2 = 34.1        295.3 - 145.3 = 150.0
+latest t for T = 888.9 ps (setup)                        888.9 + 236.5 - 727.9       888.9 + 0 - 415.9 = 473.0
+                                                         = 397.5
+=======================================================  ==========================  ==========================
+
+Scan enable may therefore change between 150.0 ps (FF) plus the SE hold
+time and 397.5 ps (SS) less the SE setup time and the frame buffer after
+the last shift edge at the column's ``clk`` port, a window of 247.5 ps
+before those times (238.0 ps in 1.1's column). It settles across the
+column within 466.7 ps at SS and 270.6 ps at FF. In shift at 5 ns a change
+at 2,500 ps comes 2,350.0 ps after the hold bound and 2,008.6 ps before
+the setup bound of the next edge. The latest ``pclk`` arrival lies near
+196 ps at SS (118.0 ps in the copy and the 73.9 ps trunk with its 5%
+derate), below the 295.3 ps of ``clk``, so the ``clk`` bound covers the
+``pclk`` registers, and the rule for a ``pclk`` capture above stays. These
+windows are derived from the figures and were not simulated with delays.
+
+Registers and software
+~~~~~~~~~~~~~~~~~~~~~~
+
+- **Capture edge.** A command to a core-domain register is taken at
+  ``clk`` edge 8 or 9 after the ``pclk`` edge that starts the access phase,
+  as in 1.2.2 (``compact-eco-stall-sweep``), not at 1.3's edges 9 or 10.
+- **REVISION.** It reads ``0x0102``, as in 1.2.2 and 1.3, because the
+  function is theirs (``compact-check-revision-metal``). Software cannot
+  tell the three products apart by it, so a chip that needs firmware to
+  know the product must provide that elsewhere. The 16 partner ties still
+  allow a new value by a change of metal alone.
+- **Spare cells.** The fabric is 1.1's, 480 cells in 32 groups, 1.01% of
+  the 47,412 placed cells, and every point of the rows lies within 16.0 to
+  16.7 um of a spare of each kind, closer than in 1.1
+  (``compact-check-spares``). The list is ``views/compact/txpc_spares.csv``.
+
 Runs behind the figures
 -----------------------
 
@@ -907,4 +1194,15 @@ r18 (release 1.3)       both levels of the speed grade laid out     ``runs/r18_s
                         check on them                               ``build/txpc_1250/integration/``
 r19 (release 1.3)       ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r19_release.rst``
                         from a clean checkout of b238062
+r20 (release 1.4)       1.1's floorplan scaled to the compact       ``runs/r20_compact_trial.rst``,
+                        outline, placed and routed, and 1.1's       ``build/compact_trial1``, ``build/measure``
+                        layout measured at the same stages
+r21 (release 1.4)       floorplan trials e1 to e4, then             ``runs/r21_compact_floorplan.rst``,
+                        ``make compact-layout`` and                 ``build/txpc_compact/figures.txt``,
+                        ``make compact-column-layout``              ``build/txpc_column_compact/final.figures``
+r22 (release 1.4)       ``signoff run`` with ``--record`` on        ``runs/r22_compact_signoff.rst``,
+                        ``signoff/txpc_compact.toml`` and           ``build/so_compact3/report.json``,
+                        ``signoff/txpc_column_compact.toml``,       ``build/so_column_compact3/report.json``,
+                        then every ``make compact-`` check, on      ``build/checks_compact/``,
+                        the layout of r21                           ``build/txpc_column_compact/flat/``
 ======================  ==========================================  ==================================================

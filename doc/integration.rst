@@ -1205,4 +1205,6 @@ r22 (release 1.4)       ``signoff run`` with ``--record`` on        ``runs/r22_c
                         ``signoff/txpc_column_compact.toml``,       ``build/so_column_compact3/report.json``,
                         then every ``make compact-`` check, on      ``build/checks_compact/``,
                         the layout of r21                           ``build/txpc_column_compact/flat/``
+r23 (release 1.4)       ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r23_release.rst``
+                        from a clean checkout of fac9e55
 ======================  ==========================================  ==================================================

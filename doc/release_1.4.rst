@@ -30,7 +30,10 @@ made the figures below:
 
 The figures of 1.2.2 come from r13 and its release run r17
 (``doc/release_1.2.2.rst``, ``doc/release_1.2.rst``) unless a run is
-named. The release run of 1.4 has not been made yet.
+named. Release 1.4 is commit fac9e55: ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean checkout of it signed off releases
+1.2.2, 1.3 and 1.4 at all six levels and gathered the three hand-offs
+(r23, ``runs/r23_release.rst``).
 
 .. image:: txpc_compact_layout.png
    :width: 600
@@ -126,8 +129,8 @@ What changed
 Sign-off
 --------
 
-Both levels were signed off in the development build, not as release runs
-(r22, ``runs/r22_compact_signoff.rst``)::
+Both levels were first signed off in the development build (r22,
+``runs/r22_compact_signoff.rst``)::
 
     SIGNOFF PASS txpc_compact: 30 passed; not applicable: frozen, antenna, levels, faults
     SIGNOFF PASS txpc_column_compact: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
@@ -137,7 +140,8 @@ rebuilt after its own run and the GDS carries the date of its writing, so
 no block run had judged that GDS. That run also counted no current for the
 copies. The block was signed off again on the rebuilt GDS, and the column
 then passed with the copies' current. Both levels wrote their rows into
-``runs/signoff.csv`` with ``--record``.
+``runs/signoff.csv`` with ``--record``. The release run r23 gave SIGNOFF
+PASS on both as release runs (30 passed each), with the same figures.
 
 The own checks of ``COMPACT_SIGNOFF_CHECKS`` in ``compact/checks.mk``
 passed on r21's layout (r22), and their spoiled cases failed as they must,
@@ -265,8 +269,29 @@ Hand-off
 
 The LEF, Liberty, SDC, pin-order file and spare list are committed in
 ``views/compact/``, and the block's sign-off found the built ones equal to
-them (``rebuilt``, 12 of 12, r22). The sums come from the release run of
-1.4, which has not been made yet, and will be added here.
+them (``rebuilt``, r22 and r23). The release run r23 gathered the hand-off
+on commit fac9e55 with these sums, every file but the GDS equal to r21's
+development build and the GDS equal to it by ``strmcmp``:
+
+==============================  ================================================================
+file                            SHA-256
+==============================  ================================================================
+``final.gds``                   3a874e3b7ef2ff3619859946b6bd26ed4db78abaee4a9c034e0e3606519d3583
+``final.spef``                  abe1ad7fea22ac2ed09d1396e9c1b3d2c1c8fe5e13237017081495aa469f466e
+``final.v``                     d26a6a44e47919439e1fa8a69fa8dd10592288fba072c36894d38daac242fae7
+``txpc.lef``                    ace8bc1c10aed714d1b843208dae99f025de8b8cfc5cd6c27beb571deca8c43d
+``txpc_FF.lib``                 b75e107e2049f1716cb21297f74ea303d27366dcce0752d6c175da12cf1cbe06
+``txpc_SS.lib``                 a3239e4e6583b6d33aa97a7b8806d6ae3c076a83ac3f956fa45446992427d10d
+``txpc_TT.lib``                 6c86d665054db0c2f1a28c7d141ee14e4f9b523b4a5bcf0a93a0d0b06a1a725c
+``txpc_func_FF.sdc``            83e9c943d208752539a474abdfcfbe799a8c6794f33ad48e1e3f50c7b90e6ce6
+``txpc_func_SS.sdc``            8c57cc5991062d2c9aef95f8a6faf8b026adae91e9cc17c0b10a7a75cf124c47
+``txpc_func_TT.sdc``            60f5427bb4da1b529ab0db93e6d78e2b7dec423ba7aaff824d950abc4c6abd83
+``txpc_pins.csv``               1e8e4fc12dd6daf2f6d02b408771d5bb5a32b310da69fb42a8e0c3aca9db3a16
+``txpc_shift_FF.sdc``           409f3964fc9769c8ef26a885d51cf5443ba2ad1637e5a4f7db20502aefef41d3
+``txpc_shift_SS.sdc``           7b095d149282ca2533c1a37ceb6ade42feedae7f122f041e46d4b66fdb79a999
+``txpc_shift_TT.sdc``           d00cc77463853b296b2f2cb6c8ca27c2be6c95d630c35bf93a19c81b942e70fb
+``txpc_spares.csv``             4d0937780ca4b39ef03f6717b3a65666d096b1b7e30330d8b03e0922e0f088cc
+==============================  ================================================================
 
 What was not checked
 --------------------
@@ -276,8 +301,6 @@ What was not checked
   of its own, so overflow after repair is known only from the clean
   detailed route (review D4). The density bins measure cell area, not
   routing demand.
-- 1.1's layout was measured in r20 from a build whose stages were up to
-  date, not from an empty folder.
 - The SRAMs have typical-only timing views, used at every corner with a 10%
   derate, so every path into or out of them and their minimum period are
   estimates, the thinnest being 14.8 ps of hold at FF
@@ -309,6 +332,3 @@ What was not checked
   constraints at SS (``compact-check-handoff-sdc``).
 - REVISION reads ``0x0102`` in 1.2.2, 1.3 and 1.4, so software cannot tell
   the three products apart by it.
-- That releases 1.2.2 and 1.3 still rebuild byte for byte from HEAD with
-  the derivative's files in the tree has not been checked. The release run
-  will check it (review C4, D3).

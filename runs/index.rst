@@ -31,6 +31,7 @@ r19  release 1.3 (b238062)     make signoff    +31.5    0.0        +12.5    0   
 r20  1.4 trial (75bb357)       final           +41.4    0.0        +11.2    0         0      10,637.1     ``r20_compact_trial``
 r21  1.4 floorplan (e4f8e9f)   final           +36.9    0.0        +13.6    0         0      10,637.1     ``r21_compact_floorplan``
 r22  1.4 sign-off (64c8fb1)    sign-off PASS   +41.4    0.0        +13.3    0         0      10,637.1     ``r22_compact_signoff``
+r23  release 1.4 (fac9e55)     make signoff    +41.4    0.0        +13.3    0         0      10,637.1     ``r23_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -56,4 +57,6 @@ r20 to r22 are the compact derivative of release 1.4 at 888.9 ps. r20 and
 r21 give the layout timer's final figures, since r20 was only signed off
 without committed views and r21's layout is the one that r22 signed off.
 The experiments between them (``build/exp_e1`` to ``e4``) stopped at
-global route and are in r21's record.
+global route and are in r21's record. r23 is the release run of 1.4: it
+signed off the three products' six levels (112 passed, 0 failed), and its
+row gives the derivative's block.

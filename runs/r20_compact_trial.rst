@@ -156,7 +156,10 @@ What it means for the floorplan
 Not checked
 -----------
 
-- 1.1 was not rebuilt from an empty folder, as said above.
+- 1.1 was not rebuilt from an empty folder for this record, as said
+  above. The release run r23 later rebuilt it from an empty folder, and
+  its placed, legalized, globally routed and final DEFs equal the ones
+  measured here byte for byte.
 - No congestion map was read. The logs give no place for the overflow of
   the first routes, and neither run wrote a congestion report file. The
   route after timing repair is incremental and prints no overflow of its

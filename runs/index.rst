@@ -60,3 +60,5 @@ The experiments between them (``build/exp_e1`` to ``e4``) stopped at
 global route and are in r21's record. r23 is the release run of 1.4: it
 signed off the three products' six levels (112 passed, 0 failed), and its
 row gives the derivative's block.
+r24 is the power check alone on a rebuild of release 1.4, the start of
+the low-power revision. It reached no new stage, so it has no row.

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -8,17 +9,28 @@ TIGHTEST = re.compile(r"GRT-9011\] Tightest area \(([\d.]+), ([\d.]+)\) \(([\d.]
 
 
 def fail(message):
-    print(f"FAIL {message}")
+    print(f"FAIL {message}", file=sys.__stdout__)
     sys.exit(1)
 
 
 def main():
-    if len(sys.argv) != 2:
-        fail("usage: route_congestion.py BUILD/logs/global_route.log")
-    path = sys.argv[1]
+    # With --figure NAME only that figure's value is printed, for a flow
+    # script that passes the router's messages on standard input (-).
+    arguments = sys.argv[1:]
+    wanted = None
+    if arguments[:1] == ["--figure"] and len(arguments) == 3:
+        wanted = arguments[1]
+        arguments = arguments[2:]
+        sys.stdout = open(os.devnull, "w")
+    if len(arguments) != 1:
+        fail("usage: route_congestion.py [--figure NAME] BUILD/logs/global_route.log|-")
+    path = arguments[0]
     try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
+        if path == "-":
+            lines = sys.stdin.read().splitlines()
+        else:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
     except (OSError, UnicodeDecodeError) as error:
         fail(f"cannot read {path}: {error}")
 
@@ -41,12 +53,18 @@ def main():
         reroute = 0 if first else reroute + 1
         label = "first routes" if first else f"reroute {reroute}"
         print(f"{label:<16}{tracks:>8}{edges:>8}{short:>8}")
-    first = next((entry for entry in passes if entry[0]), passes[0])
+    first = next((entry for entry in passes if entry[0]), None)
     last = passes[-1]
-    figures = [
-        ("overflow_first_tracks", first[1]),
-        ("overflow_first_edges", first[2]),
-        ("overflow_first_short_edges", first[3]),
+    figures = []
+    if first is None:
+        print("no overflow of the first routes in the log")
+    else:
+        figures += [
+            ("overflow_first_tracks", first[1]),
+            ("overflow_first_edges", first[2]),
+            ("overflow_first_short_edges", first[3]),
+        ]
+    figures += [
         ("overflow_last_tracks", last[1]),
         ("overflow_last_edges", last[2]),
         ("overflow_passes", len(passes)),
@@ -87,6 +105,12 @@ def main():
         figures += [("tightest_area_pct", fill), ("die_above_100_pct", above)]
     print()
 
+    if wanted is not None:
+        values = dict(figures)
+        if wanted not in values:
+            fail(f"{path}: no figure {wanted}")
+        print(values[wanted], file=sys.__stdout__)
+        return
     for name, value in figures:
         print(f"FIGURE {name} {value}")
 

@@ -16,7 +16,9 @@ set_routing_layers -signal $signal_layers -clock $cts_trunk_layers
 foreach {layer adjustment} $route_layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+utl::teeStringBegin
 global_route -congestion_report_file $build_dir/congestion.rpt -verbose
+set route_messages [utl::teeStringEnd]
 estimate_parasitics -global_routing
 write_figures global_route_first
 
@@ -40,7 +42,31 @@ if {$antenna_violations > 0} {
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $build_dir/global_route_timing.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 >> $build_dir/global_route_timing.rpt
-write_figures global_route [list "overflow 0"]
+
+# OVERFLOW
+# The total is summed by layer over the gcell grid that the router leaves in
+# the database. Only the router's messages hold the overflow of its first
+# routes, and the reader of their text lives with the tool's files.
+set grid [[ord::get_db_block] getGCellGrid]
+if {$grid eq "NULL"} {
+  error "no gcell grid in the database after global route"
+}
+set columns [llength [$grid getGridX]]
+set rows [llength [$grid getGridY]]
+set overflow 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} continue
+  for {set x 0} {$x < $columns} {incr x} {
+    for {set y 0} {$y < $rows} {incr y} {
+      set excess [expr {[$grid getUsage $layer $x $y] - [$grid getCapacity $layer $x $y]}]
+      if {$excess > 0} {
+        set overflow [expr {$overflow + $excess}]
+      }
+    }
+  }
+}
+set first_overflow [exec python3 tools/route_congestion.py --figure overflow_first_tracks - << $route_messages]
+write_figures global_route [list [format "overflow %.0f" $overflow] "overflow_first_routes $first_overflow"]
 
 write_db $build_dir/global_route.odb
 write_def $build_dir/global_route.def

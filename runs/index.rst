@@ -40,6 +40,15 @@ r05's the flow's final report. r07 is the column: its slack covers the
 column's own paths (the copies are timed by their views), and its area is
 the frame's cells. Overflow is at global route, DRC the
 router's check and the kit deck's markers beyond those of stock blocks.
+Up to r23 the global route stage wrote a fixed ``overflow 0`` to its
+figures, so the overflow of every row from r04 to r12 and from r18 to r23
+rested on that fixed figure and on the router's log, not on a figure the
+stage measured. From release 1.5 the stage sums usage over capacity on the
+router's gcell grid by routing layer and also writes the first routes'
+overflow. Rebuilt with it, the routed layouts of 1.1, 1.3 and 1.4 have
+overflow 0, with 2,380, 2,956 and 1,814 tracks over after the first routes
+(outputs equal byte for byte before and after the change, GDS by strmcmp;
+the column and ECO levels were not compared).
 r13 is the metal-only change of release 1.2 on r12's layout, routed
 incrementally, so it has no global route of its own. r15 is release 1.1's
 column kept unchanged with the block of 1.2, so its figures are the

@@ -2,7 +2,8 @@ SYNTHESIS_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 
 # SYNTHESIS
-SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth.tcl
+SYNTH_SCRIPT ?= tools/synth.tcl
+SYNTHESIS = $(SYNTHESIS_TOOL) $(SYNTH_SCRIPT)
 
 # LAYOUT
 # Every stage gets the pinned thread count, so reruns place alike.

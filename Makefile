@@ -63,8 +63,8 @@ stage_script = $(or $(STAGE_SCRIPT_$(1)),flow/$(1).tcl)
 run_tcl = $(if $(FLOW_WRAPPER),FLOW_SCRIPT=$(2) FLOW_OVERLAY=$(FLOW_OVERLAY) COLUMN_FLOW_OVERLAY=$(COLUMN_FLOW_OVERLAY) $(1) $(FLOW_WRAPPER),$(1) $(2))
 
 # SYNTHESIS
-$(B)/synth.sum: $(RTL_SOURCES) tools/synth.tcl $(SDC_FILE) Makefile FORCE
-	$(call stamp,$(RTL_SOURCES) tools/synth.tcl $(SDC_FILE),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
+$(B)/synth.sum: $(RTL_SOURCES) $(SYNTH_SCRIPT) $(SDC_FILE) Makefile FORCE
+	$(call stamp,$(RTL_SOURCES) $(SYNTH_SCRIPT) $(SDC_FILE),$(SYNTH_LIBS) $(SYNTH_DONT_USE) $(SYNTH_CLOCK_GATE))
 
 $(B)/synth.v: $(B)/synth.sum
 	@mkdir -p $(B)/logs
@@ -863,3 +863,6 @@ include grade/grade.mk
 
 # RELEASE 1.4
 include compact/compact.mk
+
+include lowpower/breakdown.mk
+include lowpower/congestion.mk

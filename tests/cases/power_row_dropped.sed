@@ -1,0 +1,1 @@
+/^u_gate_fir\.u_icg\t/d

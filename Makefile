@@ -749,12 +749,12 @@ flat-timing-spoiled:
 
 # SIGN-OFF
 # Release 1.1 is built to GDS at both levels, the change of release 1.2 is
-# made on it, and the speed grade of release 1.3 and the compact derivative
-# of release 1.4 are laid out at both levels. The levels of 1.2, 1.3 and 1.4
-# are judged by the sign-off command and then by the own checks, each step
-# running even when an earlier one failed. The lists of 1.2 stand in
-# eco/signoff.mk, those of 1.3 in grade/grade.mk and those of 1.4 in
-# compact/checks.mk.
+# made on it, and the speed grade of release 1.3, the compact derivative of
+# release 1.4 and its low-power revision of release 1.5 are laid out at both
+# levels. The levels of 1.2 to 1.5 are judged by the sign-off command and
+# then by the own checks, each step running even when an earlier one failed.
+# The lists of 1.2 stand in eco/signoff.mk, those of 1.3 in grade/grade.mk,
+# those of 1.4 in compact/checks.mk and those of 1.5 in lowpower/checks.mk.
 # SIGNOFF_CHECKS are the own checks of 1.1, which its hand-off gathers.
 .PHONY: signoff
 SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power check-views check-lef check-spares check-floorplan \
@@ -763,9 +763,10 @@ SIGNOFF_CHECKS := check-reset check-scan check-slvt check-clock check-power chec
 
 # The recipe does not name the MAKE variable, so that make -n only prints it.
 signoff:
-	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS) $(GRADE_SIGNOFF_BUILDS) $(COMPACT_SIGNOFF_BUILDS)" \
-	  SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS) $(GRADE_SIGNOFF_LEVELS) $(COMPACT_SIGNOFF_LEVELS)" \
-	  SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS) $(GRADE_SIGNOFF_CHECKS) $(COMPACT_SIGNOFF_CHECKS)" SIGNOFF_GATES="$(ECO_SIGNOFF_GATES)" \
+	@SIGNOFF_BUILDS="$(ECO_SIGNOFF_BUILDS) $(GRADE_SIGNOFF_BUILDS) $(COMPACT_SIGNOFF_BUILDS) $(LP_SIGNOFF_BUILDS)" \
+	  SIGNOFF_LEVELS="$(ECO_SIGNOFF_LEVELS) $(GRADE_SIGNOFF_LEVELS) $(COMPACT_SIGNOFF_LEVELS) $(LP_SIGNOFF_LEVELS)" \
+	  SIGNOFF_CHECKS="$(ECO_SIGNOFF_CHECKS) $(GRADE_SIGNOFF_CHECKS) $(COMPACT_SIGNOFF_CHECKS) $(LP_SIGNOFF_CHECKS)" \
+	  SIGNOFF_GATES="$(ECO_SIGNOFF_GATES)" \
 	  SIGNOFF_HANDOFF=release-handoff SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff.sh
 
 # Every hand-off is gathered, each only with SIGNOFF PASS at its levels.
@@ -775,6 +776,7 @@ release-handoff:
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
 	$(MAKE) --no-print-directory grade-handoff || status=1; \
 	$(MAKE) --no-print-directory compact-handoff || status=1; \
+	$(MAKE) --no-print-directory lp-handoff || status=1; \
 	exit $$status
 
 # HAND-OFF
@@ -866,3 +868,5 @@ include compact/compact.mk
 
 include lowpower/breakdown.mk
 include lowpower/congestion.mk
+include lowpower/lowpower.mk
+include lowpower/stage_power.mk

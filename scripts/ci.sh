@@ -55,6 +55,13 @@ step signoff_column_1250 signoff run signoff/txpc_column_1250.toml --only lock,d
 step signoff_txpc_compact signoff run signoff/txpc_compact.toml --only lock,design,bench,coverage -j 8 --out "$ci_dir/so_txpc_compact"
 step signoff_column_compact signoff run signoff/txpc_column_compact.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column_compact"
 
+# RELEASE 1.5
+# The low-power revision's design files and benches on 1.4's tree
+step lp_sources $make_command lp-design-sources lp-design-sources-spoiled lp-abstract-spoiled
+step signoff_txpc_compact_lp signoff run signoff/txpc_compact_lp.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_compact_lp"
+step signoff_column_compact_lp signoff run signoff/txpc_column_compact_lp.toml --only lock,design,bench -j 8 \
+  --out "$ci_dir/so_txpc_column_compact_lp"
+
 # FLOW
 step flow $make_command ci-flow
 step equiv $make_command equiv
@@ -65,6 +72,9 @@ step grade_early $make_command grade-column-synth grade-early
 step compact_flow $make_command compact-ci-flow compact-check-floorplan compact-check-floorplan-spoiled
 step compact_equiv $make_command compact-equiv
 step compact_early $make_command compact-column-synth compact-early
+step lp_flow $make_command lp-ci-flow lp-check-floorplan lp-check-floorplan-spoiled
+step lp_equiv $make_command lp-equiv
+step lp_early $make_command lp-column-synth lp-early
 
 # SUMMARY
 echo

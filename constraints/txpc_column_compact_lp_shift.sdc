@@ -1,0 +1,71 @@
+# CLOCKS
+create_clock -name clk -period 5000.0 [get_ports clk]
+create_clock -name pclk -period 5000.0 [get_ports pclk]
+
+# PORT CLOCKS
+# Every register of the column sits inside a copy, so the port budgets count
+# from virtual clocks whose source latency is the copies' mean register
+# arrival, as the flat timing run of the routed column measures it at each
+# corner (clk through the column's trunk and a copy's tree, pclk likewise).
+# The layout flow has no corner role and takes the slow figures.
+set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
+set core_register_arrival [dict get {slow 273.6 typical 209.0 fast 173.2} $corner_role]
+set apb_register_arrival [dict get {slow 173.5 typical 136.7 fast 116.9} $corner_role]
+create_clock -name clk_virtual -period 5000.0
+create_clock -name pclk_virtual -period 5000.0
+set_clock_latency -source $core_register_arrival [get_clocks clk_virtual]
+set_clock_latency -source $apb_register_arrival [get_clocks pclk_virtual]
+
+set_clock_uncertainty -setup 27 [get_clocks {clk pclk clk_virtual pclk_virtual}]
+set_clock_uncertainty -hold 8 [get_clocks {clk pclk clk_virtual pclk_virtual}]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# SCAN ENABLE
+# Shift mode holds scan enable high in every copy.
+set_case_analysis 1 [get_ports s_scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10.0 [all_outputs]
+
+# RESETS
+# Both resets are asynchronous and pass through the copies' feedthroughs to
+# each copy's own synchronizer. The copies' views have no check on the reset
+# pins, so the bound ends at those pins. At 600 ps the top copy sees a reset
+# edge within one core period of the column's pin.
+set_max_delay 600 -from [get_ports s_rst_n] -to [get_pins {*u_txpc/s_rst_n}]
+set_max_delay 600 -from [get_ports s_presetn] -to [get_pins {*u_txpc/s_presetn}]
+
+# SCAN CHAINS
+set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
+set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
+set_input_delay -clock clk_virtual -max 2500 $core_scan_in
+set_input_delay -clock clk_virtual -min 0 $core_scan_in
+set_output_delay -clock clk_virtual -max 2500 $core_scan_out
+set_output_delay -clock clk_virtual -min 0 $core_scan_out
+set_input_delay -clock pclk_virtual -max 2500 [get_ports {s_scan_in[8]}]
+set_input_delay -clock pclk_virtual -min 0 [get_ports {s_scan_in[8]}]
+set_output_delay -clock pclk_virtual -max 2500 [get_ports {n_scan_out[8]}]
+set_output_delay -clock pclk_virtual -min 0 [get_ports {n_scan_out[8]}]
+
+# CORE CLOCK PORTS
+set core_inputs [get_ports {in?_data[*] in?_valid out?_ready s_slot_strobe s_time_base[*]}]
+set core_outputs [get_ports {in?_ready out?_data[*] out?_valid}]
+set_input_delay -clock clk_virtual -max 2500 $core_inputs
+set_input_delay -clock clk_virtual -min 0 $core_inputs
+set_output_delay -clock clk_virtual -max 2500 $core_outputs
+set_output_delay -clock clk_virtual -min 0 $core_outputs
+
+# APB PORTS
+set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]
+set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]
+set_input_delay -clock pclk_virtual -max 2500 $apb_inputs
+set_input_delay -clock pclk_virtual -min 0 $apb_inputs
+set_output_delay -clock pclk_virtual -max 2500 $apb_outputs
+set_output_delay -clock pclk_virtual -min 0 $apb_outputs

@@ -1,0 +1,95 @@
+# RELEASE 1.5, LOW-POWER REVISION OF THE COMPACT DERIVATIVE
+# A drop-in for release 1.4 with the same function, outline, floorplan, pins
+# and column frame. Its RTL is 1.3's tree with lowpower/rtl.patch on top, and
+# its synthesis script and the settings read after the derivative's are its
+# own, so its sub-make is 1.4's with the revision's folders and files given
+# after 1.4's, where the later assignment wins.
+.PHONY: lp-synth lp-layout lp-column-layout lp-views lp-update-views lp-global-route
+LP := compact_lp
+LPB := build/$(DESIGN)_$(LP)
+LPC := build/$(COLUMN)_$(LP)
+LP_CK := build/checks_$(LP)
+LP_DESIGN_FILE := designs/$(DESIGN)_$(LP).json
+LP_SIGNOFF_LEVELS := $(DESIGN)_$(LP) $(COLUMN)_$(LP)
+
+# The rules below are left out of the revision's own sub-makes.
+ifneq ($(B),$(LPB))
+
+# PATCHED TREE
+# The tree rule of release 1.2, in its own folder and with one patch more
+# than the speed grade's
+LP_DIR := build/lowpower
+LP_TREE := $(LP_DIR)/tree
+LP_PATCHES := $(GRADE_PATCHES) lowpower/rtl.patch
+
+.PHONY: lp-tree
+lp-tree:
+	@$(MAKE) --no-print-directory ECO_DIR=$(LP_DIR) ECO_PATCHES="$(LP_PATCHES)" $(LP_DIR)/tree.done
+
+# SOURCES
+# designs/txpc_compact_lp.json and designs/txpc_column_compact_lp.json list
+# the same files, so a change here is made there too.
+LP_RTL_SOURCES ?= $(patsubst rtl/%,$(LP_TREE)/rtl/%,$(RTL_SOURCES))
+LP_COLUMN_SOURCES ?= $(patsubst rtl/%,$(LP_TREE)/rtl/%,$(COLUMN_SOURCES))
+
+LP_SETTINGS ?= lowpower/settings.tcl
+LP_SYNTH_SCRIPT ?= tools/synth_power.tcl
+
+# SUB-MAKE
+LP_MAKE = $(COMPACT_MAKE) BUILD_DIR=$(LPB) RTL_SOURCES="$(LP_RTL_SOURCES)" \
+  COLUMN_DIR=$(LPC) COLUMN_BUILD_DIR=$(LPC) COLUMN_BLOCK_DIR=$(LPB) COLUMN_SOURCES="$(LP_COLUMN_SOURCES)" \
+  COLUMN_SDC=constraints/$(COLUMN)_$(LP)_func.sdc COLUMN_CONSTRAINTS=constraints/$(COLUMN)_$(LP) \
+  CK=$(LP_CK) CHECK_DESIGN=$(LP_DESIGN_FILE) ECO_DESIGN_FILE=$(LP_DESIGN_FILE) EARLY_LEVELS="$(LP_SIGNOFF_LEVELS)" \
+  SYNTH_SCRIPT=$(LP_SYNTH_SCRIPT) FLOW_OVERLAY=$(LP_SETTINGS) \
+  CHECK_BENCH=$(LP_TREE)/tb/txpc_tb.sv CHECK_BENCH_CASES=$(LP_TREE)/tests/cases ECO_DIR=$(LP_DIR) ECO_PATCHES="$(LP_PATCHES)"
+
+lp-synth: lp-tree
+	@$(LP_MAKE) synth
+
+lp-layout: lp-tree
+	@$(LP_MAKE) layout
+
+lp-column-layout: lp-tree
+	@$(LP_MAKE) column-synth column-layout
+
+lp-views: lp-tree
+	@$(LP_MAKE) views
+
+# Placement and global route, where the revision's settings are judged
+lp-global-route: lp-tree
+	@$(LP_MAKE) $(LPB)/global_route.odb
+
+# PICTURES
+.PHONY: lp-picture lp-congestion-map
+lp-picture: doc/$(DESIGN)_$(LP)_layout.png
+doc/$(DESIGN)_$(LP)_layout.png: $(LPB)/final.def flow/picture.py
+	BUILD_DIR=$(LPB) QT_QPA_PLATFORM=offscreen python3 flow/picture.py $(LPB)/final.def $@
+
+# The map is named after the build folder, doc/txpc_compact_lp_congestion.png.
+lp-congestion-map:
+	@$(MAKE) --no-print-directory congestion-map B=$(LPB)
+
+# BUMPS OF THE COLUMN
+# The column's frame and grid are 1.4's, so its feed points are written by
+# 1.4's script into the revision's configuration.
+.PHONY: lp-column-bumps
+lp-column-bumps: $(LPC)/pdn.def compact/column_bumps.py flow/column_bumps.py
+	python3 compact/column_bumps.py $(LPC)/pdn.def signoff/$(COLUMN)_$(LP).toml
+	sed -i 's/(make compact-column-bumps)/(make lp-column-bumps)/' signoff/$(COLUMN)_$(LP).toml
+
+# POWER BREAKDOWN
+# Groups, units and quiet registers of the block's sign-off run, as make
+# signoff leaves its folder
+.PHONY: lp-power-breakdown lp-power-breakdown-spoiled
+LP_POWER_DIR := build/signoff/$(DESIGN)_$(LP)
+
+lp-power-breakdown lp-power-breakdown-spoiled: lp-%:
+	@$(MAKE) --no-print-directory $* B=$(LPB) POWER_SIGNOFF_DIR=$(LP_POWER_DIR)
+
+# OWN CHECKS OF THE REVISION
+include lowpower/checks.mk
+
+lp-%: lp-tree
+	@$(LP_MAKE) $*
+
+endif

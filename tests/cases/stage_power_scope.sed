@@ -1,0 +1,1 @@
+s/^(INSTANCE dut$/(INSTANCE core/

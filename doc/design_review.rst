@@ -843,3 +843,162 @@ The derivative's RTL is release 1.3's tree unchanged, so no proof between
 trees was needed. Its synthesized and placed netlists are proved equal to
 that tree (``make compact-equiv`` and sign-off's ``rtl`` check), with scan
 held off, the scan outputs left out and registers not paired one to one.
+
+Review of release 1.5
+---------------------
+
+Release 1.5 is a low-power revision of the compact derivative: a tenth off
+its cells' power on the workload, as a drop-in for release 1.4. Its plan is
+the subsection "Low-power revision" of the specification. A review of the
+job, given the requirements, the job, the revision's limits beside 1.4's
+and the project's documents, found P1 to P8 before the work started, and
+the job and the limits were fixed then. We held our own review of the
+written plan as before: one reviewer with no part in it, given the
+requirements, the job, both sets of limits, the plan and the files and
+build outputs behind it, worked cases through it and reported R-L1 to
+R-L8. The reviewer also traced ``lowpower/rtl.patch`` cycle by cycle
+against the SRAM model for reads of one bank and of different banks back
+to back, a write after a read and a core reset at each step of a read,
+and found no functional fault. The work itself added D5.
+
+Figures come from run r25 (``runs/r25_lowpower_trials.rst``) and run r26
+(``runs/r26_lowpower_signoff.rst``) unless the row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A goal on total power alone can be met with the cells barely
+       touched: a clock gate on the skid bank, which the workload never
+       enables, takes 3.03 mW off, 92% of the 3.29 mW asked.
+     - serious
+     - The limits bind the cells on their own (``cell_power_mw`` at most
+       29.42 mW) beside the copy (56.12 mW). The revision adds no SRAM
+       clock gate, and the plan gives the reason.
+     - sign-off goals ``cell_power_mw`` 28.82 and ``power_mw`` 55.52 mW
+       (r26)
+   * - P2
+     - The power mode, workload and window stood in the project's own
+       configuration, so a window moved to the idle figures would pass.
+     - serious
+     - The locked limits fix mode, run and window, and the workload's data
+       set is locked with the bench. The revision's configurations set none
+       of them.
+     - ``signoff lock``; sign-off power at both levels (r26), counted from
+       2,287.84 to 5,902.52 ns as for 1.4
+   * - P3
+     - A byte-equal LEF forbids a threshold change that empties a class,
+       since the abstract carries an obstruction on each implant layer.
+     - serious
+     - The revision's LEF equals 1.4's in size, pins and obstructions of
+       M1 to M7, and its pin file equals 1.4's byte for byte; other
+       obstructions are listed.
+     - ``lp-pin-order`` and ``lp-abstract-spoiled`` (r26: the LEF is byte
+       equal to 1.4's, SLVT 3.69% keeps its obstructions)
+   * - P4
+     - The column's bench prints no load window.
+     - minor
+     - The column measures its whole workload run, as 1.4's does.
+     - sign-off power of ``txpc_column_compact_lp``, 222.29 mW (r26)
+   * - P5
+     - A column bound of 224.6 mW left 14 uW over four copies at their
+       bound.
+     - minor
+     - 224.8 mW.
+     - sign-off goal of the column (r26)
+   * - P6
+     - The fallback asked both for nothing pending and for every own check
+       passing, which cannot hold if the missed target is an own check.
+     - minor
+     - Both except the listed rows.
+     - not needed: no target missed (r26)
+   * - P7
+     - Measuring the overflow edits a 1.1 flow file.
+     - minor
+     - That change alone is allowed, guarded by the rebuilds of 1.2.2, 1.3
+       and 1.4.
+     - 1.1, 1.3 and 1.4 rebuilt with equal routed outputs (``runs/index.rst``);
+       the release run's rebuilds
+   * - P8
+     - A gate on an SRAM clock adds insertion that no check judges, beside
+       14.8 ps of SRAM-input hold at FF on typical-only views.
+     - minor
+     - No gate is added on an SRAM clock. The SRAM-input hold at FF is
+       reported all the same.
+     - ``lp-integration-figures``: SRAM hold at FF +17.0 ps (r26)
+   * - R-L1
+     - The plan said the proof covered the whole netlist. The patched RTL
+       had no proof of its own yet, none against 1.3's tree, and sign-off's
+       rtl check rests 427 of 29,605 points on random cycles once the
+       dropped registers stand under ``[[retimed]]``.
+     - serious
+     - ``make lp-equiv`` proves the placed netlist equal to the revision's
+       RTL and is among the revision's sign-off checks. ``make
+       lp-equiv-grade`` tries the proof against 1.3's tree. The plan and
+       the configuration say what each covers, and the benches cover the
+       patch.
+     - ``lp-equiv`` exit 0 and ``lp-equiv-grade`` (r26); sign-off bench,
+       gatesim and coverage on the patched tree
+   * - R-L2
+     - The plan gave the layout timer's 31.8 ps of skew. The copy's own
+       check reads 57.5 ps against its 60 ps, the latest register behind
+       a new gate of the read registers, and the column's check had not
+       run on the final block.
+     - serious
+     - The cost table gives both checks' figures. The layout is kept: both
+       limits hold, and a tighter tree would move the power measured.
+       The copy's skew margin of 2.5 ps is listed as open.
+     - ``lp-check-clock`` 240.5 / 57.5 ps, ``lp-check-column-clock``
+       305.7 / 65.6 ps (r26)
+   * - R-L3
+     - 0.30 mW of the result came from one layout with no means behind it,
+       half the margin.
+     - minor
+     - The plan names it as layout spread, and the budget keeps 0.28 mW
+       for it. No second seed was run.
+     - sign-off power of the release run
+   * - R-L4
+     - The plan named only 8.3 ps of later clock. Scan chains shrink and
+       five change sense, OUTPUT_STALL moves to flop 818 of chain 5, and the
+       hand-off SDC moves by about 9 ps.
+     - serious
+     - The integration notes list each change that a chip must make.
+     - ``lp-integration-figures`` and the views beside 1.4's (r26)
+   * - R-L5
+     - The router's first routes overflow 3,036 tracks against 1.4's
+       1,814, which the plan left out.
+     - minor
+     - The cost table gives both, and the map is read in r26.
+     - ``make lp-congestion-map``; global route overflow 0 (r26)
+   * - R-L6
+     - The rule for chain ends is a list of names, and CI runs no
+       four-state check of the stitched netlist.
+     - minor
+     - None in the flow. The four-state checks on the final netlist
+       (``lp-check-reset-final``, the workload run of ``lp-check-power``)
+       run in ``make signoff``. Listed as open.
+     - r26's checks
+   * - R-L7
+     - The REVISION tie partners are not at 1.4's places (up to 5.4 um).
+     - minor
+     - They follow placement; the release notes list the change.
+     - ``lp-check-revision-metal`` moves all loads (r26)
+   * - R-L8
+     - The added insertion was given as about 10, about 20 and 21.2 ps.
+     - minor
+     - The plan gives 21 ps against trial E1 and 10.6 ps against 1.4.
+     - r25, r26
+   * - D5
+     - ``lp-check-floorplan`` read a ``placed.def`` left from an earlier
+       build, because the checks' sub-make takes ``detail_place.odb`` as
+       it stands, so make never wrote it again.
+     - minor
+     - Only in a build folder reused across synthesis changes; a clean
+       build writes it. The stale file was removed and the check passed.
+     - ``lp-check-floorplan`` (r26); the release run starts empty

@@ -1144,6 +1144,70 @@ Registers and software
   16.7 um of a spare of each kind, closer than in 1.1
   (``compact-check-spares``). The list is ``views/compact/txpc_spares.csv``.
 
+Release 1.5, low-power revision
+-------------------------------
+
+Release 1.5 is the compact derivative with less power on the workload, as
+``txpc_compact_lp`` and the column ``txpc_column_compact_lp``
+(``doc/release_1.5.rst``). It takes 1.4's place with no change to the
+chip's floorplan: the outline, pins, pin order, abstract, column frame,
+grid, bumps, register map, REVISION ``0x0102`` and the ``clk``-domain
+cycle counts at the ports are 1.4's. The revision's pin-order file is
+byte-equal to ``views/compact/txpc_pins.csv``, and its LEF equals
+``views/compact/txpc.lef`` in size, pins and the obstructions of M1 to M7
+(``lp-pin-order``). The figures below come from run r26. A chip that takes
+1.5 in place of 1.4 must change the following.
+
+- **Column clock.** The copies' registers see ``clk`` later. The column's
+  mean register arrival is 273.6, 209.0 and 173.2 ps at SS, TT and FF,
+  against 265.3, 205.7 and 173.6 ps, and ``pclk``'s 173.5, 136.7 and
+  116.9 ps, against 171.4, 135.9 and 117.1 ps
+  (``constraints/txpc_column_compact_lp_*.sdc``, ``lp-flat-timing``). A
+  chip that keeps 1.4's balance loses 8.3 ps at SS on every path into or
+  out of the column's ``clk`` registers, or moves its column tap by that
+  much. The column's insertion stays within 350 ps (``lp-check-column-clock``).
+- **Copy timing views.** The copy's hand-off SDC and Liberty move with the
+  clock: at SS the late ``clk`` arrival at the registers is 228.03 ps
+  against 219.06 ps and the early one 196.76 ps against 189.07 ps, so for
+  example ``in_data`` is timed with an input delay of 628.03 ps in place of
+  619.06 ps. A chip that times a lone copy must take ``views/compact_lp/``.
+- **Scan.** The revision has 1,483 registers fewer, so every chain is
+  shorter and five change the sense in which they shift out. OUTPUT_STALL
+  is flop 818 of 1,086 on chain 5. A test program written for 1.4 does not
+  fit 1.5.
+
+- **Power.** A copy draws 55.52 mW on the workload at TT, 28.82 mW of it
+  in cells, against 59.39 and 32.69 mW, and the idle cells draw 3.05% of
+  the load (``lp-check-power``). The column's grid and bumps are 1.4's.
+- **Spare cells and REVISION.** The 480 spare cells keep 1.4's places. The
+  16 REVISION tie partners follow the placement and lie up to 5.4 um from
+  1.4's, so ``views/compact_lp/txpc_spares.csv`` differs from 1.4's list
+  in those 16 rows alone. A change of REVISION by metal must take the
+  revision's list (``lp-check-revision-metal``).
+
+The revision's scan chains:
+
+=====  ======  ===============  ====================  ================  =====================
+chain  clock   flops per copy   inverters per copy    copy's output     flops in the column
+=====  ======  ===============  ====================  ================  =====================
+0      clk     1,085            4                     inverted          4,340
+1      clk     1,086            6                     true              4,344
+2      clk     1,085            8                     inverted          4,340
+3      clk     1,086            8                     true              4,344
+4      clk     1,085            8                     inverted          4,340
+5      clk     1,086            10                    true              4,344
+6      clk     1,085            4                     inverted          4,340
+7      clk     1,086            10                    true              4,344
+8      pclk    200              2                     true              800
+=====  ======  ===============  ====================  ================  =====================
+
+The copy's output sense follows the parity of flops and inverters
+(``lp-integration-figures``). Every chain of the column still shifts out
+uninverted, and the column's shift simulation passes 128 bits through
+each (``lp-check-column-scan``).
+
+Everything else is as for 1.4 in the section above.
+
 Runs behind the figures
 -----------------------
 
@@ -1207,4 +1271,10 @@ r22 (release 1.4)       ``signoff run`` with ``--record`` on        ``runs/r22_c
                         the layout of r21                           ``build/txpc_column_compact/flat/``
 r23 (release 1.4)       ``make signoff SIGNOFF_FLAGS=--release``    ``runs/r23_release.rst``
                         from a clean checkout of fac9e55
+r25 (release 1.5)       trials of the low-power means, each laid    ``runs/r25_lowpower_trials.rst``,
+                        out and measured by sign-off's power check  ``build/exp_lp1`` to ``exp_lp8``
+r26 (release 1.5)       ``signoff run`` with ``--record`` on        ``runs/r26_lowpower_signoff.rst``,
+                        ``signoff/txpc_compact_lp.toml`` and        ``build/signoff/txpc_compact_lp/``,
+                        ``signoff/txpc_column_compact_lp.toml``,    ``build/signoff/txpc_column_compact_lp/``,
+                        then every ``make lp-`` check               ``build/checks_compact_lp/``
 ======================  ==========================================  ==================================================

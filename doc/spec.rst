@@ -1037,3 +1037,170 @@ needed a track pattern for each copy.
   both modes at SS, TT and FF.
 - Resets. Four feedthroughs take at most 4 x 150 = 600 ps, within one
   period. r21's slower one, 96.8 ps, gives 387 ps through the column.
+
+Low-power revision
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is the compact derivative with a tenth less cell power on the
+workload. It drops into 1.4's place: the same function, register map,
+``clk``-domain cycle counts at the ports, REVISION 0x0102, clock, outline,
+pins and column frame. Its levels are ``txpc_compact_lp`` and
+``txpc_column_compact_lp``, with 1.4's limits and two goals more
+(``signoff/txpc_compact_lp.limits.toml``): the cells, as the sum of
+sign-off's clock, sequential and combinational power, at most 29.42 mW, and
+the copy at most 56.12 mW (224.8 mW for the column).
+
+Power is sign-off's measure and no other: TT, func mode, the locked bench's
+``workload`` run from ``load_start_ns`` to ``load_end_ns`` (2,287.8 to
+5,902.5 ns), activity from a run without cell delays, and each SRAM at
+1.8 mW on top of its typical-only view. The SRAM figures are estimates for
+that reason. ``make power-breakdown`` splits one run of sign-off's power
+check by group, clock cell and unit, and its groups must add up to
+sign-off's within 0.5%.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+Groups of 1.2.2's layout, 1.4 (run r24) and the revision (run r26), in mW.
+The clock gates are in sign-off's clock group, and register clock pins are
+read from the cells' Liberty tables on the clock pin:
+
+=================================  ======  ======  =========
+group                              1.2.2   1.4     revision
+=================================  ======  ======  =========
+clock buffers and clock gates      6.843   6.847   5.735
+register clock pins                10.763  10.771  8.468
+register data and scan             5.808   5.807   5.538
+combinational logic                9.485   9.261   9.079
+cells (``cell_power_mw``)          32.899  32.686  28.820
+SRAM views                         15.903  15.903  15.903
+SRAM fixed share (6 x 1.8 mW)      10.800  10.800  10.800
+copy (``power_mw``)                59.602  59.389  55.523
+=================================  ======  ======  =========
+
+The denser floorplan of 1.4 saved 0.21 mW of wire switching in the logic
+and nothing in the clock group. In 1.4, 8,537 of the 10,435 registers are
+clocked on every cycle of the window, and a register's clock pin alone
+draws about 1.3 uW, so the clock pins and the tree that drives them are 17.6
+of the 32.7 mW. Leakage is 0.82 mW, 0.77 of it in the SRAM views, so a
+threshold swap can save at most about 0.04 mW at TT.
+
+By unit, in mW (1.4, run r24, and the revision, run r26; SRAM views are in
+their units, the fixed share apart):
+
+===================  ======  =========  ============================
+unit                 1.4     revision   budget of the revision
+===================  ======  =========  ============================
+FIR                  8.979   7.156      7.2
+input buffer         15.585  15.227     15.3 (12.62 of it SRAM views)
+interpolator         11.959  10.954     11.0
+skid buffer          4.355   4.042      4.1 (3.16 of it SRAM view)
+rotator              2.996   2.681      2.7
+NCO                  2.441   2.427      2.45
+timing control       1.506   1.496      1.52
+APB and control      0.345   0.307      0.32
+spares and ties      0.181   0.190      0.2
+coefficient store    0.150   0.155      0.16
+clock tree (shared)  0.094   0.087      0.09
+===================  ======  =========  ============================
+
+The budget adds up to 45.04 mW with the SRAM views, so 29.14 mW for the
+cells and 55.84 mW for the copy, each 0.28 mW under its goal. The revision
+stands 0.32 mW under the budget in cells.
+
+Means
+^^^^^
+
+Each idea was built through to the routed block, which takes about 70 s, and
+measured with sign-off's own power check (run r25). The routed figure is the
+same measure as the goal, so no estimate error enters the choice.
+``make stage-power`` estimates the power of a clock-tree or global-route
+database on the same workload; on 1.4 it reads 1.56% high at the tree and
+1.36% at global route against sign-off, mostly in the clock group's wires.
+
+- Constant registers (synthesis). 1.4's synthesis kept every register by
+  name, so 896 registers whose data pin is tied and 587 more that load only
+  sums of such registers (the adder trees' zero and rounding terms and the
+  partial products' low bits) were clocked on every cycle. The revision's
+  synthesis script drops registers that can load only a constant, which
+  takes 1,483 registers and 1.9 mW of clock pins away (r25 trial E1,
+  cells 29.65 mW). Sign-off's rtl check cannot pair 102 of them, so they
+  stand under ``[[retimed]]``, and 427 of its 29,605 compare points then
+  rest on random cycles (482 of 31,686 in 1.4). ``make lp-equiv`` proves
+  the placed netlist equal to the revision's RTL with registers not
+  paired, scan held off and the golden free to power up in any state.
+- Clock tree buffers. The tree builder takes LVT buffers in place of SLVT.
+  An LVT BUFx12 draws about a fifth less internal power than an SLVT one at
+  the same load, and the tree grows by 21 ps against trial E1, within the
+  copy's 270 ps (trial E3, 0.34 mW less). Against 1.4, whose constant
+  registers the tree also drove, the copy's latest register is 10.6 ps
+  later.
+- Quiet read registers (RTL). The four banks' read registers (256 bits)
+  and the skid buffer's read word (64 bits) load the SRAM output on every
+  cycle, although it is only used three cycles after a read. They now load
+  only in the cycle that a read returns (``lowpower/rtl.patch``), so
+  synthesis gates their clocks (trial E8, 0.18 mW less). The word is used
+  in the cycle after it loads, for reads of one bank or of different
+  banks back to back, and a core reset in mid-read clears the read stages
+  before a stale word is pushed. The bench's runs cover the patch, since
+  no proof pairs the changed registers with 1.3's (``make lp-equiv-grade``
+  against 1.3's tree, run r26).
+- Scan chain ends. With other registers in the chains, the stitcher ended
+  chains on registers that load unreset words after reset, and the bench's
+  four-state run on the netlist then saw ``n_scan_out`` unknown. The
+  revision's settings keep chain ends off them.
+
+Ruled out, each by a trial of run r25:
+
+- Power recovery on paths with slack after the tree: 0.02 mW (E2).
+- RVT clock buffers: 279 ps of insertion, over 270 ps, and more power than
+  LVT because the tree needs more of them (E5).
+- Clock gates held at ICGx1: the tree builder then adds buffers behind the
+  gates, +3.3 mW in the clock group (E4).
+- A slower slew aim at the leaves (55 ps): 0.31 mW less in the tree, but
+  0.29 mW more in registers and logic (E7).
+- Synthesis with a power weight and the workload's activity: it turns 947
+  register bits into constants that no reset sets, and the stitcher then
+  finds no chain end with a known value in reset (E6).
+- A clock gate on the SRAMs: the views charge every clock edge, and the
+  five 256x64 banks are not enabled in the window, so gates on their clocks
+  would take up to 15 mW off the copy. They save nothing in the cells,
+  which bind on their own (design review P1), and each gate would move an
+  SRAM's clock and its input hold at FF on a typical-only view (P8). The
+  copy meets its goal without them, so they are left out.
+
+What it costs
+^^^^^^^^^^^^^
+
+=========================================  ===============  ===============
+figure                                     1.4 (r22)        revision (r26)
+=========================================  ===============  ===============
+registers                                  10,435           8,952
+cells, routed                              47,412           43,026
+synthesized cells and macros, um2          10,637.1         9,938.5
+setup at SS, sign-off                      +41.4 ps         +31.9 ps
+hold at FF, sign-off                       +13.3 ps         +12.0 ps
+copy's insertion / skew, 270 / 60 ps       230.0 / 50.5 ps  240.5 / 57.5 ps
+column's insertion / skew, 350 / 80 ps     295.3 / 58.8 ps  305.7 / 65.6 ps
+column's mean register arrival, SS         265.3 ps         273.6 ps
+placed cells over free rows after repair   71.5%            64.0%
+global route overflow, first routes        1,814 tracks     3,036 tracks
+global route overflow, final               0                0
+static drop, copy (1.2%)                   0.48 / 0.54%     0.50%
+static drop, column (1.8%)                 1.05 / 1.09%     1.02%
+SLVT share                                 4.22%            3.69%
+=========================================  ===============  ===============
+
+The copy's skew is the thinnest of these: 57.5 ps against the plan's
+60 ps, with the latest register behind one of the read registers' new
+gates (``u_input_buffer.bank_read[1][39]``, 240.5 ps) and the earliest a
+spare register (183.0 ps). The router's first routes overflow more than
+in 1.4, against bank 1's west edge (x = 59.3 um) and south of the store,
+and its passes clear them (``make lp-congestion-map``). One layout of the
+same means measured 0.30 mW less in cells than trial E8, almost all in
+the tree, so about 0.3 mW of the margin is layout spread, not a means.
+The budget keeps 0.28 mW for it. The column's virtual clocks take the
+revision's own mean arrivals (273.6, 209.0 and 173.2 ps for ``clk`` and
+173.5, 136.7 and 116.9 ps for ``pclk`` at SS, TT and FF,
+``constraints/txpc_column_compact_lp_*.sdc``), and a chip that balances the
+column against the front end sees the copies' registers 8.3 ps later at SS.

@@ -77,6 +77,18 @@ lp-column-bumps: $(LPC)/pdn.def compact/column_bumps.py flow/column_bumps.py
 	python3 compact/column_bumps.py $(LPC)/pdn.def signoff/$(COLUMN)_$(LP).toml
 	sed -i 's/(make compact-column-bumps)/(make lp-column-bumps)/' signoff/$(COLUMN)_$(LP).toml
 
+# EQUIVALENCE WITH RELEASE 1.3
+# The revision's placed netlist is proved against 1.3's tree, the RTL that
+# lowpower/rtl.patch changes, as lp-equiv proves it against its own tree.
+.PHONY: lp-equiv-grade
+lp-equiv-grade: lp-tree grade-tree
+	@test -s $(LPB)/detail_place.v || { echo "FAIL $(LPB)/detail_place.v is missing"; exit 1; }
+	EQUIV_DIR=$(LPB)/equiv_grade EQUIV_TOP=$(DESIGN) EQUIV_NETLIST=$(LPB)/detail_place.v \
+	EQUIV_STAGES=$(LPB)/synth_stages EQUIV_SOURCES="$(GRADE_RTL_SOURCES)" EQUIV_LIBS="$(EQUIV_LIBS)" \
+	EQUIV_BOXES="$(EQUIV_MACROS)" EQUIV_REMOVE_PORTS=n_scan_out EQUIV_CLOCKS="clk pclk" \
+	EQUIV_CONSTANTS="s_scan_en=0" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	$(EQUIVALENCE)
+
 # POWER BREAKDOWN
 # Groups, units and quiet registers of the block's sign-off run, as make
 # signoff leaves its folder

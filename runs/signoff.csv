@@ -76,6 +76,19 @@ txpc_column_compact,setup_slack_ns,0.065774
 txpc_column_compact,synth_cells,2
 txpc_column_compact,timed_endpoints,1586
 txpc_column_compact,wire_length_um,3372.82
+txpc_column_compact_lp,cell_area_um2,58.1888
+txpc_column_compact_lp,core_area_um2,72738.6
+txpc_column_compact_lp,die_area_um2,72738.6
+txpc_column_compact_lp,excepted_endpoints,16
+txpc_column_compact_lp,exceptions,6
+txpc_column_compact_lp,hold_slack_ns,0.040496
+txpc_column_compact_lp,max_delays_ns,0.6
+txpc_column_compact_lp,period_ns,0.8889
+txpc_column_compact_lp,power_mw,222.292
+txpc_column_compact_lp,setup_slack_ns,0.053013
+txpc_column_compact_lp,synth_cells,2
+txpc_column_compact_lp,timed_endpoints,1586
+txpc_column_compact_lp,wire_length_um,3411.95
 txpc_column_eco,cell_area_um2,43.2443
 txpc_column_eco,core_area_um2,87442.1
 txpc_column_eco,die_area_um2,87442.1
@@ -121,6 +134,26 @@ txpc_compact,setup_slack_ns,0.04143
 txpc_compact,synth_cells,42414
 txpc_compact,timed_endpoints,42584
 txpc_compact,wire_length_um,208791
+txpc_compact_lp,bench_idle_end_ns,7681.4
+txpc_compact_lp,bench_idle_start_ns,5958.52
+txpc_compact_lp,bench_latency_cycles,31
+txpc_compact_lp,bench_load_end_ns,5902.52
+txpc_compact_lp,bench_load_start_ns,2287.84
+txpc_compact_lp,bench_samples_per_cycle,1
+txpc_compact_lp,cell_area_um2,7246.54
+txpc_compact_lp,cell_power_mw,28.8204
+txpc_compact_lp,core_area_um2,16362.3
+txpc_compact_lp,die_area_um2,16460.2
+txpc_compact_lp,excepted_endpoints,464
+txpc_compact_lp,exceptions,18
+txpc_compact_lp,hold_slack_ns,0.011986
+txpc_compact_lp,max_delays_ns,1.0389
+txpc_compact_lp,period_ns,0.8889
+txpc_compact_lp,power_mw,55.5232
+txpc_compact_lp,setup_slack_ns,0.031851
+txpc_compact_lp,synth_cells,39098
+txpc_compact_lp,timed_endpoints,38290
+txpc_compact_lp,wire_length_um,197519
 txpc_eco,bench_idle_end_ns,7681.4
 txpc_eco,bench_idle_start_ns,5958.52
 txpc_eco,bench_latency_cycles,31

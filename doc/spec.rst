@@ -1061,7 +1061,8 @@ sign-off's within 0.5%.
 Where the power goes
 ^^^^^^^^^^^^^^^^^^^^
 
-Groups of 1.2.2's layout, 1.4 (run r24) and the revision (run r26), in mW.
+Groups of 1.2.2's layout rebuilt (run r26), 1.4 (run r24) and the
+revision (run r26), in mW.
 The clock gates are in sign-off's clock group, and register clock pins are
 read from the cells' Liberty tables on the clock pin:
 
@@ -1085,24 +1086,24 @@ draws about 1.3 uW, so the clock pins and the tree that drives them are 17.6
 of the 32.7 mW. Leakage is 0.82 mW, 0.77 of it in the SRAM views, so a
 threshold swap can save at most about 0.04 mW at TT.
 
-By unit, in mW (1.4, run r24, and the revision, run r26; SRAM views are in
-their units, the fixed share apart):
+By unit, in mW (1.2.2 rebuilt in run r26, 1.4 in run r24 and the revision
+in run r26; SRAM views are in their units, the fixed share apart):
 
-===================  ======  =========  ============================
-unit                 1.4     revision   budget of the revision
-===================  ======  =========  ============================
-FIR                  8.979   7.156      7.2
-input buffer         15.585  15.227     15.3 (12.62 of it SRAM views)
-interpolator         11.959  10.954     11.0
-skid buffer          4.355   4.042      4.1 (3.16 of it SRAM view)
-rotator              2.996   2.681      2.7
-NCO                  2.441   2.427      2.45
-timing control       1.506   1.496      1.52
-APB and control      0.345   0.307      0.32
-spares and ties      0.181   0.190      0.2
-coefficient store    0.150   0.155      0.16
-clock tree (shared)  0.094   0.087      0.09
-===================  ======  =========  ============================
+===================  ======  ======  =========  ============================
+unit                 1.2.2   1.4     revision   budget of the revision
+===================  ======  ======  =========  ============================
+FIR                  9.154   8.979   7.156      7.2
+input buffer         15.573  15.585  15.227     15.3 (12.62 of it SRAM views)
+interpolator         12.100  11.959  10.954     11.0
+skid buffer          4.253   4.355   4.042      4.1 (3.16 of it SRAM view)
+rotator              3.052   2.996   2.681      2.7
+NCO                  2.461   2.441   2.427      2.45
+timing control       1.470   1.506   1.496      1.52
+APB and control      0.325   0.345   0.307      0.32
+spares and ties      0.204   0.181   0.190      0.2
+coefficient store    0.152   0.150   0.155      0.16
+clock tree (shared)  0.060   0.094   0.087      0.09
+===================  ======  ======  =========  ============================
 
 The budget adds up to 45.04 mW with the SRAM views, so 29.14 mW for the
 cells and 55.84 mW for the copy, each 0.28 mW under its goal. The revision

@@ -32,6 +32,8 @@ r20  1.4 trial (75bb357)       final           +41.4    0.0        +11.2    0   
 r21  1.4 floorplan (e4f8e9f)   final           +36.9    0.0        +13.6    0         0      10,637.1     ``r21_compact_floorplan``
 r22  1.4 sign-off (64c8fb1)    sign-off PASS   +41.4    0.0        +13.3    0         0      10,637.1     ``r22_compact_signoff``
 r23  release 1.4 (fac9e55)     make signoff    +41.4    0.0        +13.3    0         0      10,637.1     ``r23_release``
+r25  1.5 trials (1ffaf60)      final           +32.9    0.0        +10.2    0         0      9,938.5      ``r25_lowpower_trials``
+r26  1.5 sign-off (e2acf5a)    sign-off PASS   +31.9    0.0        +12.0    0         0      9,938.5      ``r26_lowpower_signoff``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -71,3 +73,8 @@ signed off the three products' six levels (112 passed, 0 failed), and its
 row gives the derivative's block.
 r24 is the power check alone on a rebuild of release 1.4, the start of
 the low-power revision. It reached no new stage, so it has no row.
+r25 and r26 are the low-power revision of release 1.5. r25's row is its
+trial E8, the means that the revision keeps, with the layout timer's
+final figures; the other trials are in its record. r26 is the sign-off of
+both levels with ``--record`` in the development build, and its row gives
+the revision's block. Both rows' overflow is the stage's measured figure.

@@ -77,6 +77,19 @@ of cells at the tree, 29.299 at global route and 29.080 at final, 1.9%,
 it gives 3.83 mW less, and sign-off 3.87 mW less, so a choice made at the
 tree would have been the same.
 
+Congestion
+----------
+
+``make lp-congestion-map`` (``doc/txpc_compact_lp_congestion.png``) reads
+the revision's global route: no gcell over capacity on any layer,
+horizontal tracks 68.4% used and vertical 52.6% (1.4: 69.1% and 53.6%,
+``doc/txpc_compact_congestion.png``). Sixteen gcells clear of the macros
+are full in the horizontal direction, against two in 1.4: a column of
+them against bank 1's west edge at x = 59.3 um from the south edge up to
+y = 6.8 um, and two south of the store at x = 77.0 and 80.9 um. The first
+routes overflowed 3,036 tracks against 1,814, and the router's passes
+cleared them. The picture shows the same hot places as 1.4's, fuller.
+
 Own checks
 ----------
 

@@ -88,7 +88,8 @@ are full in the horizontal direction, against two in 1.4: a column of
 them against bank 1's west edge at x = 59.3 um from the south edge up to
 y = 6.8 um, and two south of the store at x = 77.0 and 80.9 um. The first
 routes overflowed 3,036 tracks against 1,814, and the router's passes
-cleared them. The picture shows the same hot places as 1.4's, fuller.
+cleared them. Over the core the map is cooler than 1.4's, with fewer
+gcells above 80%, and the channel west of bank 1 stays its hottest place.
 
 Own checks
 ----------

@@ -57,8 +57,9 @@ step signoff_column_compact signoff run signoff/txpc_column_compact.toml --only 
 
 # RELEASE 1.5
 # The low-power revision's design files and benches on 1.4's tree
+step lp_tree $make_command lp-tree
 step lp_sources $make_command lp-design-sources lp-design-sources-spoiled lp-abstract-spoiled
-step signoff_txpc_compact_lp signoff run signoff/txpc_compact_lp.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_compact_lp"
+step signoff_txpc_compact_lp signoff run signoff/txpc_compact_lp.toml --only lock,design,bench,mutants,coverage -j 8 --out "$ci_dir/so_txpc_compact_lp"
 step signoff_column_compact_lp signoff run signoff/txpc_column_compact_lp.toml --only lock,design,bench -j 8 \
   --out "$ci_dir/so_txpc_column_compact_lp"
 

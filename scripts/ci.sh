@@ -56,7 +56,7 @@ step signoff_txpc_compact signoff run signoff/txpc_compact.toml --only lock,desi
 step signoff_column_compact signoff run signoff/txpc_column_compact.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column_compact"
 
 # RELEASE 1.5
-# The low-power revision's design files and benches on 1.4's tree
+# The low-power revision's design files and benches on its patched tree
 step lp_tree $make_command lp-tree
 step lp_sources $make_command lp-design-sources lp-design-sources-spoiled lp-abstract-spoiled
 step signoff_txpc_compact_lp signoff run signoff/txpc_compact_lp.toml --only lock,design,bench,mutants,coverage -j 8 --out "$ci_dir/so_txpc_compact_lp"

@@ -952,8 +952,10 @@ Figures come from run r25 (``runs/r25_lowpower_trials.rst``) and run r26
        run on the final block.
      - serious
      - The cost table gives both checks' figures. The layout is kept: both
-       limits hold, and a tighter tree would move the power measured.
-       The copy's skew margin of 2.5 ps is listed as open.
+       limits hold. A skew bound of 25 ps in place of 40 gave the same
+       layout (r26, trial E9), since the spread runs from the spare
+       registers on the tree's root to the gated leaves. The copy's skew
+       margin of 2.5 ps is listed as open.
      - ``lp-check-clock`` 240.5 / 57.5 ps, ``lp-check-column-clock``
        305.7 / 65.6 ps (r26)
    * - R-L3

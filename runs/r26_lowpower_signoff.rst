@@ -19,28 +19,28 @@ one after another (``make lp-...``, the list ``LP_SIGNOFF_CHECKS``).
 Figures
 -------
 
-==========================================  =============  ===================
-figure                                      1.4 (r22)      1.5 (r26)
-==========================================  =============  ===================
-setup at SS, block (sign-off)               +41.4 ps       +31.9 ps
-hold at FF, block (sign-off)                +13.3 ps       +12.0 ps
-setup / hold, column (sign-off)             +65.8 / +44.9  +53.0 / +40.5 ps
-flat timing, setup SS / hold FF             +35.7 / +13.6  +22.8 / +12.5 ps
-hops, setup SS / hold FF (flat timing)      +351.3 / 77.7  +247.7 / +81.7 ps
-cells (``cell_power_mw``, goal 29.42)       32.686 mW      28.820 mW
-copy (``power_mw``, goal 56.12)             59.389 mW      55.523 mW
-column (``power_mw``, goal 224.8)           237.74 mW      222.29 mW
-idle against full-load cells (15%)          3.02%          3.05%
-static drop, copy (1.2%)                    0.48 / 0.54%   0.50%
-static drop, column (1.8%)                  1.05 / 1.09%   1.02%
-copy's clock, insertion / skew (270 / 60)   230.0 / 50.5   240.5 / 57.5 ps
-column's clock, insertion / skew (350 / 80) 295.3 / 58.8   305.7 / 65.6 ps
-SRAM-input hold at FF                       +14.8 ps       +17.0 ps
-Liberty against flat timing (10 ps)         0.51 ps        0.93 ps
-SLVT share (35%)                            4.22%          3.69%
-placed cells                                47,412         43,026
-global route overflow, first / final        1,814 / 0      3,036 / 0
-==========================================  =============  ===================
+===========================================  =============  ===================
+figure                                       1.4 (r22)      1.5 (r26)
+===========================================  =============  ===================
+setup at SS, block (sign-off)                +41.4 ps       +31.9 ps
+hold at FF, block (sign-off)                 +13.3 ps       +12.0 ps
+setup / hold, column (sign-off)              +65.8 / +44.9  +53.0 / +40.5 ps
+flat timing, setup SS / hold FF              +35.7 / +13.6  +22.8 / +12.5 ps
+hops, setup SS / hold FF (flat timing)       +351.3 / 77.7  +247.7 / +81.7 ps
+cells (``cell_power_mw``, goal 29.42)        32.686 mW      28.820 mW
+copy (``power_mw``, goal 56.12)              59.389 mW      55.523 mW
+column (``power_mw``, goal 224.8)            237.74 mW      222.29 mW
+idle against full-load cells (15%)           3.02%          3.05%
+static drop, copy (1.2%)                     0.48 / 0.54%   0.50%
+static drop, column (1.8%)                   1.05 / 1.09%   1.02%
+copy's clock, insertion / skew (270 / 60)    230.0 / 50.5   240.5 / 57.5 ps
+column's clock, insertion / skew (350 / 80)  295.3 / 58.8   305.7 / 65.6 ps
+SRAM-input hold at FF                        +14.8 ps       +17.0 ps
+Liberty against flat timing (10 ps)          0.51 ps        0.93 ps
+SLVT share (35%)                             4.22%          3.69%
+placed cells                                 47,412         43,026
+global route overflow, first / final         1,814 / 0      3,036 / 0
+===========================================  =============  ===================
 
 The copy's goals hold with 0.60 mW to spare in cells and 0.60 mW in the
 copy, the column's with 2.5 mW. The drop is a single figure in the
@@ -122,9 +122,24 @@ Proofs
   (sign-off's bench 16 of 16, gate simulation 24 of 24, coverage) and by
   the design review's cycle trace, not by a proof against 1.3.
 
+Rebuild and skew trial
+----------------------
+
+A fresh clone of e2acf5a with an empty build folder rebuilt both levels
+(``make lp-layout lp-column-layout``): the block's ``final.v`` and
+``final.spef``, all twelve committed views and the column's ``final.v``
+and ``final.spef`` came out byte-equal to this run's.
+
+Trial E9 set the tree's skew bound to 25 ps in place of 40 ps for the
+copy's skew (57.5 of 60 ps, design review R-L2). The layout came out
+identical, power and clock figures included: the tree builder's own skew
+already lies under 25 ps, and the check's spread runs from the spare
+registers on the tree's root (183.0 ps) to the leaves behind the read
+registers' gates (240.5 ps), which the bound does not reach.
+
 Not run
 -------
 
 The release run of eight levels and the rebuilds of 1.2.2, 1.3 and 1.4 in
-it; a second seed of the revision's layout; a tighter clock tree for the
-copy's skew (57.5 of 60 ps).
+it; a second seed of the revision's layout; a change of the tree's
+structure for the copy's skew.

@@ -137,6 +137,15 @@ already lies under 25 ps, and the check's spread runs from the spare
 registers on the tree's root (183.0 ps) to the leaves behind the read
 registers' gates (240.5 ps), which the bound does not reach.
 
+CI
+--
+
+``.ci/run`` with an empty HOME on a fresh clone of e2acf5a ended 26
+passed, 2 failed: the revision's sign-off items found no patched tree,
+because CI built none before them. With ``lp-tree`` ahead of them and
+mutants and coverage added to the revision's block (08c2a0b) it ended 29
+passed, 0 failed, in 17 min 40 s beside two layout jobs.
+
 Not run
 -------
 

@@ -162,7 +162,8 @@ What was not checked
   levels from a clean checkout, with the hand-offs gathered and 1.2.2, 1.3
   and 1.4 rebuilt byte for byte, has not been run for 1.5.
 - No proof ties the patched RTL to 1.3's tree. eqcheck ended INCONCLUSIVE
-  twice (1,200 s free, 1,500 s from reset). The patch rests on the benches
+  three times (1,200 s free, 1,500 s from reset, and from reset with the
+  unset registers coupled). The patch rests on the benches
   on the patched tree and on the design review's cycle trace.
 - Sign-off's rtl check rests 427 of 29,605 compare points on 20,000 random
   cycles, with 102 dropped constant registers under ``[[retimed]]``.

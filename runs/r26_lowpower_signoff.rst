@@ -117,8 +117,10 @@ Proofs
 - ``make lp-equiv-grade``: the placed netlist against release 1.3's tree
   ended INCONCLUSIVE (exit 2) after 1,200 s: 7,866 registers without a
   partner and no relation found. A second try from reset
-  (``mode: reset``, both resets held 6 cycles, 1,500 s) ended INCONCLUSIVE
-  too. The patch is therefore covered by the benches on the patched tree
+  (``mode: reset``, both resets held 6 cycles, 1,500 s) and a third with
+  the two designs' unset registers coupled (``unset_registers: coupled``)
+  ended INCONCLUSIVE too, the search out of budget with no relation
+  found. The patch is therefore covered by the benches on the patched tree
   (sign-off's bench 16 of 16, gate simulation 24 of 24, coverage) and by
   the design review's cycle trace, not by a proof against 1.3.
 

@@ -22,9 +22,13 @@ P8, R-L1 to R-L8, D5). The figures come from three runs:
   levels in the development build and gave SIGNOFF PASS on both with
   ``--record``, with every own check passing.
 
+- r27 (``runs/r27_lowpower_preflight.rst``) ran the release flow on the
+  revision's two levels alone in a fresh clone of 0cf18e7: SIGNOFF PASS
+  with ``--release`` on both, with the lock and the record compared, every
+  own check passing and the hand-off gathered, equal to r26's.
+
 The release run of the eight levels of releases 1.2.2, 1.3, 1.4 and 1.5
-from a clean checkout has not been run yet, so release 1.5 is signed off
-in the development build only (see What was not checked).
+from one clean checkout has not been run yet (see What was not checked).
 
 .. image:: txpc_compact_lp_layout.png
    :width: 600
@@ -133,8 +137,9 @@ Hand-off
 
 ``make lp-handoff`` gathers the hand-off in
 ``build/txpc_compact_lp/handoff`` from a ``make signoff`` run, only with
-SIGNOFF PASS at both levels. r26's development build has these sums; the
-GDS carries its date of writing and is compared by ``strmcmp``:
+SIGNOFF PASS at both levels. r26's development build has these sums, and
+r27 gathered a hand-off with the same ones; the GDS carries its date of
+writing and r27's equals r26's by ``strmcmp``:
 
 ==============================  ================================================================
 file                            SHA-256
@@ -159,8 +164,9 @@ What was not checked
 --------------------
 
 - The release run: ``make signoff SIGNOFF_FLAGS=--release`` of the eight
-  levels from a clean checkout, with the hand-offs gathered and 1.2.2, 1.3
-  and 1.4 rebuilt byte for byte, has not been run for 1.5.
+  levels from one clean checkout, with every hand-off gathered and 1.2.2,
+  1.3 and 1.4 rebuilt byte for byte beside 1.5, has not been run. r27 ran
+  the revision's two levels alone.
 - No proof ties the patched RTL to 1.3's tree. eqcheck ended INCONCLUSIVE
   three times (1,200 s free, 1,500 s from reset, and from reset with the
   unset registers coupled). The patch rests on the benches

@@ -34,6 +34,7 @@ r22  1.4 sign-off (64c8fb1)    sign-off PASS   +41.4    0.0        +13.3    0   
 r23  release 1.4 (fac9e55)     make signoff    +41.4    0.0        +13.3    0         0      10,637.1     ``r23_release``
 r25  1.5 trials (1ffaf60)      final           +32.9    0.0        +10.2    0         0      9,938.5      ``r25_lowpower_trials``
 r26  1.5 sign-off (e2acf5a)    sign-off PASS   +31.9    0.0        +12.0    0         0      9,938.5      ``r26_lowpower_signoff``
+r27  1.5 preflight (0cf18e7)   release PASS    +31.9    0.0        +12.0    0         0      9,938.5      ``r27_lowpower_preflight``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -78,3 +79,7 @@ trial E8, the means that the revision keeps, with the layout timer's
 final figures; the other trials are in its record. r26 is the sign-off of
 both levels with ``--record`` in the development build, and its row gives
 the revision's block. Both rows' overflow is the stage's measured figure.
+r27 ran the release flow on the revision's two levels alone in a fresh
+clone: both release runs passed, every own check passed and the hand-off
+was gathered, equal to r26's. It is not the release run of the eight
+levels.

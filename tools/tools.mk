@@ -17,6 +17,10 @@ UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .* not found|\[WARNING STA-0471\]
 # copy of the netlist and proves it with the stages of synthesis as hints.
 EQUIVALENCE = tools/equiv.sh
 
+# The two modules that release 1.5 changes, each proved against release
+# 1.3's at its ports from reset, with the rest of the trees compared as text
+UNIT_EQUIVALENCE = tools/lp_unit_equiv.sh
+
 # COLUMN
 COLUMN_SYNTHESIS = $(SYNTHESIS_TOOL) tools/synth_column.tcl
 

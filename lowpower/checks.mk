@@ -183,7 +183,8 @@ LP_SIGNOFF_BUILDS := lp-layout lp-column-layout
 LP_SIGNOFF_CHECKS := $(addprefix lp-,$(LP_RTL_CHECKS) $(LP_BLOCK_CHECKS) check-spares check-floorplan \
   $(LP_COLUMN_CHECKS)) lp-design-sources lp-design-sources-spoiled lp-pin-order lp-pin-caps lp-check-density lp-pin-order-spoiled lp-abstract-spoiled \
   lp-pin-caps-spoiled lp-check-density-spoiled lp-check-clock-spoiled lp-check-floorplan-spoiled lp-check-spares-spoiled \
-  $(addprefix lp-,$(LP_RTL_SPOILED)) lp-power-breakdown lp-power-breakdown-spoiled lp-equiv
+  $(addprefix lp-,$(LP_RTL_SPOILED)) lp-power-breakdown lp-power-breakdown-spoiled lp-equiv \
+  lp-equiv-units lp-equiv-units-spoiled
 
 # HAND-OFF OF 1.5
 # As for 1.4, and only with SIGNOFF PASS at both levels of the revision.

@@ -89,6 +89,50 @@ lp-equiv-grade: lp-tree grade-tree
 	EQUIV_CONSTANTS="s_scan_en=0" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	$(EQUIVALENCE)
 
+# UNIT EQUIVALENCE WITH RELEASE 1.3
+# The two modules that lowpower/rtl.patch changes are synthesized from the
+# patched tree and proved, from reset and at their ports, against their own
+# RTL and then against 1.3's. The two trees must differ in these files alone.
+# The skid buffer is proved behind its clock gate with the gate held open.
+# With the gate free, a read can wait any number of cycles for its next
+# edge, and the proof found no relation for the read word in 776 s (two
+# clocks, the gate, and unset registers coupled all tried). The spoiled
+# copy loads both read registers one stage early, and each module's proof
+# against 1.3 must then end with a difference.
+.PHONY: lp-equiv-units lp-equiv-units-spoiled
+LP_UNITS_DIR ?= $(LP_CK)/equiv_units
+LP_UNITS := txpc_input_buffer:txpc_input_buffer:clk txpc_output_buffer:txpc_output_buffer_gated:clk:skid_enable=1
+LP_UNIT_MODULES := $(foreach unit,$(LP_UNITS),$(word 1,$(subst :, ,$(unit))))
+LP_UNIT_TOPS := $(foreach unit,$(LP_UNITS),$(word 2,$(subst :, ,$(unit))))
+LP_UNITS_RUN = UNIT_EQUIV_REFERENCE_TREE=$(GRADE_TREE) UNIT_EQUIV_UNITS="$(LP_UNITS)" \
+  UNIT_EQUIV_SOURCES="rtl/txpc_pkg.sv rtl/txpc_sram_256x64.sv rtl/txpc_clock_gate.sv" \
+  UNIT_EQUIV_WRAPPER_DIR=lowpower/proof UNIT_EQUIV_RESET=rst_n UNIT_EQUIV_RESET_CYCLES=4 \
+  UNIT_EQUIV_LIBS="$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)" UNIT_EQUIV_BOXES="$(EQUIV_MACROS)" \
+  UNIT_EQUIV_THREADS=$(EQUIV_THREADS) UNIT_EQUIV_WALL_S=$(EQUIV_WALL_S) $(UNIT_EQUIVALENCE)
+
+lp-equiv-units: lp-tree grade-tree
+	@mkdir -p $(LP_UNITS_DIR)
+	UNIT_EQUIV_DIR=$(LP_UNITS_DIR)/proof UNIT_EQUIV_TREE=$(LP_TREE) $(LP_UNITS_RUN) 2>&1 | tee $(LP_UNITS_DIR)/proof.log
+
+LP_UNITS_SPOILED := $(LP_UNITS_DIR)/spoiled
+
+lp-equiv-units-spoiled: lp-tree grade-tree
+	rm -rf $(LP_UNITS_SPOILED)
+	mkdir -p $(LP_UNITS_SPOILED)
+	cp -r $(LP_TREE) $(LP_UNITS_SPOILED)/tree
+	for module in $(LP_UNIT_MODULES); do \
+	  sed -f lowpower/cases/read_enable_early.sed $(LP_TREE)/rtl/$$module.sv > $(LP_UNITS_SPOILED)/tree/rtl/$$module.sv; \
+	  if cmp -s $(LP_TREE)/rtl/$$module.sv $(LP_UNITS_SPOILED)/tree/rtl/$$module.sv; then \
+	    echo "FAIL lowpower/cases/read_enable_early.sed changes nothing in $$module"; exit 1; fi; \
+	done
+	$(call expect_failure,UNIT_EQUIV_DIR=$(LP_UNITS_SPOILED)/proof UNIT_EQUIV_TREE=$(LP_UNITS_SPOILED)/tree $(LP_UNITS_RUN),$(LP_UNITS_SPOILED).log,lp-equiv-units)
+	for module in $(LP_UNIT_TOPS); do \
+	  grep -q "^$$module netlist against the patched RTL: equal " $(LP_UNITS_SPOILED).log \
+	    || { echo "FAIL the spoiled $$module is not proved against its own RTL"; exit 1; }; \
+	  grep "^$$module netlist against the reference RTL: different " $(LP_UNITS_SPOILED).log \
+	    || { echo "FAIL the spoiled $$module gave no difference against 1.3"; exit 1; }; \
+	done
+
 # POWER BREAKDOWN
 # Groups, units and quiet registers of the block's sign-off run, as make
 # signoff leaves its folder

@@ -944,7 +944,9 @@ Figures come from run r25 (``runs/r25_lowpower_trials.rst``) and run r26
        the configuration say what each covers, and the benches cover the
        patch.
      - ``lp-equiv`` exit 0 and ``lp-equiv-grade`` (r26); sign-off bench,
-       gatesim and coverage on the patched tree
+       gatesim and coverage on the patched tree; ``lp-equiv-units`` (r29):
+       both changed modules equal to 1.3's from reset, the skid buffer
+       with its gate held open
    * - R-L2
      - The plan gave the layout timer's 31.8 ps of skew. The copy's own
        check reads 57.5 ps against its 60 ps, the latest register behind

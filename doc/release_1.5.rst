@@ -167,10 +167,15 @@ What was not checked
   levels from one clean checkout, with every hand-off gathered and 1.2.2,
   1.3 and 1.4 rebuilt byte for byte beside 1.5, has not been run. r27 ran
   the revision's two levels alone.
-- No proof ties the patched RTL to 1.3's tree. eqcheck ended INCONCLUSIVE
-  three times (1,200 s free, 1,500 s from reset, and from reset with the
-  unset registers coupled). The patch rests on the benches
-  on the patched tree and on the design review's cycle trace.
+- The whole block has no proof against 1.3's tree. eqcheck ended
+  INCONCLUSIVE three times (1,200 s free, 1,500 s from reset, and from
+  reset with the unset registers coupled). After the release commit, run
+  r29 (``make lp-equiv-units``, commit 9825e4e) proved the two changed
+  modules equal to 1.3's at their ports from reset, and showed that the
+  trees differ in those two files alone. The skid buffer is proved with
+  its clock gate held open; with the gate free the proof found no answer,
+  so a gate that closes between a skid read and the use of its word rests
+  on the benches on the patched tree. Scan mode is not covered.
 - Sign-off's rtl check rests 427 of 29,605 compare points on 20,000 random
   cycles, with 102 dropped constant registers under ``[[retimed]]``.
 - The copy's skew is 57.5 ps against the plan's 60 ps, and about 0.3 mW of

@@ -1143,9 +1143,11 @@ database on the same workload; on 1.4 it reads 1.56% high at the tree and
   synthesis gates their clocks (trial E8, 0.18 mW less). The word is used
   in the cycle after it loads, for reads of one bank or of different
   banks back to back, and a core reset in mid-read clears the read stages
-  before a stale word is pushed. The bench's runs cover the patch, since
-  no proof pairs the changed registers with 1.3's (``make lp-equiv-grade``
-  against 1.3's tree, run r26).
+  before a stale word is pushed. ``make lp-equiv-units`` proves both
+  modules equal to 1.3's at their ports from reset (run r29), the skid
+  buffer with its clock gate held open. The whole block has no proof
+  against 1.3's tree (``make lp-equiv-grade``, run r26), and the benches
+  cover the rest.
 - Scan chain ends. With other registers in the chains, the stitcher ended
   chains on registers that load unreset words after reset, and the bench's
   four-state run on the netlist then saw ``n_scan_out`` unknown. The

@@ -83,3 +83,6 @@ r27 ran the release flow on the revision's two levels alone in a fresh
 clone: both release runs passed, every own check passed and the hand-off
 was gathered, equal to r26's. It is not the release run of the eight
 levels.
+r29 proved the two modules that the revision changes equal to 1.3's, each
+at its ports from reset, the skid buffer with its clock gate held open. It
+laid nothing out, so it has no row.

@@ -946,7 +946,8 @@ Figures come from run r25 (``runs/r25_lowpower_trials.rst``) and run r26
      - ``lp-equiv`` exit 0 and ``lp-equiv-grade`` (r26); sign-off bench,
        gatesim and coverage on the patched tree; ``lp-equiv-units`` (r29):
        both changed modules equal to 1.3's from reset, the skid buffer
-       with its gate held open
+       with its gate held open; ``lp-skid-reads`` (r29): the gate holds
+       no edge with a skid read in flight in any bench run
    * - R-L2
      - The plan gave the layout timer's 31.8 ps of skew. The copy's own
        check reads 57.5 ps against its 60 ps, the latest register behind

@@ -173,9 +173,10 @@ What was not checked
   r29 (``make lp-equiv-units``, commit 9825e4e) proved the two changed
   modules equal to 1.3's at their ports from reset, and showed that the
   trees differ in those two files alone. The skid buffer is proved with
-  its clock gate held open; with the gate free the proof found no answer,
-  so a gate that closes between a skid read and the use of its word rests
-  on the benches on the patched tree. Scan mode is not covered.
+  its clock gate held open; with the gate free the proof found no answer.
+  That the gate never holds an edge with a skid read in flight is
+  checked in every bench run (``make lp-skid-reads``, 19,701 such edges
+  in four runs), not proved. Scan mode is not covered.
 - Sign-off's rtl check rests 427 of 29,605 compare points on 20,000 random
   cycles, with 102 dropped constant registers under ``[[retimed]]``.
 - The copy's skew is 57.5 ps against the plan's 60 ps, and about 0.3 mW of

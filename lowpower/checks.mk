@@ -184,7 +184,49 @@ LP_SIGNOFF_CHECKS := $(addprefix lp-,$(LP_RTL_CHECKS) $(LP_BLOCK_CHECKS) check-s
   $(LP_COLUMN_CHECKS)) lp-design-sources lp-design-sources-spoiled lp-pin-order lp-pin-caps lp-check-density lp-pin-order-spoiled lp-abstract-spoiled \
   lp-pin-caps-spoiled lp-check-density-spoiled lp-check-clock-spoiled lp-check-floorplan-spoiled lp-check-spares-spoiled \
   $(addprefix lp-,$(LP_RTL_SPOILED)) lp-power-breakdown lp-power-breakdown-spoiled lp-equiv \
-  lp-equiv-units lp-equiv-units-spoiled
+  lp-equiv-units lp-equiv-units-spoiled lp-skid-reads lp-skid-reads-spoiled
+
+# SKID READS AGAINST THE GATE
+# lp-equiv-units proves the skid buffer with its clock gate held open. Every
+# run of the design file checks that no read is in flight at a clk edge that
+# the gate holds. The spoiled copy drops the occupancy from the skid
+# buffer's busy flag, so that the gate closes behind a read.
+.PHONY: lp-skid-reads lp-skid-reads-spoiled
+LP_SKID_BENCH := lowpower/proof/txpc_skid_read_tb.sv
+LP_SKID_RUNS = python3 -c "import json; print('\\n'.join(json.load(open('$(LP_DESIGN_FILE)'))['bench']['plusargs']))"
+
+# skid_runs RTL_DIR, LOG_DIR: fails when any run fails
+skid_runs = mkdir -p $(2); status=0; runs=0; \
+  while read -r args; do \
+    runs=$$((runs + 1)); \
+    log=$(2)/$$(echo $$args | tr -d + | tr ' ' ,).log; \
+    if $(call simulate,txpc_skid_read_tb,-I$(LP_TREE)/tb $(patsubst rtl/%,$(1)/%,$(RTL_SOURCES)) $(CHECK_MACROS) \
+        $(LP_TREE)/tb/txpc_tb.sv $(LP_SKID_BENCH),$(CHECK_CELLS),TXPC_CASES='"$(LP_TREE)/tests/cases"',$$args) \
+        > $$log 2>&1 && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+      echo "PASS $$args: $$(grep '^skid edges' $$log)"; \
+    else \
+      echo "FAIL $$args: $$(grep -m 1 -E 'BENCH FAIL|[Ee]rror' $$log)"; status=1; \
+    fi; \
+  done < <($(LP_SKID_RUNS)); \
+  if [ $$runs -eq 0 ]; then echo "FAIL no runs read from $(LP_DESIGN_FILE)"; status=1; fi; \
+  test $$status -eq 0
+
+lp-skid-reads: lp-tree
+	@$(MAKE) --no-print-directory $(CHECK_CELLS)
+	$(call skid_runs,$(LP_TREE)/rtl,$(LP_CK)/skid_reads) 2>&1 | tee $(LP_CK)/skid_reads.log
+
+lp-skid-reads-spoiled: lp-tree
+	@$(MAKE) --no-print-directory $(CHECK_CELLS)
+	rm -rf $(LP_CK)/skid_reads_spoiled
+	mkdir -p $(LP_CK)/skid_reads_spoiled
+	cp -r $(LP_TREE)/rtl $(LP_CK)/skid_reads_spoiled/
+	sed -i -f lowpower/cases/skid_busy_short.sed $(LP_CK)/skid_reads_spoiled/rtl/txpc_output_buffer.sv
+	if cmp -s $(LP_TREE)/rtl/txpc_output_buffer.sv $(LP_CK)/skid_reads_spoiled/rtl/txpc_output_buffer.sv; then \
+	  echo "FAIL lowpower/cases/skid_busy_short.sed changes nothing"; exit 1; fi
+	if ( $(call skid_runs,$(LP_CK)/skid_reads_spoiled/rtl,$(LP_CK)/skid_reads_spoiled) ) > $(LP_CK)/skid_reads_spoiled.log 2>&1; then \
+	  echo "lp-skid-reads passed the spoiled RTL"; exit 1; fi
+	grep -h 'skid gate held' $(LP_CK)/skid_reads_spoiled/*.log | head -3 | grep . \
+	  || { echo "FAIL no run of the spoiled RTL saw the gate hold a read"; exit 1; }
 
 # HAND-OFF OF 1.5
 # As for 1.4, and only with SIGNOFF PASS at both levels of the revision.

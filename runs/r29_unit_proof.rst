@@ -51,9 +51,18 @@ fail, at ``win_data[163]`` and ``out_data[28]``. The check of the trees
 was seen to fail once on a copy of the patched tree with one more changed
 file (``rtl/txpc_fir.sv``); that case is not a make target.
 
-Not covered: scan mode (no scan at RTL), the skid buffer with its gate
-closing between a read and the use of its word, behaviour without a
-reset, glitches and crossings. Whether the block's gate can close while a
-skid read is in flight was not checked; the benches on the patched tree
-cover the block as before. The netlists of the block are proved against
-the revision's own RTL by ``make lp-equiv``.
+Whether the block's gate can close while a skid read is in flight is
+checked by simulation, not proved. ``make lp-skid-reads`` runs every run
+of the design file on the patched RTL with a wrapper of the locked bench
+(``lowpower/proof/txpc_skid_read_tb.sv``) that fails at any ``clk`` edge
+which the skid gate holds while a read stage is set. All 12 runs passed;
+four of them read the skid SRAM (wrap 6,220 edges with a read in flight,
+stalls 2,979, random 10,211, output_stall 291), and the workload run
+reads it at no edge. The spoiled run drops the occupancy from the skid
+buffer's busy flag (``lowpower/cases/skid_busy_short.sed``), and the
+check then fails on "skid gate held clk edge 5320 with a read in flight".
+
+Not covered: scan mode (no scan at RTL), a skid read with the gate closed
+outside the bench's runs, behaviour without a reset, glitches and
+crossings. The netlists of the block are proved against the revision's
+own RTL by ``make lp-equiv``.

@@ -74,7 +74,7 @@ step compact_flow $make_command compact-ci-flow compact-check-floorplan compact-
 step compact_equiv $make_command compact-equiv
 step compact_early $make_command compact-column-synth compact-early
 step lp_flow $make_command lp-ci-flow lp-check-floorplan lp-check-floorplan-spoiled
-step lp_equiv $make_command lp-equiv lp-equiv-units lp-equiv-units-spoiled
+step lp_equiv $make_command lp-equiv lp-equiv-units lp-equiv-units-spoiled lp-skid-reads lp-skid-reads-spoiled
 step lp_early $make_command lp-column-synth lp-early
 
 # SUMMARY

@@ -1,0 +1,1 @@
+s/assign busy = reserve || taken_delayed || occupancy != '0;/assign busy = reserve || taken_delayed;/

@@ -13,7 +13,7 @@ Release 1.5).
 
 The plan is the subsection "Low-power revision" of ``doc/spec.rst``, and
 its review is "Review of release 1.5" in ``doc/design_review.rst`` (P1 to
-P8, R-L1 to R-L8, D5). The figures come from three runs:
+P8, R-L1 to R-L8, D5). The figures come from these runs:
 
 - r24 (``runs/r24_power_1.4.rst``) measured release 1.4 rebuilt.
 - r25 (``runs/r25_lowpower_trials.rst``) laid out each means and measured
@@ -21,14 +21,22 @@ P8, R-L1 to R-L8, D5). The figures come from three runs:
 - r26 (``runs/r26_lowpower_signoff.rst``) built the revision at both
   levels in the development build and gave SIGNOFF PASS on both with
   ``--record``, with every own check passing.
-
 - r27 (``runs/r27_lowpower_preflight.rst``) ran the release flow on the
   revision's two levels alone in a fresh clone of 0cf18e7: SIGNOFF PASS
   with ``--release`` on both, with the lock and the record compared, every
   own check passing and the hand-off gathered, equal to r26's.
+- r28 (``runs/r28_release.rst``) is the release run. ``make signoff
+  SIGNOFF_FLAGS=--release`` in a fresh clone of the release commit
+  2d2a004 with an empty build folder ended "156 passed, 0 failed" in
+  3 h 31 min: SIGNOFF PASS with ``--release`` on all eight levels of
+  releases 1.2.2, 1.3, 1.4 and 1.5, every own check of the four products
+  and the four hand-offs. 1.5's hand-off has the sums below, and those of
+  1.2.2, 1.3 and 1.4 equal their release notes (GDS by ``strmcmp``).
 
-The release run of the eight levels of releases 1.2.2, 1.3, 1.4 and 1.5
-from one clean checkout has not been run yet (see What was not checked).
+Commits after 2d2a004 add proofs and records only. r29
+(``runs/r29_unit_proof.rst``) proved the two changed modules equal to
+1.3's and added ``lp-equiv-units`` and ``lp-skid-reads`` to the
+revision's own checks and to CI.
 
 .. image:: txpc_compact_lp_layout.png
    :width: 600
@@ -138,8 +146,9 @@ Hand-off
 ``make lp-handoff`` gathers the hand-off in
 ``build/txpc_compact_lp/handoff`` from a ``make signoff`` run, only with
 SIGNOFF PASS at both levels. r26's development build has these sums, and
-r27 gathered a hand-off with the same ones; the GDS carries its date of
-writing and r27's equals r26's by ``strmcmp``:
+r27 and the release run r28 gathered hand-offs with the same ones; the GDS
+carries its date of writing, and r27's and r28's equal r26's by
+``strmcmp``:
 
 ==============================  ================================================================
 file                            SHA-256
@@ -163,10 +172,6 @@ file                            SHA-256
 What was not checked
 --------------------
 
-- The release run: ``make signoff SIGNOFF_FLAGS=--release`` of the eight
-  levels from one clean checkout, with every hand-off gathered and 1.2.2,
-  1.3 and 1.4 rebuilt byte for byte beside 1.5, has not been run. r27 ran
-  the revision's two levels alone.
 - The whole block has no proof against 1.3's tree. eqcheck ended
   INCONCLUSIVE three times (1,200 s free, 1,500 s from reset, and from
   reset with the unset registers coupled). After the release commit, run

@@ -35,6 +35,7 @@ r23  release 1.4 (fac9e55)     make signoff    +41.4    0.0        +13.3    0   
 r25  1.5 trials (1ffaf60)      final           +32.9    0.0        +10.2    0         0      9,938.5      ``r25_lowpower_trials``
 r26  1.5 sign-off (e2acf5a)    sign-off PASS   +31.9    0.0        +12.0    0         0      9,938.5      ``r26_lowpower_signoff``
 r27  1.5 preflight (0cf18e7)   release PASS    +31.9    0.0        +12.0    0         0      9,938.5      ``r27_lowpower_preflight``
+r28  release 1.5 (2d2a004)     make signoff    +31.9    0.0        +12.0    0         0      9,938.5      ``r28_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -83,6 +84,9 @@ r27 ran the release flow on the revision's two levels alone in a fresh
 clone: both release runs passed, every own check passed and the hand-off
 was gathered, equal to r26's. It is not the release run of the eight
 levels.
+r28 is the release run of 1.5: it signed off the four products' eight
+levels (156 passed, 0 failed), rebuilt 1.2.2, 1.3 and 1.4 with their
+released hand-offs, and its row gives the revision's block.
 r29 proved the two modules that the revision changes equal to 1.3's, each
 at its ports from reset, the skid buffer with its clock gate held open. It
 laid nothing out, so it has no row.

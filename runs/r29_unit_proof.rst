@@ -52,7 +52,7 @@ was seen to fail once on a copy of the patched tree with one more changed
 file (``rtl/txpc_fir.sv``); that case is not a make target.
 
 Whether the block's gate can close while a skid read is in flight is
-checked by simulation, not proved. ``make lp-skid-reads`` runs every run
+checked by simulation, not proved. ``make lp-skid-reads`` (commit 859a3b4) runs every run
 of the design file on the patched RTL with a wrapper of the locked bench
 (``lowpower/proof/txpc_skid_read_tb.sv``) that fails at any ``clk`` edge
 which the skid gate holds while a read stage is set. All 12 runs passed;

@@ -94,7 +94,9 @@ CI
 ``.ci/run`` with an empty HOME passed 29 of 29 steps on a fresh clone of
 2d2a004 in 16 min 56 s alone (previous session). On a fresh clone of
 859a3b4, which adds the unit proofs of r29 and their CI step, it passed
-29 of 29 in 16 min 54 s at the lowest priority beside this run.
+29 of 29 in 16 min 54 s at the lowest priority beside this run. On a
+fresh clone of 62a257c, which adds this record, it passed 29 of 29 in
+18 min 33 s alone; the revision's proof step now takes 75 s.
 
 Not run
 -------

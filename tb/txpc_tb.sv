@@ -497,6 +497,10 @@ module txpc_tb;
       fail($sformatf("in_ready or out_valid is high at clk edge %0d after s_rst_n fell and %0d after it rose",
                      clk_edges_asserted, clk_edges_released));
 
+    // The core takes its reset at the third edge after the fall, so no sample may be taken there.
+    if (armed && clk_edges_asserted == ASSERT_EDGES - 1 && in_ready === 1'b1)
+      fail("in_ready is high at the third clk edge after s_rst_n fell, where the core takes its reset");
+
     // core in reset
     if (core_low_edges >= 5 && scan_quiet_edges >= 5) begin
       if (in_ready !== 1'b0) fail("in_ready is not low with the core in reset");
@@ -543,6 +547,10 @@ module txpc_tb;
         && (s_presetn !== 1'b1 || pclk_edges_released <= RELEASE_EDGES) && s_apb_pready === 1'b1)
       fail($sformatf("s_apb_pready is high at pclk edge %0d after s_presetn fell and %0d after it rose",
                      pclk_edges_asserted, pclk_edges_released));
+
+    // The APB side takes its reset at the third edge after the fall, so no access may complete there.
+    if (armed && pclk_edges_asserted == ASSERT_EDGES - 1 && s_apb_pready === 1'b1)
+      fail("s_apb_pready is high at the third pclk edge after s_presetn fell, where the APB side takes its reset");
 
     // APB domain in reset
     if (apb_low_edges >= 5 && scan_quiet_pclk_edges >= 5) begin

@@ -330,9 +330,9 @@ A release edge that falls inside a synchronizer's setup window can also
 leave a lower copy one cycle behind the one above it, so the copies leave
 reset within one cycle of each other, in either order.
 
-Seen from the ports, a copy holds ``in_ready`` and ``out_valid`` low from
-the fourth rising ``clk`` edge after ``s_rst_n`` falls up to the fifth after
-it rises (``interface.rst``). In a column we count one more cycle for the
+Seen from the ports, a copy holds ``in_ready`` low from the third rising
+``clk`` edge after ``s_rst_n`` falls, and ``out_valid`` from the fourth, up to
+the fifth after it rises (``interface.rst``). In a column we count one more cycle for the
 spread. Every copy then takes samples, and a slot strobe, from the seventh
 rising ``clk`` edge after ``s_rst_n`` rises at copy 0's pin.
 

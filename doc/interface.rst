@@ -102,12 +102,17 @@ Each reset pin is synchronized to its own clock, so it reaches the ports a
 few edges after the pin changes. This also holds for a pulse shorter than one
 cycle.
 
-- ``in_ready`` and ``out_valid`` are low from the fourth rising ``clk`` edge
-  after ``s_rst_n`` falls up to the fifth rising edge after it rises, both
-  included. Transfers at the first three edges after the fall still belong to
-  the stream before the reset, and samples taken there are lost with it.
-- ``s_apb_pready`` is low over the same span of ``pclk`` edges around
-  ``s_presetn``, so an access set up at the first edge after the release
+- ``in_ready`` is low from the third rising ``clk`` edge after ``s_rst_n``
+  falls up to the fifth rising edge after it rises, both included, so no
+  sample is taken at the edge where the core takes its reset. Samples taken
+  at the first two edges after the fall still belong to the stream before
+  the reset and are lost with it.
+- ``out_valid`` is low over the same span but from the fourth edge after the
+  fall. An output taken at the third edge is the last of the old stream.
+- ``s_apb_pready`` is low from the third rising ``pclk`` edge after
+  ``s_presetn`` falls up to the fifth rising edge after it rises. An access
+  that would have completed at the third edge waits and is answered after
+  the release, and an access set up at the first edge after the release
   completes at the sixth.
 - A pulse on ``s_rst_n`` shorter than one ``clk`` cycle holds the core domain
   in reset for two cycles, and the APB side sees it like a longer reset

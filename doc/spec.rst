@@ -270,7 +270,10 @@ Resets
 (``pclk``) domain. Each is asserted asynchronously into a two-flop
 synchronizer, followed by two plain flops on the ungated clock, so that the
 logic reset and the clock-gate enables both assert and release synchronously.
-Logic uses the last flop's output as a synchronous reset.
+Logic uses the last flop's output as a synchronous reset. ``in_ready`` and
+``s_apb_pready`` are also cleared from the first plain flop, which falls one
+edge earlier, so that neither port completes a transfer at the edge where
+its domain takes the reset.
 
 A reset of the core domain alone empties the FIR, the buffers and the
 pipeline, and returns the timing control, evaluators, phase and status to

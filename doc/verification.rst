@@ -46,9 +46,9 @@ plusargs; they never change the expected data.
 Besides the data, every run checks these rules of ``interface.rst`` at the
 ports:
 
-- ``in_ready`` and ``out_valid`` stay low in the reset window of each core
-  reset, and ``s_apb_pready`` in that of each APB reset, counted in edges
-  from the pins.
+- ``in_ready`` and ``out_valid`` stay low over the spans that
+  ``interface.rst`` (Resets) gives for each core reset, and ``s_apb_pready``
+  over its span for each APB reset, counted in edges from the pins.
 - The latency of a sample that finds the block empty. The bench applies
   this rule to samples with no transfer in the 40 cycles before, no strobe
   in the 16 cycles before, every earlier output taken and no stall until

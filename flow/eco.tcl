@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 # The router updates the routes of every net that an edit touches. Spares and
 # tie nets are kept from optimization, so the flag is lifted for the edit
 # and set again.
-set eco_signal_layers M2-M4                 ;# the touched nets of 1.1 reach M4 and are routed again
+set eco_signal_layers M2-M6                 ;# the touched nets of 1.1 reach M6 and are routed again
 set_routing_layers -signal $eco_signal_layers -clock $cts_trunk_layers
 global_route -start_incremental
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Plan of the release 1.2 metal-only change on the routed block of release 1.1."""
+"""Plan of the metal-only change on the routed block of release 1.1."""
 
 import argparse
 import csv
@@ -17,6 +17,8 @@ REGISTERS = {
     "wdata36": "u_cmd_handshake.cmd_wdata[36]",
     "valid": "u_output_buffer.out_valid",
     "reset": "u_core_reset.stage_second",
+    "core_early": "u_core_reset.stage_first",
+    "apb_early": "u_apb_reset.stage_first",
 }
 REGISTERS.update({f"address{bit}": f"u_cmd_handshake.cmd_address[{bit}]" for bit in range(8)})
 PORTS = {"ready": "out_ready"}
@@ -44,7 +46,17 @@ WANTED = {
     "valid_n": (["valid"], lambda v: ~v["valid"]),
     "ready": (["ready"], lambda v: v["ready"]),  # behind the port buffer, so the pin keeps its load
     "core_reset_n": (["reset"], lambda v: v["reset"]),
+    "core_early_n": (["core_early"], lambda v: ~v["core_early"]),
+    "apb_early_n": (["apb_early"], lambda v: ~v["apb_early"]),
 }
+
+# Ready registers whose next value is ANDed with the first reset stage of
+# their domain. Each entry names the existing net that now feeds the new
+# gates and the new net that takes over the register's D pin.
+HELD_REGISTERS = [
+    ("ready_next", "u_input_port.in_ready", "READY_HELD"),
+    ("pready_next", "u_apb_regs.s_apb_pready", "PREADY_HELD"),
+]
 
 # NEW LOGIC
 # Each gate: role, spare kind, input pins with the net they take, output pin
@@ -63,11 +75,15 @@ GATES = [
     ("status_stalled", "NOR2x1", {"A": "not_status_address", "B": "STALL_N"}, "Y", "STATUS_STALLED"),
     ("stall_read_n", "NAND2x1", {"A": "REGISTER_ACCESS", "B": "STATUS_STALLED"}, "Y", "STALL_READ_N"),
     ("read_next", "NAND2x1", {"A": "read_next_n", "B": "STALL_READ_N"}, "Y", "READ_NEXT"),
+    ("ready_next_n", "INVx1", {"A": "ready_next"}, "Y", "READY_NEXT_N"),
+    ("ready_held", "NOR2x1", {"A": "READY_NEXT_N", "B": "core_early_n"}, "Y", "READY_HELD"),
+    ("pready_next_n", "INVx1", {"A": "pready_next"}, "Y", "PREADY_NEXT_N"),
+    ("pready_held", "NOR2x1", {"A": "PREADY_NEXT_N", "B": "apb_early_n"}, "Y", "PREADY_HELD"),
 ]
 READ_NET = "READ_NEXT"
 NET_PREFIX = "eco_"
 SPARE_SUFFIX = "_ASAP7_75t_R"
-MAX_LAYER = 4                               # existing nets routed above M4 are not taken
+MAX_LAYER = 6                               # existing nets routed above M6 are not taken
 SEARCH_DEPTH = 8
 EXISTING_WEIGHT = 3.0
 PLAN_PASSES = 6
@@ -360,6 +376,18 @@ def main():
     if not read_driver["master"].startswith("INV"):
         fail(f"the D pin of {read_register} is not driven by an inverter")
     matches["read_next_n"] = [read_driver["pins"]["A"]]
+    register_nets = {READ_NET: read_register}
+
+    # READY REGISTERS
+    for role, name, held_net in HELD_REGISTERS:
+        register = [instance for instance in instances if instance.split("$")[0] == name]
+        if len(register) != 1:
+            fail(f"register {name} matches {len(register)} instances")
+        next_net = instances[register[0]]["pins"].get("D")
+        if not next_net or net_layers.get(next_net, 0) > MAX_LAYER:
+            fail(f"the D net of {register[0]} is missing or routed above M{MAX_LAYER}")
+        matches[role] = [next_net]
+        register_nets[held_net] = register[0]
 
     def net_pins(net):
         points = []
@@ -412,7 +440,8 @@ def main():
                     nets.setdefault(net, []).append(place_of[role])
                 else:
                     total += EXISTING_WEIGHT * attachment(net, place_of[role])[0]
-        nets[READ_NET].append(places[read_register])
+        for net, register in register_nets.items():
+            nets[net].append(places[register])
         for points in nets.values():
             total += (max(point[0] for point in points) - min(point[0] for point in points) +
                       max(point[1] for point in points) - min(point[1] for point in points))
@@ -433,8 +462,8 @@ def main():
                     for other_role, _kind, other_inputs, _pin, other_output in GATES:
                         if other_role != role and (other_output == net or net in other_inputs.values()):
                             points.append(place_of[other_role])
-                    if net == READ_NET:
-                        points.append(places[read_register])
+                    if net in register_nets:
+                        points.append(places[register_nets[net]])
                 else:
                     points.append(attachment(net, place_of[role])[1])
             target = (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
@@ -485,13 +514,15 @@ def main():
         name = NET_PREFIX + output_net.lower()
         new_nets.append(name)
         connections.append((spare[0], output_pin, name))
-    connections.append((read_register, "D", NET_PREFIX + READ_NET.lower()))
+    for net, register in register_nets.items():
+        connections.append((register, "D", NET_PREFIX + net.lower()))
 
     # CHECK OF THE PLAN
     # The new gates must give the register and the read-data bit the next
     # values of the patched RTL for every input combination.
     values, ones = truth_values(["start", "kind0", "kind1", "wdata36", "valid", "ready", "stall", "read_old",
-                                 "address_match", "reset"])
+                                 "address_match", "reset", "ready_next", "pready_next", "core_early",
+                                 "apb_early"])
     net_values = {
         "start_n": ones & ~values["start"], "kind1": values["kind1"],
         "not_status_address": ones & ~values["address_match"],
@@ -499,6 +530,8 @@ def main():
         "wdata36_n": ones & ~values["wdata36"], "valid_n": ones & ~values["valid"], "ready": values["ready"],
         "core_reset_n": values["reset"], "read_next_n": ones & ~values["read_old"],
         "STALL_N": ones & ~values["stall"],
+        "ready_next": values["ready_next"], "pready_next": values["pready_next"],
+        "core_early_n": ones & ~values["core_early"], "apb_early_n": ones & ~values["apb_early"],
     }
     pending = [gate for gate in GATES if not gate[1].startswith("DFF")]
     while pending:
@@ -521,6 +554,10 @@ def main():
         fail("the planned gates do not give the next read-data bit 4")
     if net_values[register_inputs["RESETN"]] != values["reset"]:
         fail("the register's reset is not the core reset")
+    if net_values["READY_HELD"] != values["ready_next"] & values["core_early"]:
+        fail("the planned gates do not hold in_ready low from the first core reset stage")
+    if net_values["PREADY_HELD"] != values["pready_next"] & values["apb_early"]:
+        fail("the planned gates do not hold s_apb_pready low from the first APB reset stage")
 
     # REVISION
     # A changed bit's loads move to the nearest spare tie of the other

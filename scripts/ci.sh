@@ -31,17 +31,19 @@ step() {
 }
 
 # SOURCES
-step signoff_txpc signoff run signoff/txpc.toml --only lock,design,bench,mutants,coverage -j 8 --out "$ci_dir/so_txpc"
+# Release 1.1 keeps its RTL as the start of the metal-only change, so its
+# bench misses stand in tb/pending, and mutants and coverage run on 1.2.
+step signoff_txpc signoff run signoff/txpc.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc"
 step signoff_column signoff run signoff/txpc_column.toml --only lock,design,bench -j 8 --out "$ci_dir/so_txpc_column"
 step model python3 -m pytest -q model/
-step gates $make_command check-gates check-gates-spoiled mutant-proof mutant-proof-spoiled
+step gates $make_command mutant-proof mutant-proof-spoiled
 
 # RELEASE 1.2 AND 1.2.1
 # The patched tree's design and benches, and the checks of its new logic
 step eco_tree $make_command eco-tree
-step signoff_txpc_eco signoff run signoff/txpc_eco.toml --only lock,design,bench,coverage -j 8 --out "$ci_dir/so_txpc_eco"
+step signoff_txpc_eco signoff run signoff/txpc_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out "$ci_dir/so_txpc_eco"
 step signoff_column_kept signoff run signoff/txpc_column_kept.toml --only design,bench -j 8 --out "$ci_dir/so_txpc_column_kept"
-step eco_gates $make_command eco-mutants eco-mutants-spoiled eco-check-gates eco-check-reset-rtl eco-stall-sweep \
+step eco_gates $make_command eco-mutants eco-mutants-spoiled eco-check-gates eco-check-gates-spoiled eco-check-reset-rtl eco-stall-sweep \
   eco-stall-sweep-spoiled eco-stall-monitor-spoiled
 
 # RELEASE 1.3

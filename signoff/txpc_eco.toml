@@ -142,9 +142,9 @@ max = 99.9
 start = "build/txpc/final.def"
 keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 # Sign-off holds every listed layer to the start, so the list names the
-# masks that stay. The change itself is on M1 to M4 and V1 to V3.
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "Release 1.2 adds STATUS[4] OUTPUT_STALL and REVISION 0x0102 after the base layers of 1.1 are on wafer. The change connects spare cells and REVISION partner ties that 1.1 placed and tied, and routes only the touched nets, below M5."
+# masks that stay. The change itself is on M1 to M6 and V1 to V5.
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "The change adds STATUS[4] OUTPUT_STALL, REVISION 0x0102 and the early clear of in_ready and s_apb_pready after the base layers of 1.1 are on wafer. It connects spare cells and REVISION partner ties that 1.1 placed and tied, and routes only the touched nets, below M7, because the D net of in_ready reaches M6."
 
 [[goal]]
 figure = "cells_added"

@@ -57,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    211.45 ps late,  181.46 ps early (u_cmd_handshake.cmd_wdata[51]$_DFFE_PP_/CLK)
-#   pclk   114.12 ps late,   99.14 ps early (spare_29_DFFASRHQNx1_pclk/CLK)
+#   clk    211.90 ps late,  178.21 ps early (u_coef_store.shadow_start[7][13]$_DFFE_PP_/CLK)
+#   pclk   114.53 ps late,   99.58 ps early (u_apb_regs.s_apb_prdata[3]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 611.45 [get_ports {in_data[*] in_valid}]   ;# 400 + 211.45
-set_input_delay -clock clk -min 181.46 [get_ports {in_data[*] in_valid}]   ;# 0 + 181.46
-set_output_delay -clock clk -max 218.54 [get_ports in_ready]   ;# 400 - 181.46
-set_output_delay -clock clk -min -211.45 [get_ports in_ready]   ;# 0 - 211.45
+set_input_delay -clock clk -max 611.90 [get_ports {in_data[*] in_valid}]   ;# 400 + 211.90
+set_input_delay -clock clk -min 178.21 [get_ports {in_data[*] in_valid}]   ;# 0 + 178.21
+set_output_delay -clock clk -max 221.79 [get_ports in_ready]   ;# 400 - 178.21
+set_output_delay -clock clk -min -211.90 [get_ports in_ready]   ;# 0 - 211.90
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 173.54 [get_ports {out_data[*] out_valid}]   ;# 355 - 181.46
-set_output_delay -clock clk -min -211.45 [get_ports {out_data[*] out_valid}]   ;# 0 - 211.45
-set_input_delay -clock clk -max 566.45 [get_ports out_ready]   ;# 355 + 211.45
-set_input_delay -clock clk -min 181.46 [get_ports out_ready]   ;# 0 + 181.46
+set_output_delay -clock clk -max 176.79 [get_ports {out_data[*] out_valid}]   ;# 355 - 178.21
+set_output_delay -clock clk -min -211.90 [get_ports {out_data[*] out_valid}]   ;# 0 - 211.90
+set_input_delay -clock clk -max 566.90 [get_ports out_ready]   ;# 355 + 211.90
+set_input_delay -clock clk -min 178.21 [get_ports out_ready]   ;# 0 + 178.21
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 531.45 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 211.45
-set_input_delay -clock clk -min 181.46 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 181.46
-set_output_delay -clock clk -max 138.54 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 181.46
-set_output_delay -clock clk -min -211.45 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 211.45
+set_input_delay -clock clk -max 531.90 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 211.90
+set_input_delay -clock clk -min 178.21 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 178.21
+set_output_delay -clock clk -max 141.79 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 178.21
+set_output_delay -clock clk -min -211.90 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 211.90
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 531.45 $core_scan_in   ;# 320 + 211.45
-set_input_delay -clock clk -min 181.46 $core_scan_in   ;# 0 + 181.46
-set_output_delay -clock clk -max 138.54 $core_scan_out   ;# 320 - 181.46
-set_output_delay -clock clk -min -211.45 $core_scan_out   ;# 0 - 211.45
-set_input_delay -clock pclk -max 2614.12 [get_ports {s_scan_in[8]}]   ;# 2500 + 114.12
-set_input_delay -clock pclk -min 99.14 [get_ports {s_scan_in[8]}]   ;# 0 + 99.14
-set_output_delay -clock pclk -max 2400.86 [get_ports {n_scan_out[8]}]   ;# 2500 - 99.14
-set_output_delay -clock pclk -min -114.12 [get_ports {n_scan_out[8]}]   ;# 0 - 114.12
+set_input_delay -clock clk -max 531.90 $core_scan_in   ;# 320 + 211.90
+set_input_delay -clock clk -min 178.21 $core_scan_in   ;# 0 + 178.21
+set_output_delay -clock clk -max 141.79 $core_scan_out   ;# 320 - 178.21
+set_output_delay -clock clk -min -211.90 $core_scan_out   ;# 0 - 211.90
+set_input_delay -clock pclk -max 2614.53 [get_ports {s_scan_in[8]}]   ;# 2500 + 114.53
+set_input_delay -clock pclk -min 99.58 [get_ports {s_scan_in[8]}]   ;# 0 + 99.58
+set_output_delay -clock pclk -max 2400.42 [get_ports {n_scan_out[8]}]   ;# 2500 - 99.58
+set_output_delay -clock pclk -min -114.53 [get_ports {n_scan_out[8]}]   ;# 0 - 114.53
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2614.12 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 114.12
-set_input_delay -clock pclk -min 99.14 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 99.14
-set_output_delay -clock pclk -max 2400.86 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 99.14
-set_output_delay -clock pclk -min -114.12 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 114.12
+set_input_delay -clock pclk -max 2614.53 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 114.53
+set_input_delay -clock pclk -min 99.58 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 99.58
+set_output_delay -clock pclk -max 2400.42 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 99.58
+set_output_delay -clock pclk -min -114.53 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 114.53
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2400.86 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 99.14
-set_output_delay -clock pclk -min -114.12 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 114.12
-set_input_delay -clock pclk -max 2614.12 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 114.12
-set_input_delay -clock pclk -min 99.14 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 99.14
+set_output_delay -clock pclk -max 2400.42 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 99.58
+set_output_delay -clock pclk -min -114.53 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 114.53
+set_input_delay -clock pclk -max 2614.53 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 114.53
+set_input_delay -clock pclk -min 99.58 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 99.58

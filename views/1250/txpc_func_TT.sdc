@@ -57,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    159.78 ps late,  137.87 ps early (u_rotator.one_q[0][0]$_DFF_P_/CLK)
-#   pclk    87.69 ps late,   76.27 ps early (u_apb_regs.held_wdata[7]$_DFFE_PP_/CLK)
+#   clk    158.99 ps late,  137.67 ps early (u_interpolator.g_rail[0].c0_q[5][18]$_DFF_P_/CLK)
+#   pclk    88.04 ps late,   76.65 ps early (u_apb_regs.held_wdata[40]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 559.78 [get_ports {in_data[*] in_valid}]   ;# 400 + 159.78
-set_input_delay -clock clk -min 137.87 [get_ports {in_data[*] in_valid}]   ;# 0 + 137.87
-set_output_delay -clock clk -max 262.13 [get_ports in_ready]   ;# 400 - 137.87
-set_output_delay -clock clk -min -159.78 [get_ports in_ready]   ;# 0 - 159.78
+set_input_delay -clock clk -max 558.99 [get_ports {in_data[*] in_valid}]   ;# 400 + 158.99
+set_input_delay -clock clk -min 137.67 [get_ports {in_data[*] in_valid}]   ;# 0 + 137.67
+set_output_delay -clock clk -max 262.33 [get_ports in_ready]   ;# 400 - 137.67
+set_output_delay -clock clk -min -158.99 [get_ports in_ready]   ;# 0 - 158.99
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 217.13 [get_ports {out_data[*] out_valid}]   ;# 355 - 137.87
-set_output_delay -clock clk -min -159.78 [get_ports {out_data[*] out_valid}]   ;# 0 - 159.78
-set_input_delay -clock clk -max 514.78 [get_ports out_ready]   ;# 355 + 159.78
-set_input_delay -clock clk -min 137.87 [get_ports out_ready]   ;# 0 + 137.87
+set_output_delay -clock clk -max 217.33 [get_ports {out_data[*] out_valid}]   ;# 355 - 137.67
+set_output_delay -clock clk -min -158.99 [get_ports {out_data[*] out_valid}]   ;# 0 - 158.99
+set_input_delay -clock clk -max 513.99 [get_ports out_ready]   ;# 355 + 158.99
+set_input_delay -clock clk -min 137.67 [get_ports out_ready]   ;# 0 + 137.67
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 479.78 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 159.78
-set_input_delay -clock clk -min 137.87 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 137.87
-set_output_delay -clock clk -max 182.13 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 137.87
-set_output_delay -clock clk -min -159.78 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 159.78
+set_input_delay -clock clk -max 478.99 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 158.99
+set_input_delay -clock clk -min 137.67 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 137.67
+set_output_delay -clock clk -max 182.33 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 137.67
+set_output_delay -clock clk -min -158.99 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 158.99
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 479.78 $core_scan_in   ;# 320 + 159.78
-set_input_delay -clock clk -min 137.87 $core_scan_in   ;# 0 + 137.87
-set_output_delay -clock clk -max 182.13 $core_scan_out   ;# 320 - 137.87
-set_output_delay -clock clk -min -159.78 $core_scan_out   ;# 0 - 159.78
-set_input_delay -clock pclk -max 2587.69 [get_ports {s_scan_in[8]}]   ;# 2500 + 87.69
-set_input_delay -clock pclk -min 76.27 [get_ports {s_scan_in[8]}]   ;# 0 + 76.27
-set_output_delay -clock pclk -max 2423.73 [get_ports {n_scan_out[8]}]   ;# 2500 - 76.27
-set_output_delay -clock pclk -min -87.69 [get_ports {n_scan_out[8]}]   ;# 0 - 87.69
+set_input_delay -clock clk -max 478.99 $core_scan_in   ;# 320 + 158.99
+set_input_delay -clock clk -min 137.67 $core_scan_in   ;# 0 + 137.67
+set_output_delay -clock clk -max 182.33 $core_scan_out   ;# 320 - 137.67
+set_output_delay -clock clk -min -158.99 $core_scan_out   ;# 0 - 158.99
+set_input_delay -clock pclk -max 2588.04 [get_ports {s_scan_in[8]}]   ;# 2500 + 88.04
+set_input_delay -clock pclk -min 76.65 [get_ports {s_scan_in[8]}]   ;# 0 + 76.65
+set_output_delay -clock pclk -max 2423.35 [get_ports {n_scan_out[8]}]   ;# 2500 - 76.65
+set_output_delay -clock pclk -min -88.04 [get_ports {n_scan_out[8]}]   ;# 0 - 88.04
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2587.69 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 87.69
-set_input_delay -clock pclk -min 76.27 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 76.27
-set_output_delay -clock pclk -max 2423.73 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 76.27
-set_output_delay -clock pclk -min -87.69 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 87.69
+set_input_delay -clock pclk -max 2588.04 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 88.04
+set_input_delay -clock pclk -min 76.65 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 76.65
+set_output_delay -clock pclk -max 2423.35 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 76.65
+set_output_delay -clock pclk -min -88.04 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 88.04
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2423.73 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 76.27
-set_output_delay -clock pclk -min -87.69 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 87.69
-set_input_delay -clock pclk -max 2587.69 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 87.69
-set_input_delay -clock pclk -min 76.27 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 76.27
+set_output_delay -clock pclk -max 2423.35 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 76.65
+set_output_delay -clock pclk -min -88.04 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 88.04
+set_input_delay -clock pclk -max 2588.04 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 88.04
+set_input_delay -clock pclk -min 76.65 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 76.65

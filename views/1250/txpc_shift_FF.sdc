@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    132.81 ps late,  112.84 ps early (u_coef_store.shadow_start[4][16]$_DFFE_PP_/CLK)
-#   pclk    73.38 ps late,   64.09 ps early (u_apb_regs.staging[1]$_DFFE_PP_/CLK)
+#   clk    131.57 ps late,  114.17 ps early (u_output_buffer.read_word[8]$_DFF_P_/CLK)
+#   pclk    73.49 ps late,   64.34 ps early (u_apb_regs.staging[31]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2632.81 $core_scan_in   ;# 2500 + 132.81
-set_input_delay -clock clk -min 112.84 $core_scan_in   ;# 0 + 112.84
-set_output_delay -clock clk -max 2387.16 $core_scan_out   ;# 2500 - 112.84
-set_output_delay -clock clk -min -132.81 $core_scan_out   ;# 0 - 132.81
-set_input_delay -clock pclk -max 2573.38 [get_ports {s_scan_in[8]}]   ;# 2500 + 73.38
-set_input_delay -clock pclk -min 64.09 [get_ports {s_scan_in[8]}]   ;# 0 + 64.09
-set_output_delay -clock pclk -max 2435.91 [get_ports {n_scan_out[8]}]   ;# 2500 - 64.09
-set_output_delay -clock pclk -min -73.38 [get_ports {n_scan_out[8]}]   ;# 0 - 73.38
+set_input_delay -clock clk -max 2631.57 $core_scan_in   ;# 2500 + 131.57
+set_input_delay -clock clk -min 114.17 $core_scan_in   ;# 0 + 114.17
+set_output_delay -clock clk -max 2385.83 $core_scan_out   ;# 2500 - 114.17
+set_output_delay -clock clk -min -131.57 $core_scan_out   ;# 0 - 131.57
+set_input_delay -clock pclk -max 2573.49 [get_ports {s_scan_in[8]}]   ;# 2500 + 73.49
+set_input_delay -clock pclk -min 64.34 [get_ports {s_scan_in[8]}]   ;# 0 + 64.34
+set_output_delay -clock pclk -max 2435.66 [get_ports {n_scan_out[8]}]   ;# 2500 - 64.34
+set_output_delay -clock pclk -min -73.49 [get_ports {n_scan_out[8]}]   ;# 0 - 73.49
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2632.81 $core_inputs   ;# 2500 + 132.81
-set_input_delay -clock clk -min 112.84 $core_inputs   ;# 0 + 112.84
-set_output_delay -clock clk -max 2387.16 $core_outputs   ;# 2500 - 112.84
-set_output_delay -clock clk -min -132.81 $core_outputs   ;# 0 - 132.81
+set_input_delay -clock clk -max 2631.57 $core_inputs   ;# 2500 + 131.57
+set_input_delay -clock clk -min 114.17 $core_inputs   ;# 0 + 114.17
+set_output_delay -clock clk -max 2385.83 $core_outputs   ;# 2500 - 114.17
+set_output_delay -clock clk -min -131.57 $core_outputs   ;# 0 - 131.57
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2573.38 $apb_inputs   ;# 2500 + 73.38
-set_input_delay -clock pclk -min 64.09 $apb_inputs   ;# 0 + 64.09
-set_output_delay -clock pclk -max 2435.91 $apb_outputs   ;# 2500 - 64.09
-set_output_delay -clock pclk -min -73.38 $apb_outputs   ;# 0 - 73.38
+set_input_delay -clock pclk -max 2573.49 $apb_inputs   ;# 2500 + 73.49
+set_input_delay -clock pclk -min 64.34 $apb_inputs   ;# 0 + 64.34
+set_output_delay -clock pclk -max 2435.66 $apb_outputs   ;# 2500 - 64.34
+set_output_delay -clock pclk -min -73.49 $apb_outputs   ;# 0 - 73.49

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    211.45 ps late,  181.46 ps early (u_cmd_handshake.cmd_wdata[51]$_DFFE_PP_/CLK)
-#   pclk   114.12 ps late,   99.14 ps early (spare_29_DFFASRHQNx1_pclk/CLK)
+#   clk    211.90 ps late,  178.21 ps early (u_coef_store.shadow_start[7][13]$_DFFE_PP_/CLK)
+#   pclk   114.53 ps late,   99.58 ps early (u_apb_regs.s_apb_prdata[3]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2711.45 $core_scan_in   ;# 2500 + 211.45
-set_input_delay -clock clk -min 181.46 $core_scan_in   ;# 0 + 181.46
-set_output_delay -clock clk -max 2318.54 $core_scan_out   ;# 2500 - 181.46
-set_output_delay -clock clk -min -211.45 $core_scan_out   ;# 0 - 211.45
-set_input_delay -clock pclk -max 2614.12 [get_ports {s_scan_in[8]}]   ;# 2500 + 114.12
-set_input_delay -clock pclk -min 99.14 [get_ports {s_scan_in[8]}]   ;# 0 + 99.14
-set_output_delay -clock pclk -max 2400.86 [get_ports {n_scan_out[8]}]   ;# 2500 - 99.14
-set_output_delay -clock pclk -min -114.12 [get_ports {n_scan_out[8]}]   ;# 0 - 114.12
+set_input_delay -clock clk -max 2711.90 $core_scan_in   ;# 2500 + 211.90
+set_input_delay -clock clk -min 178.21 $core_scan_in   ;# 0 + 178.21
+set_output_delay -clock clk -max 2321.79 $core_scan_out   ;# 2500 - 178.21
+set_output_delay -clock clk -min -211.90 $core_scan_out   ;# 0 - 211.90
+set_input_delay -clock pclk -max 2614.53 [get_ports {s_scan_in[8]}]   ;# 2500 + 114.53
+set_input_delay -clock pclk -min 99.58 [get_ports {s_scan_in[8]}]   ;# 0 + 99.58
+set_output_delay -clock pclk -max 2400.42 [get_ports {n_scan_out[8]}]   ;# 2500 - 99.58
+set_output_delay -clock pclk -min -114.53 [get_ports {n_scan_out[8]}]   ;# 0 - 114.53
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2711.45 $core_inputs   ;# 2500 + 211.45
-set_input_delay -clock clk -min 181.46 $core_inputs   ;# 0 + 181.46
-set_output_delay -clock clk -max 2318.54 $core_outputs   ;# 2500 - 181.46
-set_output_delay -clock clk -min -211.45 $core_outputs   ;# 0 - 211.45
+set_input_delay -clock clk -max 2711.90 $core_inputs   ;# 2500 + 211.90
+set_input_delay -clock clk -min 178.21 $core_inputs   ;# 0 + 178.21
+set_output_delay -clock clk -max 2321.79 $core_outputs   ;# 2500 - 178.21
+set_output_delay -clock clk -min -211.90 $core_outputs   ;# 0 - 211.90
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2614.12 $apb_inputs   ;# 2500 + 114.12
-set_input_delay -clock pclk -min 99.14 $apb_inputs   ;# 0 + 99.14
-set_output_delay -clock pclk -max 2400.86 $apb_outputs   ;# 2500 - 99.14
-set_output_delay -clock pclk -min -114.12 $apb_outputs   ;# 0 - 114.12
+set_input_delay -clock pclk -max 2614.53 $apb_inputs   ;# 2500 + 114.53
+set_input_delay -clock pclk -min 99.58 $apb_inputs   ;# 0 + 99.58
+set_output_delay -clock pclk -max 2400.42 $apb_outputs   ;# 2500 - 99.58
+set_output_delay -clock pclk -min -114.53 $apb_outputs   ;# 0 - 114.53

@@ -57,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    135.52 ps late,  118.18 ps early (u_interpolator.g_rail[0].c3_q[5]$_DFF_P_/CLK)
-#   pclk    74.69 ps late,   65.39 ps early (u_apb_bridge.n_apb_psel$_DFFE_PP_/CLK)
+#   clk    132.26 ps late,  112.48 ps early (u_coef_store.data_value[15]$_DFFE_PP_/CLK)
+#   pclk    73.71 ps late,   64.47 ps early (u_apb_regs.s_apb_pready$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 535.52 [get_ports {in_data[*] in_valid}]   ;# 400 + 135.52
-set_input_delay -clock clk -min 118.18 [get_ports {in_data[*] in_valid}]   ;# 0 + 118.18
-set_output_delay -clock clk -max 281.82 [get_ports in_ready]   ;# 400 - 118.18
-set_output_delay -clock clk -min -135.52 [get_ports in_ready]   ;# 0 - 135.52
+set_input_delay -clock clk -max 532.26 [get_ports {in_data[*] in_valid}]   ;# 400 + 132.26
+set_input_delay -clock clk -min 112.48 [get_ports {in_data[*] in_valid}]   ;# 0 + 112.48
+set_output_delay -clock clk -max 287.52 [get_ports in_ready]   ;# 400 - 112.48
+set_output_delay -clock clk -min -132.26 [get_ports in_ready]   ;# 0 - 132.26
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 236.82 [get_ports {out_data[*] out_valid}]   ;# 355 - 118.18
-set_output_delay -clock clk -min -135.52 [get_ports {out_data[*] out_valid}]   ;# 0 - 135.52
-set_input_delay -clock clk -max 490.52 [get_ports out_ready]   ;# 355 + 135.52
-set_input_delay -clock clk -min 118.18 [get_ports out_ready]   ;# 0 + 118.18
+set_output_delay -clock clk -max 242.52 [get_ports {out_data[*] out_valid}]   ;# 355 - 112.48
+set_output_delay -clock clk -min -132.26 [get_ports {out_data[*] out_valid}]   ;# 0 - 132.26
+set_input_delay -clock clk -max 487.26 [get_ports out_ready]   ;# 355 + 132.26
+set_input_delay -clock clk -min 112.48 [get_ports out_ready]   ;# 0 + 112.48
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 455.52 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 135.52
-set_input_delay -clock clk -min 118.18 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 118.18
-set_output_delay -clock clk -max 201.82 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 118.18
-set_output_delay -clock clk -min -135.52 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 135.52
+set_input_delay -clock clk -max 452.26 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 132.26
+set_input_delay -clock clk -min 112.48 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 112.48
+set_output_delay -clock clk -max 207.52 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 112.48
+set_output_delay -clock clk -min -132.26 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 132.26
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 455.52 $core_scan_in   ;# 320 + 135.52
-set_input_delay -clock clk -min 118.18 $core_scan_in   ;# 0 + 118.18
-set_output_delay -clock clk -max 201.82 $core_scan_out   ;# 320 - 118.18
-set_output_delay -clock clk -min -135.52 $core_scan_out   ;# 0 - 135.52
-set_input_delay -clock pclk -max 2574.69 [get_ports {s_scan_in[8]}]   ;# 2500 + 74.69
-set_input_delay -clock pclk -min 65.39 [get_ports {s_scan_in[8]}]   ;# 0 + 65.39
-set_output_delay -clock pclk -max 2434.61 [get_ports {n_scan_out[8]}]   ;# 2500 - 65.39
-set_output_delay -clock pclk -min -74.69 [get_ports {n_scan_out[8]}]   ;# 0 - 74.69
+set_input_delay -clock clk -max 452.26 $core_scan_in   ;# 320 + 132.26
+set_input_delay -clock clk -min 112.48 $core_scan_in   ;# 0 + 112.48
+set_output_delay -clock clk -max 207.52 $core_scan_out   ;# 320 - 112.48
+set_output_delay -clock clk -min -132.26 $core_scan_out   ;# 0 - 132.26
+set_input_delay -clock pclk -max 2573.71 [get_ports {s_scan_in[8]}]   ;# 2500 + 73.71
+set_input_delay -clock pclk -min 64.47 [get_ports {s_scan_in[8]}]   ;# 0 + 64.47
+set_output_delay -clock pclk -max 2435.53 [get_ports {n_scan_out[8]}]   ;# 2500 - 64.47
+set_output_delay -clock pclk -min -73.71 [get_ports {n_scan_out[8]}]   ;# 0 - 73.71
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2574.69 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 74.69
-set_input_delay -clock pclk -min 65.39 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 65.39
-set_output_delay -clock pclk -max 2434.61 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 65.39
-set_output_delay -clock pclk -min -74.69 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 74.69
+set_input_delay -clock pclk -max 2573.71 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 73.71
+set_input_delay -clock pclk -min 64.47 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 64.47
+set_output_delay -clock pclk -max 2435.53 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 64.47
+set_output_delay -clock pclk -min -73.71 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 73.71
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2434.61 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 65.39
-set_output_delay -clock pclk -min -74.69 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 74.69
-set_input_delay -clock pclk -max 2574.69 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 74.69
-set_input_delay -clock pclk -min 65.39 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 65.39
+set_output_delay -clock pclk -max 2435.53 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 64.47
+set_output_delay -clock pclk -min -73.71 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 73.71
+set_input_delay -clock pclk -max 2573.71 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 73.71
+set_input_delay -clock pclk -min 64.47 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 64.47

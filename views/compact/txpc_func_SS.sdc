@@ -57,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    219.06 ps late,  189.07 ps early (u_timing_control.applied[8]$_SDFFE_PP0P_/CLK)
-#   pclk   116.98 ps late,  101.69 ps early (u_apb_bridge.n_apb_pwdata[27]$_DFFE_PP_/CLK)
+#   clk    212.85 ps late,  180.29 ps early (u_fir.g_rail[1].second_sum[2][16]$_DFFE_PP_/CLK)
+#   pclk   115.77 ps late,  100.70 ps early (u_apb_regs.staging[8]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 619.06 [get_ports {in_data[*] in_valid}]   ;# 400 + 219.06
-set_input_delay -clock clk -min 189.07 [get_ports {in_data[*] in_valid}]   ;# 0 + 189.07
-set_output_delay -clock clk -max 210.93 [get_ports in_ready]   ;# 400 - 189.07
-set_output_delay -clock clk -min -219.06 [get_ports in_ready]   ;# 0 - 219.06
+set_input_delay -clock clk -max 612.85 [get_ports {in_data[*] in_valid}]   ;# 400 + 212.85
+set_input_delay -clock clk -min 180.29 [get_ports {in_data[*] in_valid}]   ;# 0 + 180.29
+set_output_delay -clock clk -max 219.71 [get_ports in_ready]   ;# 400 - 180.29
+set_output_delay -clock clk -min -212.85 [get_ports in_ready]   ;# 0 - 212.85
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 165.93 [get_ports {out_data[*] out_valid}]   ;# 355 - 189.07
-set_output_delay -clock clk -min -219.06 [get_ports {out_data[*] out_valid}]   ;# 0 - 219.06
-set_input_delay -clock clk -max 574.06 [get_ports out_ready]   ;# 355 + 219.06
-set_input_delay -clock clk -min 189.07 [get_ports out_ready]   ;# 0 + 189.07
+set_output_delay -clock clk -max 174.71 [get_ports {out_data[*] out_valid}]   ;# 355 - 180.29
+set_output_delay -clock clk -min -212.85 [get_ports {out_data[*] out_valid}]   ;# 0 - 212.85
+set_input_delay -clock clk -max 567.85 [get_ports out_ready]   ;# 355 + 212.85
+set_input_delay -clock clk -min 180.29 [get_ports out_ready]   ;# 0 + 180.29
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 539.06 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 219.06
-set_input_delay -clock clk -min 189.07 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 189.07
-set_output_delay -clock clk -max 130.93 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 189.07
-set_output_delay -clock clk -min -219.06 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 219.06
+set_input_delay -clock clk -max 532.85 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 212.85
+set_input_delay -clock clk -min 180.29 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 180.29
+set_output_delay -clock clk -max 139.71 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 180.29
+set_output_delay -clock clk -min -212.85 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 212.85
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 539.06 $core_scan_in   ;# 320 + 219.06
-set_input_delay -clock clk -min 189.07 $core_scan_in   ;# 0 + 189.07
-set_output_delay -clock clk -max 130.93 $core_scan_out   ;# 320 - 189.07
-set_output_delay -clock clk -min -219.06 $core_scan_out   ;# 0 - 219.06
-set_input_delay -clock pclk -max 2616.98 [get_ports {s_scan_in[8]}]   ;# 2500 + 116.98
-set_input_delay -clock pclk -min 101.69 [get_ports {s_scan_in[8]}]   ;# 0 + 101.69
-set_output_delay -clock pclk -max 2398.31 [get_ports {n_scan_out[8]}]   ;# 2500 - 101.69
-set_output_delay -clock pclk -min -116.98 [get_ports {n_scan_out[8]}]   ;# 0 - 116.98
+set_input_delay -clock clk -max 532.85 $core_scan_in   ;# 320 + 212.85
+set_input_delay -clock clk -min 180.29 $core_scan_in   ;# 0 + 180.29
+set_output_delay -clock clk -max 139.71 $core_scan_out   ;# 320 - 180.29
+set_output_delay -clock clk -min -212.85 $core_scan_out   ;# 0 - 212.85
+set_input_delay -clock pclk -max 2615.77 [get_ports {s_scan_in[8]}]   ;# 2500 + 115.77
+set_input_delay -clock pclk -min 100.70 [get_ports {s_scan_in[8]}]   ;# 0 + 100.70
+set_output_delay -clock pclk -max 2399.30 [get_ports {n_scan_out[8]}]   ;# 2500 - 100.70
+set_output_delay -clock pclk -min -115.77 [get_ports {n_scan_out[8]}]   ;# 0 - 115.77
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2616.98 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 116.98
-set_input_delay -clock pclk -min 101.69 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 101.69
-set_output_delay -clock pclk -max 2398.31 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 101.69
-set_output_delay -clock pclk -min -116.98 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 116.98
+set_input_delay -clock pclk -max 2615.77 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 115.77
+set_input_delay -clock pclk -min 100.70 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 100.70
+set_output_delay -clock pclk -max 2399.30 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 100.70
+set_output_delay -clock pclk -min -115.77 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 115.77
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2398.31 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 101.69
-set_output_delay -clock pclk -min -116.98 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 116.98
-set_input_delay -clock pclk -max 2616.98 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 116.98
-set_input_delay -clock pclk -min 101.69 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 101.69
+set_output_delay -clock pclk -max 2399.30 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 100.70
+set_output_delay -clock pclk -min -115.77 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 115.77
+set_input_delay -clock pclk -max 2615.77 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 115.77
+set_input_delay -clock pclk -min 100.70 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 100.70

@@ -57,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    165.85 ps late,  141.88 ps early (u_fir.g_rail[0].first_sum[4][16]$_DFFE_PP_/CLK)
-#   pclk    89.45 ps late,   77.92 ps early (u_apb_regs.held_wdata[53]$_DFFE_PP_/CLK)
+#   clk    159.12 ps late,  137.71 ps early (u_interpolator.g_rail[0].u_step2.s[13]$_DFF_P_/CLK)
+#   pclk    88.38 ps late,   77.05 ps early (u_apb_reset.stage_second$_DFF_P_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 565.85 [get_ports {in_data[*] in_valid}]   ;# 400 + 165.85
-set_input_delay -clock clk -min 141.88 [get_ports {in_data[*] in_valid}]   ;# 0 + 141.88
-set_output_delay -clock clk -max 258.12 [get_ports in_ready]   ;# 400 - 141.88
-set_output_delay -clock clk -min -165.85 [get_ports in_ready]   ;# 0 - 165.85
+set_input_delay -clock clk -max 559.12 [get_ports {in_data[*] in_valid}]   ;# 400 + 159.12
+set_input_delay -clock clk -min 137.71 [get_ports {in_data[*] in_valid}]   ;# 0 + 137.71
+set_output_delay -clock clk -max 262.29 [get_ports in_ready]   ;# 400 - 137.71
+set_output_delay -clock clk -min -159.12 [get_ports in_ready]   ;# 0 - 159.12
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 213.12 [get_ports {out_data[*] out_valid}]   ;# 355 - 141.88
-set_output_delay -clock clk -min -165.85 [get_ports {out_data[*] out_valid}]   ;# 0 - 165.85
-set_input_delay -clock clk -max 520.85 [get_ports out_ready]   ;# 355 + 165.85
-set_input_delay -clock clk -min 141.88 [get_ports out_ready]   ;# 0 + 141.88
+set_output_delay -clock clk -max 217.29 [get_ports {out_data[*] out_valid}]   ;# 355 - 137.71
+set_output_delay -clock clk -min -159.12 [get_ports {out_data[*] out_valid}]   ;# 0 - 159.12
+set_input_delay -clock clk -max 514.12 [get_ports out_ready]   ;# 355 + 159.12
+set_input_delay -clock clk -min 137.71 [get_ports out_ready]   ;# 0 + 137.71
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 485.85 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 165.85
-set_input_delay -clock clk -min 141.88 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 141.88
-set_output_delay -clock clk -max 178.12 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 141.88
-set_output_delay -clock clk -min -165.85 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 165.85
+set_input_delay -clock clk -max 479.12 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 159.12
+set_input_delay -clock clk -min 137.71 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 137.71
+set_output_delay -clock clk -max 182.29 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 137.71
+set_output_delay -clock clk -min -159.12 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 159.12
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 485.85 $core_scan_in   ;# 320 + 165.85
-set_input_delay -clock clk -min 141.88 $core_scan_in   ;# 0 + 141.88
-set_output_delay -clock clk -max 178.12 $core_scan_out   ;# 320 - 141.88
-set_output_delay -clock clk -min -165.85 $core_scan_out   ;# 0 - 165.85
-set_input_delay -clock pclk -max 2589.45 [get_ports {s_scan_in[8]}]   ;# 2500 + 89.45
-set_input_delay -clock pclk -min 77.92 [get_ports {s_scan_in[8]}]   ;# 0 + 77.92
-set_output_delay -clock pclk -max 2422.08 [get_ports {n_scan_out[8]}]   ;# 2500 - 77.92
-set_output_delay -clock pclk -min -89.45 [get_ports {n_scan_out[8]}]   ;# 0 - 89.45
+set_input_delay -clock clk -max 479.12 $core_scan_in   ;# 320 + 159.12
+set_input_delay -clock clk -min 137.71 $core_scan_in   ;# 0 + 137.71
+set_output_delay -clock clk -max 182.29 $core_scan_out   ;# 320 - 137.71
+set_output_delay -clock clk -min -159.12 $core_scan_out   ;# 0 - 159.12
+set_input_delay -clock pclk -max 2588.38 [get_ports {s_scan_in[8]}]   ;# 2500 + 88.38
+set_input_delay -clock pclk -min 77.05 [get_ports {s_scan_in[8]}]   ;# 0 + 77.05
+set_output_delay -clock pclk -max 2422.95 [get_ports {n_scan_out[8]}]   ;# 2500 - 77.05
+set_output_delay -clock pclk -min -88.38 [get_ports {n_scan_out[8]}]   ;# 0 - 88.38
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2589.45 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 89.45
-set_input_delay -clock pclk -min 77.92 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 77.92
-set_output_delay -clock pclk -max 2422.08 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 77.92
-set_output_delay -clock pclk -min -89.45 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 89.45
+set_input_delay -clock pclk -max 2588.38 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 88.38
+set_input_delay -clock pclk -min 77.05 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 77.05
+set_output_delay -clock pclk -max 2422.95 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 77.05
+set_output_delay -clock pclk -min -88.38 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 88.38
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2422.08 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 77.92
-set_output_delay -clock pclk -min -89.45 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 89.45
-set_input_delay -clock pclk -max 2589.45 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 89.45
-set_input_delay -clock pclk -min 77.92 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 77.92
+set_output_delay -clock pclk -max 2422.95 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 77.05
+set_output_delay -clock pclk -min -88.38 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 88.38
+set_input_delay -clock pclk -max 2588.38 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 88.38
+set_input_delay -clock pclk -min 77.05 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 77.05

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    135.52 ps late,  118.18 ps early (u_interpolator.g_rail[0].c3_q[5]$_DFF_P_/CLK)
-#   pclk    74.69 ps late,   65.39 ps early (u_apb_bridge.n_apb_psel$_DFFE_PP_/CLK)
+#   clk    132.26 ps late,  112.48 ps early (u_coef_store.data_value[15]$_DFFE_PP_/CLK)
+#   pclk    73.71 ps late,   64.47 ps early (u_apb_regs.s_apb_pready$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2635.52 $core_scan_in   ;# 2500 + 135.52
-set_input_delay -clock clk -min 118.18 $core_scan_in   ;# 0 + 118.18
-set_output_delay -clock clk -max 2381.82 $core_scan_out   ;# 2500 - 118.18
-set_output_delay -clock clk -min -135.52 $core_scan_out   ;# 0 - 135.52
-set_input_delay -clock pclk -max 2574.69 [get_ports {s_scan_in[8]}]   ;# 2500 + 74.69
-set_input_delay -clock pclk -min 65.39 [get_ports {s_scan_in[8]}]   ;# 0 + 65.39
-set_output_delay -clock pclk -max 2434.61 [get_ports {n_scan_out[8]}]   ;# 2500 - 65.39
-set_output_delay -clock pclk -min -74.69 [get_ports {n_scan_out[8]}]   ;# 0 - 74.69
+set_input_delay -clock clk -max 2632.26 $core_scan_in   ;# 2500 + 132.26
+set_input_delay -clock clk -min 112.48 $core_scan_in   ;# 0 + 112.48
+set_output_delay -clock clk -max 2387.52 $core_scan_out   ;# 2500 - 112.48
+set_output_delay -clock clk -min -132.26 $core_scan_out   ;# 0 - 132.26
+set_input_delay -clock pclk -max 2573.71 [get_ports {s_scan_in[8]}]   ;# 2500 + 73.71
+set_input_delay -clock pclk -min 64.47 [get_ports {s_scan_in[8]}]   ;# 0 + 64.47
+set_output_delay -clock pclk -max 2435.53 [get_ports {n_scan_out[8]}]   ;# 2500 - 64.47
+set_output_delay -clock pclk -min -73.71 [get_ports {n_scan_out[8]}]   ;# 0 - 73.71
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2635.52 $core_inputs   ;# 2500 + 135.52
-set_input_delay -clock clk -min 118.18 $core_inputs   ;# 0 + 118.18
-set_output_delay -clock clk -max 2381.82 $core_outputs   ;# 2500 - 118.18
-set_output_delay -clock clk -min -135.52 $core_outputs   ;# 0 - 135.52
+set_input_delay -clock clk -max 2632.26 $core_inputs   ;# 2500 + 132.26
+set_input_delay -clock clk -min 112.48 $core_inputs   ;# 0 + 112.48
+set_output_delay -clock clk -max 2387.52 $core_outputs   ;# 2500 - 112.48
+set_output_delay -clock clk -min -132.26 $core_outputs   ;# 0 - 132.26
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2574.69 $apb_inputs   ;# 2500 + 74.69
-set_input_delay -clock pclk -min 65.39 $apb_inputs   ;# 0 + 65.39
-set_output_delay -clock pclk -max 2434.61 $apb_outputs   ;# 2500 - 65.39
-set_output_delay -clock pclk -min -74.69 $apb_outputs   ;# 0 - 74.69
+set_input_delay -clock pclk -max 2573.71 $apb_inputs   ;# 2500 + 73.71
+set_input_delay -clock pclk -min 64.47 $apb_inputs   ;# 0 + 64.47
+set_output_delay -clock pclk -max 2435.53 $apb_outputs   ;# 2500 - 64.47
+set_output_delay -clock pclk -min -73.71 $apb_outputs   ;# 0 - 73.71

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    219.06 ps late,  189.07 ps early (u_timing_control.applied[8]$_SDFFE_PP0P_/CLK)
-#   pclk   116.98 ps late,  101.69 ps early (u_apb_bridge.n_apb_pwdata[27]$_DFFE_PP_/CLK)
+#   clk    212.85 ps late,  180.29 ps early (u_fir.g_rail[1].second_sum[2][16]$_DFFE_PP_/CLK)
+#   pclk   115.77 ps late,  100.70 ps early (u_apb_regs.staging[8]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2719.06 $core_scan_in   ;# 2500 + 219.06
-set_input_delay -clock clk -min 189.07 $core_scan_in   ;# 0 + 189.07
-set_output_delay -clock clk -max 2310.93 $core_scan_out   ;# 2500 - 189.07
-set_output_delay -clock clk -min -219.06 $core_scan_out   ;# 0 - 219.06
-set_input_delay -clock pclk -max 2616.98 [get_ports {s_scan_in[8]}]   ;# 2500 + 116.98
-set_input_delay -clock pclk -min 101.69 [get_ports {s_scan_in[8]}]   ;# 0 + 101.69
-set_output_delay -clock pclk -max 2398.31 [get_ports {n_scan_out[8]}]   ;# 2500 - 101.69
-set_output_delay -clock pclk -min -116.98 [get_ports {n_scan_out[8]}]   ;# 0 - 116.98
+set_input_delay -clock clk -max 2712.85 $core_scan_in   ;# 2500 + 212.85
+set_input_delay -clock clk -min 180.29 $core_scan_in   ;# 0 + 180.29
+set_output_delay -clock clk -max 2319.71 $core_scan_out   ;# 2500 - 180.29
+set_output_delay -clock clk -min -212.85 $core_scan_out   ;# 0 - 212.85
+set_input_delay -clock pclk -max 2615.77 [get_ports {s_scan_in[8]}]   ;# 2500 + 115.77
+set_input_delay -clock pclk -min 100.70 [get_ports {s_scan_in[8]}]   ;# 0 + 100.70
+set_output_delay -clock pclk -max 2399.30 [get_ports {n_scan_out[8]}]   ;# 2500 - 100.70
+set_output_delay -clock pclk -min -115.77 [get_ports {n_scan_out[8]}]   ;# 0 - 115.77
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2719.06 $core_inputs   ;# 2500 + 219.06
-set_input_delay -clock clk -min 189.07 $core_inputs   ;# 0 + 189.07
-set_output_delay -clock clk -max 2310.93 $core_outputs   ;# 2500 - 189.07
-set_output_delay -clock clk -min -219.06 $core_outputs   ;# 0 - 219.06
+set_input_delay -clock clk -max 2712.85 $core_inputs   ;# 2500 + 212.85
+set_input_delay -clock clk -min 180.29 $core_inputs   ;# 0 + 180.29
+set_output_delay -clock clk -max 2319.71 $core_outputs   ;# 2500 - 180.29
+set_output_delay -clock clk -min -212.85 $core_outputs   ;# 0 - 212.85
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2616.98 $apb_inputs   ;# 2500 + 116.98
-set_input_delay -clock pclk -min 101.69 $apb_inputs   ;# 0 + 101.69
-set_output_delay -clock pclk -max 2398.31 $apb_outputs   ;# 2500 - 101.69
-set_output_delay -clock pclk -min -116.98 $apb_outputs   ;# 0 - 116.98
+set_input_delay -clock pclk -max 2615.77 $apb_inputs   ;# 2500 + 115.77
+set_input_delay -clock pclk -min 100.70 $apb_inputs   ;# 0 + 100.70
+set_output_delay -clock pclk -max 2399.30 $apb_outputs   ;# 2500 - 100.70
+set_output_delay -clock pclk -min -115.77 $apb_outputs   ;# 0 - 115.77

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    165.85 ps late,  141.88 ps early (u_fir.g_rail[0].first_sum[4][16]$_DFFE_PP_/CLK)
-#   pclk    89.45 ps late,   77.92 ps early (u_apb_regs.held_wdata[53]$_DFFE_PP_/CLK)
+#   clk    159.12 ps late,  137.71 ps early (u_interpolator.g_rail[0].u_step2.s[13]$_DFF_P_/CLK)
+#   pclk    88.38 ps late,   77.05 ps early (u_apb_reset.stage_second$_DFF_P_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2665.85 $core_scan_in   ;# 2500 + 165.85
-set_input_delay -clock clk -min 141.88 $core_scan_in   ;# 0 + 141.88
-set_output_delay -clock clk -max 2358.12 $core_scan_out   ;# 2500 - 141.88
-set_output_delay -clock clk -min -165.85 $core_scan_out   ;# 0 - 165.85
-set_input_delay -clock pclk -max 2589.45 [get_ports {s_scan_in[8]}]   ;# 2500 + 89.45
-set_input_delay -clock pclk -min 77.92 [get_ports {s_scan_in[8]}]   ;# 0 + 77.92
-set_output_delay -clock pclk -max 2422.08 [get_ports {n_scan_out[8]}]   ;# 2500 - 77.92
-set_output_delay -clock pclk -min -89.45 [get_ports {n_scan_out[8]}]   ;# 0 - 89.45
+set_input_delay -clock clk -max 2659.12 $core_scan_in   ;# 2500 + 159.12
+set_input_delay -clock clk -min 137.71 $core_scan_in   ;# 0 + 137.71
+set_output_delay -clock clk -max 2362.29 $core_scan_out   ;# 2500 - 137.71
+set_output_delay -clock clk -min -159.12 $core_scan_out   ;# 0 - 159.12
+set_input_delay -clock pclk -max 2588.38 [get_ports {s_scan_in[8]}]   ;# 2500 + 88.38
+set_input_delay -clock pclk -min 77.05 [get_ports {s_scan_in[8]}]   ;# 0 + 77.05
+set_output_delay -clock pclk -max 2422.95 [get_ports {n_scan_out[8]}]   ;# 2500 - 77.05
+set_output_delay -clock pclk -min -88.38 [get_ports {n_scan_out[8]}]   ;# 0 - 88.38
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2665.85 $core_inputs   ;# 2500 + 165.85
-set_input_delay -clock clk -min 141.88 $core_inputs   ;# 0 + 141.88
-set_output_delay -clock clk -max 2358.12 $core_outputs   ;# 2500 - 141.88
-set_output_delay -clock clk -min -165.85 $core_outputs   ;# 0 - 165.85
+set_input_delay -clock clk -max 2659.12 $core_inputs   ;# 2500 + 159.12
+set_input_delay -clock clk -min 137.71 $core_inputs   ;# 0 + 137.71
+set_output_delay -clock clk -max 2362.29 $core_outputs   ;# 2500 - 137.71
+set_output_delay -clock clk -min -159.12 $core_outputs   ;# 0 - 159.12
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2589.45 $apb_inputs   ;# 2500 + 89.45
-set_input_delay -clock pclk -min 77.92 $apb_inputs   ;# 0 + 77.92
-set_output_delay -clock pclk -max 2422.08 $apb_outputs   ;# 2500 - 77.92
-set_output_delay -clock pclk -min -89.45 $apb_outputs   ;# 0 - 89.45
+set_input_delay -clock pclk -max 2588.38 $apb_inputs   ;# 2500 + 88.38
+set_input_delay -clock pclk -min 77.05 $apb_inputs   ;# 0 + 77.05
+set_output_delay -clock pclk -max 2422.95 $apb_outputs   ;# 2500 - 77.05
+set_output_delay -clock pclk -min -88.38 $apb_outputs   ;# 0 - 88.38

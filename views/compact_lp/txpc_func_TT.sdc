@@ -57,50 +57,50 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    172.08 ps late,  144.06 ps early (u_fir.g_rail[1].second_sum[2][27]$_DFFE_PP_/CLK)
-#   pclk    90.76 ps late,   78.87 ps early (u_apb_bridge.n_apb_pwdata[1]$_DFFE_PP_/CLK)
+#   clk    162.91 ps late,  140.77 ps early (u_interpolator.g_rail[0].u_step0.s[2]$_DFF_P_/CLK)
+#   pclk    91.91 ps late,   79.88 ps early (u_apb_bridge.n_apb_pwdata[2]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # WEST SAMPLE INPUT
-set_input_delay -clock clk -max 572.08 [get_ports {in_data[*] in_valid}]   ;# 400 + 172.08
-set_input_delay -clock clk -min 144.06 [get_ports {in_data[*] in_valid}]   ;# 0 + 144.06
-set_output_delay -clock clk -max 255.94 [get_ports in_ready]   ;# 400 - 144.06
-set_output_delay -clock clk -min -172.08 [get_ports in_ready]   ;# 0 - 172.08
+set_input_delay -clock clk -max 562.91 [get_ports {in_data[*] in_valid}]   ;# 400 + 162.91
+set_input_delay -clock clk -min 140.77 [get_ports {in_data[*] in_valid}]   ;# 0 + 140.77
+set_output_delay -clock clk -max 259.23 [get_ports in_ready]   ;# 400 - 140.77
+set_output_delay -clock clk -min -162.91 [get_ports in_ready]   ;# 0 - 162.91
 
 # EAST SAMPLE OUTPUT
-set_output_delay -clock clk -max 210.94 [get_ports {out_data[*] out_valid}]   ;# 355 - 144.06
-set_output_delay -clock clk -min -172.08 [get_ports {out_data[*] out_valid}]   ;# 0 - 172.08
-set_input_delay -clock clk -max 527.08 [get_ports out_ready]   ;# 355 + 172.08
-set_input_delay -clock clk -min 144.06 [get_ports out_ready]   ;# 0 + 144.06
+set_output_delay -clock clk -max 214.23 [get_ports {out_data[*] out_valid}]   ;# 355 - 140.77
+set_output_delay -clock clk -min -162.91 [get_ports {out_data[*] out_valid}]   ;# 0 - 162.91
+set_input_delay -clock clk -max 517.91 [get_ports out_ready]   ;# 355 + 162.91
+set_input_delay -clock clk -min 140.77 [get_ports out_ready]   ;# 0 + 140.77
 
 # SLOT STROBE AND TIME BASE
-set_input_delay -clock clk -max 492.08 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 172.08
-set_input_delay -clock clk -min 144.06 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 144.06
-set_output_delay -clock clk -max 175.94 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 144.06
-set_output_delay -clock clk -min -172.08 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 172.08
+set_input_delay -clock clk -max 482.91 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 320 + 162.91
+set_input_delay -clock clk -min 140.77 [get_ports {s_slot_strobe s_time_base[*]}]   ;# 0 + 140.77
+set_output_delay -clock clk -max 179.23 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 320 - 140.77
+set_output_delay -clock clk -min -162.91 [get_ports {n_slot_strobe n_time_base[*]}]   ;# 0 - 162.91
 
 # SCAN CHAINS
 # The scan-in pins still reach their flops here, because the scan flops keep
 # an unconditional check on SI. The clk chains take the strobe's hop budget.
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 492.08 $core_scan_in   ;# 320 + 172.08
-set_input_delay -clock clk -min 144.06 $core_scan_in   ;# 0 + 144.06
-set_output_delay -clock clk -max 175.94 $core_scan_out   ;# 320 - 144.06
-set_output_delay -clock clk -min -172.08 $core_scan_out   ;# 0 - 172.08
-set_input_delay -clock pclk -max 2590.76 [get_ports {s_scan_in[8]}]   ;# 2500 + 90.76
-set_input_delay -clock pclk -min 78.87 [get_ports {s_scan_in[8]}]   ;# 0 + 78.87
-set_output_delay -clock pclk -max 2421.13 [get_ports {n_scan_out[8]}]   ;# 2500 - 78.87
-set_output_delay -clock pclk -min -90.76 [get_ports {n_scan_out[8]}]   ;# 0 - 90.76
+set_input_delay -clock clk -max 482.91 $core_scan_in   ;# 320 + 162.91
+set_input_delay -clock clk -min 140.77 $core_scan_in   ;# 0 + 140.77
+set_output_delay -clock clk -max 179.23 $core_scan_out   ;# 320 - 140.77
+set_output_delay -clock clk -min -162.91 $core_scan_out   ;# 0 - 162.91
+set_input_delay -clock pclk -max 2591.91 [get_ports {s_scan_in[8]}]   ;# 2500 + 91.91
+set_input_delay -clock pclk -min 79.88 [get_ports {s_scan_in[8]}]   ;# 0 + 79.88
+set_output_delay -clock pclk -max 2420.12 [get_ports {n_scan_out[8]}]   ;# 2500 - 79.88
+set_output_delay -clock pclk -min -91.91 [get_ports {n_scan_out[8]}]   ;# 0 - 91.91
 
 # APB COMPLETER, SOUTH
-set_input_delay -clock pclk -max 2590.76 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 90.76
-set_input_delay -clock pclk -min 78.87 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 78.87
-set_output_delay -clock pclk -max 2421.13 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 78.87
-set_output_delay -clock pclk -min -90.76 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 90.76
+set_input_delay -clock pclk -max 2591.91 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 2500 + 91.91
+set_input_delay -clock pclk -min 79.88 [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*]}]   ;# 0 + 79.88
+set_output_delay -clock pclk -max 2420.12 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 2500 - 79.88
+set_output_delay -clock pclk -min -91.91 [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr}]   ;# 0 - 91.91
 
 # APB REQUESTER, NORTH
-set_output_delay -clock pclk -max 2421.13 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 78.87
-set_output_delay -clock pclk -min -90.76 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 90.76
-set_input_delay -clock pclk -max 2590.76 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 90.76
-set_input_delay -clock pclk -min 78.87 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 78.87
+set_output_delay -clock pclk -max 2420.12 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 2500 - 79.88
+set_output_delay -clock pclk -min -91.91 [get_ports {n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]   ;# 0 - 91.91
+set_input_delay -clock pclk -max 2591.91 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 2500 + 91.91
+set_input_delay -clock pclk -min 79.88 [get_ports {n_apb_prdata[*] n_apb_pready n_apb_pslverr}]   ;# 0 + 79.88

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    136.81 ps late,  118.53 ps early (u_input_buffer.entry[8][28]$_DFFE_PP_/CLK)
-#   pclk    75.11 ps late,   65.59 ps early (u_apb_regs.s_apb_prdata[21]$_DFFE_PP_/CLK)
+#   clk    132.74 ps late,  113.02 ps early (u_output_buffer.sram_wdata[31]$_DFFE_PP_/CLK)
+#   pclk    76.01 ps late,   66.27 ps early (u_apb_regs.held_wdata[0]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2636.81 $core_scan_in   ;# 2500 + 136.81
-set_input_delay -clock clk -min 118.53 $core_scan_in   ;# 0 + 118.53
-set_output_delay -clock clk -max 2381.47 $core_scan_out   ;# 2500 - 118.53
-set_output_delay -clock clk -min -136.81 $core_scan_out   ;# 0 - 136.81
-set_input_delay -clock pclk -max 2575.11 [get_ports {s_scan_in[8]}]   ;# 2500 + 75.11
-set_input_delay -clock pclk -min 65.59 [get_ports {s_scan_in[8]}]   ;# 0 + 65.59
-set_output_delay -clock pclk -max 2434.41 [get_ports {n_scan_out[8]}]   ;# 2500 - 65.59
-set_output_delay -clock pclk -min -75.11 [get_ports {n_scan_out[8]}]   ;# 0 - 75.11
+set_input_delay -clock clk -max 2632.74 $core_scan_in   ;# 2500 + 132.74
+set_input_delay -clock clk -min 113.02 $core_scan_in   ;# 0 + 113.02
+set_output_delay -clock clk -max 2386.98 $core_scan_out   ;# 2500 - 113.02
+set_output_delay -clock clk -min -132.74 $core_scan_out   ;# 0 - 132.74
+set_input_delay -clock pclk -max 2576.01 [get_ports {s_scan_in[8]}]   ;# 2500 + 76.01
+set_input_delay -clock pclk -min 66.27 [get_ports {s_scan_in[8]}]   ;# 0 + 66.27
+set_output_delay -clock pclk -max 2433.73 [get_ports {n_scan_out[8]}]   ;# 2500 - 66.27
+set_output_delay -clock pclk -min -76.01 [get_ports {n_scan_out[8]}]   ;# 0 - 76.01
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2636.81 $core_inputs   ;# 2500 + 136.81
-set_input_delay -clock clk -min 118.53 $core_inputs   ;# 0 + 118.53
-set_output_delay -clock clk -max 2381.47 $core_outputs   ;# 2500 - 118.53
-set_output_delay -clock clk -min -136.81 $core_outputs   ;# 0 - 136.81
+set_input_delay -clock clk -max 2632.74 $core_inputs   ;# 2500 + 132.74
+set_input_delay -clock clk -min 113.02 $core_inputs   ;# 0 + 113.02
+set_output_delay -clock clk -max 2386.98 $core_outputs   ;# 2500 - 113.02
+set_output_delay -clock clk -min -132.74 $core_outputs   ;# 0 - 132.74
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2575.11 $apb_inputs   ;# 2500 + 75.11
-set_input_delay -clock pclk -min 65.59 $apb_inputs   ;# 0 + 65.59
-set_output_delay -clock pclk -max 2434.41 $apb_outputs   ;# 2500 - 65.59
-set_output_delay -clock pclk -min -75.11 $apb_outputs   ;# 0 - 75.11
+set_input_delay -clock pclk -max 2576.01 $apb_inputs   ;# 2500 + 76.01
+set_input_delay -clock pclk -min 66.27 $apb_inputs   ;# 0 + 66.27
+set_output_delay -clock pclk -max 2433.73 $apb_outputs   ;# 2500 - 66.27
+set_output_delay -clock pclk -min -76.01 $apb_outputs   ;# 0 - 76.01

@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    228.03 ps late,  196.76 ps early (u_rotator.i_partial_q[5]$_DFF_P_/CLK)
-#   pclk   119.39 ps late,  103.43 ps early (u_apb_regs.held_wdata[19]$_DFFE_PP_/CLK)
+#   clk    221.91 ps late,  184.96 ps early (u_fir.g_rail[0].delay_line[4][10]$_SDFFE_PP0P_/CLK)
+#   pclk   121.14 ps late,  105.03 ps early (u_apb_regs.s_apb_prdata[14]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2728.03 $core_scan_in   ;# 2500 + 228.03
-set_input_delay -clock clk -min 196.76 $core_scan_in   ;# 0 + 196.76
-set_output_delay -clock clk -max 2303.24 $core_scan_out   ;# 2500 - 196.76
-set_output_delay -clock clk -min -228.03 $core_scan_out   ;# 0 - 228.03
-set_input_delay -clock pclk -max 2619.39 [get_ports {s_scan_in[8]}]   ;# 2500 + 119.39
-set_input_delay -clock pclk -min 103.43 [get_ports {s_scan_in[8]}]   ;# 0 + 103.43
-set_output_delay -clock pclk -max 2396.57 [get_ports {n_scan_out[8]}]   ;# 2500 - 103.43
-set_output_delay -clock pclk -min -119.39 [get_ports {n_scan_out[8]}]   ;# 0 - 119.39
+set_input_delay -clock clk -max 2721.91 $core_scan_in   ;# 2500 + 221.91
+set_input_delay -clock clk -min 184.96 $core_scan_in   ;# 0 + 184.96
+set_output_delay -clock clk -max 2315.04 $core_scan_out   ;# 2500 - 184.96
+set_output_delay -clock clk -min -221.91 $core_scan_out   ;# 0 - 221.91
+set_input_delay -clock pclk -max 2621.14 [get_ports {s_scan_in[8]}]   ;# 2500 + 121.14
+set_input_delay -clock pclk -min 105.03 [get_ports {s_scan_in[8]}]   ;# 0 + 105.03
+set_output_delay -clock pclk -max 2394.97 [get_ports {n_scan_out[8]}]   ;# 2500 - 105.03
+set_output_delay -clock pclk -min -121.14 [get_ports {n_scan_out[8]}]   ;# 0 - 121.14
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2728.03 $core_inputs   ;# 2500 + 228.03
-set_input_delay -clock clk -min 196.76 $core_inputs   ;# 0 + 196.76
-set_output_delay -clock clk -max 2303.24 $core_outputs   ;# 2500 - 196.76
-set_output_delay -clock clk -min -228.03 $core_outputs   ;# 0 - 228.03
+set_input_delay -clock clk -max 2721.91 $core_inputs   ;# 2500 + 221.91
+set_input_delay -clock clk -min 184.96 $core_inputs   ;# 0 + 184.96
+set_output_delay -clock clk -max 2315.04 $core_outputs   ;# 2500 - 184.96
+set_output_delay -clock clk -min -221.91 $core_outputs   ;# 0 - 221.91
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2619.39 $apb_inputs   ;# 2500 + 119.39
-set_input_delay -clock pclk -min 103.43 $apb_inputs   ;# 0 + 103.43
-set_output_delay -clock pclk -max 2396.57 $apb_outputs   ;# 2500 - 103.43
-set_output_delay -clock pclk -min -119.39 $apb_outputs   ;# 0 - 119.39
+set_input_delay -clock pclk -max 2621.14 $apb_inputs   ;# 2500 + 121.14
+set_input_delay -clock pclk -min 105.03 $apb_inputs   ;# 0 + 105.03
+set_output_delay -clock pclk -max 2394.97 $apb_outputs   ;# 2500 - 105.03
+set_output_delay -clock pclk -min -121.14 $apb_outputs   ;# 0 - 121.14

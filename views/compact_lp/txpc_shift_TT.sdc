@@ -54,34 +54,34 @@ set_max_delay 150 -from [get_ports s_presetn] -to [get_ports n_presetn]
 # that register would share the top of the tree with its launching register.
 # The numbers give no credit for the shared part, so outputs read a few ps
 # more pessimistic here than with the block's own constraints.
-#   clk    172.08 ps late,  144.06 ps early (u_fir.g_rail[1].second_sum[2][27]$_DFFE_PP_/CLK)
-#   pclk    90.76 ps late,   78.87 ps early (u_apb_bridge.n_apb_pwdata[1]$_DFFE_PP_/CLK)
+#   clk    162.91 ps late,  140.77 ps early (u_interpolator.g_rail[0].u_step0.s[2]$_DFF_P_/CLK)
+#   pclk    91.91 ps late,   79.88 ps early (u_apb_bridge.n_apb_pwdata[2]$_DFFE_PP_/CLK)
 set_propagated_clock [get_clocks {clk pclk}]
 
 # SCAN CHAINS
 set core_scan_in [get_ports {s_scan_in[0] s_scan_in[1] s_scan_in[2] s_scan_in[3] s_scan_in[4] s_scan_in[5] s_scan_in[6] s_scan_in[7]}]
 set core_scan_out [get_ports {n_scan_out[0] n_scan_out[1] n_scan_out[2] n_scan_out[3] n_scan_out[4] n_scan_out[5] n_scan_out[6] n_scan_out[7]}]
-set_input_delay -clock clk -max 2672.08 $core_scan_in   ;# 2500 + 172.08
-set_input_delay -clock clk -min 144.06 $core_scan_in   ;# 0 + 144.06
-set_output_delay -clock clk -max 2355.94 $core_scan_out   ;# 2500 - 144.06
-set_output_delay -clock clk -min -172.08 $core_scan_out   ;# 0 - 172.08
-set_input_delay -clock pclk -max 2590.76 [get_ports {s_scan_in[8]}]   ;# 2500 + 90.76
-set_input_delay -clock pclk -min 78.87 [get_ports {s_scan_in[8]}]   ;# 0 + 78.87
-set_output_delay -clock pclk -max 2421.13 [get_ports {n_scan_out[8]}]   ;# 2500 - 78.87
-set_output_delay -clock pclk -min -90.76 [get_ports {n_scan_out[8]}]   ;# 0 - 90.76
+set_input_delay -clock clk -max 2662.91 $core_scan_in   ;# 2500 + 162.91
+set_input_delay -clock clk -min 140.77 $core_scan_in   ;# 0 + 140.77
+set_output_delay -clock clk -max 2359.23 $core_scan_out   ;# 2500 - 140.77
+set_output_delay -clock clk -min -162.91 $core_scan_out   ;# 0 - 162.91
+set_input_delay -clock pclk -max 2591.91 [get_ports {s_scan_in[8]}]   ;# 2500 + 91.91
+set_input_delay -clock pclk -min 79.88 [get_ports {s_scan_in[8]}]   ;# 0 + 79.88
+set_output_delay -clock pclk -max 2420.12 [get_ports {n_scan_out[8]}]   ;# 2500 - 79.88
+set_output_delay -clock pclk -min -91.91 [get_ports {n_scan_out[8]}]   ;# 0 - 91.91
 
 # CORE CLOCK PORTS
 set core_inputs [get_ports {in_data[*] in_valid out_ready s_slot_strobe s_time_base[*]}]
 set core_outputs [get_ports {in_ready out_data[*] out_valid n_slot_strobe n_time_base[*]}]
-set_input_delay -clock clk -max 2672.08 $core_inputs   ;# 2500 + 172.08
-set_input_delay -clock clk -min 144.06 $core_inputs   ;# 0 + 144.06
-set_output_delay -clock clk -max 2355.94 $core_outputs   ;# 2500 - 144.06
-set_output_delay -clock clk -min -172.08 $core_outputs   ;# 0 - 172.08
+set_input_delay -clock clk -max 2662.91 $core_inputs   ;# 2500 + 162.91
+set_input_delay -clock clk -min 140.77 $core_inputs   ;# 0 + 140.77
+set_output_delay -clock clk -max 2359.23 $core_outputs   ;# 2500 - 140.77
+set_output_delay -clock clk -min -162.91 $core_outputs   ;# 0 - 162.91
 
 # APB PORTS
 set apb_inputs [get_ports {s_apb_psel s_apb_penable s_apb_pwrite s_apb_paddr[*] s_apb_pwdata[*] n_apb_prdata[*] n_apb_pready n_apb_pslverr}]
 set apb_outputs [get_ports {s_apb_prdata[*] s_apb_pready s_apb_pslverr n_apb_psel n_apb_penable n_apb_pwrite n_apb_paddr[*] n_apb_pwdata[*]}]
-set_input_delay -clock pclk -max 2590.76 $apb_inputs   ;# 2500 + 90.76
-set_input_delay -clock pclk -min 78.87 $apb_inputs   ;# 0 + 78.87
-set_output_delay -clock pclk -max 2421.13 $apb_outputs   ;# 2500 - 78.87
-set_output_delay -clock pclk -min -90.76 $apb_outputs   ;# 0 - 90.76
+set_input_delay -clock pclk -max 2591.91 $apb_inputs   ;# 2500 + 91.91
+set_input_delay -clock pclk -min 79.88 $apb_inputs   ;# 0 + 79.88
+set_output_delay -clock pclk -max 2420.12 $apb_outputs   ;# 2500 - 79.88
+set_output_delay -clock pclk -min -91.91 $apb_outputs   ;# 0 - 91.91

@@ -111,8 +111,9 @@ from                                   scheme          how it is safe
 ``u_cmd_handshake.acknowledge``                        each through ``txpc_sync_bit``.
 ``u_apb_regs.held_*``,                 qualified       Held while the level is high and captured
 ``u_cmd_handshake.acknowledge_rdata``                  only on the synchronized level.
-``u_cmd_handshake.core_reset``         synchroniser    Core reset status for the APB side, held 15
-                                                       core cycles so that ``pclk`` sees it.
+``u_cmd_handshake.core_reset``         synchroniser    Core reset status for the APB side, high
+                                                       during the reset and for eight core cycles
+                                                       after it, so that ``pclk`` sees it.
 =====================================  ==============  =============================================
 
 The column has no register of its own. Its resets are listed with the scheme
@@ -126,8 +127,9 @@ Every register of the column is inside a copy, so the sign-off helper finds
 no sink there, and a source latency on ``clk`` would move the port delays
 too. The column's ports are therefore timed against the virtual clocks
 ``clk_virtual`` and ``pclk_virtual``, whose source latency is the copies'
-mean register arrival. Until the flat timing run measures it, the SDC holds
-these estimates by corner role.
+mean register arrival. Each column SDC holds the arrivals that the flat
+timing run measured on its routed column, by corner role. The first column
+of each product was built with these estimates.
 
 =======  ========================  =========================
 role     ``clk_virtual`` latency   ``pclk_virtual`` latency

@@ -78,6 +78,10 @@ column's south pins. A copy on its own also takes a shorter gap, down to a
 sample transferred at the edge that registers the strobe. The mark is then
 found the same way and the first outputs of the slot wait for the load.
 
+While the core is in reset a strobe is ignored and not forwarded, so
+``n_slot_strobe`` stays low. The time base is still forwarded. In a column, a
+strobe that copy 0 ignores reaches no copy.
+
 APB
 ~~~
 
@@ -130,12 +134,15 @@ address        name       dom   fields
 =============  =========  ====  ===========================================================
 0x000          ID         apb   RO ``0x54585043``
 0x004          BRIDGE     apb   RO ``[0]`` CORE_RESET (synchronized core reset),
-                                ``[1]`` BUSY (a handshake is in progress)
+                                ``[1]`` BUSY (a handshake is in progress). BUSY
+                                stays 1 until the acknowledge has fallen, up to
+                                one ``pclk`` cycle after the access completes.
 0x008          REVISION   apb   RO ``[15:8]`` MAJOR, ``[7:0]`` MINOR, ``[31:16]`` read 0.
                                 Release 1.1 reads ``0x00000101``, release 1.2 reads
                                 ``0x00000102``.
 0x010          STATUS     core  sticky, write 1 to clear: ``[0]`` DELAY_JUMP, ``[1]`` NO_MATCH,
-                                ``[2]`` SATURATED, ``[3]`` STROBE_LOST, ``[4]`` OUTPUT_STALL
+                                ``[2]`` SATURATED (the rotator's output clamped),
+                                ``[3]`` STROBE_LOST, ``[4]`` OUTPUT_STALL
                                 (release 1.2, reads 0 in release 1.1)
 0x014          SLOT       core  RO ``[3:0]`` SET in use, ``[8]`` LOADED (a set has been
                                 applied since reset), ``[16]`` PENDING (a switch is pending)
@@ -143,6 +150,9 @@ address        name       dom   fields
 0x400-0x7FC    COEF       core  coefficient window; set ``s``, word ``k`` at
                                 ``0x400 + 0x40 s + 8 k``, low half at +0, high half at +4
 =============  =========  ====  ===========================================================
+
+Bits not listed read 0. SLOT and SLOT_TIME read 0 after a core reset, so SET
+reads 0 while LOADED is 0.
 
 Core-domain registers reset with the core. The coefficient store has no
 reset. ID and REVISION are constants, so they read the same value in the
@@ -216,9 +226,11 @@ Coefficient window
 ~~~~~~~~~~~~~~~~~~
 
 A write to a low half is held in an APB-side staging register and completes
-at once, also while the core is in reset. A write to a high half commits the
-64-bit word ``{PWDATA, staging}`` to the store through the handshake and
-completes when the core acknowledges it. Firmware writes the low half first.
+at once, also while the core is in reset. There is one staging register for
+the whole window, and an APB reset leaves it as it is. A write to a high half
+commits the 64-bit word ``{PWDATA, staging}`` to the store through the
+handshake and completes when the core acknowledges it. Firmware writes the
+low half first.
 A read of either half reads the word from the store.
 
 Word ``k`` of a set, low half first:
@@ -258,6 +270,13 @@ strobes closer than a load                   A strobe with the same mark replace
                                              a third with yet another mark is dropped and
                                              sets STROBE_LOST.
 strobe with no matching enabled set          The current set goes on; NO_MATCH is set.
+                                             A pending or queued switch stays as it is.
+strobe against a commit of word 7            The shadow is compared once, at the second
+                                             ``clk`` edge after the south register takes
+                                             the strobe. A commit that acts before that
+                                             edge is seen, one at or after it is not. A
+                                             queued strobe keeps the set chosen then, and
+                                             its words are read when its load runs.
 STATUS event at the edge where a clear of    The event wins and the bit stays set.
 its bit acts
 a slip with the window empty                 The output waits for the samples it needs.
@@ -266,8 +285,8 @@ output stalled long                          The skid buffer fills, then the tim
                                              stops, then the input buffer fills.
 APB access beyond the last copy              Completes with PSLVERR from the column's tie.
 core-domain access while the core is in      Completes at once with PSLVERR; writes are not
-reset                                        applied. A commit acknowledged with OKAY is
-                                             always in the store.
+reset                                        applied and a read returns 0. A commit
+                                             acknowledged with OKAY is always in the store.
 core reset during a core-domain access       The access ends with PSLVERR and a read
                                              returns 0, unless the core answered it before
                                              the reset. Then it ends with OKAY and a read

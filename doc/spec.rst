@@ -141,9 +141,9 @@ guard bits carried through Horner::
     s0 = ((s1 * mu) >> 16) + (c0 << 4)
     y  = sat16((s0 * 174763 + 2^23) >> 24)      (174763 = round(2^24 / 96))
 
-The shifts are floors. ``y`` is ``s0 / 96`` rounded half-up to within the
-error of the reciprocal (at most one LSB below the exact quotient's rounding,
-for ``|s0| < 2^22``). ``s2``, ``s1`` and ``s0`` fit 25, 26 and 27 bits signed.
+The shifts are floors. ``y`` is within one LSB of ``s0 / 96`` rounded
+half-up, for ``|s0| < 2^22``, because the reciprocal is rounded. ``s2``,
+``s1`` and ``s0`` fit 25, 26 and 27 bits signed.
 
 Timing control and slips
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +253,9 @@ Throughput and latency
 
 The block accepts one sample per cycle and produces one output per cycle,
 except that a slip of +1 emits an extra output without a new input and a
-slip of -1 takes two inputs for one output.
+slip of -1 takes two inputs for one output. The window takes one sample a
+cycle from the buffer, so a run of -1 slips (after ``DELAY_JUMP``) gives one
+output every two cycles, even with the buffer nearly full.
 
 Latency is counted from the transfer of sample ``n`` at ``in_*`` to the first
 output transfer whose window holds FIR output ``n`` as its newest sample,
@@ -350,8 +352,9 @@ those stages was split once more. The interpolator and the NCO are both
 When the buffer is empty a sample goes straight from the FIR into the window
 FIFO, also when it is the odd sample of a pair, so no sample waits for its
 partner (second review, case 4). The SRAM path, four cycles longer, is used
-only when samples are already queued, and then the latency is set by the
-queue, not the path.
+only when samples are already queued. The latency of such a sample is free
+within the buffer's depth, and it returns to 29 cycles only after the input
+pauses long enough for the block to empty.
 
 Window FIFO and buffer
 ~~~~~~~~~~~~~~~~~~~~~~

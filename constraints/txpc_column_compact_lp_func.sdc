@@ -9,8 +9,8 @@ create_clock -name pclk -period 5000.0 [get_ports pclk]
 # corner (clk through the column's trunk and a copy's tree, pclk likewise).
 # The layout flow has no corner role and takes the slow figures.
 set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-set core_register_arrival [dict get {slow 273.6 typical 209.0 fast 173.2} $corner_role]
-set apb_register_arrival [dict get {slow 173.5 typical 136.7 fast 116.9} $corner_role]
+set core_register_arrival [dict get {slow 264.8 typical 202.1 fast 167.7} $corner_role]
+set apb_register_arrival [dict get {slow 175.2 typical 138.1 fast 118.2} $corner_role]
 create_clock -name clk_virtual -period 888.9
 create_clock -name pclk_virtual -period 5000.0
 set_clock_latency -source $core_register_arrival [get_clocks clk_virtual]

@@ -9,8 +9,8 @@ create_clock -name pclk -period 5000.0 [get_ports pclk]
 # corner (clk through the column's trunk and a copy's tree, pclk likewise).
 # The layout flow has no corner role and takes the slow figures.
 set corner_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "slow"}]
-set core_register_arrival [dict get {slow 265.3 typical 205.7 fast 173.6} $corner_role]
-set apb_register_arrival [dict get {slow 171.4 typical 135.9 fast 117.1} $corner_role]
+set core_register_arrival [dict get {slow 257.6 typical 199.8 fast 168.6} $corner_role]
+set apb_register_arrival [dict get {slow 170.4 typical 135.5 fast 116.8} $corner_role]
 create_clock -name clk_virtual -period 5000.0
 create_clock -name pclk_virtual -period 5000.0
 set_clock_latency -source $core_register_arrival [get_clocks clk_virtual]

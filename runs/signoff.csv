@@ -24,19 +24,19 @@ txpc_1250,bench_latency_cycles,31
 txpc_1250,bench_load_end_ns,5506.8
 txpc_1250,bench_load_start_ns,2254
 txpc_1250,bench_samples_per_cycle,1
-txpc_1250,cell_area_um2,8175.87
+txpc_1250,cell_area_um2,8240.54
 txpc_1250,core_area_um2,19857.5
 txpc_1250,die_area_um2,19965.4
 txpc_1250,excepted_endpoints,464
 txpc_1250,exceptions,18
-txpc_1250,hold_slack_ns,0.012454
+txpc_1250,hold_slack_ns,0.013472
 txpc_1250,max_delays_ns,0.95
 txpc_1250,period_ns,0.8
-txpc_1250,power_mw,66.7403
-txpc_1250,setup_slack_ns,0.031466
-txpc_1250,synth_cells,42891
+txpc_1250,power_mw,66.9666
+txpc_1250,setup_slack_ns,0.049341
+txpc_1250,synth_cells,43671
 txpc_1250,timed_endpoints,42584
-txpc_1250,wire_length_um,226597
+txpc_1250,wire_length_um,230185
 txpc_column,cell_area_um2,43.1276
 txpc_column,core_area_um2,87442.1
 txpc_column,die_area_um2,87442.1
@@ -121,39 +121,39 @@ txpc_compact,bench_latency_cycles,31
 txpc_compact,bench_load_end_ns,5902.52
 txpc_compact,bench_load_start_ns,2287.84
 txpc_compact,bench_samples_per_cycle,1
-txpc_compact,cell_area_um2,8087.21
+txpc_compact,cell_area_um2,8119.98
 txpc_compact,core_area_um2,16362.3
 txpc_compact,die_area_um2,16460.2
 txpc_compact,excepted_endpoints,464
 txpc_compact,exceptions,18
-txpc_compact,hold_slack_ns,0.013251
+txpc_compact,hold_slack_ns,0.012421
 txpc_compact,max_delays_ns,1.0389
 txpc_compact,period_ns,0.8889
-txpc_compact,power_mw,59.3895
-txpc_compact,setup_slack_ns,0.04143
-txpc_compact,synth_cells,42414
+txpc_compact,power_mw,59.4622
+txpc_compact,setup_slack_ns,0.035247
+txpc_compact,synth_cells,42637
 txpc_compact,timed_endpoints,42584
-txpc_compact,wire_length_um,208791
+txpc_compact,wire_length_um,210348
 txpc_compact_lp,bench_idle_end_ns,7681.4
 txpc_compact_lp,bench_idle_start_ns,5958.52
 txpc_compact_lp,bench_latency_cycles,31
 txpc_compact_lp,bench_load_end_ns,5902.52
 txpc_compact_lp,bench_load_start_ns,2287.84
 txpc_compact_lp,bench_samples_per_cycle,1
-txpc_compact_lp,cell_area_um2,7246.54
-txpc_compact_lp,cell_power_mw,28.8204
+txpc_compact_lp,cell_area_um2,7199.76
+txpc_compact_lp,cell_power_mw,28.7173
 txpc_compact_lp,core_area_um2,16362.3
 txpc_compact_lp,die_area_um2,16460.2
 txpc_compact_lp,excepted_endpoints,464
 txpc_compact_lp,exceptions,18
-txpc_compact_lp,hold_slack_ns,0.011986
+txpc_compact_lp,hold_slack_ns,0.006694
 txpc_compact_lp,max_delays_ns,1.0389
 txpc_compact_lp,period_ns,0.8889
-txpc_compact_lp,power_mw,55.5232
-txpc_compact_lp,setup_slack_ns,0.031851
-txpc_compact_lp,synth_cells,39098
+txpc_compact_lp,power_mw,55.4201
+txpc_compact_lp,setup_slack_ns,0.034863
+txpc_compact_lp,synth_cells,38808
 txpc_compact_lp,timed_endpoints,38290
-txpc_compact_lp,wire_length_um,197519
+txpc_compact_lp,wire_length_um,199131
 txpc_eco,bench_idle_end_ns,7681.4
 txpc_eco,bench_idle_start_ns,5958.52
 txpc_eco,bench_latency_cycles,31
@@ -165,11 +165,11 @@ txpc_eco,core_area_um2,19857.5
 txpc_eco,die_area_um2,19965.4
 txpc_eco,excepted_endpoints,464
 txpc_eco,exceptions,18
-txpc_eco,hold_slack_ns,0.007345
+txpc_eco,hold_slack_ns,0.006533
 txpc_eco,max_delays_ns,1.0389
 txpc_eco,period_ns,0.8889
-txpc_eco,power_mw,59.6021
+txpc_eco,power_mw,59.6027
 txpc_eco,setup_slack_ns,0.048996
-txpc_eco,synth_cells,42175
+txpc_eco,synth_cells,42537
 txpc_eco,timed_endpoints,42584
-txpc_eco,wire_length_um,227790
+txpc_eco,wire_length_um,227934

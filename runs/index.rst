@@ -36,6 +36,10 @@ r25  1.5 trials (1ffaf60)      final           +32.9    0.0        +10.2    0   
 r26  1.5 sign-off (e2acf5a)    sign-off PASS   +31.9    0.0        +12.0    0         0      9,938.5      ``r26_lowpower_signoff``
 r27  1.5 preflight (0cf18e7)   release PASS    +31.9    0.0        +12.0    0         0      9,938.5      ``r27_lowpower_preflight``
 r28  release 1.5 (2d2a004)     make signoff    +31.9    0.0        +12.0    0         0      9,938.5      ``r28_release``
+r30  mend, 1.2.2 (b6816d5)     sign-off PASS   +49.0    0.0        +6.5     n/a       0      10,665.2     ``r30_reset_window``
+r30  mend, 1.3 (b6816d5)       sign-off PASS   +49.3    0.0        +13.5    0         0      10,756.2     ``r30_reset_window``
+r30  mend, 1.4 (b6816d5)       sign-off PASS   +35.2    0.0        +12.4    0         0      10,658.3     ``r30_reset_window``
+r30  mend, 1.5 (b6816d5)       sign-off PASS   +34.9    0.0        +6.7     0         0      9,917.0      ``r30_reset_window``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -90,3 +94,7 @@ released hand-offs, and its row gives the revision's block.
 r29 proved the two modules that the revision changes equal to 1.3's, each
 at its ports from reset, the skid buffer with its clock gate held open. It
 laid nothing out, so it has no row.
+r30 mended the reset window of the ready outputs in every product: 1.2.2's
+metal-only change made again on 1.1's routed block, and 1.3, 1.4 and 1.5
+laid out anew. Its rows are the four blocks' sign-off runs with
+``--record``.

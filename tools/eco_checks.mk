@@ -1,6 +1,6 @@
 # OWN CHECKS ON THE PATCHED TREE
 .PHONY: eco-check-reset-rtl eco-check-gates eco-check-gates-spoiled eco-mutants eco-mutants-spoiled eco-stall-sweep \
-  eco-stall-sweep-spoiled eco-stall-monitor-spoiled
+  eco-stall-sweep-spoiled eco-stall-monitor-spoiled eco-apb-reset-held eco-apb-reset-held-spoiled
 ECO_CK := $(CK)/eco
 ECO_DESIGN_FILE := designs/$(DESIGN)_eco.json
 ECO_BENCH := $(ECO_TREE)/tb/txpc_tb.sv
@@ -157,3 +157,33 @@ eco-stall-monitor-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
 	grep -q 'request_late <= request' $(ECO_LATE)/rtl/txpc_cmd_handshake.sv
 	$(call expect_failure,( $(call eco_stall_run,$(ECO_LATE)/rtl,,$(ECO_LATE)/output_stall.log) ),$(ECO_LATE).out,eco-stall-sweep)
 	grep 'OUTPUT_STALL is set with no stall' $(ECO_LATE)/output_stall.log
+
+# APB RESET UNDER A HELD ACCESS
+# The requester keeps its access through the reset, which must then be
+# served again after the release and complete exactly once.
+ECO_HELD_BENCH := scripts/apb_reset_held_tb.sv
+
+# eco_held_run RTL_DIR, LOG: a FAIL line unless the run passes
+eco_held_run = if $(call simulate,apb_reset_held_tb,$(patsubst rtl/%,$(1)/%,$(RTL_SOURCES)) $(1)/txpc_column.sv $(CHECK_MACROS) $(ECO_HELD_BENCH),$(CHECK_CELLS)) \
+    > $(2) 2>&1 && grep -q '^BENCH PASS' $(2) && ! grep -q 'BENCH FAIL' $(2); then \
+    echo "PASS apb_reset_held_tb: $$(grep -c '^case' $(2)) cases"; \
+  else echo "FAIL apb_reset_held_tb: $$(grep -m 1 'BENCH FAIL' $(2))"; exit 1; fi
+
+eco-apb-reset-held: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	@mkdir -p $(ECO_CK)
+	$(call eco_held_run,$(ECO_TREE)/rtl,$(ECO_CK)/apb_reset_held.log)
+
+# The completer has no penable input, so the spoiled copy starts a transfer
+# only where psel was low at the edge before, which is where penable is low
+# for a requester that sets up every access. The held access must hang.
+ECO_HELD_SPOILED := $(ECO_CK)/apb_reset_held_spoiled
+
+eco-apb-reset-held-spoiled: $(ECO_DIR)/tree.done $(CHECK_CELLS)
+	rm -rf $(ECO_HELD_SPOILED)
+	mkdir -p $(ECO_HELD_SPOILED)/rtl
+	cp $(ECO_RTL_SOURCES) $(ECO_TREE)/rtl/txpc_column.sv $(ECO_HELD_SPOILED)/rtl/
+	sed -f tests/cases/apb_restart_needs_idle_penable.sed $(ECO_TREE)/rtl/txpc_apb_regs.sv > $(ECO_HELD_SPOILED)/rtl/txpc_apb_regs.sv
+	if cmp -s $(ECO_TREE)/rtl/txpc_apb_regs.sv $(ECO_HELD_SPOILED)/rtl/txpc_apb_regs.sv; then \
+	  echo "FAIL apb_restart_needs_idle_penable changes nothing"; exit 1; fi
+	$(call expect_failure,( $(call eco_held_run,$(ECO_HELD_SPOILED)/rtl,$(ECO_HELD_SPOILED)/run.log) ),$(ECO_HELD_SPOILED).out,eco-apb-reset-held)
+	grep -m 1 'hung' $(ECO_HELD_SPOILED)/run.log

@@ -1007,3 +1007,57 @@ Figures come from run r25 (``runs/r25_lowpower_trials.rst``) and run r26
      - Only in a build folder reused across synthesis changes; a clean
        build writes it. The stale file was removed and the check passed.
      - ``lp-check-floorplan`` (r26); the release run starts empty
+
+Review of the reset-window mend
+-------------------------------
+
+Releases 1.2.3 to 1.5.1 hold ``in_ready`` and ``s_apb_pready`` low at the
+edge where their domain takes its reset (``eco/rtl_reset.patch``, 1.2.3's
+metal-only edit in ``flow/eco_plan.py``). One reviewer with no part in the
+change, given the requirements, the plan's and the interface's sections on
+resets and APB, the patch, the patched tree, the bench and the edit's
+plan, worked cases edge by edge and simulated the column and the routed
+netlists of 1.1 and 1.2.3 with a bench of its own. Core resets in
+mid-stream, APB accesses of each kind answered at the first three edges
+after the fall, resets shorter than a cycle, the release, a commit whose
+core side ends during an APB reset, scan shift and the polarity of the
+edit's gates all behaved as the documents say. It reported R-R1 to R-R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 27 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-R1
+     - An access whose answer is ready at the second edge after
+       ``s_presetn`` falls is held back and dropped by the reset. A
+       requester that keeps ``psel`` has it served again after the
+       release, so the core runs the command twice and copy 1 serves a
+       forwarded access twice. Each access completes once, with the right
+       data. The documents said only that the access waits.
+     - minor
+     - The interface says that such an access is served again from the
+       start and that every write leaves the same state when repeated.
+     - ``make eco-apb-reset-held``: 42 cases on the column with a
+       requester that keeps its access, each completing once with the right
+       data; its spoiled copy, which restarts only after an idle cycle,
+       hangs (run r32)
+   * - R-R2
+     - ``n_apb_psel`` of copy 0 can still be high at the third edge after
+       the fall, and the interface gave it no span.
+     - minor
+     - The interface gives its span, from the fourth edge.
+     - ``make eco-apb-reset-held`` fails when copy 0's ``n_apb_psel`` is
+       high from the fourth edge; moved to the third edge the rule fails,
+       as the review found (run r32)
+   * - R-R3
+     - A comment in the locked bench still says that transfers up to the
+       third edge belong to the old segment.
+     - none
+     - The bench is locked, so the comment stays; the count it describes
+       is unchanged.
+     - none needed

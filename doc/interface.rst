@@ -114,10 +114,15 @@ cycle.
 - ``out_valid`` is low over the same span but from the fourth edge after the
   fall. An output taken at the third edge is the last of the old stream.
 - ``s_apb_pready`` is low from the third rising ``pclk`` edge after
-  ``s_presetn`` falls up to the fifth rising edge after it rises. An access
-  that would have completed at the third edge waits and is answered after
-  the release, and an access set up at the first edge after the release
-  completes at the sixth.
+  ``s_presetn`` falls up to the fifth rising edge after it rises, and
+  ``n_apb_psel`` from the fourth edge after the fall until the copy serves
+  an access again. An access to an APB-domain register set up at the first
+  edge after the release completes at the sixth.
+- The reset drops an access that has not completed by the second edge
+  after the fall. A requester that keeps ``psel`` has that access served
+  again from the start after the release, so its core-domain command, or
+  its forwarded access, is carried out twice. Every write of the register
+  map leaves the same state when repeated.
 - A pulse on ``s_rst_n`` shorter than one ``clk`` cycle holds the core domain
   in reset for two cycles, and the APB side sees it like a longer reset
   (``BRIDGE.CORE_RESET`` and the outcomes below).
@@ -293,7 +298,9 @@ core reset during a core-domain access       The access ends with PSLVERR and a 
                                              returns the register's value. A commit that
                                              ends with PSLVERR may or may not have been
                                              applied. The access never hangs.
-APB reset during a commit                    The commit is applied whole or not at all.
+APB reset during a commit                    The commit is applied whole or not at all,
+                                             and may be applied again with the same word
+                                             when the requester keeps the access.
 two hops in flight                           Not possible: a copy serves or forwards one
                                              access at a time, as APB3 does.
 ===========================================  ================================================

@@ -44,7 +44,7 @@ step eco_tree $make_command eco-tree
 step signoff_txpc_eco signoff run signoff/txpc_eco.toml --only lock,design,bench,mutants,coverage -j 8 --out "$ci_dir/so_txpc_eco"
 step signoff_column_kept signoff run signoff/txpc_column_kept.toml --only design,bench -j 8 --out "$ci_dir/so_txpc_column_kept"
 step eco_gates $make_command eco-mutants eco-mutants-spoiled eco-check-gates eco-check-gates-spoiled eco-check-reset-rtl eco-stall-sweep \
-  eco-stall-sweep-spoiled eco-stall-monitor-spoiled
+  eco-stall-sweep-spoiled eco-stall-monitor-spoiled eco-apb-reset-held eco-apb-reset-held-spoiled
 
 # RELEASE 1.3
 # The speed grade's tree, design and benches at 0.8 ns, and its flow

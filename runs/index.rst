@@ -98,3 +98,5 @@ r30 mended the reset window of the ready outputs in every product: 1.2.2's
 metal-only change made again on 1.1's routed block, and 1.3, 1.4 and 1.5
 laid out anew. Its rows are the four blocks' sign-off runs with
 ``--record``.
+r32 ran the column bench of an APB access held through a reset on the
+mended tree. It laid nothing out, so it has no row.

@@ -20,17 +20,17 @@ the rise, PSLVERR or wrong data, a store word read at the end other than the
 last written, and copy 0's ``n_apb_psel`` high from the fourth edge after
 the fall.
 
-=======================================  ======  =================================================
-run                                      result  lines
-=======================================  ======  =================================================
-``make eco-apb-reset-held``              PASS    ``PASS apb_reset_held_tb: 42 cases``
-spoiled completer (``make                FAIL    ``access to 0000 hung, no s_apb_pready by edge 10
-eco-apb-reset-held-spoiled``)                    after its setup``, 25 errors
-tree without ``eco/rtl_reset.patch``     FAIL    ``s_apb_pready at edge 3 after the fall of
-                                                 s_presetn``, once for each of the 7 kinds
-``n_apb_psel`` rule at the third edge    FAIL    ``n_apb_psel of copy 0 at edge 3 after the fall
-                                                 of s_presetn``
-=======================================  ======  =================================================
+==========================================  ======  ==========================================
+run                                         result  message
+==========================================  ======  ==========================================
+``make eco-apb-reset-held``                 PASS    42 cases
+``make eco-apb-reset-held-spoiled``         FAIL    access to 0000 hung, no s_apb_pready by
+                                                    edge 10 after its setup (25 errors)
+tree without ``eco/rtl_reset.patch``        FAIL    s_apb_pready at edge 3 after the fall of
+                                                    s_presetn (once for each of 7 kinds)
+``n_apb_psel`` rule at the third edge       FAIL    n_apb_psel of copy 0 at edge 3 after the
+                                                    fall of s_presetn
+==========================================  ======  ==========================================
 
 With the answer at the second or third edge, each core-domain access
 starts twice in the core (``starts 2, commands 2``) and completes once

@@ -50,45 +50,45 @@ txpc_column,setup_slack_ns,0.069911
 txpc_column,synth_cells,2
 txpc_column,timed_endpoints,1586
 txpc_column,wire_length_um,3432.61
-txpc_column_1250,cell_area_um2,39.7013
+txpc_column_1250,cell_area_um2,39.2639
 txpc_column_1250,core_area_um2,87442.1
 txpc_column_1250,die_area_um2,87442.1
 txpc_column_1250,excepted_endpoints,16
 txpc_column_1250,exceptions,6
-txpc_column_1250,hold_slack_ns,0.040506
+txpc_column_1250,hold_slack_ns,0.040189
 txpc_column_1250,max_delays_ns,0.6
 txpc_column_1250,period_ns,0.8
-txpc_column_1250,power_mw,267.161
-txpc_column_1250,setup_slack_ns,0.040143
+txpc_column_1250,power_mw,268.06
+txpc_column_1250,setup_slack_ns,0.047755
 txpc_column_1250,synth_cells,2
 txpc_column_1250,timed_endpoints,1586
-txpc_column_1250,wire_length_um,3441.87
-txpc_column_compact,cell_area_um2,39.2494
+txpc_column_1250,wire_length_um,3446.33
+txpc_column_compact,cell_area_um2,39.1765
 txpc_column_compact,core_area_um2,72738.6
 txpc_column_compact,die_area_um2,72738.6
 txpc_column_compact,excepted_endpoints,16
 txpc_column_compact,exceptions,6
-txpc_column_compact,hold_slack_ns,0.044892
+txpc_column_compact,hold_slack_ns,0.042335
 txpc_column_compact,max_delays_ns,0.6
 txpc_column_compact,period_ns,0.8889
-txpc_column_compact,power_mw,237.744
-txpc_column_compact,setup_slack_ns,0.065774
+txpc_column_compact,power_mw,238.033
+txpc_column_compact,setup_slack_ns,0.066777
 txpc_column_compact,synth_cells,2
 txpc_column_compact,timed_endpoints,1586
-txpc_column_compact,wire_length_um,3372.82
-txpc_column_compact_lp,cell_area_um2,58.1888
+txpc_column_compact,wire_length_um,3372.8
+txpc_column_compact_lp,cell_area_um2,59.6759
 txpc_column_compact_lp,core_area_um2,72738.6
 txpc_column_compact_lp,die_area_um2,72738.6
 txpc_column_compact_lp,excepted_endpoints,16
 txpc_column_compact_lp,exceptions,6
-txpc_column_compact_lp,hold_slack_ns,0.040496
+txpc_column_compact_lp,hold_slack_ns,0.038389
 txpc_column_compact_lp,max_delays_ns,0.6
 txpc_column_compact_lp,period_ns,0.8889
-txpc_column_compact_lp,power_mw,222.292
-txpc_column_compact_lp,setup_slack_ns,0.053013
+txpc_column_compact_lp,power_mw,221.884
+txpc_column_compact_lp,setup_slack_ns,0.085621
 txpc_column_compact_lp,synth_cells,2
 txpc_column_compact_lp,timed_endpoints,1586
-txpc_column_compact_lp,wire_length_um,3411.95
+txpc_column_compact_lp,wire_length_um,3403.37
 txpc_column_eco,cell_area_um2,43.2443
 txpc_column_eco,core_area_um2,87442.1
 txpc_column_eco,die_area_um2,87442.1

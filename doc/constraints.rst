@@ -128,8 +128,12 @@ no sink there, and a source latency on ``clk`` would move the port delays
 too. The column's ports are therefore timed against the virtual clocks
 ``clk_virtual`` and ``pclk_virtual``, whose source latency is the copies'
 mean register arrival. Each column SDC holds the arrivals that the flat
-timing run measured on its routed column, by corner role. The first column
-of each product was built with these estimates.
+timing run measured on a routed column, by corner role. For 1.4.1 and 1.5.1
+that is their own column, and flat timing fails them when the SDC and the
+measured mean differ by more than 1 ps. 1.3.1's SDC keeps the arrivals of
+release 1.3's column, 1.5 ps above its own at SS (260.7 against 259.2 ps,
+run r30), and 1.2.3's column is 1.1's. The first column of each product was
+built with these estimates.
 
 =======  ========================  =========================
 role     ``clk_virtual`` latency   ``pclk_virtual`` latency

@@ -1210,6 +1210,63 @@ each (``lp-check-column-scan``).
 
 Everything else is as for 1.4 in the section above.
 
+Releases 1.2.3, 1.3.1, 1.4.1 and 1.5.1, reset window
+----------------------------------------------------
+
+Each of these releases is its predecessor (1.2.2, 1.3, 1.4 and 1.5) with
+``in_ready`` low from the third rising ``clk`` edge after ``s_rst_n`` falls
+and ``s_apb_pready`` low from the third rising ``pclk`` edge after
+``s_presetn`` falls, one edge earlier than before (``interface.rst``,
+Resets). Function, register map, REVISION (``0x0102``), clocks, outlines,
+pins, pin order, LEF, grid and bumps are unchanged, so REVISION does not
+tell a mended copy from its predecessor. The figures below come from run
+r30, whose layouts the release run r31 rebuilt byte for byte.
+
+- **1.2.3** is again a metal-only change on release 1.1's routed block. The
+  mend adds four spares, 13 in all, and the change now touches M1 to M6 and
+  V1 to V5 (1.2.2: M1 to M4, V1 to V3). The column is 1.1's, as in 1.2.2.
+  The chip takes the block's GDS, netlist, SPEF, Liberty, SDC and spare
+  list from ``views/eco/`` and ``make eco-handoff``; the LEF and the
+  pin-order file stay 1.1's.
+- **1.3.1, 1.4.1 and 1.5.1** are laid out anew, so every layer of the block
+  changes and each hand-off must be taken whole (``views/1250/``,
+  ``views/compact/``, ``views/compact_lp/``). The scan chains are stitched
+  anew: every chain keeps its length and its output sense, but the order of
+  its flops and the inverters on it change, so a test program written for
+  the predecessor does not fit.
+
+Inverters on each scan chain of a copy (flops per chain as before):
+
+=====  ======  ======  ======
+chain  1.3.1   1.4.1   1.5.1
+=====  ======  ======  ======
+0      2       10      4
+1      2       6       8
+2      6       4       2
+3      18      12      6
+4      26      8       0
+5      4       10      16
+6      6       6       4
+7      2       6       8
+8      0       2       0
+=====  ======  ======  ======
+
+Mean register arrival in the column, SS / TT / FF, in ps (flat timing):
+
+=======  ========================  ========================  ===========================
+release  ``clk``                   ``pclk``                  column SDC
+=======  ========================  ========================  ===========================
+1.3.1    259.2 / 201.0 / 169.8     172.2 / 136.4 / 117.2     1.3's, 260.7 / 171.8 at SS
+1.4.1    257.6 / 199.8 / 168.6     170.4 / 135.5 / 116.8     equal within 0.1 ps
+1.5.1    264.8 / 202.1 / 167.7     175.2 / 138.1 / 118.2     equal within 0.1 ps
+=======  ========================  ========================  ===========================
+
+The figures of the sections above for 1.3, 1.4 and 1.5 (port and
+feedthrough delays, clock insertion, scan-enable windows, power) were
+measured on the layouts before the mend and were not measured again in
+this form. The hand-off files and the sign-off reports that each hand-off
+gathers hold the mended figures.
+
 Runs behind the figures
 -----------------------
 

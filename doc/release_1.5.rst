@@ -41,8 +41,9 @@ revision's own checks and to CI.
 .. image:: txpc_compact_lp_layout.png
    :width: 600
 
-The picture is the routed block of r26 (``make lp-picture``), coloured by
-unit as in 1.4's, with the same macro places.
+The picture (``make lp-picture``) is now the routed block of release 1.5.1
+(run r30), with 1.5's floorplan and macro places and the same colours as
+1.4's. Release 1.5's own picture of run r26 is the file at commit 2d2a004.
 
 Power
 -----

@@ -40,6 +40,8 @@ r30  mend, 1.2.2 (b6816d5)     sign-off PASS   +49.0    0.0        +6.5     n/a 
 r30  mend, 1.3 (b6816d5)       sign-off PASS   +49.3    0.0        +13.5    0         0      10,756.2     ``r30_reset_window``
 r30  mend, 1.4 (b6816d5)       sign-off PASS   +35.2    0.0        +12.4    0         0      10,658.3     ``r30_reset_window``
 r30  mend, 1.5 (b6816d5)       sign-off PASS   +34.9    0.0        +6.7     0         0      9,917.0      ``r30_reset_window``
+r31  release run (b6816d5)     make signoff    +49.0    0.0        +6.5     n/a       0      10,665.2     ``r31_release``
+r33  1.5.1 check (db362a3)     release PASS    +34.9    0.0        +6.7     0         0      9,917.0      ``r33_lowpower_preflight``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -100,3 +102,6 @@ laid out anew. Its rows are the four blocks' sign-off runs with
 ``--record``.
 r32 ran the column bench of an APB access held through a reset on the
 mended tree. It laid nothing out, so it has no row.
+r31 is the release run of b6816d5: seven of the eight levels gave SIGNOFF
+PASS, and 1.5.1's column failed its record check alone. r33 ran the release
+flow on 1.5.1's two levels alone at db362a3 after the record.

@@ -12,10 +12,11 @@ Run r30 (``runs/r30_reset_window.rst``) made the change and built it in the
 development build. The release run r31 (``runs/r31_release.rst``) ran
 ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of b6816d5 with
 an empty build folder. It gave SIGNOFF PASS with ``--release`` on both of
-this release's levels, passed every own check of the release and gathered
-its hand-off (``make grade-handoff``). Its layouts equal r30's byte for byte. The
-same run failed 1.5.1's column on its record, so the release is not signed
-off until a release run passes all eight levels.
+this release's levels and passed every own check of the release. It
+gathered no hand-off, because ``make`` gathers one only from a run with no
+failed step (``make grade-handoff``), and the same run failed 1.5.1's column
+on its record. Its layouts equal r30's byte for byte. The release is not
+signed off until a release run passes all eight levels.
 
 What changed and why
 --------------------
@@ -81,7 +82,7 @@ Hand-off
 from a ``make signoff`` run, only with SIGNOFF PASS at both levels. The GDS carries its date of writing and is left
 out, as are the sign-off reports, which carry their run's folder.
 
-The sums are added from r31's hand-off when the run has gathered it.
+No run has gathered this hand-off yet, so no sums are given.
 
 What was not checked
 --------------------

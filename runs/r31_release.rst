@@ -51,5 +51,9 @@ Own checks and hand-offs
 
 The own checks of 1.2.3 (28), 1.3.1 (30) and 1.4.1 (34) all passed; their
 spoiled cases failed as they must, and those FAIL lines in the log are the
-cases' expected output. 1.5.1's own checks ran after them. The run's
-closing line and the hand-offs follow below when the run ends.
+cases' expected output. So did all 44 of 1.5.1. The run ended at 01:40
+UTC (4 h 9 min) with "158 passed, 2 failed": the column sign-off of 1.5.1
+and the hand-off step. ``make release-handoff`` gathers a hand-off only from
+a run whose steps all passed, so it gathered none::
+
+    FAIL build/signoff_steps/steps.txt ends with 158 passed, 1 failed

@@ -1220,7 +1220,8 @@ and ``s_apb_pready`` low from the third rising ``pclk`` edge after
 Resets). Function, register map, REVISION (``0x0102``), clocks, outlines,
 pins, pin order, LEF, grid and bumps are unchanged, so REVISION does not
 tell a mended copy from its predecessor. The figures below come from run
-r30, whose layouts the release run r31 rebuilt byte for byte.
+r30, whose layouts the release runs r31 and r34 rebuilt byte for byte.
+The four releases were signed off in r34.
 
 - **1.2.3** is again a metal-only change on release 1.1's routed block. The
   mend adds four spares, 13 in all, and the change now touches M1 to M6 and

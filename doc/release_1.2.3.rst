@@ -6,17 +6,20 @@ Release 1.2.3 of ``txpc`` is the block at 1.125 GHz in 199.854 x 99.9 um, a meta
 the edge where their domain takes its reset, and nothing else changes in
 function, register map, REVISION (``0x0102``), clock, outline, pins or
 pin order. The levels are ``txpc_eco`` and ``txpc_column_kept``. The release
-commit is b6816d5, which releases 1.2.3, 1.3.1, 1.4.1 and 1.5.1 share.
+commit is 1940294, which releases 1.2.3, 1.3.1, 1.4.1 and 1.5.1 share.
+Its design files are those of b6816d5; the commits between add an own
+check (``make eco-apb-reset-held``), the columns' sign-off record and
+documents.
 
 Run r30 (``runs/r30_reset_window.rst``) made the change and built it in the
-development build. The release run r31 (``runs/r31_release.rst``) ran
-``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of b6816d5 with
-an empty build folder. It gave SIGNOFF PASS with ``--release`` on both of
-this release's levels and passed every own check of the release. It
-gathered no hand-off, because ``make`` gathers one only from a run with no
-failed step (``make eco-handoff``), and the same run failed 1.5.1's column
-on its record. Its layouts equal r30's byte for byte. The release is not
-signed off until a release run passes all eight levels.
+development build. The release run r34 (``runs/r34_release.rst``) ran
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 1940294 with
+an empty build folder and ended "162 passed, 0 failed": SIGNOFF PASS with
+``--release`` on all eight levels of the four mended releases, every own
+check of them, and the hand-offs (``make eco-handoff`` for this release).
+Its layouts equal r30's and r31's byte for byte. The earlier release run
+r31 of b6816d5 failed 1.5.1's column on its record check alone, before
+commit db362a3 recorded the columns built again for the mend.
 
 What changed and why
 --------------------
@@ -54,7 +57,7 @@ Figures
 -------
 
 The predecessor's figures are those of its release notes (runs
-r13 and r17); 1.2.3's come from the release run r31.
+r13 and r17); 1.2.3's come from the release run r34 and equal r31's.
 
 =========================================  ================  ================
 figure                                     1.2.2             1.2.3           
@@ -84,7 +87,26 @@ Hand-off
 from a ``make signoff`` run, only with SIGNOFF PASS at both levels. The GDS carries its date of writing and is left
 out, as are the sign-off reports, which carry their run's folder.
 
-No run has gathered this hand-off yet, so no sums are given.
+The hand-off of the release run r34 has these sums.
+
+==============================  ================================================================
+file                            SHA-256
+==============================  ================================================================
+``final.spef``                  820563a5dafd7cdcde9b9b7ff8b4eaf4b8525ce684bb238df95ff538f19aeaf3
+``final.v``                     e86b537a30e3aa0c6ff7e568f9d9eec1b6ca3385985275cbed8614b008b66f10
+``txpc.lef``                    8b391baa8017940aefabcaab5e08f3f42c210a67e372175d24b3fce876c8c889
+``txpc_FF.lib``                 08d607f4b6d5f37baf70d7939979b560824a56c33cb120cd6ff802a88ea8c5eb
+``txpc_SS.lib``                 5687b12026e1ece5b90203c1c14611a74e14d66cbf3f46c5b2e1551914406e06
+``txpc_TT.lib``                 0a207710494c0cb07288538e19c53be8bce2142281254157a1c05c3c5c4eef10
+``txpc_func_FF.sdc``            81d44639584140e6029a73a633d7364ded4b364f15b76b274e2ca1b434e7075b
+``txpc_func_SS.sdc``            c61bae884265d3d5c77f9797a6f614f0217efbb8f63948be3b4a742485bfcf62
+``txpc_func_TT.sdc``            df8fb48d2b85939ef10a7e386372f7bc1f4ab2470ca5e11cb3f5efe46a447c7a
+``txpc_pins.csv``               7881dba7f705b5dbf663445fa4f6bfc8cbbc4b70c2f906bcbe47c4ec5d1b3209
+``txpc_shift_FF.sdc``           d4d249d9831fc0439b8fa6e14700496408a853ee5c46fece9c57bf87e756d879
+``txpc_shift_SS.sdc``           ef56e15cdb332cce8188850494f52a665cdbf945149c8151a4daea0409877b2e
+``txpc_shift_TT.sdc``           1f3cac91900650fb3da9c5e0b7abfee09b0864826dc0088d74de138b6c482cef
+``txpc_spares.csv``             65815e2bf4954e4bc7356c8622888f4e0f37b9852bfe9bcd7cda2168d3026578
+==============================  ================================================================
 
 What was not checked
 --------------------
@@ -93,5 +115,6 @@ What was not checked
 - Release 1.1's own level keeps its RTL and fails the bench's reset rule,
   listed in ``tb/pending``; it is not a product.
 - The column bench of an access held through an APB reset (``make
-  eco-apb-reset-held``, run r32) was added after the release commit and
-  did not run in r31.
+  eco-apb-reset-held``) runs in ``make signoff`` and CI on 1.2.3's tree
+  alone. Run r35 ran it on the trees of 1.3.1, 1.4.1 and 1.5.1 (42 cases
+  each, pass), outside those lists.

@@ -6,17 +6,20 @@ Release 1.3.1 of ``txpc`` is the speed grade at 1.25 GHz in 199.854 x 99.9 um. I
 the edge where their domain takes its reset, and nothing else changes in
 function, register map, REVISION (``0x0102``), clock, outline, pins or
 pin order. The levels are ``txpc_1250`` and ``txpc_column_1250``. The release
-commit is b6816d5, which releases 1.2.3, 1.3.1, 1.4.1 and 1.5.1 share.
+commit is 1940294, which releases 1.2.3, 1.3.1, 1.4.1 and 1.5.1 share.
+Its design files are those of b6816d5; the commits between add an own
+check (``make eco-apb-reset-held``), the columns' sign-off record and
+documents.
 
 Run r30 (``runs/r30_reset_window.rst``) made the change and built it in the
-development build. The release run r31 (``runs/r31_release.rst``) ran
-``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of b6816d5 with
-an empty build folder. It gave SIGNOFF PASS with ``--release`` on both of
-this release's levels and passed every own check of the release. It
-gathered no hand-off, because ``make`` gathers one only from a run with no
-failed step (``make grade-handoff``), and the same run failed 1.5.1's column
-on its record. Its layouts equal r30's byte for byte. The release is not
-signed off until a release run passes all eight levels.
+development build. The release run r34 (``runs/r34_release.rst``) ran
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 1940294 with
+an empty build folder and ended "162 passed, 0 failed": SIGNOFF PASS with
+``--release`` on all eight levels of the four mended releases, every own
+check of them, and the hand-offs (``make grade-handoff`` for this release).
+Its layouts equal r30's and r31's byte for byte. The earlier release run
+r31 of b6816d5 failed 1.5.1's column on its record check alone, before
+commit db362a3 recorded the columns built again for the mend.
 
 What changed and why
 --------------------
@@ -52,7 +55,7 @@ Figures
 -------
 
 The predecessor's figures are those of its release notes (runs
-r18 and r19); 1.3.1's come from the release run r31.
+r18 and r19); 1.3.1's come from the release run r34 and equal r31's.
 
 =========================================  ================  ================
 figure                                     1.3               1.3.1           
@@ -82,7 +85,26 @@ Hand-off
 from a ``make signoff`` run, only with SIGNOFF PASS at both levels. The GDS carries its date of writing and is left
 out, as are the sign-off reports, which carry their run's folder.
 
-No run has gathered this hand-off yet, so no sums are given.
+The hand-off of the release run r34 has these sums.
+
+==============================  ================================================================
+file                            SHA-256
+==============================  ================================================================
+``final.spef``                  5fa977d36e99b4a9837251ee85cd8d5df6cacf110897c69f985172dd18ebc271
+``final.v``                     0f918d97c59adc3ec0b8ba9b2a0ec4c8cbb49688d015e7ee6626618504f2103e
+``txpc.lef``                    8b391baa8017940aefabcaab5e08f3f42c210a67e372175d24b3fce876c8c889
+``txpc_FF.lib``                 a36781e285499bf2a0c311ecb825935dd8ab6ffdf38dcffd374685bf2144622d
+``txpc_SS.lib``                 3d07f684b5151276622393bf4e358deb5a20d81c12124a3197167040f5edd52c
+``txpc_TT.lib``                 49ef571a7033c77a091c6048e77ee625b069e554f4b033084cf25b93093618c8
+``txpc_func_FF.sdc``            3ddd24429a736e053e84a5fa2277c8f81095b77ce429513eddffb11ece5bdf39
+``txpc_func_SS.sdc``            5bc9049fab60dd93dc2f55500462760eb842c4fc077aeeb4f7c6a0374790a5a3
+``txpc_func_TT.sdc``            b1d15f7a385567aeac000d7acb2c43e3debb3960aaafe3719f4ab4471dafb550
+``txpc_pins.csv``               7881dba7f705b5dbf663445fa4f6bfc8cbbc4b70c2f906bcbe47c4ec5d1b3209
+``txpc_shift_FF.sdc``           d038bcf8d8240fc0a66e272b7a7cf019773dc2265c4caf984292eb3acef9ef34
+``txpc_shift_SS.sdc``           acf2649b2e08ddeee550eaf80a75473eebc9fb9dc0525b0a09429ad39f214016
+``txpc_shift_TT.sdc``           fd4a55cd5f2398b0c21a4bc344c0197ffaa74fda810500d6aa29d7dad683036f
+``txpc_spares.csv``             a48ae3f175a9e7efde50bf44f8d3ceb08cd8ee4e207144937d7a49e699f1db44
+==============================  ================================================================
 
 What was not checked
 --------------------
@@ -92,5 +114,6 @@ What was not checked
 - Release 1.1's own level keeps its RTL and fails the bench's reset rule,
   listed in ``tb/pending``; it is not a product.
 - The column bench of an access held through an APB reset (``make
-  eco-apb-reset-held``, run r32) was added after the release commit and
-  did not run in r31.
+  eco-apb-reset-held``) runs in ``make signoff`` and CI on 1.2.3's tree
+  alone. Run r35 ran it on the trees of 1.3.1, 1.4.1 and 1.5.1 (42 cases
+  each, pass), outside those lists.

@@ -6,19 +6,20 @@ Release 1.5.1 of ``txpc`` is the low-power revision of 1.4.1 in 181.44 x 90.72 u
 the edge where their domain takes its reset, and nothing else changes in
 function, register map, REVISION (``0x0102``), clock, outline, pins or
 pin order. The levels are ``txpc_compact_lp`` and ``txpc_column_compact_lp``. The release
-commit is b6816d5, which releases 1.2.3, 1.3.1, 1.4.1 and 1.5.1 share.
+commit is 1940294, which releases 1.2.3, 1.3.1, 1.4.1 and 1.5.1 share.
+Its design files are those of b6816d5; the commits between add an own
+check (``make eco-apb-reset-held``), the columns' sign-off record and
+documents.
 
 Run r30 (``runs/r30_reset_window.rst``) made the change and built it in the
-development build. In the release run r31 (``runs/r31_release.rst``) of
-b6816d5 the block gave SIGNOFF PASS with ``--release``, and the column
-failed the record check alone, because the column built again with the
-new arrivals moved beyond 2% of the recorded figures. Commit db362a3
-records them. The preflight r33 (``runs/r33_lowpower_preflight.rst``) ran
-the release flow on this release's two levels alone in a fresh clone of
-db362a3 with an empty build folder and ended "49 passed, 0 failed": SIGNOFF
-PASS with ``--release`` on both levels, every own check and the hand-off
-(``make lp-handoff``). It is not the release run of all eight levels, which is
-still to be made, so the release is not signed off.
+development build. The release run r34 (``runs/r34_release.rst``) ran
+``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of 1940294 with
+an empty build folder and ended "162 passed, 0 failed": SIGNOFF PASS with
+``--release`` on all eight levels of the four mended releases, every own
+check of them, and the hand-offs (``make lp-handoff`` for this release).
+Its layouts equal r30's and r31's byte for byte. The earlier release run
+r31 of b6816d5 failed 1.5.1's column on its record check alone, before
+commit db362a3 recorded the columns built again for the mend.
 
 What changed and why
 --------------------
@@ -54,7 +55,7 @@ Figures
 -------
 
 The predecessor's figures are those of its release notes (runs
-r26 and r28); 1.5.1's come from the preflight r33.
+r26 and r28); 1.5.1's come from the release run r34 and equal r33's.
 
 =========================================  ================  ================
 figure                                     1.5               1.5.1           
@@ -81,8 +82,8 @@ Hand-off
 --------
 
 ``make lp-handoff`` gathers the hand-off in ``build/txpc_compact_lp/handoff``
-from a ``make signoff`` run, only with SIGNOFF PASS at both levels. r33's
-hand-off has these sums. The GDS carries its date of writing and is left
+from a ``make signoff`` run, only with SIGNOFF PASS at both levels. The hand-offs
+of r33 and of the release run r34 have these sums. The GDS carries its date of writing and is left
 out, as are the sign-off reports, which carry their run's folder.
 
 ==============================  ================================================================
@@ -112,5 +113,6 @@ What was not checked
 - Release 1.1's own level keeps its RTL and fails the bench's reset rule,
   listed in ``tb/pending``; it is not a product.
 - The column bench of an access held through an APB reset (``make
-  eco-apb-reset-held``, run r32) was added after the release commit and
-  did not run in r31.
+  eco-apb-reset-held``) runs in ``make signoff`` and CI on 1.2.3's tree
+  alone. Run r35 ran it on the trees of 1.3.1, 1.4.1 and 1.5.1 (42 cases
+  each, pass), outside those lists.

@@ -42,6 +42,7 @@ r30  mend, 1.4 (b6816d5)       sign-off PASS   +35.2    0.0        +12.4    0   
 r30  mend, 1.5 (b6816d5)       sign-off PASS   +34.9    0.0        +6.7     0         0      9,917.0      ``r30_reset_window``
 r31  release run (b6816d5)     make signoff    +49.0    0.0        +6.5     n/a       0      10,665.2     ``r31_release``
 r33  1.5.1 check (db362a3)     release PASS    +34.9    0.0        +6.7     0         0      9,917.0      ``r33_lowpower_preflight``
+r34  release run (1940294)     make signoff    +49.0    0.0        +6.5     n/a       0      10,665.2     ``r34_release``
 ===  ========================  ==============  =======  =========  =======  ========  =====  ===========  ======================
 
 From r04 on, WNS is setup slack at SS and hold is hold slack at FF, both
@@ -105,3 +106,8 @@ mended tree. It laid nothing out, so it has no row.
 r31 is the release run of b6816d5: seven of the eight levels gave SIGNOFF
 PASS, and 1.5.1's column failed its record check alone. r33 ran the release
 flow on 1.5.1's two levels alone at db362a3 after the record.
+r34 is the release run of 1940294: all eight levels gave SIGNOFF PASS
+and every own check passed (162 passed, 0 failed), so the mended releases
+are signed off; its row gives 1.2.3's block, as r31's does.
+r35 ran the held-access bench on the trees of 1.3.1, 1.4.1 and 1.5.1. It
+laid nothing out, so it has no row.

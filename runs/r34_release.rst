@@ -79,6 +79,8 @@ CI
 
 ``.ci/run`` with an empty HOME on a fresh clone of 1940294, at the lowest
 priority beside this run: 29 passed, 0 failed, in 1,221 s.
+On a fresh clone of 8facbd4, which adds this record and the documents,
+alone: 29 passed, 0 failed, in 1,290 s.
 
 Not run
 -------

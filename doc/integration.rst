@@ -334,9 +334,10 @@ Seen from the ports, a copy holds ``in_ready`` low from the third rising
 ``clk`` edge after ``s_rst_n`` falls, and ``out_valid`` from the fourth, up to
 the fifth after it rises (``interface.rst``). In a column we count one more cycle for the
 spread. Every copy then takes samples, and a slot strobe, from the seventh
-rising ``clk`` edge after ``s_rst_n`` rises at copy 0's pin. While a core
-is in reset it ignores a strobe and does not forward it, but it still
-forwards the time base, so a strobe that copy 0 ignores reaches no copy.
+rising ``clk`` edge after ``s_rst_n`` rises at copy 0's pin. The edges at
+which a copy ignores a strobe around its reset, and what becomes of one
+that copy 0 ignores, are given in ``interface.rst`` (Slot strobe and time
+base).
 
 On APB a copy answers as follows while a domain is in reset:
 

@@ -78,9 +78,14 @@ column's south pins. A copy on its own also takes a shorter gap, down to a
 sample transferred at the edge that registers the strobe. The mark is then
 found the same way and the first outputs of the slot wait for the load.
 
-While the core is in reset a strobe is ignored and not forwarded, so
-``n_slot_strobe`` stays low. The time base is still forwarded. In a column, a
-strobe that copy 0 ignores reaches no copy.
+A strobe from the third rising ``clk`` edge after ``s_rst_n`` falls up to
+the fourth after it rises, both included, is ignored and not forwarded, so
+``n_slot_strobe`` stays low. One at the first two edges after the fall is
+registered and forwarded, and lost with the reset. From the fifth edge after
+the rise a strobe is taken as usual, although ``in_ready`` is still low at
+that edge; its mark is then the first sample transferred, at the sixth edge
+at the earliest. The time base is still forwarded. In a column, a strobe that
+copy 0 ignores reaches no copy.
 
 APB
 ~~~

@@ -281,7 +281,9 @@ A reset of the core domain alone empties the FIR, the buffers and the
 pipeline, and returns the timing control, evaluators, phase and status to
 their reset state. The coefficient store and its shadow keep their contents.
 While the core is in reset ``in_ready`` and ``out_valid`` are low, and APB
-accesses that need the core end at once with ``PSLVERR``.
+accesses that need the core end at once with ``PSLVERR``. A slot strobe
+around the reset is ignored and not forwarded. ``interface.rst`` gives the
+edges of each (Resets; Slot strobe and time base).
 
 A reset of the APB domain alone abandons the APB transfer in progress and
 the forwarded one, and leaves the stream running. A coefficient commit that
